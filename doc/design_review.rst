@@ -1,0 +1,145 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and covering runs
+.. ============================================================================
+
+==============================
+Ormskirk-NTD design review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it and who worked concrete cases through it.
+Findings DR-1 to DR-11 come from that review. Findings DR-12 to DR-14 are cases
+found by a second reading of the plan. Every fix is part of the plan and the
+interface specification. The runs named below are those of the testbench, and
+the floorplan check and placed timing are those of the flow.
+
+The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 38 32 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - ``ret_ready`` is low in cycle *k*. An SRAM samples request A's address at
+       the edge that sets the stall register, and the next edge is held, so the
+       register beside the SRAM never captures A's word and A returns B's word.
+     - Every SRAM's clock passes through a clock gate with the enable of its
+       stage, so a held SRAM gets no edge and keeps its output.
+     - ``backpressure``
+   * - DR-2
+     - high
+     - Indices 4 and 8 of one grid both fall in codebook bank 0. The first word
+       is valid only while the next stage is held, and the second address must
+       be given in that same cycle, so one corner is lost.
+     - The arbiter issues one round per cycle. The arbiter, the codebook SRAMs
+       and the corner capture registers run during the rounds, and each extra
+       distinct index costs one stall cycle.
+     - ``conflicts``
+   * - DR-3
+     - high
+     - A one-cycle index write takes the bank's only port in the cycle in which
+       a held read must be repeated, so the request sees another word.
+     - An index write takes a free slot of the request stage. ``req_ready`` is
+       low for that one cycle, and no stall is needed.
+     - ``index_writes``
+   * - DR-4
+     - high
+     - The kit's SRAM model ORs a write into the old word, so 0x00030001
+       rewritten with 0x00040002 reads back 0x00070003 and every refill fails
+       in simulation.
+     - Each macro is simulated with the project's own model, which overwrites
+       the word and is named as the macro's model for sign-off.
+     - ``config``, ``index_writes``
+   * - DR-5
+     - high
+     - A group's output rows run only in the next group's slot. A lone request,
+       or a burst followed by a codebook packet that waits for the drain, never
+       finishes, and the block deadlocks.
+     - When a slot ends with output rows pending and no group ready, the
+       sequencer runs an output-only slot of four rows.
+     - ``reset_core`` (lone request), ``config`` (burst and codebook packet)
+   * - DR-6
+     - high
+     - A conflict stall with ``ret_ready`` high holds the return register with
+       ``ret_valid`` high, so one tag transfers twice. A beat presented after a
+       cycle with ``ret_ready`` low overflows the one-beat skid.
+     - ``ret_valid`` is the return valid register ANDed with NOT the stall
+       register beside the pin.
+     - port assertions in every run, ``backpressure``
+   * - DR-7
+     - high
+     - A request that transfers at a held edge is lost. A ``req_ready`` that
+       depends on the request's network needs an input-to-output path of
+       680 - 270 - 270 - 20 = 120 ps, which cannot close.
+     - ``req_ready`` comes from a register, is high only when a request of any
+       network can be placed, and is low whenever the stall register is set.
+     - ``backpressure``, ``conflicts``
+   * - DR-8
+     - high
+     - The 84 um weight SRAM, placed R0 or MY between a 42 um index row and a
+       42 um codebook row at the elbow, needs 168 um of a 151 um height and
+       touches no core edge.
+     - The weight SRAM stands in the northeast corner of the west arm, flush
+       with the north edge and the notch, pins facing west. The bias SRAM joins
+       the codebook row.
+     - floorplan check, placed timing
+   * - DR-9
+     - medium
+     - A bias of 8,200,000 with every feature and weight at -128 gives
+       8,462,144, which wraps to -8,315,072 in 24 bits, so ReLU gives 0 where
+       the exact value saturates to 127.
+     - The bias and the sixteen products are summed exactly in 25 bits, and
+       ReLU, the shift and saturation act on the exact sum. The model does the
+       same.
+     - ``mixed``, model self-test
+   * - DR-10
+     - medium
+     - A fill reset alone clears the crossing but not the core-domain decoder,
+       so the next header is taken as data, and acceptance can stay stopped.
+     - The synchronized fill reset returns the decoder to idle, drops the
+       partial packet and releases the stop. Writes already applied stay.
+     - ``reset_fill``
+   * - DR-11
+     - medium
+     - The unit estimates sum to 50,600 cells with four lanes, 37% under the
+       expected 80,000, so the sizing rule selects five lanes while the outline
+       assumes four.
+     - The first synthesis sets ``LANES``, the outline is computed from the
+       synthesized area, and five lanes split three to two between the arms.
+     - floorplan check
+   * - DR-12
+     - high
+     - Requests Z and A are accepted in consecutive cycles, and A has two
+       distinct indices in one bank. A's stall holds Z's landing edge while the
+       capture registers load A's first round, so Z's words are lost.
+     - Conflict rounds collect in a second set of corner registers while the
+       normal set holds the request ahead. Rounds start only at an edge at
+       which the index stage is not held.
+     - ``conflicts``, ``backpressure``
+   * - DR-13
+     - high
+     - The decoder takes a cycle in which ``req_ready`` is low because of a
+       stall as its write gap. The held request then reads the index SRAM at
+       the edge the write expected free, and a write at a held edge gets no
+       SRAM clock.
+     - The index write enters the request stage as a slot of its own, only at
+       an unheld edge, and then moves and holds with the pipeline.
+     - ``index_writes``, ``backpressure``
+   * - DR-14
+     - high
+     - A core reset alone empties the crossing and idles the decoder while the
+       fabric, which is not reset, goes on with the same packet. The next
+       payload beat is decoded as a header and can write arbitrary state.
+     - The fill side keeps a packet-in-progress flag that a core reset does
+       not clear, and discards the rest of the packet up to its
+       ``fill_tlast``.
+     - ``reset_core``
