@@ -413,8 +413,8 @@ requests in flight read. Their header stops acceptance, and ``req_ready`` falls.
 The block then waits until every accepted request has returned, meaning that its
 result beat has transferred. It then applies the payload beats, at most one in
 each core cycle, and releases the stop after the beat with ``fill_tlast``. A
-drain packet whose header carries ``fill_tlast`` still stops acceptance and
-drains. A drain packet that never sends ``fill_tlast`` keeps acceptance stopped
+drain packet whose header carries ``fill_tlast`` has no payload, so it neither
+stops acceptance nor drains. A drain packet that never sends ``fill_tlast`` keeps acceptance stopped
 until it does or until a reset.
 
 Requests accepted before the stop takes effect read the old contents, and

@@ -254,7 +254,7 @@ def apply_packet(mem, beats):
         'type':      packet_type,
         'applied':   applied,
         'discarded': discarded,
-        'drain':     packet_type in DRAIN_TYPES,
+        'drain':     packet_type in DRAIN_TYPES and not header_last,
         'complete':  complete,
     }
 

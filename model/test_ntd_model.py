@@ -329,7 +329,7 @@ def test_packet_header_only():
     mem    = model.Memories()
     header = model.make_header(model.TYPE_BIAS, start=3, length=5)
     result = model.apply_packet(mem, [(header, True)])
-    assert result == {'type': 4, 'applied': 0, 'discarded': 0, 'drain': True, 'complete': True}
+    assert result == {'type': 4, 'applied': 0, 'discarded': 0, 'drain': False, 'complete': True}
 
 
 def test_packet_length_zero():
