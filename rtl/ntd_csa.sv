@@ -1,0 +1,20 @@
+// ============================================================================
+// ntd_csa.sv : carry-save adder, three rows to two
+// ============================================================================
+module ntd_csa #(
+  parameter int WIDTH = 16
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] c,
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH-1:0] carry
+);
+
+  logic [WIDTH-1:0] majority;
+
+  assign sum      = a ^ b ^ c;
+  assign majority = (a & b) | (a & c) | (b & c);
+  assign carry    = {majority[WIDTH-2:0], 1'b0};
+
+endmodule
