@@ -528,33 +528,52 @@ Throughput is one texel per lane every 20 core cycles. With ``LANES`` lanes the
 block returns ``LANES`` results every 20 cycles in sustained traffic of one
 network with no conflicts and no back-pressure.
 
-The latency of a request counts from its acceptance edge to the cycle in which
+The latency of a request counts from its acceptance edge to the edge at which
 its result beat transfers, in cycles that no stall holds. Each stall cycle adds
-one cycle. The parts are given in the following table.
+one cycle. The parts on the path of a request are given in the following table.
 
 =============================================  ============
 Part                                           Cycles
 =============================================  ============
 fetch, acceptance to landing buffer            5
 interpolation, 8 corner words and registers    10
-weight read to the lanes                       3
+copy of the ready flags before a group start   1
 slot, 16 hidden rows and 4 earlier outputs     20
 output rows, in an output-only slot            4
 output rows, in the next group's slot          20
-activation pipeline after output row 3         4
+weight read to the lanes                       3
+lane pipeline after output row 3               6
 return buffer and return register              2
 =============================================  ============
 
-A lone request after the block has been idle takes about 5 + 10 + 3 + 20 + 4 +
-4 + 2 = 48 cycles, because its output rows run in an output-only slot. In
-sustained traffic of one network a request may wait up to 20 cycles for its
-lane's pending features to move on, and up to 20 more for its group's slot. Its
-output rows then run in the next group's slot. The latency is then at most 5 +
-20 + 20 + 20 + 20 + 4 + 2 = 91 cycles. With mixed networks each group opened
-ahead of the request's own adds one slot of 20 cycles, and at most 2 *
-``LANES`` - 1 such groups can wait, so the latency stays within 40 * ``LANES``
-+ 51 cycles (211 for four lanes). These figures are to be confirmed by the
-workload run.
+A lone request after the block has been idle takes 5 + 10 + 1 + 20 + 4 + 3 + 6
++ 2 = 51 cycles, because its output rows run in an output-only slot.
+
+Under load, a request waits after landing for the slot that is running to end,
+and then for one slot of 20 cycles for each group queued ahead of its own. Its
+interpolation fits within that wait. Its output rows then run in the next
+group's slot. With *k* groups ahead the latency is therefore at most 5 + 20 +
+20 *k* + 20 + 20 + 3 + 6 + 2 = 76 + 20 *k* cycles. In sustained traffic of one
+network only the group of the lane's pending features can be ahead, so *k* is
+at most 1 and the latency at most 96 cycles. With mixed networks at most 2 *
+``LANES`` - 1 groups can wait ahead, so the latency stays within 40 * ``LANES``
++ 56 cycles (216 for four lanes). These bounds assume that each group is ready
+when the slot before it ends. A request that joins the group at the head of the
+queue shortly before its start holds that start until its own features are
+ready, which takes up to 16 cycles after its acceptance.
+
+The testbench measures the latency of every request in its ``workload`` and
+``mixed`` runs and checks it against these bounds. The results with four lanes
+are given in the following table. The steady state of the ``workload`` run
+returns every result 76 cycles after its acceptance.
+
+===================================  ==========  ==========  ================
+Traffic                              Run         Bound       Measured
+===================================  ==========  ==========  ================
+one request, block idle              workload    51          51
+400 requests of one network          workload    96          60 to 76
+280 requests of eight networks       mixed       216         60 to 196
+===================================  ==========  ==========  ================
 
 11 Resets
 =========
@@ -613,19 +632,35 @@ those words again before it checks results that read them.
 11.3 First cycle after release
 ------------------------------
 
-The port behaviour around the release of each reset is given in the following
-table. Edges count rising edges of the named clock after the reset pin rises.
+Each ready output is low from the assertion of the reset that holds it. The
+edge after which it is first high on a clean release is given in the following
+table. Edges are rising edges of the named clock, and edge 1 is the first edge
+that samples the released reset pin high. Where both resets were low, the
+count for ``fill_tready`` starts from the pin that rises last.
 
-=================  ===============================================================
-Port               Behaviour
-=================  ===============================================================
-``req_ready``      low from the assertion of ``rst_core_n`` at least up to the
-                   third clk_core edge, high after the fifth at the latest
-``ret_valid``      low from the assertion of ``rst_core_n`` until a result is ready
-``fill_tready``    low from the assertion of either reset at least up to the third
-                   clk_fill edge after the later pin rises, high after the fifth
-                   at the latest
-=================  ===============================================================
+=================  ===============================  ==========  =============  ================
+Port               Reset released                   Clock       First high     First transfer
+                                                                after edge     at edge
+=================  ===============================  ==========  =============  ================
+``req_ready``      ``rst_core_n``, alone or with    clk_core    5              6
+                   ``rst_fill_n``
+``fill_tready``    ``rst_core_n`` alone             clk_fill    4              5
+``fill_tready``    ``rst_fill_n`` alone             clk_fill    4              5
+``fill_tready``    both, from the later pin         clk_fill    4              5
+=================  ===============================  ==========  =============  ================
+
+The synchronized reset releases after edge 3, and the ready registers take
+their first high value at edge 4. ``req_ready`` needs one more edge, because
+the scheduler decides it from a registered copy of the lanes' free flags, which
+loads at edge 4. ``req_ready`` rises after edge 5 only if ``ret_ready`` was high
+in the cycle that ends at edge 5. Otherwise the stall rule of section 4.1 holds
+it low, and it rises after the first later edge that ends a cycle with
+``ret_ready`` high. No fill beat reaches the core domain that early, because
+the crossing restarts with the core reset. ``ret_valid`` stays low after a
+core reset until a result is ready.
+
+In silicon a metastable first synchronizer stage can delay each of these
+releases by one edge of its clock.
 
 A request presented in the first cycle in which ``req_ready`` is high is
 accepted and computed normally. A fill beat presented in the first cycle in

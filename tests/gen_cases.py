@@ -47,6 +47,7 @@ RET_RUNS       = 2
 MODE_EXACT     = 0
 MODE_ORDERED   = 1
 MODE_DRAINED   = 2
+MODE_EITHER    = 3
 
 RESET_CORE     = 1
 RESET_FILL     = 2
@@ -70,9 +71,10 @@ FILL_RESET_MIN = (8, 4)
 # Core cycles after the last fill beat by which an idle block has acted on it
 SETTLE = 64
 
-# Latency bound of sustained traffic of one network; 0 selects the bound
-# of mixed networks, which depends on the lane count
-LATENCY_ONE_NETWORK = 91
+# Latency of a lone request and bound of sustained traffic of one network;
+# 0 selects the bound of mixed networks, which depends on the lane count
+LATENCY_LONE        = 51
+LATENCY_ONE_NETWORK = 96
 LATENCY_MIXED       = 0
 
 # ----------------------------------------------------------------------------
@@ -459,7 +461,7 @@ def workload():
     # One request alone must finish without a following group
     case.note(1)
     lone = case.check(4, 1)
-    case.op(OP_LATENCY, lone[0], 1, LATENCY_ONE_NETWORK, note="latency of a lone request")
+    case.op(OP_LATENCY, lone[0], 1, LATENCY_LONE, note="latency of a lone request")
     case.idle(40)
 
     # Sustained stream of one network, measured after the first 60 results
@@ -934,6 +936,137 @@ def interrupted_codebook(case, bank, start, count):
     return case.send_codebook(bank, start, entries)
 
 
+def codebook_rows_read(case, word, bank):
+    """Rows of one codebook bank that a request reads."""
+    indices = model.corner_indices(case.mem, word)[bank >> 2]
+    return sorted({index >> 2 for index in indices if index & 3 == bank & 3})
+
+
+def add_cut_row(case, word, set_old, set_new, group, either):
+    """A row that reads one word of a packet cut by a reset.
+
+    The word holds its old value if its beat reached the port after the
+    reset, and either value otherwise.
+    """
+    word = (word & ~(255 << 64)) | (case.tag << 64)
+    set_old()
+    old = model.texel(case.mem, word)
+    rounds = model.codebook_rounds(case.mem, word)
+    set_new()
+    new = model.texel(case.mem, word)
+    if old == new:
+        return False
+    case.tag = (case.tag + 1) & 255
+    case.rows.append({
+        "request": word,
+        "old":     old,
+        "new":     new if either else old,
+        "mode":    MODE_EITHER if either else MODE_EXACT,
+        "group":   group if either else 0,
+        "rounds":  rounds,
+    })
+    return True
+
+
+def cut_rows(case, probes, words, reads=2):
+    """Read every word of a cut packet back, each with reads requests."""
+    first = len(case.rows)
+    seen = {}
+    for word, position, set_old, set_new, group, either in probes:
+        if seen.get(position, 0) < reads and add_cut_row(case, word, set_old, set_new, group, either):
+            seen[position] = seen.get(position, 0) + 1
+    assert sorted(seen) == list(range(words)) and min(seen.values()) == reads, \
+        f"{case.name}: read-back reaches only {len(seen)} of {words} words"
+    case.issue((first, len(case.rows) - first), note="read-back")
+    case.drain()
+
+
+def cut_codebook(case, net, bank, cut, delay_ps, restore):
+    """Header-like new codebook entries, a core reset once beat cut has passed, and a read-back."""
+    count = 16
+    old = list(case.mem.codebook[bank][0:count])
+    new = bogus_entries(case, bank, 0, count)
+    begin = case.send_codebook(bank, 0, new)
+    case.wait_beat(begin + cut)
+    case.reset(RESET_CORE, delay_ps=delay_ps)
+
+    # A request in the first cycle after release, clear of the packet
+    while True:
+        word = case.clean_request(net)
+        if not set(codebook_rows_read(case, word, bank)) & set(range(count)):
+            break
+    first = case.add_rows([word])
+    case.issue(first)
+    group = restore()
+    case.resolve(first, group, MODE_DRAINED)
+    case.settle()
+
+    # Payload beats up to cut can reach the port before the reset asserts,
+    # so their entries hold either value. Later beats arrive after it and
+    # are discarded, so their entries keep the old value.
+    first_group = case.group_ids(count)
+    probes = []
+    for _ in range(3000):
+        word = case.clean_request(net)
+        rows = codebook_rows_read(case, word, bank)
+        if len(rows) != 1 or rows[0] >= count:
+            continue
+        address = rows[0]
+
+        def set_old(address=address):
+            case.mem.codebook[bank][address] = old[address]
+
+        def set_new(address=address):
+            case.mem.codebook[bank][address] = new[address]
+        probes.append((word, address, set_old, set_new, first_group + address, address <= cut))
+    cut_rows(case, probes, count)
+
+    # The whole packet again, so that every entry is new, then the index
+    # words that a misread header would have written
+    case.send_codebook(bank, 0, new)
+    case.settle()
+    case.issue(case.add_rows(bogus_probe(case, net)), note="bogus probe")
+    case.drain()
+
+
+def cut_index(case, net, bank, start, count, cut, delay_ps, restore):
+    """New index words, a core reset once beat cut has passed, and a read-back."""
+    targets = [(bank, start + i) for i in range(count)]
+    old = [case.words[bank][start + i] for i in range(count)]
+    for i in range(count):
+        case.words[bank][start + i] = fresh_indices(case, bank, start + i)
+    new = [case.words[bank][start + i] for i in range(count)]
+    begin = case.send_index(bank, start, count)
+    case.wait_beat(begin + cut)
+    case.reset(RESET_CORE, delay_ps=delay_ps)
+
+    first = case.add_rows(traffic_avoiding(case, net, 1, targets))
+    case.issue(first)
+    group = restore()
+    case.resolve(first, group, MODE_DRAINED)
+    case.settle()
+
+    first_group = case.group_ids(count)
+    probes = []
+    for _ in range(16 * count):
+        position = case.rng.randrange(count)
+        word = request_through(case, net, *targets[position])
+        if hits(word, targets) != [position]:
+            continue
+
+        def set_old(position=position):
+            case.mem.index[bank][start + position] = old[position]
+
+        def set_new(position=position):
+            case.mem.index[bank][start + position] = new[position]
+        probes.append((word, position, set_old, set_new, first_group + position, position <= cut))
+    cut_rows(case, probes, count)
+
+    # The whole packet again, so that every word is new
+    case.send_index(bank, start, count)
+    case.settle()
+
+
 def reset_core():
     case = start("reset_core", 18, [0])
     bank = 5
@@ -1002,6 +1135,16 @@ def reset_core():
     restore()
     case.settle()
     case.check(0, 12)
+
+    # New codebook entries and index words cut at several beats, each word
+    # read back after the reset
+    for step, (cut, delay_ps) in enumerate([(2, 0), (5, 310), (9, 170), (13, 560)]):
+        case.note(30 + step)
+        cut_codebook(case, 0, bank, cut, delay_ps, restore)
+    for step, (cut, delay_ps) in enumerate([(1, 90), (4, 440)]):
+        case.note(40 + step)
+        cut_index(case, 0, 3, 40, 8, cut, delay_ps, restore)
+    case.check(0, 6)
     case.write()
 
 
@@ -1115,6 +1258,24 @@ def reset_both():
         case.settle()
         rows = case.add_rows([request_through(case, 1, bank, address) for bank, address in words])
         case.issue(rows)
+        case.drain()
+        recover()
+
+    # Asserted together and released apart, each pin last in turn, with
+    # results held back at random across the release
+    lengths = [((8, 4), (8, 7)), ((12, 4), (8, 4)), ((8, 4), (8, 5)), ((8, 6), (8, 4))]
+    for step, (core_min, fill_min) in enumerate(lengths):
+        case.note(30 + step)
+        case.ret(RET_RANDOM, 400)
+        rows = case.add_rows([case.clean_request(case.rng.choice([0, 1])) for _ in range(24)])
+        case.issue(rows, gaps=True)
+        case.wait_accept(rows[0] + 8)
+        case.send_index(case.rng.randrange(8), 64 + case.rng.randrange(32), 6)
+        case.reset(RESET_CORE | RESET_FILL, delay_ps=case.rng.randrange(680), core_min=core_min, fill_min=fill_min)
+        first = case.add_rows([case.clean_request(0)])
+        case.issue(first)
+        case.idle(12)
+        case.ret(RET_HIGH)
         case.drain()
         recover()
     case.write()

@@ -6,7 +6,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+# BENCH_BUILD moves the build and the logs elsewhere
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build/logs"
 
 # File list and runs from design.json
