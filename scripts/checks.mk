@@ -1,0 +1,74 @@
+# ============================================================================
+# checks.mk : the project's own checks of layout, scan and reset
+# ============================================================================
+.PHONY: checks check-floorplan check-vt check-repair check-clock-slew scan-sim xcheck
+
+# ----------------------------------------------------------------------------
+# Layout under check and kit views
+# ----------------------------------------------------------------------------
+# The placed layout until the routed one exists. An extracted SPEF, where
+# given, replaces wires estimated from placement.
+CHECK_DEF  ?= $(BUILD)/place.def
+CHECK_SPEF ?=
+CHECK_DIR  ?= $(BUILD)/checks
+
+KIT_LEF     = $(PLATFORM_DIR)/lef
+KIT_LIB     = $(PLATFORM_DIR)/lib/NLDM
+KIT_MACROS  = fakeram7_256x32 fakeram_256x64 fakeram_256x128
+
+CHECK_LEFS  = $(KIT_LEF)/asap7_tech_1x_201209.lef \
+              $(foreach flavour,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+              $(foreach macro,$(KIT_MACROS),$(KIT_LEF)/$(macro).lef)
+
+# $(call corner_libs,SS): every threshold's cells at one corner, then the
+# macros, whose only view is typical
+corner_libs = $(foreach vt,RVT LVT SLVT, \
+                $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+              $(foreach macro,$(KIT_MACROS),$(KIT_LIB)/$(macro).lib)
+
+check_env   = DEF=$(CHECK_DEF) LEFS="$(CHECK_LEFS)"
+openroad_run = openroad -no_splash -threads 1 -exit
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+SLVT_MAX    = 0.32
+REPAIR_MAX  = 0.05
+
+# The weight sequencer's arm registers drive the lanes' bcast_* ports, and
+# their names do not say so.
+BROADCAST_REGISTERS = u_weight_seq.g_arm*
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+checks: check-floorplan check-vt check-repair check-clock-slew scan-sim xcheck
+
+check-floorplan:
+	DEF=$(CHECK_DEF) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) \
+	  $(openroad_run) scripts/check_floorplan.tcl
+
+check-vt:
+	$(check_env) SLVT_MAX=$(SLVT_MAX) $(openroad_run) scripts/check_vt_share.tcl
+
+check-repair:
+	$(check_env) REFERENCE=$(BUILD)/synth.v REPAIR_MAX=$(REPAIR_MAX) \
+	  BROADCAST_REGISTERS="$(BROADCAST_REGISTERS)" $(openroad_run) scripts/check_repair_buffers.tcl
+
+check-clock-slew: export LIBS_slow    = $(strip $(call corner_libs,SS))
+check-clock-slew: export LIBS_fast    = $(strip $(call corner_libs,FF))
+check-clock-slew: export LIBS_typical = $(strip $(call corner_libs,TT))
+check-clock-slew:
+	$(check_env) MODES="func=constraints/ntd_func.sdc shift=constraints/ntd_shift.sdc" \
+	  CORNERS="slow fast typical" RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl $(if $(CHECK_SPEF),SPEF=$(CHECK_SPEF)) \
+	  $(openroad_run) scripts/check_clock_slew.tcl
+
+scan-sim:
+	$(check_env) PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_shift_sim.sh $(CHECK_DIR)/scan_sim
+
+xcheck:
+	scripts/xcheck_sim.sh $(CHECK_DIR)/xcheck
