@@ -1,0 +1,69 @@
+# ============================================================================
+# ntd_common.tcl : derates, loads, resets and crossings of both modes
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The SRAM macros have a typical view only, so they carry twice the derate.
+# Their setup and hold checks are derated late only, since an early derate
+# on a check would ease it.
+set_timing_derate -early 0.90 -cell_delay             [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay -cell_check [get_lib_cells */fakeram*]
+
+# ----------------------------------------------------------------------------
+# Ports by interface
+# ----------------------------------------------------------------------------
+set request_inputs [get_ports {req_valid req_data[*] ret_ready}]
+set return_outputs [get_ports {req_ready ret_valid ret_data[*]}]
+set fill_inputs    [get_ports {fill_tvalid fill_tlast fill_tdata[*]}]
+set fill_outputs   [get_ports fill_tready]
+set scan_inputs    [get_ports {scan_in[*]}]
+set scan_outputs   [get_ports {scan_out[*]}]
+set reset_inputs   [get_ports {rst_core_n rst_fill_n}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 2 $return_outputs
+set_load 4 $fill_outputs
+set_load 2 $scan_outputs
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set fill_outside [at_mean_arrival clk_fill]
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+# Each reset port reaches only the asynchronous pins of its three-stage
+# synchronizer, so it is bounded by one core period instead of being timed
+# to a clock, and has no hold check.
+set_max_delay -ignore_clock_latency -from $reset_inputs 680
+set_false_path -hold -from $reset_inputs
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+# The chains are closed against the tester at chip level, which gives these
+# ports no budget here. Each is bounded by one core period, to the first
+# flip-flop of its chain or from the last, and has no hold check.
+set_max_delay -ignore_clock_latency -from $scan_inputs 680
+set_max_delay -ignore_clock_latency -to   $scan_outputs 680
+set_false_path -hold -from $scan_inputs
+set_false_path -hold -to   $scan_outputs
+
+# ----------------------------------------------------------------------------
+# Fill crossing
+# ----------------------------------------------------------------------------
+# clk_core and clk_fill are asynchronous. Every path between them ends at a
+# synchronizer, or at FIFO data that a synchronized Gray pointer qualifies, so
+# both directions are bounded by one core period, which holds the skew of the
+# pointer bits within one sampling edge. Hold between them has no meaning.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_fill] -to [get_clocks clk_core] 680
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fill] 680
+set_false_path -hold -from [get_clocks clk_fill] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fill]

@@ -1,0 +1,102 @@
+# ============================================================================
+# place.tcl : global placement, scan stitching, repair, legal placement
+# ============================================================================
+source flow/settings.tcl
+
+set build $::env(BUILD_DIR)
+
+read_libs
+read_db $build/scan.odb
+read_sdc constraints/ntd_func.sdc
+source $platform/setRC.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains and port buffers
+# ----------------------------------------------------------------------------
+source flow/scan_stitch.tcl
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------------
+# Repair and legal placement
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+set design_slack [sta::worst_slack -max]
+set design_tns   [sta::total_negative_slack -max]
+file mkdir $build/reports
+report_checks -path_delay max -group_path_count 20 > $build/reports/place_design_paths.rpt
+
+# Sizing and buffering on the late paths, with ideal clocks
+repair_timing -setup
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+proc box_area {box} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  expr {double([$box getDX]) * [$box getDY] / $dbu / $dbu}
+}
+
+# Cells, taps and macros over the L of the core
+set cells      0
+set cell_area  0.0
+set slvt       0
+set tap_area   0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [box_area [$inst getBBox]]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+
+source $build/outline.tcl
+set l_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - ($core_x1 - $notch_x) * ($core_y1 - $notch_y)}]
+
+set report [open $build/reports/place.rpt w]
+puts $report [format "%-24s %10d"       "placed cells"            $cells]
+puts $report [format "%-24s %10.1f um2" "cell area"               $cell_area]
+puts $report [format "%-24s %10.1f um2" "tap area"                $tap_area]
+puts $report [format "%-24s %10.1f um2" "macro area"              $macro_area]
+puts $report [format "%-24s %10.1f um2" "L area"                  $l_area]
+puts $report [format "%-24s %10.2f %%"  "L utilization"           [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $l_area}]]
+puts $report [format "%-24s %10.2f %%"  "SLVT share"              [expr {100.0 * $slvt / $cells}]]
+puts $report [format "%-24s %10.1f ps"  "WNS after repair_design" $design_slack]
+puts $report [format "%-24s %10.1f ps"  "TNS after repair_design" $design_tns]
+puts $report [format "%-24s %10.1f ps"  "WNS"                     [sta::worst_slack -max]]
+puts $report [format "%-24s %10.1f ps"  "TNS"                     [sta::total_negative_slack -max]]
+close $report
+
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $build/reports/place_paths.rpt
+report_tns  > $build/reports/place_tns.rpt
+report_wns >> $build/reports/place_tns.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_drv.rpt
+
+write_db  $build/place.odb
+write_def $build/place.def

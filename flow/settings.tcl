@@ -1,0 +1,109 @@
+# ============================================================================
+# settings.tcl : layout settings and kit views by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+set platform   $::env(PLATFORM_DIR)
+set lef_dir    $platform/lef
+set lib_dir    $platform/lib/NLDM
+set macros     {fakeram7_256x32 fakeram_256x64 fakeram_256x128}
+set flavours   {R L SL}
+set thresholds {RVT LVT SLVT}
+
+# Every stage reads the same views, the slow corner only for now. Stages
+# that start from a database read only the Liberty files.
+proc read_lefs {} {
+  global lef_dir macros flavours
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach flavour $flavours {
+    read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef $lef_dir/$macro.lef
+  }
+}
+
+proc read_libs {} {
+  global lib_dir macros thresholds
+  foreach vt $thresholds {
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  }
+  foreach macro $macros {
+    read_liberty $lib_dir/$macro.lib
+  }
+}
+
+# Cells that repair may not use: fractional drives, whose pins crowd, and
+# every register and clock gate, which come from the netlist only.
+set dont_use {
+  *x1p*_ASAP7_75t_*
+  *xp*_ASAP7_75t_*
+  DFF* SDF* DHL* DLL* ICG*
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilization      0.63
+set aspect_ratio     1.5
+set notch_width      0.40
+set notch_height     0.45
+set site_width       0.054
+set row_height       0.270
+
+# Heights step by 2.16 um, the least common step of row pairs (0.54) and of
+# the M4 tracks (0.048) on which macros are placed, so that macros on the
+# south and on the north edge both stand flush with the core.
+set height_step      2.16
+
+# The die reaches beyond the core on every side, so that the rails on the
+# core's edges stay inside it and the pins stand clear of the rows.
+set core_margin_x    1.08
+set core_margin_y    $height_step
+
+set tap_cell         TAPCELL_ASAP7_75t_R
+set tap_distance     25.0
+set macro_halo       2.0
+set pin_channel      10.0
+set weight_channel   10.0
+
+# Pins: M5 on north and south edges, M4 on west and east edges
+set pin_layer_across M5
+set pin_layer_along  M4
+set pin_depth        0.4
+set pin_step         0.192
+set notch_pin_gap    0.1
+
+# Scan flip-flop that replaces every functional DFFHQNx1
+set plain_flop       DFFHQNx1_ASAP7_75t_R
+set scan_flop        SDFHx1_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width       0.018
+set m8_rows          40
+set m8_width         0.288
+set m9_pitch         10.8
+set m9_width         1.6
+set stack_columns    2
+set core_strap       0.12
+set core_pitch       5.4
+set macro_strap      0.12
+set macro_pitch      2.16
+set upper_cut_pitch  0.114
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set place_density    0.72
+set core_chains      7
+set scan_band        10.0
