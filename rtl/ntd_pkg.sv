@@ -4,7 +4,7 @@
 package ntd_pkg;
 
   // Sizing
-  localparam int LANES         = 4;
+  localparam int LANES         = 5;
   localparam int LANE_ID_BITS  = 3;
 
   // Request and result
