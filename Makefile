@@ -30,7 +30,7 @@ place_inputs     = $(BUILD)/scan.odb $(BUILD)/outline.tcl flow/place.tcl flow/sc
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan pdn scan place flow early ci clean FORCE
+.PHONY: synth floorplan pdn scan place flow early model ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth.v
@@ -44,7 +44,14 @@ flow:      place
 early: $(BUILD)/place.def
 	signoff run signoff/ntd.toml --early $(BUILD)/place.def
 
-ci: flow check-floorplan early
+# Reference model self-test
+model:
+	python3 model/test_ntd_model.py
+
+# Every landing: model, function checks, the flow as far as it goes, and
+# the checks of the placed design
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)
