@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include flow/config.mk
 include tools/flow.mk
 include scripts/checks.mk
+include tools/equiv.mk
 
 export PLATFORM_DIR
 export BUILD_DIR := $(BUILD)
@@ -26,11 +27,14 @@ pdn_inputs       = $(BUILD)/floorplan.odb flow/pdn.tcl $(SETTINGS)
 scan_inputs      = $(BUILD)/pdn.odb flow/scan_swap.tcl $(SETTINGS)
 place_inputs     = $(BUILD)/scan.odb $(BUILD)/outline.tcl flow/place.tcl flow/scan_stitch.tcl \
                    $(SETTINGS) $(CONSTRAINTS)
+cts_inputs       = $(BUILD)/place.odb flow/cts.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
+route_inputs     = $(BUILD)/cts.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)
+final_inputs     = $(BUILD)/route.odb flow/final.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan pdn scan place flow early model ci clean FORCE
+.PHONY: synth floorplan pdn scan place cts route final views gds picture flow early signoff model ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth.v
@@ -38,11 +42,26 @@ floorplan: $(BUILD)/floorplan.odb
 pdn:       $(BUILD)/pdn.odb
 scan:      $(BUILD)/scan.odb
 place:     $(BUILD)/place.odb
-flow:      place
+cts:       $(BUILD)/cts.odb
+route:     $(BUILD)/route.odb
+final:     $(BUILD)/final.def
+views:     $(BUILD)/views/ntd_slow.lib $(BUILD)/views/ntd_fast.lib
+gds:       $(BUILD)/final.gds
+picture:   doc/layout.png
+flow:      final
 
 # Constraints and taps of the placed design, in every mode and corner
 early: $(BUILD)/place.def
 	signoff run signoff/ntd.toml --early $(BUILD)/place.def
+
+# Whole sign-off of the final layout, then the project's own checks on it.
+# Both run, and either failing fails the target.
+signoff: gds views
+	@status=0; \
+	signoff run signoff/ntd.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k checks CHECK_DEF=$(BUILD)/final.def \
+	  CHECK_SPEF=$(BUILD)/views/ntd.spef || status=1; \
+	exit $$status
 
 # Reference model self-test
 model:
@@ -68,6 +87,9 @@ $(BUILD)/stamps/floorplan.sum: $(BUILD)/synth.v
 $(BUILD)/stamps/pdn.sum:       $(BUILD)/floorplan.odb
 $(BUILD)/stamps/scan.sum:      $(BUILD)/pdn.odb
 $(BUILD)/stamps/place.sum:     $(BUILD)/scan.odb
+$(BUILD)/stamps/cts.sum:       $(BUILD)/place.odb
+$(BUILD)/stamps/route.sum:     $(BUILD)/cts.odb
+$(BUILD)/stamps/final.sum:     $(BUILD)/route.odb
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -101,3 +123,38 @@ $(BUILD)/place.odb: $(BUILD)/stamps/place.sum
 	$(call timed,place,$(call lay_out,flow/place.tcl,$(BUILD)/logs/place.log))
 
 $(BUILD)/place.def: $(BUILD)/place.odb
+
+$(BUILD)/cts.odb: $(BUILD)/stamps/cts.sum
+	$(call timed,cts,$(call lay_out,flow/cts.tcl,$(BUILD)/logs/cts.log))
+
+$(BUILD)/route.odb: $(BUILD)/stamps/route.sum
+	$(call timed,route,$(call lay_out,flow/route.tcl,$(BUILD)/logs/route.log))
+
+$(BUILD)/final.def: $(BUILD)/stamps/final.sum
+	$(call timed,final,$(call lay_out,flow/final.tcl,$(BUILD)/logs/final.log))
+
+$(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/views/ntd.spef $(BUILD)/views/ntd.lef: $(BUILD)/final.def
+
+# One session a corner
+$(BUILD)/views/ntd_%.lib: $(BUILD)/final.def flow/views.tcl $(CONSTRAINTS)
+	$(call timed,views_$*,VIEW_CORNER=$* $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
+
+# ----------------------------------------------------------------------------
+# GDS and picture
+# ----------------------------------------------------------------------------
+KIT_GDS  = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+           $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+PYTHON_EXE    ?= python3
+PICTURE_WIDTH ?= 520
+
+# The kit ships the SRAMs without layout, so they stay empty cells.
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
+	$(call timed,gds,$(PYTHON_EXE) scripts/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEFS) --cells $(KIT_GDS) --empty 'fakeram.*' --top ntd --out $@ > $(BUILD)/logs/gds.log 2>&1)
+
+doc/layout.png: $(BUILD)/final.def scripts/layout_image.tcl
+	DEF=$< PNG=$@ WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/layout_image.tcl > $(BUILD)/logs/picture.log 2>&1

@@ -15,6 +15,13 @@ set_timing_derate -early 0.90 -cell_delay             [get_lib_cells */fakeram*]
 set_timing_derate -late  1.10 -cell_delay -cell_check [get_lib_cells */fakeram*]
 
 # ----------------------------------------------------------------------------
+# Clock-path slew
+# ----------------------------------------------------------------------------
+# The kit's limit of 60 ps at clock pins is held at every corner, so that the
+# tree is built to meet it at SS.
+set_max_transition -clock_path 60 [all_clocks]
+
+# ----------------------------------------------------------------------------
 # Ports by interface
 # ----------------------------------------------------------------------------
 set request_inputs [get_ports {req_valid req_data[*] ret_ready}]
@@ -25,8 +32,11 @@ set scan_inputs    [get_ports {scan_in[*]}]
 set scan_outputs   [get_ports {scan_out[*]}]
 set reset_inputs   [get_ports {rst_core_n rst_fill_n}]
 
-# Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads. The hand-off timing views are written without the
+# driver, because the timing model would count it into every arc.
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 2 $return_outputs
 set_load 4 $fill_outputs
 set_load 2 $scan_outputs

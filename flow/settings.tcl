@@ -12,8 +12,7 @@ set macros     {fakeram7_256x32 fakeram_256x64 fakeram_256x128}
 set flavours   {R L SL}
 set thresholds {RVT LVT SLVT}
 
-# Every stage reads the same views, the slow corner only for now. Stages
-# that start from a database read only the Liberty files.
+# Stages that start from a database read only the Liberty files.
 proc read_lefs {} {
   global lef_dir macros flavours
   read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -25,17 +24,29 @@ proc read_lefs {} {
   }
 }
 
-proc read_libs {} {
-  global lib_dir macros thresholds
-  foreach vt $thresholds {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Floorplan and placement read the slow corner alone. From the clock tree
+# on, a stage names both corners, so that hold is repaired at SS and FF in
+# one session. The SRAMs have a typical view only, which serves both.
+set corner_files {slow SS fast FF}
+
+proc read_libs {{corners slow}} {
+  global lib_dir macros thresholds corner_files
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach macro $macros {
-    read_liberty $lib_dir/$macro.lib
+  foreach corner $corners {
+    set pvt    [dict get $corner_files $corner]
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt $thresholds {
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_AO_${vt}_${pvt}_nldm_211120.lib.gz
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_OA_${vt}_${pvt}_nldm_211120.lib.gz
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
+    }
+    foreach macro $macros {
+      read_liberty {*}$option $lib_dir/$macro.lib
+    }
   }
 }
 
@@ -107,3 +118,17 @@ set clock_layers     M4-M7
 set place_density    0.72
 set core_chains      7
 set scan_band        10.0
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Registers on port paths must lie within 30 ps of the mean arrival, so the
+# whole tree is held to that skew.
+set cts_max_skew     30
+set hold_margin      10
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+set route_adjustment 0.20
+set fill_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -50,6 +50,7 @@ set used 0.0
 set in_notch {}
 set macros {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set box [$inst getBBox]
   set used [expr {$used + [microns [$box getDX]] * [microns [$box getDY]]}]
   if {[microns [$box xMax]] > $notch_x && [microns [$box yMax]] > $notch_y} {
@@ -61,7 +62,7 @@ foreach inst [$block getInsts] {
 }
 set used_share [expr {100.0 * $used / $l_area}]
 verdict utilization [expr {abs($used_share - 100.0 * $utilization) <= 3.0}] \
-  [format "%.2f %% of the L (cells, taps and macros)" $used_share]
+  [format "%.2f %% of the L (cells, taps and macros, fillers left out)" $used_share]
 verdict notch_empty [expr {[llength $in_notch] == 0}] "[llength $in_notch] instances in the notch"
 
 # No row may come nearer a macro than its halo.
@@ -165,7 +166,17 @@ verdict routing_layers [expr {$top_signal eq "M7" && $top_clock eq "M7"}] \
 # ----------------------------------------------------------------------------
 # Each chain is traced from its scan input through SI and QN to its scan
 # output. All of a chain's flip-flops share one clock port.
+# A clock tree puts thousands of flip-flops behind a few nets, so each
+# net's answer is kept.
 proc clock_port {net} {
+  global clock_port_of
+  if {![info exists clock_port_of($net)]} {
+    set clock_port_of($net) [trace_clock_port $net]
+  }
+  return $clock_port_of($net)
+}
+
+proc trace_clock_port {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
@@ -243,13 +254,14 @@ proc driving_flop {net} {
 
 set chained 0
 set lengths {}
+set instance_count [llength [$block getInsts]]
 set chain_faults {}
 for {set index 0} {$index < $core_chains + 1} {incr index} {
   set wanted [expr {$index < $core_chains ? "clk_core" : "clk_fill"}]
   set length 0
   set last   ""
   set flop   [next_flop [[$block findBTerm "scan_in\[$index\]"] getNet]]
-  while {$flop ne "" && $length <= [llength [$block getInsts]]} {
+  while {$flop ne "" && $length <= $instance_count} {
     if {[clock_port [[$flop findITerm CLK] getNet]] ne $wanted} {
       lappend chain_faults "chain $index: [$flop getName] not on $wanted"
     }

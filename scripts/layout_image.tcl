@@ -13,4 +13,11 @@ foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
 }
 read_def $::env(DEF)
 
-save_image -width $::env(WIDTH) $::env(PNG)
+# Upper wires and the supply mesh would hide the floorplan, and fillers add
+# only noise, so the picture shows the macros and the wires on M3 and M4.
+set hidden {M1 M2 M5 M6 M7 M8 M9 V1 V2 V4 V5 V6 V7 V8 V9 Pad}
+set options [list -display_option {Instances/Physical/* false} -display_option {Misc/Instances/Names false}]
+foreach layer $hidden {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width $::env(WIDTH) {*}$options $::env(PNG)

@@ -47,6 +47,40 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched in layout"
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = [
+  "req_data[14]", "req_data[15]", "req_data[29]", "req_data[30]", "req_data[31]", "req_data[46]",
+  "req_data[47]", "req_data[61]", "req_data[62]", "req_data[63]", "req_data[75]", "req_data[76]",
+  "req_data[77]", "req_data[78]", "req_data[79]", "req_data[80]", "req_data[81]", "req_data[82]",
+  "req_data[83]", "req_data[84]", "req_data[85]", "req_data[86]", "req_data[87]", "req_data[88]",
+  "req_data[89]", "req_data[90]", "req_data[91]", "req_data[92]", "req_data[93]", "req_data[94]",
+  "req_data[95]"
+]
+reason = "the window is 64 columns by 32 rows, so coordinate bits above the window (u 15:14, v 15:13 of each grid) are never read, and request bits 95 to 75 are reserved (interface specification, sections 3.1 and 5.1)"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fill_cdc.rd_gray_q", "u_fill_cdc.wr_gray_q"]
+reason = "Gray-coded pointers of the fill FIFO, each sampled by a synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_fill_n"]
+reason = "each reset port reaches only its reset synchronizers in both domains, which assert at once and release through three stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fill_cdc.g_entry[*].entry_q"]
+to     = ["u_fill_cdc.out_q"]
+reason = "FIFO words are written in the fill domain and read in the core domain only after the synchronized write pointer shows them written"
+
+# ----------------------------------------------------------------------------
 # Coverage exclusions
 # ----------------------------------------------------------------------------
 [[coverage.exclude]]

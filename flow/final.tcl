@@ -1,0 +1,51 @@
+# ============================================================================
+# final.tcl : final layout, extraction, timing and hand-off views
+# ============================================================================
+source flow/settings.tcl
+
+set build $::env(BUILD_DIR)
+set views $build/views
+file mkdir $views $build/reports
+
+read_libs {slow fast}
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_sdc constraints/ntd_func.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Layout and netlist
+# ----------------------------------------------------------------------------
+# Written ahead of extraction, which drops the router's patches.
+write_db  $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells $fill_cells $build/final.v
+write_abstract_lef -bloat_occupied_layers $views/ntd.lef
+write_sdc $views/ntd_func.sdc
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# The kit has one set of extraction rules, so both corners share a SPEF.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/ntd.spef
+read_spef  $views/ntd.spef
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+source flow/clock_report.tcl
+
+set report [open $build/reports/final.rpt w]
+foreach corner {slow fast} {
+  puts $report [format "%-6s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
+                  [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+                  [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+}
+puts $report ""
+clock_report $report
+close $report
+
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $build/reports/final_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $build/reports/final_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_drv.rpt

@@ -1,0 +1,87 @@
+# ============================================================================
+# route.tcl : global route, repair, detailed route and fill
+# ============================================================================
+source flow/settings.tcl
+
+set build $::env(BUILD_DIR)
+
+read_libs {slow fast}
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/ntd_func.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Scan paths stay timed, as in the clock tree stage, so that their hold
+# is repaired along with the functional paths.
+unset_case_analysis [get_ports scan_en]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+file mkdir $build/reports
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+set global_slack [list [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
+                       [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+set repaired_slack [list [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
+                         [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $build/reports/route_global_paths.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# Signals stay on M2 to M7, the power mesh alone uses M8 and M9.
+detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+               -top_routing_layer [lindex [split $signal_layers -] 1] \
+               -output_drc $build/reports/route_drc.rpt -verbose 1
+
+set antenna_count [check_antennas -report_file $build/reports/route_antenna.rpt]
+
+set drc_count 0
+if {[file exists $build/reports/route_drc.rpt]} {
+  set drc_file [open $build/reports/route_drc.rpt]
+  set drc_count [regexp -all -line {^violation type} [read $drc_file]]
+  close $drc_file
+}
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+# Plain fillers only, which carry nothing but the rails. Decap cells would
+# bring M1 shapes beside the routed wires. Each threshold has its own
+# fillers, because a gap takes the implant of its neighbours.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set report [open $build/reports/route.rpt w]
+puts $report [format "%-22s %10s %10s %12s %12s" step "WNS ps" "TNS ps" "hold SS ps" "hold FF ps"]
+puts $report [format "%-22s %10.1f %10.1f %12.1f %12.1f" "global route" {*}$global_slack]
+puts $report [format "%-22s %10.1f %10.1f %12.1f %12.1f" "repaired, global" {*}$repaired_slack]
+puts $report [format "%-22s %10d" "router violations" $drc_count]
+puts $report [format "%-22s %10d" "antenna violations" $antenna_count]
+close $report
+
+write_db  $build/route.odb
+write_def $build/route.def
