@@ -15,4 +15,9 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 1      05f46e8     4      placement  +3.9      0         not run   not run    --     9,378       sizing.rst
 2      see record  5      placement  +9.2      0         not run   not run    --     11,218      sizing.rst
+3      4264ad9     5      route      +10.3     0         +0.9 ps   0          0      see note    --
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
+
+Run 3 figures are those of a sign-off timing run (extracted parasitics, all
+modes and corners) on the routed layout; its router and antenna violations
+are those of the flow's own reports. Its cell area was not recorded.
