@@ -6,5 +6,3 @@ BUILD        ?= build/ntd
 RTL_LIST     ?= rtl/ntd.f
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-PYTHON_EXE    ?= python3
-PICTURE_WIDTH ?= 520

@@ -124,8 +124,9 @@ set scan_band        10.0
 # ----------------------------------------------------------------------------
 # Registers on port paths must lie within 30 ps of the mean arrival, so the
 # whole tree is held to that skew.
-set cts_max_skew     30
-set hold_margin      10
+set cts_max_skew       30
+set hold_margin        10
+set routed_hold_margin 2
 
 # ----------------------------------------------------------------------------
 # Routing and fill

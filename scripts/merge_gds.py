@@ -55,6 +55,7 @@ if missing:
 # Only the top and what it calls go into the file.
 saved = db.SaveLayoutOptions()
 saved.format = "GDS2"
+saved.gds2_write_timestamps = False
 saved.add_cell(top.cell_index())
 layout.write(arguments.out, saved)
 print(f"merge_gds: wrote {arguments.out} with {len(list(top.called_cells()))} cells under {arguments.top}")
