@@ -1,7 +1,7 @@
 # ============================================================================
 # config.mk : make settings of the layout flow
 # ============================================================================
-THREADS      ?= 4
+THREADS      ?= 8
 BUILD        ?= build/ntd
 RTL_LIST     ?= rtl/ntd.f
 FLOW_HOME    ?= /opt/orfs/flow

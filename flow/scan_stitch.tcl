@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_stitch.tcl : scan chains stitched by placed location
+# scan_stitch.tcl : scan chains stitched by clock gate and location
 # ============================================================================
 # Sourced by place.tcl after global placement.
 
@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Order by location
+# Order by clock gate, then by location
 # ----------------------------------------------------------------------------
 # Columns of scan_band um are walked south to north and north to south in
 # turn, from west to east, so that neighbours in a chain are neighbours on
@@ -72,6 +72,68 @@ proc serpentine {insts} {
     lappend keyed [list $column $along $inst]
   }
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# The clock gate whose output clocks a flip-flop, or the port where no
+# gate stands between them
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc manhattan {from to} {
+  lassign [$from getLocation] x0 y0
+  lassign [$to getLocation] x1 y1
+  expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
+# Flip-flops behind different clock gates sit on different branches of the
+# tree, and a chain link between them had a hold miss at FF in four cases
+# of ten, against one in several thousand inside a branch. So each gate's
+# flip-flops stay together in the chain, and the gates are walked in the
+# serpentine order of a member near their middle.
+proc scan_order {insts} {
+  set members [dict create]
+  foreach inst $insts {
+    dict lappend members [clock_gate $inst] $inst
+  }
+
+  set leaders {}
+  set group_of [dict create]
+  dict for {gate group} $members {
+    set ordered [serpentine $group]
+    set leader  [lindex $ordered [expr {[llength $ordered] / 2}]]
+    lappend leaders $leader
+    dict set group_of $leader $ordered
+  }
+
+  set chain {}
+  foreach leader [serpentine $leaders] {
+    set group [dict get $group_of $leader]
+    if {[llength $chain] > 0} {
+      set last [lindex $chain end]
+      if {[manhattan $last [lindex $group end]] < [manhattan $last [lindex $group 0]]} {
+        set group [lreverse $group]
+      }
+    }
+    lappend chain {*}$group
+  }
+  return $chain
 }
 
 # A chain runs from the end nearer its scan input pin.
@@ -129,7 +191,7 @@ proc settle_end {chain} {
 # Chains 0 to 6 share the core domain, balanced by length. Chain 7 holds
 # the fill domain.
 set chains {}
-set ordered [serpentine $core_flops]
+set ordered [scan_order $core_flops]
 set total   [llength $ordered]
 set start   0
 for {set chain 0} {$chain < $core_chains} {incr chain} {
@@ -137,7 +199,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   lappend chains [settle_end [orient [lrange $ordered $start [expr {$end - 1}]] $chain]]
   set start $end
 }
-lappend chains [settle_end [orient [serpentine $fill_flops] $core_chains]]
+lappend chains [settle_end [orient [scan_order $fill_flops] $core_chains]]
 
 # The QN net of a flip-flop, made if nothing reads it yet
 proc output_net {inst} {
