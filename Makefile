@@ -34,7 +34,7 @@ final_inputs     = $(BUILD)/route.odb flow/final.tcl flow/clock_report.tcl $(SET
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan pdn scan place cts route final views gds picture flow early signoff model ci clean FORCE
+.PHONY: synth floorplan pdn scan place cts route final views gds picture flow handoff early signoff model ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth.v
@@ -49,6 +49,9 @@ views:     $(BUILD)/views/ntd_slow.lib $(BUILD)/views/ntd_fast.lib
 gds:       $(BUILD)/final.gds
 picture:   doc/layout.png
 flow:      final
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC for integration
+handoff:   gds views
 
 # Constraints and taps of the placed design, in every mode and corner
 early: $(BUILD)/place.def

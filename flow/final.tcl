@@ -24,6 +24,31 @@ write_abstract_lef -bloat_occupied_layers $views/ntd.lef
 write_sdc $views/ntd_func.sdc
 
 # ----------------------------------------------------------------------------
+# Connectivity
+# ----------------------------------------------------------------------------
+# A signal net with a driver and a load must have wires, and every supply
+# pin of every cell and macro must sit on a supply net.
+set block     [ord::get_db_block]
+set unrouted  0
+set floating  0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+      incr floating
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
 # The kit has one set of extraction rules, so both corners share a SPEF.
@@ -42,6 +67,8 @@ foreach corner {slow fast} {
                   [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
                   [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
 }
+puts $report [format "unrouted nets %d" $unrouted]
+puts $report [format "unconnected supply pins %d" $floating]
 puts $report ""
 clock_report $report
 close $report

@@ -1,7 +1,7 @@
 # ============================================================================
 # checks.mk : the project's own checks of layout, scan and reset
 # ============================================================================
-.PHONY: checks check-floorplan check-vt check-repair check-clock-slew scan-sim xcheck
+.PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew scan-sim xcheck
 
 # ----------------------------------------------------------------------------
 # Layout under check and kit views
@@ -46,7 +46,12 @@ BROADCAST_REGISTERS = u_weight_seq.g_arm*
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-checks: check-floorplan check-vt check-repair check-clock-slew scan-sim xcheck
+checks: check-flow check-floorplan check-vt check-repair check-clock-slew scan-sim xcheck
+
+# Router violations, slack at both corners and connectivity of the routed
+# layout, as the flow's own reports give them, against signoff/pending
+check-flow:
+	python3 scripts/check_flow_reports.py --reports $(BUILD)/reports --pending signoff/pending
 
 check-floorplan:
 	DEF=$(CHECK_DEF) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) \

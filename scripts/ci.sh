@@ -36,6 +36,7 @@ step function  signoff run signoff/ntd.toml --only lock,design,bench,coverage,mu
 
 # Layout as far as the flow goes
 step flow      make flow THREADS="$THREADS"
+step reports   make check-flow
 step equiv     make equiv THREADS="$THREADS"
 step floorplan make check-floorplan
 step vt        make check-vt
