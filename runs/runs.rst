@@ -15,20 +15,22 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 1      05f46e8     4      placement  +3.9      0         not run   not run    --     9,378       sizing.rst
 2      see record  5      placement  +9.2      0         not run   not run    --     11,218      sizing.rst
-3      4264ad9     5      route      +10.3     0         +0.9 ps   0          0      see note    --
-4      c1b8924     5      sign-off   +10.4     0         +5.1 ps   0          0      12,211      --
+3      4264ad9     5      sign-off   +10.3     0         -0.9 ps   0          0      not kept    route_hold.rst
+4      c1b8924     5      sign-off   +10.4     0         +5.1 ps   0          0      12,211      route_hold.rst
+5      c1b8924     5      sign-off   +10.4     0         +5.1 ps   0          0      12,211      signoff_run.rst
+6      b87d08c     5      sign-off   +15.1     0         +11.4 ps  0          0      11,812      scan_hold.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
-Run 3 figures are those of a sign-off timing run (extracted parasitics, all
-modes and corners) on the routed layout; its router and antenna violations
-are those of the flow's own reports. Its cell area was not recorded.
+Runs 3 to 6 give the sign-off command's figures: setup at SS and hold at FF on
+extracted parasitics, in both modes. Overflow is that of global routing against
+the real track capacity. Global routing also named edges over the derated
+capacity with free tracks left, one edge in run 5 and two in run 6. DRC counts the
+router's violations and the deck's markers beyond those of stock blocks.
 
-Run 4 is the whole sign-off run on commit c1b8924's layout (17.5 minutes). It
-gave setup +10.4 ps at SS in func and +376 ps in shift, hold +21.7 ps at SS and
-+5.1 ps at FF, 26.6 ps clock skew, 31.9 ps clock slew at typical, 0 DRC
-violations beyond stock markers, clean LVS, 48.6 mW and 0.76% IR drop, with
-74,352 placed cells and 12,211 um2 of cell area. The run before it missed hold
-by 0.9 ps at FF on an SRAM write-data path, and reported 31 unread request bits
-and 1,055 unlisted crossings; hold repair on extracted wires after routing and
-the crossing and unread-input entries of the sign-off configuration fixed all
-three.
+Run 3 failed hold by 0.9 ps at FF on an SRAM write-data path, and named 31
+unread request bits and 1,055 unlisted crossings. Run 4, with ``--record``,
+failed only the record check, and run 5 gave SIGNOFF PASS. The project's own
+floorplan check then failed on 66.3% L utilization of the final layout, from
+5,736 hold buffers on scan inputs. Run 6 stitched the chains by clock gate, and
+gave SIGNOFF PASS with ``--record`` (22 minutes at ``-j 8``), 11.4 ps of hold
+at FF, 48.7 mW, 0.71% IR drop and 65.1% L utilization.

@@ -51,3 +51,6 @@ about 7,700 hold buffers, 6,040 of them on scan inputs, and 1,500 clock
 buffers. It stands in the pending list as a project row. The figures are
 estimates where they rest on the SRAMs' typical-only views (slack through the
 macros, power and IR drop).
+
+Run 6 removed that miss by stitching the scan chains by clock gate (scan hold
+record).
