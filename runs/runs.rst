@@ -19,9 +19,10 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 4      c1b8924     5      sign-off   +10.4     0         +5.1 ps   0          0      12,211      route_hold.rst
 5      c1b8924     5      sign-off   +10.4     0         +5.1 ps   0          0      12,211      signoff_run.rst
 6      b87d08c     5      sign-off   +15.1     0         +11.4 ps  0          0      11,812      scan_hold.rst
+7      3445458     5      sign-off   +15.1     0         +11.4 ps  0          0      11,812      clean_signoff.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
-Runs 3 to 6 give the sign-off command's figures: setup at SS and hold at FF on
+Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
 extracted parasitics, in both modes. Overflow is that of global routing against
 the real track capacity. Global routing also named edges over the derated
 capacity with free tracks left, one edge in run 5 and two in run 6. DRC counts the
@@ -34,3 +35,6 @@ floorplan check then failed on 66.3% L utilization of the final layout, from
 5,736 hold buffers on scan inputs. Run 6 stitched the chains by clock gate, and
 gave SIGNOFF PASS with ``--record`` (22 minutes at ``-j 8``), 11.4 ps of hold
 at FF, 48.7 mW, 0.71% IR drop and 65.1% L utilization.
+Run 7 was ``make signoff`` from a clean checkout, which rebuilt the same layout
+and gave SIGNOFF PASS with the record compared, and passed the project's own
+checks.
