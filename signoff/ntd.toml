@@ -92,12 +92,3 @@ reason = "INT8 saturation never acts, because the bilinear weights sum to at mos
 module = "ntd_weight_seq"
 text   = ["default: begin"]
 reason = "state_q holds one of three coded states from reset on, so no input leads to the unused fourth code"
-
-# ----------------------------------------------------------------------------
-# Goals
-# ----------------------------------------------------------------------------
-# The outline frozen with the RTL: the die box of 251.64 x 170.64 um that
-# 63% L utilization gives for the synthesized area (plan, section 7.1).
-[[goal]]
-figure = "die_area_um2"
-max    = 42940.0
