@@ -29,12 +29,13 @@ place_inputs     = $(BUILD)/scan.odb $(BUILD)/outline.tcl flow/place.tcl flow/sc
                    $(SETTINGS) $(CONSTRAINTS)
 cts_inputs       = $(BUILD)/place.odb flow/cts.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
 route_inputs     = $(BUILD)/cts.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)
-final_inputs     = $(BUILD)/route.odb flow/final.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
+eco_inputs       = $(BUILD)/route.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)
+final_inputs     = $(BUILD)/eco.odb flow/final.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan pdn scan place cts route final views gds picture flow handoff early signoff model ci clean FORCE
+.PHONY: synth floorplan pdn scan place cts route eco final views gds picture flow handoff early signoff model ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth.v
@@ -44,11 +45,12 @@ scan:      $(BUILD)/scan.odb
 place:     $(BUILD)/place.odb
 cts:       $(BUILD)/cts.odb
 route:     $(BUILD)/route.odb
+eco:       $(BUILD)/eco.odb
 final:     $(BUILD)/final.def
 views:     $(BUILD)/views/ntd_slow.lib $(BUILD)/views/ntd_fast.lib
 gds:       $(BUILD)/final.gds
 picture:   doc/layout.png
-flow:      final
+flow:      eco final
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC for integration
 handoff:   gds views
@@ -92,7 +94,8 @@ $(BUILD)/stamps/scan.sum:      $(BUILD)/pdn.odb
 $(BUILD)/stamps/place.sum:     $(BUILD)/scan.odb
 $(BUILD)/stamps/cts.sum:       $(BUILD)/place.odb
 $(BUILD)/stamps/route.sum:     $(BUILD)/cts.odb
-$(BUILD)/stamps/final.sum:     $(BUILD)/route.odb
+$(BUILD)/stamps/eco.sum:       $(BUILD)/route.odb
+$(BUILD)/stamps/final.sum:     $(BUILD)/eco.odb
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -132,6 +135,11 @@ $(BUILD)/cts.odb: $(BUILD)/stamps/cts.sum
 
 $(BUILD)/route.odb: $(BUILD)/stamps/route.sum
 	$(call timed,route,$(call lay_out,flow/route.tcl,$(BUILD)/logs/route.log))
+
+$(BUILD)/eco.odb: $(BUILD)/stamps/eco.sum
+	$(call timed,eco,$(call lay_out,flow/eco.tcl,$(BUILD)/logs/eco.log))
+
+$(BUILD)/eco.def: $(BUILD)/eco.odb
 
 $(BUILD)/final.def: $(BUILD)/stamps/final.sum
 	$(call timed,final,$(call lay_out,flow/final.tcl,$(BUILD)/logs/final.log))

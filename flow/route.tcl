@@ -49,33 +49,9 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded >
 # Detailed route
 # ----------------------------------------------------------------------------
 # Signals stay on M2 to M7, the power mesh alone uses M8 and M9.
-proc route_in_detail {} {
-  global signal_layers build
-  detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-                 -top_routing_layer    [lindex [split $signal_layers -] 1] \
-                 -output_drc $build/reports/route_drc.rpt -verbose 1
-}
-route_in_detail
-
-# ----------------------------------------------------------------------------
-# Hold on extracted wires
-# ----------------------------------------------------------------------------
-# Short paths into the SRAMs lost up to 11 ps of hold from global to
-# extracted wires, so hold is judged once more on the routed layout and
-# mended by an incremental route where it misses the routed margin.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route.spef
-read_spef  $build/route.spef
-set routed_slack [list [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
-                       [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
-
-if {[sta::worst_slack -min] < $routed_hold_margin} {
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $routed_hold_margin
-  detailed_placement
-  global_route -end_incremental
-  route_in_detail
-}
+detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+               -top_routing_layer    [lindex [split $signal_layers -] 1] \
+               -output_drc $build/reports/route_drc.rpt -verbose 1
 
 set antenna_count [check_antennas -report_file $build/reports/route_antenna.rpt]
 
@@ -100,7 +76,6 @@ set report [open $build/reports/route.rpt w]
 puts $report [format "%-22s %10s %10s %12s %12s" step "WNS ps" "TNS ps" "hold SS ps" "hold FF ps"]
 puts $report [format "%-22s %10.1f %10.1f %12.1f %12.1f" "global route" {*}$global_slack]
 puts $report [format "%-22s %10.1f %10.1f %12.1f %12.1f" "repaired, global" {*}$repaired_slack]
-puts $report [format "%-22s %10.1f %10.1f %12.1f %12.1f" "detailed, extracted" {*}$routed_slack]
 puts $report [format "%-22s %10d" "router violations" $drc_count]
 puts $report [format "%-22s %10d" "antenna violations" $antenna_count]
 close $report
