@@ -19,6 +19,30 @@ FIGURES = [
     ("flow-supply", "unconnected supply pins", "final.rpt", r"^unconnected supply pins\s+(\d+)", "count"),
 ]
 
+# The ECO report gives each figure before and after its repair; the last
+# column counts.
+ECO_AFTER = r"\s+-?[\d.]+\s+(-?[\d.]+)\s*$"
+for mode in ("func", "shift"):
+    FIGURES.append(("flow-setup", f"ECO setup WNS at SS, {mode} (ps)", "eco.rpt",
+                    rf"^setup WNS SS {mode} ps{ECO_AFTER}", "slack"))
+    for corner in ("SS", "FF"):
+        FIGURES.append(("flow-hold", f"ECO hold WNS at {corner}, {mode} (ps)", "eco.rpt",
+                        rf"^hold WNS {corner} {mode} ps{ECO_AFTER}", "slack"))
+for limit in ("slew", "capacitance", "fanout"):
+    FIGURES.append(("flow-limits", f"ECO {limit} violators", "eco.rpt",
+                    rf"^{limit} violators{ECO_AFTER}", "count"))
+FIGURES += [
+    ("flow-router-violations", "ECO router violations", "eco.rpt", r"^router violations\s+(\d+)", "count"),
+    ("flow-antennas", "ECO antenna violations", "eco.rpt", r"^antenna violations\s+(\d+)", "count"),
+]
+
+# Section titles that a report must hold: key, report, title
+SECTIONS = [
+    ("flow-eco-report", "eco.rpt", "Timing and limits on extracted wires"),
+    ("flow-eco-report", "eco.rpt", "Changes"),
+    ("flow-eco-report", "eco.rpt", "Routing"),
+]
+
 
 def pending_keys(path):
     keys = set()
@@ -40,6 +64,13 @@ def main():
     listed = pending_keys(args.pending)
     failing = set()
     unlisted = 0
+
+    for key, report, title in SECTIONS:
+        path = args.reports / report
+        text = path.read_text() if path.exists() else ""
+        if re.search(rf"^{re.escape(title)}\s*$", text, re.MULTILINE) is None:
+            print(f"FAIL {key:24s} no section '{title}' in {path}")
+            unlisted += 1
 
     for key, label, report, pattern, kind in FIGURES:
         path = args.reports / report
