@@ -49,64 +49,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Taps stand in every row at about one per tap distance.
-set tap_master [$db findMaster $tap_cell]
-set tap_share  [expr {[microns [$tap_master getWidth]] / $tap_distance}]
-
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The L is a W x H rectangle (W = 1.5 H) less its northeast corner, so its
-# area is (1 - 0.40 * 0.45) W H.
-set l_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
-set l_share [expr {1.0 - $notch_width * $notch_height}]
-set height [expr {sqrt($l_area / ($aspect_ratio * $l_share))}]
-set width  [expr {$aspect_ratio * $height}]
+# The die is centred on the core, and the notch takes the core's northeast
+# corner.
+set core_x0 [expr {($die_width - $core_width) / 2.0}]
+set core_y0 [expr {($die_height - $core_height) / 2.0}]
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set notch_x [expr {$core_x1 - $notch_width}]
+set notch_y [expr {$core_y1 - $notch_height}]
+set l_area  [expr {$core_width * $core_height - $notch_width * $notch_height}]
 
-# Macro rows that the outline must hold
-set index_master  [$db findMaster fakeram7_256x32]
-set cb_master     [$db findMaster fakeram_256x64]
-set weight_master [$db findMaster fakeram_256x128]
-set index_width   [microns [$index_master getWidth]]
-set index_height  [microns [$index_master getHeight]]
-set cb_width      [microns [$cb_master getWidth]]
-set cb_height     [microns [$cb_master getHeight]]
-set weight_width  [microns [$weight_master getWidth]]
-set weight_height [microns [$weight_master getHeight]]
-
-set index_pair  [expr {2 * $index_width + $pin_channel}]
-set cb_pair     [expr {2 * $cb_width + $pin_channel}]
-set bias_unit   [expr {$index_width + $pin_channel}]
-set west_needed [expr {4 * $index_pair + $weight_channel + $weight_width}]
-set south_row   [expr {4 * $cb_pair + $bias_unit}]
-
-# A small netlist would leave the macro rows no room, so the outline then
-# grows to fit them and the utilization falls below its target.
-set west_width [expr {(1.0 - $notch_width) * $width}]
-if {$west_width < $west_needed} {
-  set scale  [expr {$west_needed / $west_width}]
-  set width  [expr {$width * $scale}]
-  set height [expr {$height * $scale}]
-  utl::warn FLW 1 "Outline widened by [format %.3f $scale] to hold the index SRAM row."
-}
-
-# The height snaps to its step, and the width follows it.
-set height [expr {round($height / $height_step) * $height_step}]
-set width  [expr {round($aspect_ratio * $height / $site_width) * $site_width}]
-
-# Core corners, the core's notch corner, and the die around them
-set core_x0 $core_margin_x
-set core_y0 $core_margin_y
-set core_x1 [expr {$core_x0 + $width}]
-set core_y1 [expr {$core_y0 + $height}]
-set notch_x [expr {$core_x0 + [snap_up [expr {(1.0 - $notch_width) * $width}] $site_width]}]
-set notch_y [expr {$core_y0 + [snap_up [expr {(1.0 - $notch_height) * $height}] $row_height]}]
-set l_area  [expr {$width * $height - ($core_x1 - $notch_x) * ($core_y1 - $notch_y)}]
-
-set die_x1       [expr {$core_x1 + $core_margin_x}]
-set die_y1       [expr {$core_y1 + $core_margin_y}]
-set die_notch_x  [expr {$notch_x + $core_margin_x}]
-set die_notch_y  [expr {$notch_y + $core_margin_y}]
+set die_x1       $die_width
+set die_y1       $die_height
+set die_notch_x  [expr {$notch_x + $core_x0}]
+set die_notch_y  [expr {$notch_y + $core_y0}]
 set core_outline [list $core_x0 $core_y0  $core_x1 $core_y0  $core_x1 $notch_y  $notch_x $notch_y  $notch_x $core_y1  $core_x0 $core_y1]
 set die_outline  [list 0 0  $die_x1 0  $die_x1 $die_notch_y  $die_notch_x $die_notch_y  $die_notch_x $die_y1  0 $die_y1]
 initialize_floorplan -die_area $die_outline -core_area $core_outline -site asap7sc7p5t
@@ -153,6 +112,28 @@ foreach {kind count} {index_banks 8 cb_banks 8 bias_banks 1 weight_banks 1} {
   if {[llength [set $kind]] != $count} {
     utl::error FLW 2 "Found [llength [set $kind]] SRAMs for $kind, expected $count."
   }
+}
+
+set index_master  [$db findMaster fakeram7_256x32]
+set cb_master     [$db findMaster fakeram_256x64]
+set weight_master [$db findMaster fakeram_256x128]
+set index_width   [microns [$index_master getWidth]]
+set index_height  [microns [$index_master getHeight]]
+set cb_width      [microns [$cb_master getWidth]]
+set cb_height     [microns [$cb_master getHeight]]
+set weight_width  [microns [$weight_master getWidth]]
+set weight_height [microns [$weight_master getHeight]]
+
+set index_pair  [expr {2 * $index_width + $pin_channel}]
+set cb_pair     [expr {2 * $cb_width + $pin_channel}]
+set bias_unit   [expr {$index_width + $pin_channel}]
+set south_row   [expr {4 * $cb_pair + $bias_unit}]
+
+# The index row and the weight SRAM with its channel share the west arm's
+# north edge.
+set west_needed [expr {4 * $index_pair + $weight_channel + $weight_width}]
+if {$west_needed > $notch_x - $core_x0} {
+  utl::error FLW 1 "The west arm is [format %.2f [expr {$notch_x - $core_x0}]] um wide, and its north macro row needs [format %.2f $west_needed] um."
 }
 
 # Mirrored pair: the west macro is flipped (MY) so that both face the
@@ -319,33 +300,42 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # ----------------------------------------------------------------------------
 # Report and checkpoint
 # ----------------------------------------------------------------------------
-set tap_area 0.0
+set tap_master [$db findMaster $tap_cell]
+set tap_area   0.0
 foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $tap_master} {
     set tap_area [expr {$tap_area + [microns [$tap_master getWidth]] * [microns [$tap_master getHeight]]}]
   }
 }
+set l_utilization [expr {($cell_area + $macro_area + $tap_area) / $l_area}]
 
 file mkdir $build/reports
 set report [open $build/reports/floorplan.rpt w]
-puts $report [format "%-16s %10.3f um"  "core width"    $width]
-puts $report [format "%-16s %10.3f um"  "core height"   $height]
-puts $report [format "%-16s %10.3f um"  "notch width"   [expr {$core_x1 - $notch_x}]]
-puts $report [format "%-16s %10.3f um"  "notch height"  [expr {$core_y1 - $notch_y}]]
-puts $report [format "%-16s %10.3f um"  "die width"     $die_x1]
-puts $report [format "%-16s %10.3f um"  "die height"    $die_y1]
+puts $report [format "%-16s %10.3f um"  "core width"    $core_width]
+puts $report [format "%-16s %10.3f um"  "core height"   $core_height]
+puts $report [format "%-16s %10.3f um"  "notch width"   $notch_width]
+puts $report [format "%-16s %10.3f um"  "notch height"  $notch_height]
+puts $report [format "%-16s %10.3f um"  "die width"     $die_width]
+puts $report [format "%-16s %10.3f um"  "die height"    $die_height]
 puts $report [format "%-16s %10.1f um2" "L area"        $l_area]
 puts $report [format "%-16s %10.1f um2" "cell area"     $cell_area]
 puts $report [format "%-16s %10.1f um2" "macro area"    $macro_area]
 puts $report [format "%-16s %10.1f um2" "tap area"      $tap_area]
 puts $report [format "%-16s %10d"       "flip-flops"    $flop_count]
-puts $report [format "%-16s %10.2f %%"  "L utilization" [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $l_area}]]
+puts $report [format "%-16s %10.2f %%"  "L utilization" [expr {100.0 * $l_utilization}]]
+puts $report [format "%-16s %10.2f %%"  "allowed"       [expr {100.0 * $utilization_max}]]
 close $report
+
+# The outline is frozen, so a netlist that outgrew it stops the flow here.
+if {$l_utilization > $utilization_max} {
+  utl::error FLW 3 [format "The netlist fills %.2f%% of the frozen L, above the %.1f%% allowed." \
+    [expr {100.0 * $l_utilization}] [expr {100.0 * $utilization_max}]]
+}
 
 # Outline for later stages
 set outline [open $build/outline.tcl w]
 foreach name {core_x0 core_y0 core_x1 core_y1 notch_x notch_y die_notch_x die_notch_y} {
-  puts $outline [format "set %-12s %s" $name [set $name]]
+  puts $outline [format "set %-12s %.3f" $name [set $name]]
 }
 close $outline
 

@@ -61,22 +61,26 @@ set dont_use {
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# Shape targets of the specification, which the floorplan check holds
 set utilization      0.63
 set aspect_ratio     1.5
-set notch_width      0.40
-set notch_height     0.45
+set notch_share_x    0.40
+set notch_share_y    0.45
 set site_width       0.054
 set row_height       0.270
 
-# Heights step by 2.16 um, the least common step of row pairs (0.54) and of
-# the M4 tracks (0.048) on which macros are placed, so that macros on the
-# south and on the north edge both stand flush with the core.
-set height_step      2.16
+# Outline frozen with the RTL. The integration of the GPU places the texture
+# filter unit in the notch and meets the pins, so none of these may move.
+set core_width       249.480
+set core_height      166.320
+set notch_width       99.792
+set notch_height      74.790
+set die_width        251.640
+set die_height       170.640
 
-# The die reaches beyond the core on every side, so that the rails on the
-# core's edges stay inside it and the pins stand clear of the rows.
-set core_margin_x    1.08
-set core_margin_y    $height_step
+# Highest L utilization of a new netlist at floorplan, cells counted at scan
+# size. Above it the final layout would leave the floorplan check's window.
+set utilization_max  0.634
 
 set tap_cell         TAPCELL_ASAP7_75t_R
 set tap_distance     25.0

@@ -28,6 +28,39 @@ proc microns {value} {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
+# The die polygon and the core box must be those frozen with the RTL, to the
+# database unit.
+proc dbu_of {value} {
+  global dbu
+  expr {round($value * $dbu)}
+}
+
+set core_margin_x [expr {($die_width - $core_width) / 2.0}]
+set core_margin_y [expr {($die_height - $core_height) / 2.0}]
+set frozen_notch_x [expr {$die_width - $notch_width}]
+set frozen_notch_y [expr {$die_height - $notch_height}]
+set frozen_die [lmap value [list 0 0  0 $die_height  $frozen_notch_x $die_height  $frozen_notch_x $frozen_notch_y \
+                                 $die_width $frozen_notch_y  $die_width 0] {
+  dbu_of $value
+}]
+set frozen_core [lmap value [list $core_margin_x $core_margin_y \
+                                  [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]] {
+  dbu_of $value
+}]
+
+set points [[$block getDieAreaPolygon] getPoints]
+set die {}
+for {set index 0} {$index < [$points size]} {incr index} {
+  set point [$points get $index]
+  lappend die [list [$point getX] [$point getY]]
+}
+set die [lsort -unique $die]
+set core_box [$block getCoreArea]
+set core [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
+set frozen_points [lsort -unique [lmap {x y} $frozen_die { list $x $y }]]
+verdict frozen_outline [expr {$die eq $frozen_points && $core eq $frozen_core}] \
+  [format "die corners %s, core box %s (dbu)" [join $die ,] [join $core ,]]
+
 # The core is the L: its bounding box less the notch, whose corner the
 # floorplan wrote down.
 source $::env(BUILD_DIR)/outline.tcl
@@ -38,10 +71,10 @@ set l_area [expr {$width * $height - ($core_x1 - $notch_x) * ($core_y1 - $notch_
 set ratio [expr {$width / $height}]
 verdict aspect [expr {abs($ratio - $aspect_ratio) < 0.01}] [format "width / height %.3f" $ratio]
 
-set notch_share_x [expr {($core_x1 - $notch_x) / $width}]
-set notch_share_y [expr {($core_y1 - $notch_y) / $height}]
-verdict notch [expr {abs($notch_share_x - $notch_width) < 0.01 && abs($notch_share_y - $notch_height) < 0.01}] \
-  [format "%.3f of the width, %.3f of the height" $notch_share_x $notch_share_y]
+set share_x [expr {($core_x1 - $notch_x) / $width}]
+set share_y [expr {($core_y1 - $notch_y) / $height}]
+verdict notch [expr {abs($share_x - $notch_share_x) < 0.01 && abs($share_y - $notch_share_y) < 0.01}] \
+  [format "%.3f of the width, %.3f of the height" $share_x $share_y]
 
 # ----------------------------------------------------------------------------
 # Utilization and keep-outs
