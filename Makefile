@@ -31,10 +31,17 @@ cts_inputs       = $(BUILD)/place.odb flow/cts.tcl flow/clock_report.tcl $(SETTI
 route_inputs     = $(BUILD)/cts.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)
 final_inputs     = $(BUILD)/route.odb flow/final.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
 
+# Hand-off views and the folder that collects them
+VIEWS      = $(BUILD)/views
+HANDOFF    = $(BUILD)/handoff
+VIEW_FILES = $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(VIEWS)/ntd_func.sdc $(VIEWS)/ntd_shift.sdc \
+             $(VIEWS)/ntd.v $(VIEWS)/ntd_pg.v $(VIEWS)/ntd.lef
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan pdn scan place cts route final views gds picture flow handoff early signoff model ci clean FORCE
+.PHONY: synth floorplan pdn scan place cts route final views gds picture flow handoff check-abstract \
+        check-views port-timing early signoff model ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth.v
@@ -45,13 +52,11 @@ place:     $(BUILD)/place.odb
 cts:       $(BUILD)/cts.odb
 route:     $(BUILD)/route.odb
 final:     $(BUILD)/final.def
-views:     $(BUILD)/views/ntd_slow.lib $(BUILD)/views/ntd_fast.lib
+views:     $(VIEW_FILES)
 gds:       $(BUILD)/final.gds
 picture:   doc/layout.png
 flow:      final
 
-# GDS, LEF, Liberty, netlist, SPEF and SDC for integration
-handoff:   gds views
 
 # Constraints and taps of the placed design, in every mode and corner
 early: $(BUILD)/place.def
@@ -136,11 +141,66 @@ $(BUILD)/route.odb: $(BUILD)/stamps/route.sum
 $(BUILD)/final.def: $(BUILD)/stamps/final.sum
 	$(call timed,final,$(call lay_out,flow/final.tcl,$(BUILD)/logs/final.log))
 
-$(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/views/ntd.spef $(BUILD)/views/ntd.lef: $(BUILD)/final.def
+$(BUILD)/final.odb $(BUILD)/views/ntd.spef: $(BUILD)/final.def
 
-# One session a corner
-$(BUILD)/views/ntd_%.lib: $(BUILD)/final.def flow/views.tcl $(CONSTRAINTS)
-	$(call timed,views_$*,VIEW_CORNER=$* $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Timing models by corner, constraints by mode, netlists without and with
+# supply pins, and the abstract, each written from the final database
+$(VIEWS)/ntd_%.lib: $(BUILD)/final.def flow/views.tcl $(CONSTRAINTS)
+	$(call timed,views_$*,VIEW=$* $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
+
+$(VIEWS)/ntd_%.sdc: $(BUILD)/final.def flow/views.tcl $(CONSTRAINTS)
+	$(call timed,views_$*,VIEW=$* $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
+
+$(VIEWS)/ntd.v $(VIEWS)/ntd_pg.v &: $(BUILD)/final.def flow/views.tcl
+	$(call timed,views_netlist,VIEW=netlist $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_netlist.log))
+
+$(VIEWS)/ntd.lef: $(BUILD)/final.def scripts/abstract_lef.tcl scripts/rects.tcl
+	$(call timed,abstract,ABSTRACT_LEF=$@ $(call lay_out,scripts/abstract_lef.tcl,$(BUILD)/logs/abstract.log))
+
+# The abstract read back into a fresh database against the final DEF. Name
+# another file as ABSTRACT_LEF to check that one.
+ABSTRACT_LEF ?= $(VIEWS)/ntd.lef
+
+check-abstract: $(ABSTRACT_LEF) $(BUILD)/final.def scripts/check_abstract.tcl
+	@mkdir -p $(BUILD)/reports
+	@LEF=$(ABSTRACT_LEF) DEF=$(BUILD)/final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(openroad_run) scripts/check_abstract.tcl > $(BUILD)/logs/check_abstract.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL) |^      |^abstract check' $(BUILD)/logs/check_abstract.log | tee $(BUILD)/reports/abstract_check.rpt; \
+	grep -q '^abstract check: 0 failed' $(BUILD)/logs/check_abstract.log && exit $$status || exit 1
+
+# Arcs at every port at both corners, both modes' constraints in plain
+# numbers, and no path of this machine in any hand-off file
+HANDOFF_SOURCES = $(BUILD)/final.gds $(VIEW_FILES) $(VIEWS)/ntd.spef
+
+check-views: $(HANDOFF_SOURCES) scripts/check_views.py scripts/liberty.py
+	python3 scripts/check_views.py --netlist $(VIEWS)/ntd.v \
+	  --lib $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib \
+	  --sdc func=$(VIEWS)/ntd_func.sdc shift=$(VIEWS)/ntd_shift.sdc \
+	  --files $(HANDOFF_SOURCES)
+
+# GDS, LEF, Liberty, netlists, SPEF and SDC for integration, linked into one
+# folder with their sums once every check of them has passed
+handoff: check-abstract check-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	ln -f $(BUILD)/final.gds $(HANDOFF)/ntd.gds
+	ln -f $(VIEW_FILES) $(VIEWS)/ntd.spef $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum ntd* > SHA256SUMS
+
+# Model figures at the request, return and fill ports against the budgets
+# and the slack of a sign-off run (SIGNOFF_RUN, its output folder)
+SIGNOFF_RUN ?= build/signoff/ntd
+
+port-timing: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib scripts/port_timing.py
+	@for corner in slow:SS fast:FF; do \
+	  echo "$${corner#*:}"; \
+	  python3 scripts/port_timing.py --lib $(VIEWS)/ntd_$${corner%%:*}.lib --corner $${corner#*:} \
+	    --report $(SIGNOFF_RUN)/report.json --signoff $(SIGNOFF_RUN)/timing/func/$${corner#*:}/sta.tsv || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # GDS and picture

@@ -1,5 +1,5 @@
 # ============================================================================
-# final.tcl : final layout, extraction, timing and hand-off views
+# final.tcl : final layout, extraction and timing
 # ============================================================================
 source flow/settings.tcl
 
@@ -14,14 +14,12 @@ read_sdc constraints/ntd_func.sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Layout and netlist
+# Layout
 # ----------------------------------------------------------------------------
-# Written ahead of extraction, which drops the router's patches.
+# Written ahead of extraction, which drops the router's patches. The views
+# stage writes the netlists, the abstract and the constraints from here.
 write_db  $build/final.odb
 write_def $build/final.def
-write_verilog -remove_cells $fill_cells $build/final.v
-write_abstract_lef -bloat_occupied_layers $views/ntd.lef
-write_sdc $views/ntd_func.sdc
 
 # ----------------------------------------------------------------------------
 # Connectivity

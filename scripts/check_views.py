@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_views.py : hand-off views, their arcs and their paths
+# ============================================================================
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import liberty  # noqa: E402
+
+# Folders of this machine that no view may name
+MACHINE_PATH = re.compile(rb'(?<![\w.])/(?:work|var|opt|tmp|root|home|usr|mnt|srv|build)/')
+
+failures = 0
+
+
+def verdict(name, ok, detail):
+    global failures
+    print(f'{"PASS" if ok else "FAIL":<5} {name:<22} {detail}')
+    if not ok:
+        failures += 1
+
+
+def netlist_ports(path):
+    """Port bits of the top module by direction, and the input bits that nothing reads."""
+    with open(path) as handle:
+        text = handle.read()
+    ports = {}
+    for direction, width, name in re.findall(r'^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([^\s;]+)\s*;', text, re.M):
+        if width:
+            high, low = (int(value) for value in width[1:-1].split(':'))
+            for bit in range(min(high, low), max(high, low) + 1):
+                ports[f'{name}[{bit}]'] = direction
+        else:
+            ports[name] = direction
+    if not ports:
+        raise ValueError(f'{path}: no ports')
+    read = set()
+    for expression in re.findall(r'\.\w+\s*\(([^()]*)\)', text) + re.findall(r'^\s*assign\s+[^=]+=([^;]+);', text, re.M):
+        for match in re.finditer(r'\\?([A-Za-z_][\w.$]*)\s*(\[\d+\])?', expression):
+            read.add(match.group(1) + (match.group(2) or ''))
+    unread = sorted((name for name, direction in ports.items()
+                     if direction == 'input' and name not in read), key=natural)
+    return ports, unread
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r'(\d+)', name)]
+
+
+def check_liberty(path, ports, unread):
+    pins = liberty.pins(liberty.cell(liberty.read(path), 'ntd'))
+    related = set()
+    timed = set()
+    for name, pin in pins.items():
+        for timing in pin.find('timing'):
+            timed.add(name)
+            related.update(timing.get('related_pin', '').split())
+    missing = sorted(set(ports) - set(pins), key=natural)
+    extra = sorted(set(pins) - set(ports), key=natural)
+    bare = sorted((name for name in ports if name in pins and name not in timed
+                   and name not in related and name not in unread), key=natural)
+    corner = os.path.basename(path)
+    verdict(f'{corner} pins', not missing and not extra,
+            f'{len(pins)} pins, {len(ports)} ports' +
+            (f'; missing {" ".join(missing[:5])}' if missing else '') +
+            (f'; extra {" ".join(extra[:5])}' if extra else ''))
+    verdict(f'{corner} arcs', not bare,
+            f'{len([name for name in ports if name in timed or name in related])} ports with an arc or check, '
+            f'{len(unread)} unread inputs without' + (f'; none on {" ".join(bare[:8])}' if bare else ''))
+
+
+def check_paths(paths):
+    for path in paths:
+        found = None
+        with open(path, 'rb') as handle:
+            for number, line in enumerate(handle, 1):
+                match = MACHINE_PATH.search(line)
+                if match:
+                    found = (number, line[max(0, match.start() - 20):match.end() + 30].decode(errors='replace'))
+                    break
+        verdict(f'{os.path.basename(path)} paths', found is None,
+                'no path of this machine' if found is None else f'line {found[0]}: {found[1].strip()}')
+
+
+def check_sdc(path, mode):
+    with open(path) as handle:
+        text = handle.read()
+    helper = re.search(r'^\s*source\s|\b(?:at_mean_arrival|mean_clock_arrival|sdc\.tcl)\b', text, re.M)
+    clocks = re.findall(r'^create_clock\s.*-period\s+([\d.]+)', text, re.M)
+    budgets = len(re.findall(r'^set_(?:input|output)_delay\s+[\d.]+\s', text, re.M))
+    verdict(f'{os.path.basename(path)} text', helper is None and len(clocks) == 2,
+            f'{mode}: clock periods {" ".join(clocks)} ps, {budgets} port delays in plain numbers' +
+            (f'; names {helper.group(0).strip()}' if helper else ''))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--netlist', required=True)
+    parser.add_argument('--lib', nargs='+', required=True)
+    parser.add_argument('--sdc', nargs='+', required=True, help='MODE=FILE')
+    parser.add_argument('--files', nargs='+', required=True, help='every hand-off file, for the path check')
+    options = parser.parse_args()
+
+    ports, unread = netlist_ports(options.netlist)
+    print(f'netlist: {len(ports)} port bits, unread inputs: {" ".join(unread)}')
+    for path in options.lib:
+        check_liberty(path, ports, unread)
+    for item in options.sdc:
+        mode, path = item.split('=', 1)
+        check_sdc(path, mode)
+    check_paths(options.files)
+
+    print(f'view check: {failures} failed')
+    return 1 if failures else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
