@@ -79,8 +79,8 @@ macro's origin is the southwest corner of the L. The technology LEF of the
 ASAP7 kit has its ``OVERLAP`` layer commented out, so the abstract cannot draw
 the L as an overlap polygon. The L is described by obstructions instead. Every
 layer from the implants up to M9 is obstructed over the L alone (two
-rectangles, less the lanes to the pins), and no layer has any shape in the
-notch. V9 and the Pad layer carry nothing. Tools that take the ``SIZE`` box as
+rectangles, less the lanes to the pins and the M9 straps), and no layer has
+any shape in the notch. V9 and the Pad layer carry nothing. Tools that take the ``SIZE`` box as
 the outline will see the texture filter unit overlapping the block, and that
 overlap must be allowed for the notch.
 
