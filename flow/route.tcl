@@ -36,7 +36,7 @@ set global_slack [list [sta::worst_slack -max -scene slow] [sta::total_negative_
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $global_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repaired.rpt
 

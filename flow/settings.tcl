@@ -125,7 +125,13 @@ set scan_band        10.0
 # Registers on port paths must lie within 30 ps of the mean arrival, so the
 # whole tree is held to that skew.
 set cts_max_skew       30
-set hold_margin        10
+
+# Hold margins of the stages on placement, global routes and extracted
+# wires. On global routes hold is mended only where it fails: a margin just
+# under zero keeps the repair from padding ends that already meet it, and
+# the slack kept on placement covers their loss to extracted wires.
+set hold_margin        7
+set global_hold_margin -0.01
 set routed_hold_margin 2
 
 # ----------------------------------------------------------------------------
