@@ -239,9 +239,10 @@ proc trace_clock_port {net} {
   return ""
 }
 
-# Repair may put buffers and inverters on a chain, which are passed.
+# Repair may put buffers and inverters on a chain, which are passed. Sizing
+# can pick the clock-class inverters (CKINVDC) for a scan link too.
 proc is_buffer {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(CK)?(BUF|INV)|^HB} [[$inst getMaster] getName]
 }
 
 # The flip-flop whose SI a net reaches
