@@ -120,5 +120,5 @@ if [ "$status" -eq 0 ] && [ "$verdict" = PASS ]; then
   exit 0
 fi
 echo "FAIL mutant_proof/$mutant: proof ended ${verdict:-without a verdict} (exit $status), see $work/sby.log"
-grep -m3 -i 'assert.*failed\|counterexample\|trace' "$work/sby.log" || true
+grep -E 'summary: +(failed assertion|counterexample trace)' "$work/sby.log" || true
 exit 1
