@@ -1,7 +1,8 @@
 # ============================================================================
 # checks.mk : the project's own checks of layout, scan and reset
 # ============================================================================
-.PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew scan-sim xcheck
+.PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew scan-sim xcheck \
+        worst-paths mutant-proof
 
 # ----------------------------------------------------------------------------
 # Layout under check and kit views
@@ -77,3 +78,28 @@ scan-sim:
 
 xcheck:
 	scripts/xcheck_sim.sh $(CHECK_DIR)/xcheck
+
+# ----------------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------------
+# Worst paths of the final layout by group, setup at SS and hold at FF, in
+# one session a corner on the extracted SPEF
+WORST_DEF  ?= $(BUILD)/final.def
+WORST_SPEF ?= $(BUILD)/views/ntd.spef
+WORST_SDC  ?= constraints/ntd_func.sdc
+
+worst_paths = DEF=$(WORST_DEF) LEFS="$(CHECK_LEFS)" SPEF=$(WORST_SPEF) SDC=$(WORST_SDC) \
+              CORNER=$(1) LIBS="$(strip $(call corner_libs,$(1)))" REPORT=$(CHECK_DIR)/worst_paths_$(1).rpt \
+              $(openroad_run) scripts/report_worst_paths.tcl
+
+worst-paths:
+	@mkdir -p $(CHECK_DIR)
+	@echo "worst paths at SS and FF of $(WORST_DEF)"
+	@$(call worst_paths,SS)
+	@$(call worst_paths,FF)
+
+# Equivalence of one activation mutant with the RTL, on the module alone
+MUTANT ?= select_low
+
+mutant-proof:
+	tools/mutant_proof.sh $(MUTANT) $(CHECK_DIR)/mutant_proof/$(MUTANT)
