@@ -46,12 +46,11 @@ foreach file [concat $lef_list $lib_list [list $def_file $spef $sdc]] {
 set corner_files 0
 foreach lib $lib_list {
   set tail [file tail $lib]
-  if {[string match fakeram* $tail]} {
-  } elseif {[string match *_${corner}_* $tail]} {
-    incr corner_files
-  } else {
+  if {[string match fakeram* $tail]} continue
+  if {![string match *_${corner}_* $tail]} {
     fail "Liberty file $tail is not of corner $corner"
   }
+  incr corner_files
 }
 if {$corner_files == 0} {
   fail "no Liberty file of corner $corner"
@@ -279,7 +278,7 @@ if {$check eq "setup"} {
   set found {}
   set all_lanes {}
   foreach lane $lane_names {
-    set outside [concat $other_from]
+    set outside $other_from
     foreach other $lane_names {
       if {$other != $lane} {
         lappend outside {*}$lane_from($other)
