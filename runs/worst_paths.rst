@@ -15,7 +15,7 @@ propagated clocks, and the extracted SPEF of the final stage
 (``build/ntd/views/ntd.spef``). Setup is timed at SS and hold at FF, with each
 corner's own Liberty files and the SRAMs' typical view. The run recorded here
 is on the layout of commit 3445458 (runs 6 and 7), with the script of commit
-32a330d. ``WORST_DEF`` and ``WORST_SPEF`` point it at another layout.
+32a330d, and commit afdca09 gave the same report. ``WORST_DEF`` and ``WORST_SPEF`` point it at another layout.
 
 Each group keeps the worst path of each endpoint and then its five worst
 endpoints. The groups are defined in the following table.
