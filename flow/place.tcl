@@ -13,6 +13,36 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Channel mouths
+# ----------------------------------------------------------------------------
+# The placer packs the codebook capture and landing registers into the pin
+# channels of the south macro row and just above them, where the crossbar's
+# wires then crowd M2. A soft blockage keeps the global placer off the
+# mouth of every channel between two macros of that row. It is soft because
+# the taps stand in it, and repair may still put buffers there.
+set south_row {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] == [[$block getCoreArea] yMin]} {
+    lappend south_row [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+}
+set south_row [lsort -integer -index 0 $south_row]
+set margin [expr {round($mouth_margin * $dbu)}]
+set depth  [expr {round($mouth_depth * $dbu)}]
+foreach west [lrange $south_row 0 end-1] east [lrange $south_row 1 end] {
+  lassign $west - channel_x0 top
+  set channel_x1 [lindex $east 0]
+  if {$channel_x1 - $channel_x0 > round(($pin_channel + 1.0) * $dbu)} continue
+  set blockage [odb::dbBlockage_create $block [expr {$channel_x0 - $margin}] $top \
+                  [expr {$channel_x1 + $margin}] [expr {$top + $depth}]]
+  $blockage setSoft
+}
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
@@ -45,8 +75,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 
-set db    [ord::get_db]
-set block [ord::get_db_block]
+set db [ord::get_db]
 
 proc box_area {box} {
   global block

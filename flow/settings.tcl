@@ -123,6 +123,10 @@ set place_density    0.72
 set core_chains      7
 set scan_band        10.0
 
+# Soft blockage over each codebook channel's mouth
+set mouth_margin     5.0
+set mouth_depth      20.0
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
