@@ -1,7 +1,7 @@
 # ============================================================================
 # checks.mk : the project's own checks of layout, scan and reset
 # ============================================================================
-.PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew scan-sim xcheck
+.PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew scan-sim xcheck unit-map
 
 # ----------------------------------------------------------------------------
 # Layout under check and kit views
@@ -77,3 +77,15 @@ scan-sim:
 
 xcheck:
 	scripts/xcheck_sim.sh $(CHECK_DIR)/xcheck
+
+# ----------------------------------------------------------------------------
+# Placement of the units
+# ----------------------------------------------------------------------------
+# Picture for the plan and a table of each unit's box and centre, from the
+# final layout unless UNIT_DEF names another
+UNIT_DEF   ?= $(BUILD)/final.def
+UNIT_TABLE ?= $(BUILD)/reports/units.rst
+
+unit-map:
+	python3 scripts/unit_map.py --def $(UNIT_DEF) --lef $(CHECK_LEFS) --png doc/units.png \
+	  --table $(UNIT_TABLE) --width $(PICTURE_WIDTH)
