@@ -20,6 +20,7 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 5      c1b8924     5      sign-off   +10.4     0         +5.1 ps   0          0      12,211      signoff_run.rst
 6      b87d08c     5      sign-off   +15.1     0         +11.4 ps  0          0      11,812      scan_hold.rst
 7      3445458     5      sign-off   +15.1     0         +11.4 ps  0          0      11,812      clean_signoff.rst
+8      e3a97c7     5      routing    +8.6      0         +10.6 ps  0          0      11,801      placement.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -38,3 +39,7 @@ at FF, 48.7 mW, 0.71% IR drop and 65.1% L utilization.
 Run 7 was ``make signoff`` from a clean checkout, which rebuilt the same layout
 and gave SIGNOFF PASS with the record compared, and passed the project's own
 checks.
+Run 8 froze the outline and put soft blockages over the codebook channel
+mouths. Its slack and hold are the flow's own, on its extraction, since only
+the sign-off command's placement and routing checks ran on it (both passed).
+Its DRC figure counts the router's violations alone.
