@@ -65,7 +65,7 @@ foreach corner {slow fast} {
                   [sta::worst_slack -min -scene $corner]]
 }
 puts $report ""
-clock_report $report
+clock_report $report free
 close $report
 
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $build/reports/cts_paths.rpt
