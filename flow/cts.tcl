@@ -9,6 +9,7 @@ read_libs {slow fast}
 read_db $build/place.odb
 read_sdc constraints/ntd_func.sdc
 source $platform/setRC.tcl
+set_wire_rc -clock -layers $clock_wire_layers
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
@@ -27,7 +28,55 @@ free_scan_enable
 # of the register tree, and the tree builder balances the gate's one SRAM
 # against the registers. Taking the SRAM pins off the tree and back on
 # after it, as a macro tree would need, clocked them 170 to 330 ps late.
-clock_tree_synthesis -max_skew $cts_max_skew -no_gate_clones
+clock_tree_synthesis -max_skew $cts_max_skew -no_gate_clones \
+                     -buf_list $cts_buffers -root_buf $cts_root_buffer \
+                     -max_slew $cts_leaf_slew -distance_between_buffers $cts_buffer_distance \
+                     -apply_ndr none
+
+# ----------------------------------------------------------------------------
+# Trunk rule
+# ----------------------------------------------------------------------------
+# A trunk net is a clock net whose every load is a tree buffer. The nets are
+# found from the clock ports down through buffers and clock gates.
+proc clock_trunk_nets {} {
+  set block [ord::get_db_block]
+  set nets  [lmap port {clk_core clk_fill} {[$block findBTerm $port] getNet}]
+  set trunk {}
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads 0
+    set buffer_loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      incr loads
+      set is_buffer [expr {[string match BUF* $master] || [string match INV* $master]}]
+      if {$is_buffer} {
+        incr buffer_loads
+      }
+      if {$is_buffer || [string match ICG* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+    if {$loads > 0 && $loads == $buffer_loads} {
+      lappend trunk $net
+    }
+  }
+  return $trunk
+}
+
+create_ndr -name clock_trunk -width [list $trunk_rule_layers $trunk_scale] \
+                             -spacing [list $trunk_rule_layers $trunk_scale]
+set trunk_nets [clock_trunk_nets]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
 
 # ----------------------------------------------------------------------------
 # Port budgets from the tree
@@ -66,6 +115,7 @@ foreach corner {slow fast} {
 }
 puts $report ""
 clock_report $report free
+puts $report [format "%-22s %6d" "trunk nets, own rule" [llength $trunk_nets]]
 close $report
 
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $build/reports/cts_paths.rpt
