@@ -63,6 +63,24 @@ nets, and gave the largest step. Trial 7 left only 2.7 ps of setup, on a path
 inside the address unit, and trial 10 took back the larger buffers for the
 trunk with the same 40 um limit.
 
+Trials 11 and 12 each took one setting of trial 10 back, on a copy of its
+build folder. They are compared in the following table.
+
+=====  ==============================================  ========  =========  ========  ========  ========
+Trial  Change from trial 10                            Slew SS   Insertion  Setup SS  Hold FF   Hold
+                                                       (ps)      SS (ps)    (ps)      (ps)      buffers
+=====  ==============================================  ========  =========  ========  ========  ========
+10     none                                            42.4      374.8      +13.5     +9.3      1,511
+11     the builder's own rule in place of the trunk    42.4      372.1      +11.5     +9.5      1,982
+       rule
+12     trunk on M4 to M7, with the platform's clock    43.0      426.1      +12.7     +4.3      1,561
+       wire estimate of 51 ohm/um
+=====  ==============================================  ========  =========  ========  ========  ========
+
+With at most 40 um between tree cells the trunk rule no longer moves the worst
+slew. The trunk layers and the wire estimate together saved 51 ps of insertion
+delay at SS and 5 ps of skew (22.6 against 27.8 ps).
+
 Trial 10 is the flow of commit 5f785d1. Its settings stand in the layout
 settings, section Clock tree and repair, and in the plan, section Clock
 distribution. The routed trunk carries the rule on 656 nets.
@@ -137,6 +155,6 @@ cells took the path depth of clk_core from 9 to 11 levels down to 7 to 8, and
 the 40 um limit took it to 12 to 14. Measuring the clock-network slew adds
 about a minute to each of the clock tree and final stages.
 
-No whole sign-off run and no equivalence check of the new netlist were made on
-this layout. The trunk rule and layers were not tried alone on the final
-settings, so their own share of the gain is not known.
+The equivalence check proved the final netlist of the new layout equal to the
+RTL (``make equiv``). No whole sign-off run was made on it, so the sign-off
+figures of the README's table still stand for the signed-off layout.
