@@ -124,27 +124,29 @@ set scan_band        10.0
 # ----------------------------------------------------------------------------
 # Registers on port paths must lie within 30 ps of the mean arrival, so the
 # whole tree is held to that skew.
-set cts_max_skew       30
+set cts_max_skew         30
 
 # Tree cells
-set cts_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
-                        BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+                          BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # The root cell also heads each gated branch behind an ICGx1. A BUFx24 there
 # (2.3 fF of input) gave the gate output a slew of 55 ps at SS.
-set cts_root_buffer    BUFx12_ASAP7_75t_L
+set cts_root_buffer      BUFx12_ASAP7_75t_L
 
 # Leaf slew aim and the longest wire between tree cells, so that the
 # clock-pin slew stays near 45 ps at SS against the 60 ps limit
-set cts_leaf_slew      36
-set cts_buffer_distance 40
+set cts_leaf_slew        36
+set cts_buffer_distance  40
 
 # Trunk wires: estimated on M6 and M5, routed at double width and spacing
-set clock_wire_layers  {M6 M5}
-set trunk_rule_layers  M5:M7
-set trunk_scale        *2
-set hold_margin        10
-set routed_hold_margin 2
+set clock_wire_layers    {M6 M5}
+set trunk_rule_layers    M5:M7
+set trunk_scale          *2
+
+# Hold repair
+set hold_margin          10
+set routed_hold_margin   2
 
 # ----------------------------------------------------------------------------
 # Routing and fill
