@@ -71,9 +71,24 @@ proc clock_trunk_nets {} {
   return $trunk
 }
 
+# A clock gate's output keeps the default rule. The gates are ICGx1, and the
+# double-width wire from one to the head buffer of its branch gave that
+# buffer's input the worst clock slew of the block (54.8 ps at SS).
+proc driven_by_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 create_ndr -name clock_trunk -width [list $trunk_rule_layers $trunk_scale] \
                              -spacing [list $trunk_rule_layers $trunk_scale]
-set trunk_nets [clock_trunk_nets]
+set trunk_nets [lmap net [clock_trunk_nets] {
+  if {[driven_by_gate $net]} continue
+  set net
+}]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
