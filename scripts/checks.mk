@@ -1,7 +1,8 @@
 # ============================================================================
 # checks.mk : the project's own checks of layout, scan and reset
 # ============================================================================
-.PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew scan-sim xcheck
+.PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew scan-sim xcheck \
+        report-scan-enable
 
 # ----------------------------------------------------------------------------
 # Layout under check and kit views
@@ -77,3 +78,17 @@ scan-sim:
 
 xcheck:
 	scripts/xcheck_sim.sh $(CHECK_DIR)/xcheck
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Delay, slew and slack of the scan-enable tree in the shift mode at SS and
+# FF. It fails only where the tree, its loads or a corner's figures are
+# missing, since sign-off judges the slack.
+report-scan-enable: export LIBS_SS = $(strip $(call corner_libs,SS))
+report-scan-enable: export LIBS_FF = $(strip $(call corner_libs,FF))
+report-scan-enable:
+	@mkdir -p $(CHECK_DIR)
+	$(check_env) SDC=constraints/ntd_shift.sdc CORNERS="SS FF" REPORT=$(CHECK_DIR)/scan_enable.rpt \
+	  RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl $(if $(CHECK_SPEF),SPEF=$(CHECK_SPEF)) \
+	  $(openroad_run) scripts/report_scan_enable.tcl
