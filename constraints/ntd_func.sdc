@@ -36,3 +36,15 @@ set_input_delay  {*}$fill_outside -max 625 $fill_inputs
 set_input_delay  {*}$fill_outside -min 0   $fill_inputs
 set_output_delay {*}$fill_outside -max 625 $fill_outputs
 set_output_delay {*}$fill_outside -min 0   $fill_outputs
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+# With scan_en at 0 no flip-flop selects its scan input, and scan_out only
+# follows the last flip-flop of each chain, which nothing outside reads in
+# this mode. The chains are timed against the tester in the shift mode, so
+# here each port keeps a bound of one core period and no hold check.
+set_max_delay -ignore_clock_latency -from $scan_inputs  680
+set_max_delay -ignore_clock_latency -to   $scan_outputs 680
+set_false_path -hold -from $scan_inputs
+set_false_path -hold -to   $scan_outputs

@@ -15,9 +15,9 @@ set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_fill}]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Every flip-flop takes its scan input, and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
-
+# scan_en carries no case analysis here. It is timed as data to the SE pin of
+# every flip-flop and the test enable of every clock gate, because the tester
+# changes it between the last shift and the capture.
 source constraints/ntd_common.tcl
 
 # ----------------------------------------------------------------------------
@@ -32,3 +32,39 @@ set_max_delay -ignore_clock_latency -from $functional_inputs  680
 set_max_delay -ignore_clock_latency -to   $functional_outputs 680
 set_false_path -hold -from $functional_inputs
 set_false_path -hold -to   $functional_outputs
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Chains 0 to 6 shift on clk_core and chain 7 on clk_fill. The 2,000 ps
+# budget of each port is the chip's scan route at 200 MHz (tester, pad and
+# the route across the GPU die). A minimum of 0 lets the data change as the
+# clock reaches the registers, so the first and last link of every chain
+# are checked for hold.
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set fill_scan_input   [get_ports {scan_in[7]}]
+set fill_scan_output  [get_ports {scan_out[7]}]
+
+set_input_delay  {*}$core_outside -max 2000 $core_scan_inputs
+set_input_delay  {*}$core_outside -min 0    $core_scan_inputs
+set_output_delay {*}$core_outside -max 2000 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0    $core_scan_outputs
+
+set_input_delay  {*}$fill_outside -max 2000 $fill_scan_input
+set_input_delay  {*}$fill_outside -min 0    $fill_scan_input
+set_output_delay {*}$fill_outside -max 2000 $fill_scan_output
+set_output_delay {*}$fill_outside -min 0    $fill_scan_output
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# scan_en reaches both domains, so it is given the same budget against each
+# clock. Both clocks run at the shift period, and a register is also timed
+# for setup against the other clock's budget, as an ordinary path. Its hold
+# there is cut with the rest of the crossing.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_outside -max 2000 $scan_enable
+set_input_delay {*}$core_outside -min 0    $scan_enable
+set_input_delay {*}$fill_outside -max 2000 -add_delay $scan_enable
+set_input_delay {*}$fill_outside -min 0    -add_delay $scan_enable
