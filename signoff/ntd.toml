@@ -46,6 +46,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched in layout"
 
+# Budget of the chip's scan route at 200 MHz (design plan, section 10)
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # ----------------------------------------------------------------------------
 # Unread inputs
 # ----------------------------------------------------------------------------
