@@ -1,5 +1,5 @@
 # ============================================================================
-# ntd_common.tcl : derates, loads, resets and crossings of both modes
+# ntd_common.tcl : derates, loads and resets of both modes
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -54,20 +54,3 @@ set fill_outside [at_mean_arrival clk_fill]
 # to a clock, and has no hold check.
 set_max_delay -ignore_clock_latency -from $reset_inputs 680
 set_false_path -hold -from $reset_inputs
-
-# ----------------------------------------------------------------------------
-# Fill crossing
-# ----------------------------------------------------------------------------
-# clk_core and clk_fill are asynchronous. Every path between them ends at a
-# synchronizer, or at FIFO data that a synchronized Gray pointer qualifies, so
-# both directions are bounded by one core period, which holds the skew of the
-# pointer bits within one sampling edge. Hold between them has no meaning.
-# The bounds start at the registers, so that scan_en, which the shift mode
-# times against both clocks, keeps its setup check at the other domain's
-# registers. Its hold there is cut with the rest of the crossing.
-set core_registers [all_registers -clock clk_core]
-set fill_registers [all_registers -clock clk_fill]
-set_max_delay -ignore_clock_latency -from $fill_registers -to [get_clocks clk_core] 680
-set_max_delay -ignore_clock_latency -from $core_registers -to [get_clocks clk_fill] 680
-set_false_path -hold -from [get_clocks clk_fill] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fill]

@@ -38,6 +38,18 @@ set_output_delay {*}$fill_outside -max 625 $fill_outputs
 set_output_delay {*}$fill_outside -min 0   $fill_outputs
 
 # ----------------------------------------------------------------------------
+# Fill crossing
+# ----------------------------------------------------------------------------
+# clk_core and clk_fill are asynchronous. Every path between them ends at a
+# synchronizer, or at FIFO data that a synchronized Gray pointer qualifies, so
+# both directions are bounded by one core period, which holds the skew of the
+# pointer bits within one sampling edge. Hold between them has no meaning.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_fill] -to [get_clocks clk_core] 680
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fill] 680
+set_false_path -hold -from [get_clocks clk_fill] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fill]
+
+# ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
 # With scan_en at 0 no flip-flop selects its scan input, and scan_out only

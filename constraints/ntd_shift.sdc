@@ -34,6 +34,21 @@ set_false_path -hold -from $functional_inputs
 set_false_path -hold -to   $functional_outputs
 
 # ----------------------------------------------------------------------------
+# Fill crossing
+# ----------------------------------------------------------------------------
+# The crossing is that of the func mode, bounded by one core period with no
+# hold check. Here the bounds start at the registers of each domain, which
+# launch every real crossing, so that scan_en, timed against both clocks,
+# keeps its setup check at the other domain's registers. Its hold there is
+# cut with the rest of the crossing.
+set core_registers [all_registers -clock clk_core]
+set fill_registers [all_registers -clock clk_fill]
+set_max_delay -ignore_clock_latency -from $fill_registers -to [get_clocks clk_core] 680
+set_max_delay -ignore_clock_latency -from $core_registers -to [get_clocks clk_fill] 680
+set_false_path -hold -from [get_clocks clk_fill] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fill]
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # Chains 0 to 6 shift on clk_core and chain 7 on clk_fill. The 2,000 ps
