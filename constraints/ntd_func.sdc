@@ -36,3 +36,27 @@ set_input_delay  {*}$fill_outside -max 625 $fill_inputs
 set_input_delay  {*}$fill_outside -min 0   $fill_inputs
 set_output_delay {*}$fill_outside -max 625 $fill_outputs
 set_output_delay {*}$fill_outside -min 0   $fill_outputs
+
+# ----------------------------------------------------------------------------
+# Fill crossing
+# ----------------------------------------------------------------------------
+# clk_core and clk_fill are asynchronous. Every path between them ends at a
+# synchronizer, or at FIFO data that a synchronized Gray pointer qualifies, so
+# both directions are bounded by one core period, which holds the skew of the
+# pointer bits within one sampling edge. Hold between them has no meaning.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_fill] -to [get_clocks clk_core] 680
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fill] 680
+set_false_path -hold -from [get_clocks clk_fill] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fill]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+# With scan_en at 0 no flip-flop selects its scan input, and scan_out only
+# follows the last flip-flop of each chain, which nothing outside reads in
+# this mode. The chains are timed against the tester in the shift mode, so
+# here each port keeps a bound of one core period and no hold check.
+set_max_delay -ignore_clock_latency -from $scan_inputs  680
+set_max_delay -ignore_clock_latency -to   $scan_outputs 680
+set_false_path -hold -from $scan_inputs
+set_false_path -hold -to   $scan_outputs
