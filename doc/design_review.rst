@@ -113,8 +113,9 @@ The findings are given in the following table.
      - The unit estimates sum to 50,600 cells with four lanes, 37% under the
        expected 80,000, so the sizing rule selects five lanes while the outline
        assumes four.
-     - The first synthesis sets ``LANES``, the outline is computed from the
-       synthesized area, and five lanes split three to two between the arms.
+     - The first synthesis sets ``LANES``, the outline was computed from the
+       synthesized area and is fixed since the RTL freeze, and five lanes split
+       three to two between the arms.
      - floorplan check
    * - DR-12
      - high
