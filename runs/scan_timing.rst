@@ -27,7 +27,7 @@ against the clock of their chain (``clk_core`` for chains 0 to 6, ``clk_fill``
 for chain 7). The budget is the chip's scan route, derived in the design plan,
 section 10. The func mode keeps ``scan_en`` at 0 and the bound of one core
 period on the scan ports, which moved from the common constraints into the
-func mode's own. The sign-off configuration holds the SDC to the new budget
+func mode's own, as did the crossing. The sign-off configuration holds the SDC to the new budget
 through a port entry for ``scan_*`` in the shift mode.
 
 With two clocks on ``scan_en``, its launch against one clock also reaches the
@@ -36,10 +36,13 @@ applied. Three forms of an exception for these paths failed in sign-off. A false
 path through the port removed the bound, which the crossing check failed, and
 the exception check found that it matched no path. A bound of one shift period,
 through the port and then through the pins that the port drives, passed the
-crossing check, but the exception check again found no path. The crossing
-bounds now start at the registers of each domain, which launch every real
-crossing, so ``scan_en`` is timed for setup at the other domain's registers as
-an ordinary path and needs no exception. Its hold there stays cut by the
+crossing check, but the exception check again found no path. In the shift mode
+the crossing bounds now start at the registers of each domain, which launch
+every real crossing, so ``scan_en`` is timed for setup at the other domain's
+registers as an ordinary path and needs no exception. The func mode keeps the
+bounds on the clocks. With the bounds on registers there too, synthesis gave
+61,453 cells and a worst slack of -108.6 ps in place of 60,200 cells and
+-83.6 ps, and with them on the clocks its netlist equals that of run 7. Its hold there stays cut by the
 crossing's false path, because against the earlier ``clk_fill`` budget the
 ``clk_core`` registers missed hold by up to 210 ps at SS. The tester is assumed
 to hold ``scan_en`` until both clocks have reached their registers.
@@ -52,7 +55,8 @@ and views, as copied into the build folder) with ``signoff run signoff/ntd.toml
 --only slack,constrained,exceptions,sdc,clocks,electrical -j 4 --out
 build/signoff/scan_slack``. The exceptions, clocks, sdc and constrained checks
 passed. The slack check failed on hold in the shift mode at SS, TT and FF, and
-the electrical check on the ``scan_en`` port. The func mode's figures are those
+the electrical check on the ``scan_en`` port, both as listed in the pending
+list, so the run ended SIGNOFF PARTIAL with these two open. The func mode's figures are those
 of run 7 (setup +15.1 ps at SS, hold +11.4 ps at FF). The worst slack of each
 port group in the shift mode is given in the following table. Before the change
 the figures are those of run 7, when setup was the bound of one core period and
@@ -77,10 +81,11 @@ Port group              Corner  Setup (ps)            Hold (ps)
 ======================  ======  ====================  ====================
 
 The worst setup of ``scan_en`` at SS is a ``clk_fill`` register timed against
-the ``clk_core`` budget. The run counted 15 exceptions (16 before), which cover
-17,147 endpoints (1,176 before), and 81,461 timed endpoints (65,458 before).
-The growth is the SE pins and gate enables that are now timed, and their hold
-against the other clock, which the crossing cuts.
+the ``clk_core`` budget. The run counted 19 exceptions (16 before), since each
+mode now has its own four crossing lines and the shift mode no longer holds
+``scan_en``. They cover 17,147 endpoints (1,176 before), of 81,461 timed
+endpoints (65,458 before). The growth is the SE pins and gate enables that are
+now timed, and their hold against the other clock, which the crossing cuts.
 
 The hold misses are listed in the following table. Every chain's first link
 misses at SS, as do the two SE pins that the ``scan_en`` port drives directly.
@@ -154,7 +159,8 @@ The ten hold misses are left to the ECO stage that reads both modes'
 constraints. Until then sign-off fails on hold in the shift mode at SS, TT and
 FF, and on ``scan_en``, which meets logic with no buffer. Both stand in the
 pending list. The record check was not run, and its exception, endpoint and
-hold figures will differ from those of run 7. The whole sign-off and the flow
-were not run with the new constraints. The early run that CI makes on the
-placed layout (``signoff run signoff/ntd.toml --early build/ntd/place.def``)
-passed its exceptions, sdc and constrained checks.
+hold figures will differ from those of run 7. The whole sign-off was not run.
+Of the flow, only synthesis was run with the new constraints, and its netlist
+equals that of run 7. The early run that CI makes on the placed layout
+(``signoff run signoff/ntd.toml --early build/ntd/place.def``) passed its
+exceptions, sdc and constrained checks.
