@@ -87,6 +87,12 @@ from   = ["u_fill_cdc.g_entry[*].entry_q"]
 to     = ["u_fill_cdc.out_q"]
 reason = "FIFO words are written in the fill domain and read in the core domain only after the synchronized write pointer shows them written"
 
+[[crossing]]
+scheme = "static"
+modes  = ["shift"]
+from   = ["req_valid", "req_data[*]", "ret_ready", "fill_tvalid", "fill_tlast", "fill_tdata[*]"]
+reason = "while the chains shift the tester holds the request, return and fill inputs still, and no transfer takes place, so in the shift mode they carry no clock and are bounded by one core period (constraints of the shift mode); the func mode times them against their clocks"
+
 # ----------------------------------------------------------------------------
 # Coverage exclusions
 # ----------------------------------------------------------------------------
