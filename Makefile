@@ -65,10 +65,13 @@ early: $(BUILD)/place.def
 	signoff run signoff/ntd.toml --early $(BUILD)/place.def
 
 # Whole sign-off of the final layout, then the project's own checks on it.
-# Both run, and either failing fails the target.
+# Both run, and either failing fails the target. SIGNOFF_ARGS=--release
+# adds the release bars.
+SIGNOFF_ARGS ?=
+
 signoff: gds views
 	@status=0; \
-	signoff run signoff/ntd.toml -j $(THREADS) || status=1; \
+	signoff run signoff/ntd.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_DEF=$(BUILD)/final.def \
 	  CHECK_SPEF=$(BUILD)/views/ntd.spef || status=1; \
 	exit $$status
