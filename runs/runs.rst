@@ -21,6 +21,9 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 6      b87d08c     5      sign-off   +15.1     0         +11.4 ps  0          0      11,812      scan_hold.rst
 7      3445458     5      sign-off   +15.1     0         +11.4 ps  0          0      11,812      clean_signoff.rst
 8      e3a97c7     5      routing    +8.6      0         +10.6 ps  0          0      11,801      placement.rst
+9      5576321     5      final      +13.5     0         +9.3 ps   0          0      11,693      clock_tree.rst
+10     ddcb9ae     5      final      +15.0     0         +3.6 ps   0          0      11,694      hold_margin.rst
+11     950aa0c     5      sign-off   +14.5     0         +8.6 ps   0          0      11,696      closure_signoff.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -43,3 +46,11 @@ Run 8 froze the outline and put soft blockages over the codebook channel
 mouths. Its slack and hold are the flow's own, on its extraction, since only
 the sign-off command's placement and routing checks ran on it (both passed).
 Its DRC figure counts the router's violations alone.
+Runs 9 and 10 ran at 4 threads on their own branches. Run 9 built the clock
+trees to the plan of section 9 and gives the flow's own slack. Run 10 set the
+hold margins from the measured error of global routes and gives the sign-off
+command's slack check alone (``--only slack``). Run 11 joined the outline,
+channel blockages, clock trees, hold margins, ECO stage and the shift mode's
+scan-port timing at 8 threads, and gave every check of the whole sign-off but
+the crossings, which a configuration entry then mended without a layout change.
+
