@@ -72,8 +72,8 @@ L utilization, final layout              65.1%             64.8%
 SLVT share                               17.2%             18.8%
 power on the workload                    48.7 mW           49.2 mW
 static drop, VDD                         0.71%             0.95%
-GR edges over derated capacity           2 (codebook row)  4 and 3 (trunk,
-                                                           notch corner)
+GR edges over derated capacity           2 (codebook row)  3 (weight SRAM
+                                                           pins)
 router violations, DRC, LVS              0, 0, clean       0, 0, clean
 =======================================  ================  ================
 
