@@ -158,3 +158,32 @@ about a minute to each of the clock tree and final stages.
 The equivalence check proved the final netlist of the new layout equal to the
 RTL (``make equiv``). No whole sign-off run was made on it, so the sign-off
 figures of the README's table still stand for the signed-off layout.
+
+5 On the joined layout
+======================
+
+In the joined layout of run 11 (8 threads, with the placement blockages, hold
+margins, ECO stage and scan-port timing), the trunk rule also covered each
+clock gate's output, and the ICGx1 of the weight SRAM's pin-data registers
+then gave the head buffer of its branch 54.8 ps at SS. Commit 049214e keeps a
+gate's output on the default rule (243 nets), and the same pin then read 45.3
+ps. The final layout of run 11 gives the following figures, from the final
+stage's clock report and the project's clock-slew check.
+
+=============================================  ==============  ==============
+Figure                                         SS              FF
+=============================================  ==============  ==============
+clk_core insertion, mean (ps)                  391.4           231.1
+clk_core spread of arrivals (ps)               24.6            19.3
+clk_core port registers from the mean (ps)     9.7             9.5
+clk_fill insertion, mean (ps)                  248.0           146.8
+clk_fill spread of arrivals (ps)               5.7             7.1
+worst clock-pin slew, clk_core, func/shift     49.4 / 49.4     39.9 / 39.9
+worst clock-pin slew, clk_fill, func/shift     34.8 / 34.8     19.4 / 19.4
+=============================================  ==============  ==============
+
+The worst clock-pin slew of clk_core lies at the clock pin of a hidden-layer
+clock gate in lane 1 at both corners, against 42.3 ps on the branch of run 9,
+so the tree keeps 10.6 ps of the 60 ps limit at SS. The sign-off command's
+clocks check gave 7.6 ps of port-register skew at SS and 22.7 ps of clock skew.
+
