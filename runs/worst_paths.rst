@@ -14,7 +14,7 @@ way sign-off reads it: the func constraints with ``::clock_tree_built`` set,
 propagated clocks, and the extracted SPEF of the final stage
 (``build/ntd/views/ntd.spef``). Setup is timed at SS and hold at FF, with each
 corner's own Liberty files and the SRAMs' typical view. The run recorded here
-is on the final layout of commit 78860d5, built by the flow at 8 threads, with
+is on the final layout of commit 78860d5 (runs table, run 11), built at 8 threads, with
 the script of commit afdca09, unchanged since. ``WORST_DEF`` and ``WORST_SPEF``
 point it at another layout.
 
