@@ -15,10 +15,14 @@ request and return ports face it across the notch's horizontal edge. The block
 runs ``clk_core`` at 1.47 GHz and ``clk_fill`` at 800 MHz, asynchronous to each
 other, and has full scan in eight chains. The GPU carries twelve instances.
 
-The figures in these notes are those of the layout of commit 3445458, which
-sign-off run 7 passed. Each names the run or the command that gave it. Figures
-through the SRAMs (timing, power and IR drop) are estimates, because the macros
-have a typical view only.
+The figures in these notes are those of the final layout of commit 78860d5.
+Each names the run or the report that gave it. The whole sign-off ran on this
+layout with ``--record`` (the closure sign-off run, commit 78860d5) and failed
+only its crossing check, on functional inputs that the shift mode bounds with
+no clock. A configuration entry then listed them as static in that mode, and
+the crossing check, run again alone, passed. The layout was not changed.
+Figures through the SRAMs (timing, power and IR drop) are estimates, because
+the macros have a typical view only.
 
 ``make handoff`` builds the views from the final database, checks them and
 links them into ``build/ntd/handoff/`` with a file of SHA-256 sums. The views
@@ -106,7 +110,9 @@ Only R0 was timed and checked.
 Signal pins are 0.024 um wide and 0.400 um deep, at a pitch of 0.192 um.
 Pins on a horizontal edge use M5 and pins on the west edge use M4. The groups
 are listed in the following table, with the span of their pin centres along
-the edge and the pins' extent across it, from the abstract.
+the edge and the pins' extent across it, from the abstract of the final
+layout. The outline, pins and macros have been frozen since the RTL freeze,
+and every position equals that of the layout of commit 3445458.
 
 ========================================  ==========  =====  ======================  ===================
 Pins, in order along the edge             Edge        Layer  Position (um)           Faces
@@ -149,7 +155,7 @@ following table.
 Net    Straps  West edges x (um)       Extent in y (um)
 =====  ======  ======================  ========================================
 VSS    14      2.996 to 144.436        2.151 to 168.489, west arm
-VSS    9       155.316 to 242.356      2.151 to 94.850, east arm
+VSS    9       155.316 to 242.356      2.120 to 94.850, east arm
 VDD    13      8.436 to 138.996        2.151 to 168.489, west arm
 VDD    10      149.876 to 247.796      2.151 to 94.850, east arm
 =====  ======  ======================  ========================================
@@ -167,20 +173,22 @@ The requirement allows 3% static drop on each rail. The levels share it,
 because their drops add. The block's own figures are given in the following
 table.
 
-==================================  ====================  =========================================
+==================================  ====================  ============================================
 Item                                Value                 Source
-==================================  ====================  =========================================
-static drop, VDD                    0.71% (4.98 mV)       sign-off run 7, as run 6
-static drop, VSS                    0.70% (4.92 mV)       sign-off run 7, as run 6
-left for the parent grid            2.29% of the supply   3% less the block's 0.71%
-power at the workload's activity    48.7 mW (TT)          sign-off run 7, as run 6
-of which SRAM macros                29.1 mW, estimate     sign-off run 7
-leakage                             2.5 mW (TT)           sign-off run 7
-==================================  ====================  =========================================
+==================================  ====================  ============================================
+static drop, VDD                    0.948% (6.64 mV)      closure sign-off run, commit 78860d5
+static drop, VSS                    0.758% (5.31 mV)      closure sign-off run, commit 78860d5
+left for the parent grid            2.05% of the supply   3% less the block's 0.948%
+power at the workload's activity    49.2 mW (TT)          closure sign-off run, commit 78860d5
+of which SRAM macros                29.1 mW, estimate     closure sign-off run, commit 78860d5
+of which clock                      5.4 mW (TT)           closure sign-off run, commit 78860d5
+leakage                             2.5 mW (TT)           closure sign-off run, commit 78860d5
+==================================  ====================  ============================================
 
 The block's drop was computed with every M9 strap held at the supply along its
 whole length. The parent's drop up to the straps therefore comes on top of it,
-and must stay within the remaining 2.29%. Every strap must be fed, because the
+and must stay within the remaining 2.05%. The worst VDD drop lies at the north
+edge of the west arm (x 39.1, y 167.1 um). Every strap must be fed, because the
 block's figure assumes all 23 of each net. The SRAM power rests on the
 estimates of the requirement (1.1, 0.7 and 1.8 mW per 256x64, 256x32 and
 256x128 macro) and on typical-only views, so the power and the drop are
@@ -195,31 +203,38 @@ must balance its own registers that talk to the block against the block's
 insertion delay. The insertion delays from the timing models are given in the
 following table, at a port slew of 20 ps (rising edge, from the model's
 ``min_clock_tree_path`` and ``max_clock_tree_path``), with the mean arrival
-at the registers from sign-off run 7.
+at the registers from the closure sign-off run, commit 78860d5. The mean is
+the same in both modes.
 
 ==========  ======  ===============  ===============  =====================
 Clock       Corner  Earliest (ps)    Latest (ps)      Mean at sign-off (ps)
 ==========  ======  ===============  ===============  =====================
-clk_core    SS      350.3            396.1            386.5
-clk_core    FF      191.1            220.3            210.7
-clk_fill    SS      224.7            245.2            239.2
-clk_fill    FF      126.0            138.4            132.1
+clk_core    SS      365.0            407.2            391.2
+clk_core    FF      215.1            243.1            231.6
+clk_fill    SS      236.4            253.3            247.2
+clk_fill    FF      141.7            153.5            146.6
 ==========  ======  ===============  ===============  =====================
 
 The earliest and latest figures carry the 5% derates of the constraints. The
-skew of the tree is 25.1 ps at sign-off, and the registers on port paths lie
-within 8.3 ps of the mean at SS (sign-off run 7, limit 34 ps). The parent
-balances against the mean, since the port budgets count from it.
+closure sign-off run gives a skew of 22.7 ps for the tree. In the func mode the
+registers on port paths lie within 7.6 ps of the mean at SS and 10.3 ps at FF
+(limit 34 ps on ``clk_core``). In the shift mode, where ``scan_en`` makes
+14,556 ``clk_core`` registers port registers, they lie within 12.5 ps (limit
+250 ps). The final report of the flow gives a skew of 24.6 ps at SS and 19.3 ps
+at FF on ``clk_core``, and 5.7 and 7.1 ps on ``clk_fill``, on its own
+extraction. The parent balances against the mean, since the port budgets count
+from it.
 
-The clock pins load the parent with 2.57 fF (``clk_core``) and 1.40 fF
-(``clk_fill``) at SS, and 3.00 and 1.61 fF at FF. Driven by
-``BUFx2_ASAP7_75t_R``, as the budgets assume, the ports see a slew of 24.8 ps
-(``clk_core``) and 16.4 ps (``clk_fill``) at SS, and 12.3 and 8.1 ps at FF (a
-timing session of the layout tool on the final database). The insertion delay
-grows by about 0.2 ps for each picosecond of port slew (58 ps from 0 to 320 ps
-at SS), so a slower parent clock must be timed with the model. Inside the block
-the clock-pin slew is at most 31.8 ps at TT (sign-off run 7) and 54.5 ps at SS
-(clock slew check, run 6), against 60 ps.
+The clock pins load the parent with 1.78 fF (``clk_core``) and 1.43 fF
+(``clk_fill``) at SS, and 2.01 and 1.66 fF at FF (timing models). Driven by
+``BUFx2_ASAP7_75t_R``, as the budgets assume, the ports see a rising slew of
+18.7 ps (``clk_core``) and 16.5 ps (``clk_fill``) at SS, and 9.2 and 8.2 ps at
+FF (timing reports of the closure sign-off run). The latest insertion delay
+grows by about 0.14 ps for each picosecond of port slew (45 ps from 0 to
+319 ps at SS), so a slower parent clock must be timed with the model. Inside
+the block the clock-pin slew is at most 25.3 ps at TT (closure sign-off run)
+and 49.5 ps at SS and 39.9 ps at FF (final report of the flow, at a clock
+gate's clock pin), against 60 ps.
 
 6 Timing
 ========
@@ -249,8 +264,9 @@ through at most one gate, and no input reaches an output in the same cycle.
 -------------------------------------
 
 The models' setup and clock-to-output figures at the ports were compared with
-the budgets and with the port slacks of sign-off run 7 (``make port-timing``
-with ``SIGNOFF_RUN`` naming that run's output). The model figure is the worst of
+the budgets and with the port slacks of the closure sign-off run, commit
+78860d5, by the port timing script with the arguments that ``make
+port-timing`` gives it. The model figure is the worst of
 the group at a clock slew of 20 ps, a data slew of 10 ps and the budget's
 load. The slack that the model gives is 390 ps (587 ps) less the mean arrival
 and the setup for an input, and 390 ps (587 ps) plus the mean arrival less the
@@ -260,16 +276,16 @@ table (picoseconds).
 ===============  ==============  ============  ==============  ==========
 Port             Model figure    Model slack   Sign-off slack  Difference
 ===============  ==============  ============  ==============  ==========
-``req_data``     setup -117.2    120.6         98.3            22.4
-``req_valid``    setup -61.8     65.2          37.1            28.1
-``ret_ready``    setup -126.0    129.5         94.4            35.1
-``req_ready``    output 635.0    141.5         129.7           11.7
-``ret_valid``    output 632.7    143.9         130.1           13.7
-``ret_data``     output 657.9    118.7         107.9           10.7
-``fill_tdata``   setup -65.0     412.8         392.3           20.5
-``fill_tvalid``  setup 6.6       341.2         320.5           20.7
-``fill_tlast``   setup -69.7     417.5         396.3           21.2
-``fill_tready``  output 454.2    372.0         366.2           5.8
+``req_data``     setup -136.6    135.5         109.4           26.1
+``req_valid``    setup -80.5     79.3          50.0            29.3
+``ret_ready``    setup -159.1    157.9         105.2           52.7
+``req_ready``    output 648.7    132.4         124.9           7.5
+``ret_valid``    output 646.7    134.5         124.3           10.1
+``ret_data``     output 566.1    215.0         213.5           1.5
+``fill_tdata``   setup -60.1     399.9         380.1           19.8
+``fill_tvalid``  setup -28.2     367.9         348.1           19.8
+``fill_tlast``   setup -63.1     402.9         382.9           20.0
+``fill_tready``  output 426.4    407.8         402.8           5.0
 ===============  ==============  ============  ==============  ==========
 
 The results at FF are given in the following table (picoseconds).
@@ -277,30 +293,33 @@ The results at FF are given in the following table (picoseconds).
 ===============  ==============  ============  ==============  ==========
 Port             Model figure    Model slack   Sign-off slack  Difference
 ===============  ==============  ============  ==============  ==========
-``req_data``     setup -67.3     246.7         237.5           9.2
-``req_valid``    setup -33.0     212.3         199.8           12.5
-``ret_ready``    setup -59.7     239.0         222.6           16.4
-``req_ready``    output 348.4    252.3         245.8           6.5
-``ret_valid``    output 344.3    256.3         248.8           7.6
-``ret_data``     output 334.5    266.2         260.7           5.5
-``fill_tdata``   setup -47.6     502.4         490.9           11.5
-``fill_tvalid``  setup -9.5      464.4         452.8           11.5
-``fill_tlast``   setup -50.0     504.9         493.2           11.7
-``fill_tready``  output 234.9    484.2         483.8           0.4
+``req_data``     setup -101.1    259.5         242.1           17.4
+``req_valid``    setup -60.9     219.3         202.2           17.1
+``ret_ready``    setup -101.1    259.5         232.7           26.8
+``req_ready``    output 377.3    244.3         241.0           3.3
+``ret_valid``    output 366.2    255.4         252.1           3.3
+``ret_data``     output 312.9    308.7         309.7           -1.0
+``fill_tdata``   setup -55.5     495.9         484.7           11.2
+``fill_tvalid``  setup -34.7     475.1         463.8           11.3
+``fill_tlast``   setup -57.4     497.8         486.4           11.3
+``fill_tready``  output 238.8    494.8         494.3           0.6
 ===============  ==============  ============  ==============  ==========
 
-The model is optimistic by 6 to 35 ps, for two reasons. First, sign-off counts
-an input budget from the late clock arrival at the reference register and an
-output budget from its early arrival, each 5% away from the mean, which is 19.3
-ps on ``clk_core`` and 12.0 ps on ``clk_fill`` at SS (10.5 and 6.6 ps at FF).
-The comparison counts from the mean. On the outputs, sign-off then gives part
-of this back as clock reconvergence pessimism, because the launching register
-and the reference register share the upper tree. Second, the model leaves out
-the input driver, which sign-off counts, and the model is read here at fixed
-slews. After the derate share the inputs keep 3 to 16 ps at SS and under 6 ps
-at FF. The largest is at ``ret_ready``, whose pin loads its driver with
-4.18 fF, against 0.81 fF at ``req_valid`` and 0.96 fF at the worst
-``req_data`` bit. How much of each remainder is the driver and how much the
+The model is optimistic by up to 53 ps at SS and 27 ps at FF. Only at
+``ret_data`` at FF is it pessimistic, by 1.0 ps. There are two reasons. First,
+sign-off counts an input budget from the late clock arrival at the reference
+register and an output budget from its early arrival, each 5% away from the
+mean, which is 19.6 ps on ``clk_core`` and 12.4 ps on ``clk_fill`` at SS (11.6
+and 7.3 ps at FF). The comparison counts from the mean. On the outputs,
+sign-off then gives part of this back as clock reconvergence pessimism,
+because the launching register and the reference register share the upper
+tree, and the outputs fall 7 to 18 ps below the derate share at SS and 7 to
+13 ps at FF. Second, the model leaves out the input driver, which sign-off
+counts, and the model is read here at fixed slews. After the derate share the
+inputs keep 6 to 10 ps at SS and 4 to 6 ps at FF, except ``ret_ready`` with
+33 ps at SS and 15 ps at FF. Its pin loads its driver with 7.61 fF, against
+1.12 fF at ``req_valid`` and 0.91 fF at the worst ``req_data`` bit (slow
+model). How much of each remainder is the driver and how much the
 slew was not measured port by port. The parent must therefore time the block
 with its own derates and drivers, and keep the budgets, not the model's slack,
 as the contract.
@@ -323,11 +342,13 @@ setup arc against both clocks for each reset pin.
 The fill port runs on ``clk_fill`` and reaches the core through an asynchronous
 FIFO. The only paths between the clocks are the FIFO's Gray pointers, its data
 words read after the pointer has crossed, and the reset synchronizers. Each is
-bounded to one core period (680 ps) with clock latency ignored, and hold between
-the clocks is not checked. The parent must treat the two clocks as asynchronous
-at the block's pins. A fill beat is acted on within 32 ``clk_core`` cycles of
-its transfer with the decoder idle (interface specification, section Crossing
-bound).
+bounded to one core period (680 ps) with clock latency ignored, and hold
+between the clocks is not checked. In the shift mode the bounds start at the
+registers of each domain rather than at the clocks, so that ``scan_en`` keeps
+its setup check at the other domain's registers. The parent must treat the two
+clocks as asynchronous at the block's pins. A fill beat is acted on within 32
+``clk_core`` cycles of its transfer with the decoder idle (interface
+specification, section Crossing bound).
 
 7 Test
 ======
@@ -337,8 +358,8 @@ bound).
 
 The block has eight chains. Chains never mix clock domains, so shift needs no
 lockup latch. The reset synchronizers are not on the chains. The chains are
-given in the following table (scan chain report of the flow, on the layout of
-commit 3445458).
+given in the following table (scan chain report of the flow, on the final
+layout of commit 78860d5). The lengths equal those of commit 3445458.
 
 =====  ==========  ======  ===============  ===============
 Chain  Clock       Length  Scan-in pin      Scan-out pin
@@ -369,50 +390,89 @@ While ``scan_en`` is 1 every clock gate passes the clock, so the SRAMs are
 clocked with arbitrary controls and lose their contents. After scan the block
 needs both resets together and a refill of its memories and shift registers
 before functional use. In functional use ``scan_en`` must be 0, and
-``scan_out`` then carries no meaning.
+``scan_out`` then carries no meaning. While the chains shift, the request,
+return and fill inputs must be held still. The shift mode bounds them by one
+core period with no clock, and sign-off lists them as static in that mode.
 
 7.3 Scan timing
 ---------------
 
-The current constraints hold ``scan_en`` constant by case analysis in both
-modes (0 in func, 1 in shift), so it is timed in neither. The scan inputs and
-outputs are bounded by 680 ps to the first or from the last flip-flop of their
-chain, in both modes, without a hold check, and the functional ports are idle
-in the shift mode. Timing of the scan ports and of ``scan_en`` in the shift
-mode is being added to the constraints, and the figures of this section are to
-be refreshed then.
+In the shift mode ``scan_in``, ``scan_out`` and ``scan_en`` are timed with an
+input or output delay of 0 to 2,000 ps from the mean clock arrival at the
+registers (design plan, sections 6.3 and 10). Each chain's ports count from the
+clock of that chain (``clk_core`` for chains 0 to 6, ``clk_fill`` for chain 7),
+and ``scan_en`` counts from both. The maximum of 2,000 ps is the chip's scan
+route at 200 MHz. The minimum of 0 lets the tester's data change as the clock
+reaches the block, so the first and last link of every chain and every SE pin
+are checked for hold. In the func mode ``scan_en`` is held at 0 by case
+analysis, and the scan ports keep a bound of one core period (680 ps) with no
+hold check.
+
+The worst slack of each port group in the shift mode is given in the following
+table (picoseconds, timing of the shift mode in the closure sign-off run,
+commit 78860d5). ``scan_en`` is split into the SE pins of the 15,737 scan
+flip-flops and the test enables of the 266 clock gates.
+
+======================  ============  ============  ============  ============
+Port group              Setup SS      Hold SS       Setup FF      Hold FF
+======================  ============  ============  ============  ============
+``scan_in[0:6]``        +2,670.0      +49.8         +2,831.0      +12.3
+``scan_in[7]``          +2,766.2      +67.5         +2,865.2      +20.4
+``scan_out[0:6]``       +2,541.8      +219.4        +2,771.8      +102.1
+``scan_out[7]``         +2,730.7      +185.8        +2,855.0      +84.3
+``scan_en`` to SE       +1,696.4      +45.0         +2,332.7      +15.6
+``scan_en`` to gates    +1,598.1      +326.0        +2,285.1      +169.3
+======================  ============  ============  ============  ============
+
+Each scan input reaches its chain's first flip-flop through a port buffer and
+two or three buffers of the flow's repairs, among them hold buffers of the ECO
+stage, and ``scan_en`` enters through a port buffer. The tree behind it is
+described in the run record "Scan ports and scan enable in the shift mode",
+section 5.
 
 The timing models free ``scan_en`` from the case analysis, so that it has
 setup and hold arcs into the scan multiplexers and the clock-gate test
-enables. At SS they ask for ``scan_en`` to settle 820 ps before a ``clk_core``
-edge at the pin and to hold 423 ps after it, and 891 ps before a ``clk_fill``
-edge (at FF 414 ps and 231 ps for ``clk_core``). The hold figure is large
-because the enable reaches its pins much earlier than the clock, which goes
-through about 390 ps of tree. A ``scan_en`` launched by the parent on the same
-clock edge must be delayed by that much, or launched from the opposite edge.
+enables. At SS they ask for ``scan_en`` to settle 993 ps before a ``clk_core``
+edge at the pin and to hold 303 ps after it, and to settle 570 ps before a
+``clk_fill`` edge (at FF 460 ps and 188 ps for ``clk_core``), at a clock slew
+of 20 ps and a data slew of 10 ps. The hold figure is large because the enable
+reaches its pins much earlier than the clock, which goes through about 390 ps
+of tree. A ``scan_en`` launched by the parent on the same clock edge must be
+delayed by that much, or launched from the opposite edge. The models carry no
+hold arc for ``scan_in``, so the parent times the scan ports with the shift
+mode's SDC.
 
 8 Checks, estimates and open items
 ==================================
 
-The following were checked on the layout of commit 3445458: the abstract read
-back against the final DEF (all 294 pins, all 31 layers), an arc or check at
-every read port in both models, both SDC files free of the budget helper, and
-no path of this machine in any view (runs, hand-off views).
+The closure sign-off run, commit 78860d5, checked the final layout and its GDS
+(placement, routing, the power grid, DRC, and LVS labels on all 294 ports,
+among others). The view check of ``make check-views`` passed on the views of
+the final layout (an arc or check at every read port in both models, both SDC
+files in plain numbers, and no path of this machine in any view), run as the
+script with that target's arguments. The abstract was last read back against
+the final DEF (all 294 pins, all 31 layers) on the views of commit 3445458
+(run record "Hand-off views of the signed-off layout"). That check was not run
+again on the final layout.
 
-The following are estimates or were not checked:
+The following are estimates, or were not checked, or stay open:
 
+- Two mutants of the sign-off draw survive (28 of 30 caught). The ReLU select
+  of lane 4's activation (``rtl/ntd_activate.sv`` line 26) was proved equal to
+  the RTL, so it can never be caught (run record "Mutant proof of the hidden
+  ReLU select"). The reset term of the codebook bank enable held at 1
+  (``rtl/ntd_cb_fetch.sv`` line 76) is neither caught by a test nor proved.
 - SRAM timing, power and drop rest on typical-only views with a 10% derate and
-  on the requirement's power figures.
-- The models are written from the func constraints. No model of the shift mode
-  is delivered, and the scan port figures are to be refreshed with the shift
-  constraints.
+  on the requirement's power figures, so they are estimates.
+- Global routing of the final layout left 4 gcell edges over the derated
+  capacity by 4 tracks, and 3 edges by 3 tracks after the route stage's repair,
+  all with free tracks (route log of the flow). Detailed routing ended with no
+  violation.
+- The models are written from the func constraints, with ``scan_en`` freed. No
+  model of the shift mode is delivered.
 - Only R0 was timed and checked. The mirrored orientations follow from the
   abstract and were not placed.
-- The abstract was read back by OpenROAD only. It was not placed or routed in a
-  parent, so pin access from the parent's router is untried.
+- The abstract was read back by OpenROAD only. It was never placed or routed in
+  a parent, so pin access from the parent's router is untried.
 - The GDS holds the SRAMs as empty cells.
 - Glitch power is not included.
-
-The figures of these notes are to be refreshed on the final layout, once the
-closure changes under way (routing, clock tree, placement and constraints)
-have landed.
