@@ -164,3 +164,63 @@ Of the flow, only synthesis was run with the new constraints, and its netlist
 equals that of run 7. The early run that CI makes on the placed layout
 (``signoff run signoff/ntd.toml --early build/ntd/place.def``) passed its
 exceptions, sdc and constrained checks.
+
+5 On the final layout
+=====================
+
+The final layout of commit 78860d5 was built with these constraints. Its ECO
+stage, which times both modes on extracted wires, found 10 hold misses in the
+shift mode (worst -23.3 ps at an SE pin of lane 4) and mended them with 153
+hold buffers and 7 resized cells (ECO report of the flow). Chains 1, 2, 6 and
+7 got hold buffers of that stage on their first link, and every scan input now
+reaches its first flip-flop through a port buffer and two or three further
+buffers. ``scan_en`` enters through a port buffer, so the electrical check no
+longer finds it meeting logic directly.
+
+The tree was read again with ``make report-scan-enable
+CHECK_DEF=build/ntd/final.def CHECK_SPEF=build/ntd/views/ntd.spef``. Its
+figures on the final layout are given in the following table.
+
+=====================================  ==============  ==============
+Figure                                 SS              FF
+=====================================  ==============  ==============
+insertion to SE pins (ps)              122 to 1,177    63 to 591
+mean insertion to SE pins (ps)         600             318
+insertion to clock-gate enables (ps)   244 to 1,173    132 to 602
+worst transition in the tree (ps)      192.7           101.4
+buffers and inverters                  799             799
+levels of buffers and inverters        13              13
+=====================================  ==============  ==============
+
+The worst slack of each port group in the shift mode is given in the following
+table. Before is run 7, in which the scan ports had only the bound of one core
+period with hold cut, and ``scan_en`` was held. After is the closure sign-off
+run on commit 78860d5 (``--record``, its timing of the shift mode).
+
+======================  ======  ====================  ====================
+Port group              Corner  Setup (ps)            Hold (ps)
+                                before / after        before / after
+======================  ======  ====================  ====================
+``scan_in[0:6]``        SS      +570.5 / +2,670.0     cut / +49.8
+``scan_in[0:6]``        FF      +617.3 / +2,831.0     cut / +12.3
+``scan_in[7]``          SS      +596.2 / +2,766.2     cut / +67.5
+``scan_in[7]``          FF      +639.0 / +2,865.2     cut / +20.4
+``scan_out[0:6]``       SS      +353.9 / +2,541.8     cut / +219.4
+``scan_out[0:6]``       FF      +525.7 / +2,771.8     cut / +102.1
+``scan_out[7]``         SS      +478.8 / +2,730.7     cut / +185.8
+``scan_out[7]``         FF      +584.4 / +2,855.0     cut / +84.3
+``scan_en`` to SE       SS      untimed / +1,696.4    untimed / +45.0
+``scan_en`` to SE       FF      untimed / +2,332.7    untimed / +15.6
+``scan_en`` to gates    SS      untimed / +1,598.1    untimed / +326.0
+``scan_en`` to gates    FF      untimed / +2,285.1    untimed / +169.3
+======================  ======  ====================  ====================
+
+The slack and electrical checks of that run passed in both modes, which closes
+the two items of section 4. The tree's own report, on the flow's extraction,
+reads hold 2.6 to 4.2 ps higher than sign-off at the SE pins (+49.2 ps at SS
+and +18.2 ps at FF). The run failed only its crossing check, on the request,
+return and fill inputs, which the shift mode bounds with no clock. They were
+then listed as static in that mode, and the crossing check alone passed when
+run again. The tree is still the repair of the placement and clock-tree stages
+rather than a planned tree. Its worst transition at SS grew from 164.0 to 192.7
+ps, within the 320 ps limit.
