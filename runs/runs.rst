@@ -24,6 +24,8 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 9      5576321     5      final      +13.5     0         +9.3 ps   0          0      11,693      clock_tree.rst
 10     ddcb9ae     5      final      +15.0     0         +3.6 ps   0          0      11,694      hold_margin.rst
 11     950aa0c     5      sign-off   +14.5     0         +8.6 ps   0          0      11,696      closure_signoff.rst
+12     1538dcc     5      sign-off   +14.5     0         +8.6 ps   0          0      11,696      release.rst
+13     b9f79cf     5      sign-off   +14.5     0         +8.6 ps   0          0      11,696      release.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -53,4 +55,7 @@ command's slack check alone (``--only slack``). Run 11 joined the outline,
 channel blockages, clock trees, hold margins, ECO stage and the shift mode's
 scan-port timing at 8 threads, and gave every check of the whole sign-off but
 the crossings, which a configuration entry then mended without a layout change.
+Runs 12 and 13 were ``make signoff`` from clean checkouts, run 13 with the
+release bars. Both rebuilt the layout of run 11 exactly and gave SIGNOFF PASS,
+and the project's checks passed. Commit b9f79cf is release 1.0.
 
