@@ -450,10 +450,11 @@ The closure sign-off run, commit 78860d5, checked the final layout and its GDS
 among others). The view check of ``make check-views`` passed on the views of
 the final layout (an arc or check at every read port in both models, both SDC
 files in plain numbers, and no path of this machine in any view), run as the
-script with that target's arguments. The abstract was last read back against
-the final DEF (all 294 pins, all 31 layers) on the views of commit 3445458
-(run record "Hand-off views of the signed-off layout"). That check was not run
-again on the final layout.
+script with that target's arguments. ``make handoff`` then ran on a build of
+the release layout (commit 0ed57ad, the layout of runs 11 to 13), and both its
+checks passed: the abstract read back against the final DEF with all 294 pins
+equal and the notch free on all 31 layers, and every read port with an arc or
+check in both models.
 
 The following are estimates, or were not checked, or stay open:
 
