@@ -15,7 +15,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
 # The flow times the scan paths too, so that hold repair covers the chains
-# while they shift. The modes of sign-off hold scan_en by case analysis.
+# while they shift. Of the sign-off modes, only func holds scan_en at 0 by
+# case analysis. The shift mode times it as data into every SE pin.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
