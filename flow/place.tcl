@@ -52,13 +52,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Scan chains and port buffers
 # ----------------------------------------------------------------------------
 source flow/scan_stitch.tcl
-
-# Port buffers skip an input under case analysis, and the func constraints
-# hold scan_en at 0. It is freed for this step, so that the shift mode,
-# which times it, sees a buffer at the port like every other input.
-unset_case_analysis [get_ports scan_en]
-buffer_ports -inputs -outputs
-set_case_analysis 0 [get_ports scan_en]
+source flow/port_buffers.tcl
 
 # ----------------------------------------------------------------------------
 # Repair and legal placement
