@@ -1,11 +1,13 @@
 # ============================================================================
 # check_floorplan.tcl : placed layout against floorplan and scan targets
 # ============================================================================
-# Arguments by environment: DEF (placed layout), PLATFORM_DIR, BUILD_DIR.
-# Prints one line per check and exits 1 if any fails.
+# Arguments by environment: DEF (placed layout), PLATFORM_DIR, BUILD_DIR,
+# and SPEF where the layout is routed. Prints one line per check and exits 1
+# if any fails.
 source flow/settings.tcl
 
 read_lefs
+read_libs {slow fast}
 read_def $::env(DEF)
 
 set block [ord::get_db_block]
@@ -185,6 +187,96 @@ foreach bterm [$block getBTerms] {
 }
 set supply_layers [lsort -unique $supply_layers]
 verdict supply_pins [expr {$supply_layers eq "M9"}] "supply pins on $supply_layers"
+
+# ----------------------------------------------------------------------------
+# Port boundary
+# ----------------------------------------------------------------------------
+# Every signal input loads one port buffer and nothing else, and every
+# output is driven by one and drives nothing else. Pin capacitance is the
+# larger of SS and FF, on extracted wires where a SPEF is given. A clock
+# pin feeds the root buffer of its tree instead, so it is reported and not
+# held.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set wires extracted
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set wires estimated
+}
+
+proc distance {bterm iterm} {
+  set pin [$bterm getBBox]
+  lassign [$iterm getAvgXY] - x y
+  microns [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - $x) + abs(([$pin yMin] + [$pin yMax]) / 2 - $y)}]
+}
+
+proc pin_load {net} {
+  set load 0.0
+  foreach scene {slow fast} {
+    set load [expr {max($load, [[sta::find_net [$net getName]] capacitance [sta::find_scene $scene] max] * 1e15)}]
+  }
+  return $load
+}
+
+set wrong_cells {}
+set unread      {}
+set clocks      {}
+set worst_load  {0.0 -}
+set worst_reach {0.0 -}
+set groups      {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name  [$bterm getName]
+  set group [regsub {\[[0-9]+\]$} $name ""]
+  set net   [$bterm getNet]
+  set iterms {}
+  if {$net ne "NULL"} {
+    set iterms [$net getITerms]
+  }
+  if {[$bterm getIoType] eq "INPUT" && [llength $iterms] == 0} {
+    lappend unread $name
+    continue
+  }
+  set cells [lsort -unique [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]]
+  set load  [pin_load $net]
+  set reach [tcl::mathfunc::max 0.0 {*}[lmap iterm $iterms {distance $bterm $iterm}]]
+  if {[string match clk_* $name]} {
+    lappend clocks [format "%s %d x %s %.2f fF %.2f um" $name [llength $iterms] [join $cells /] $load $reach]
+  } else {
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "isInputSignal" : "isOutputSignal"}]
+    if {[llength $iterms] != 1 || $cells ne $port_buffer || ![[lindex $iterms 0] $direction]} {
+      lappend wrong_cells "$name ([llength $iterms] x [join $cells /])"
+    }
+    if {[$bterm getIoType] eq "INPUT" && $load > [lindex $worst_load 0]} {
+      set worst_load [list $load $name]
+    }
+    if {$reach > [lindex $worst_reach 0]} {
+      set worst_reach [list $reach $name]
+    }
+  }
+
+  # Worst of each group, for the record
+  if {![dict exists $groups $group]} {
+    dict set groups $group [list 0 0.0 0.0 {}]
+  }
+  lassign [dict get $groups $group] count group_load group_reach group_cells
+  dict set groups $group [list [incr count] [expr {max($group_load, $load)}] [expr {max($group_reach, $reach)}] \
+                            [lsort -unique [concat $group_cells $cells]]]
+}
+
+verdict port_cells [expr {[llength $wrong_cells] == 0}] \
+  "[llength $wrong_cells] ports not on one $port_buffer [lrange $wrong_cells 0 4], [llength $unread] inputs unread"
+verdict port_capacitance [expr {[lindex $worst_load 0] <= $port_load_max}] \
+  [format "worst input %.2f fF at %s, limit %.2f fF, %s wires" {*}$worst_load $port_load_max $wires]
+verdict port_distance [expr {[lindex $worst_reach 0] <= $port_distance}] \
+  [format "worst %.2f um at %s, limit %.2f um" {*}$worst_reach $port_distance]
+puts "      clock pins, not held: [join $clocks {, }]"
+puts [format "      %-12s %5s  %-24s %8s %8s" group pins cells "max fF" "max um"]
+dict for {group figures} $groups {
+  lassign $figures count load reach cells
+  puts [format "      %-12s %5d  %-24s %8.2f %8.2f" $group $count [join $cells /] $load $reach]
+}
 
 # ----------------------------------------------------------------------------
 # Routing layers

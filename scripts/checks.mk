@@ -55,7 +55,7 @@ check-flow:
 	python3 scripts/check_flow_reports.py --reports $(BUILD)/reports --pending signoff/pending
 
 check-floorplan:
-	DEF=$(CHECK_DEF) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) \
+	DEF=$(CHECK_DEF) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) $(if $(CHECK_SPEF),SPEF=$(CHECK_SPEF)) \
 	  $(openroad_run) scripts/check_floorplan.tcl
 
 check-vt:
