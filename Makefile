@@ -25,7 +25,7 @@ synth_inputs     = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/flow.mk $(CONS
 floorplan_inputs = $(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS)
 pdn_inputs       = $(BUILD)/floorplan.odb flow/pdn.tcl $(SETTINGS)
 scan_inputs      = $(BUILD)/pdn.odb flow/scan_swap.tcl $(SETTINGS)
-place_inputs     = $(BUILD)/scan.odb $(BUILD)/outline.tcl flow/place.tcl flow/scan_stitch.tcl \
+place_inputs     = $(BUILD)/scan.odb $(BUILD)/outline.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
                    $(SETTINGS) $(CONSTRAINTS)
 cts_inputs       = $(BUILD)/place.odb flow/cts.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
 route_inputs     = $(BUILD)/cts.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)

@@ -46,6 +46,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Cells with signal pins, the function's apart from the spares
+set function_cells 0
+set spare_cells    0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spare_cells
+  } else {
+    incr function_cells
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
@@ -67,6 +80,8 @@ foreach corner {slow fast} {
 }
 puts $report [format "unrouted nets %d" $unrouted]
 puts $report [format "unconnected supply pins %d" $floating]
+puts $report [format "function cells %d" $function_cells]
+puts $report [format "spare cells %d" $spare_cells]
 puts $report ""
 clock_report $report
 close $report

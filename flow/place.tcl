@@ -60,6 +60,8 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports scan_en]
 
+source flow/spares.tcl
+
 # ----------------------------------------------------------------------------
 # Repair and legal placement
 # ----------------------------------------------------------------------------
@@ -89,10 +91,13 @@ proc box_area {box} {
   expr {double([$box getDX]) * [$box getDY] / $dbu / $dbu}
 }
 
-# Cells, taps and macros over the L of the core
+# Cells, spares, taps and macros over the L of the core. Spare cells are
+# counted apart, so that the cell count and Vt share are the function's.
 set cells      0
 set cell_area  0.0
 set slvt       0
+set spares     0
+set spare_area 0.0
 set tap_area   0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -102,6 +107,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[string match $spare_prefix* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
   } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]
@@ -117,10 +125,12 @@ set l_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - ($core_x1 - $n
 set report [open $build/reports/place.rpt w]
 puts $report [format "%-24s %10d"       "placed cells"            $cells]
 puts $report [format "%-24s %10.1f um2" "cell area"               $cell_area]
+puts $report [format "%-24s %10d"       "spare cells"             $spares]
+puts $report [format "%-24s %10.1f um2" "spare cell area"         $spare_area]
 puts $report [format "%-24s %10.1f um2" "tap area"                $tap_area]
 puts $report [format "%-24s %10.1f um2" "macro area"              $macro_area]
 puts $report [format "%-24s %10.1f um2" "L area"                  $l_area]
-puts $report [format "%-24s %10.2f %%"  "L utilization"           [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $l_area}]]
+puts $report [format "%-24s %10.2f %%"  "L utilization"           [expr {100.0 * ($cell_area + $spare_area + $tap_area + $macro_area) / $l_area}]]
 puts $report [format "%-24s %10.2f %%"  "SLVT share"              [expr {100.0 * $slvt / $cells}]]
 puts $report [format "%-24s %10.1f ps"  "WNS after repair_design" $design_slack]
 puts $report [format "%-24s %10.1f ps"  "TNS after repair_design" $design_tns]

@@ -128,6 +128,38 @@ set mouth_margin     5.0
 set mouth_depth      20.0
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# One group: kind, cell and count. The TIELO ties every input of the group,
+# and the TIEHI stays open as a spare constant. RVT keeps them out of SLVT.
+set spare_group {
+  inv    INVx2_ASAP7_75t_R    2
+  buf    BUFx2_ASAP7_75t_R    1
+  nand2  NAND2x1_ASAP7_75t_R  2
+  nor2   NOR2x1_ASAP7_75t_R   2
+  aoi21  AOI21x1_ASAP7_75t_R  1
+  oai21  OAI21x1_ASAP7_75t_R  1
+  xor2   XOR2x1_ASAP7_75t_R   1
+  sdff   SDFHx1_ASAP7_75t_R   1
+  tiehi  TIEHIx1_ASAP7_75t_R  1
+  tielo  TIELOx1_ASAP7_75t_R  1
+}
+set spare_prefix     spare_
+
+# Register regions by instance name, first match wins
+set spare_regions {
+  fill   {u_fill_cdc.* u_cfg.*}
+  fetch  {u_index_fetch.* u_bank_arb.* u_cb_fetch.*}
+  front  {u_sched.* u_addr.* u_return.* u_ctrl.*}
+  lane   {*}
+}
+
+# Squares of the lane band, halved where another region holds most of the
+# registers, and the farthest a register may lie from a group
+set spare_pitch      24.0
+set spare_reach      24.0
+
+# ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 # Registers on port paths must lie within 30 ps of the mean arrival, so the
