@@ -80,12 +80,17 @@ verdict notch [expr {abs($share_x - $notch_share_x) < 0.01 && abs($share_y - $no
 # Utilization and keep-outs
 # ----------------------------------------------------------------------------
 set used 0.0
+set spare_used 0.0
 set in_notch {}
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set box [$inst getBBox]
-  set used [expr {$used + [microns [$box getDX]] * [microns [$box getDY]]}]
+  set area [expr {[microns [$box getDX]] * [microns [$box getDY]]}]
+  set used [expr {$used + $area}]
+  if {[string match $spare_prefix* [$inst getName]]} {
+    set spare_used [expr {$spare_used + $area}]
+  }
   if {[microns [$box xMax]] > $notch_x && [microns [$box yMax]] > $notch_y} {
     lappend in_notch [$inst getName]
   }
@@ -95,7 +100,8 @@ foreach inst [$block getInsts] {
 }
 set used_share [expr {100.0 * $used / $l_area}]
 verdict utilization [expr {abs($used_share - 100.0 * $utilization) <= 3.0}] \
-  [format "%.2f %% of the L (cells, taps and macros, fillers left out)" $used_share]
+  [format "%.2f %% of the L (cells, taps and macros, fillers left out), %.2f %% of it spare cells" \
+     $used_share [expr {100.0 * $spare_used / $l_area}]]
 verdict notch_empty [expr {[llength $in_notch] == 0}] "[llength $in_notch] instances in the notch"
 
 # No row may come nearer a macro than its halo.
@@ -316,16 +322,21 @@ for {set index 0} {$index < $core_chains + 1} {incr index} {
   incr chained $length
 }
 
-set scan_flops 0
+# Spare flip-flops stay off the chains and are counted apart.
+set scan_flops  0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
 set core_lengths [lrange $lengths 0 end-1]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
 verdict scan_chains [expr {[llength $chain_faults] == 0 && $chained == $scan_flops && $spread <= 1}] \
-  "lengths $lengths, $chained of $scan_flops scan flip-flops [lrange $chain_faults 0 2]"
+  "lengths $lengths, $chained of $scan_flops scan flip-flops, $spare_flops spare [lrange $chain_faults 0 2]"
 
 if {$failures} {
   puts "$failures checks failed"

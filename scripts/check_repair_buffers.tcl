@@ -2,8 +2,9 @@
 # check_repair_buffers.tcl : repair buffers on stall, enable, broadcast nets
 # ============================================================================
 # Run in openroad with env DEF, LEFS (technology first), REFERENCE (the
-# netlist before layout), REPAIR_MAX (fraction of cell area) and optionally
-# BROADCAST_REGISTERS (patterns of registers that drive broadcast nets).
+# netlist before layout), REPAIR_MAX (fraction of cell area), SPARE_PREFIX
+# (name prefix of spare cells) and optionally BROADCAST_REGISTERS (patterns
+# of registers that drive broadcast nets).
 
 set passed 0
 set failed 0
@@ -39,6 +40,7 @@ set def_file   [required_env DEF]
 set lef_list   [required_env LEFS]
 set reference  [required_env REFERENCE]
 set repair_max [required_env REPAIR_MAX]
+set spare_prefix [required_env SPARE_PREFIX]
 set broadcast_registers {}
 if {[info exists ::env(BROADCAST_REGISTERS)]} {
   set broadcast_registers $::env(BROADCAST_REGISTERS)
@@ -97,8 +99,12 @@ proc is_buffer {inst} {
   expr {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]] && [signal_pins $master] == 2}
 }
 
+proc is_spare {inst} {
+  string match $::spare_prefix* [$inst getName]
+}
+
 proc is_repair {inst} {
-  expr {[is_buffer $inst] && ![dict exists $::synthesized [plain [$inst getName]]]}
+  expr {[is_buffer $inst] && ![is_spare $inst] && ![dict exists $::synthesized [plain [$inst getName]]]}
 }
 
 proc pin_net {inst direction} {
@@ -119,10 +125,15 @@ proc driver {net} {
   return NULL
 }
 
-set cell_area 0.0
+# The function's standard-cell area, spare cells apart
+set cell_area  0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && [signal_pins $master] > 0} {
+  if {[$master isBlock] || [signal_pins $master] == 0} continue
+  if {[is_spare $inst]} {
+    set spare_area [expr {$spare_area + [area $master]}]
+  } else {
     set cell_area [expr {$cell_area + [area $master]}]
   }
 }
@@ -274,5 +285,6 @@ verdict repair/area [expr {$cell_area > 0 && $share < $repair_max}] \
   [format "%d repair buffers of %.1f um2, %.2f%% of %.1f um2 standard cell area, limit %.0f%%" \
      [dict size $all_repairs] $repair_area [expr {100.0 * $share}] $cell_area [expr {100.0 * $repair_max}]]
 
+puts [format "spare cell area apart: %.1f um2" $spare_area]
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0 ? 1 : 0}]

@@ -1,7 +1,8 @@
 # ============================================================================
 # check_vt_share.tcl : share of SLVT cells in a layout
 # ============================================================================
-# Run in openroad with env DEF, LEFS (technology first) and SLVT_MAX (fraction).
+# Run in openroad with env DEF, LEFS (technology first), SLVT_MAX (fraction)
+# and SPARE_PREFIX (name prefix of spare cells).
 
 set passed 0
 set failed 0
@@ -32,6 +33,7 @@ proc required_env {name} {
 set def_file  [required_env DEF]
 set lef_list  [required_env LEFS]
 set slvt_max  [required_env SLVT_MAX]
+set spare_prefix [required_env SPARE_PREFIX]
 
 foreach file [concat $lef_list [list $def_file]] {
   if {![file exists $file]} {
@@ -50,11 +52,14 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Cells by threshold
 # ----------------------------------------------------------------------------
-# Cells without signal pins (taps, fill, decap) and macros are not counted.
-# The threshold is the suffix of the master's name (_R, _L or _SL).
+# Cells without signal pins (taps, fill, decap) and macros are not counted,
+# and spare cells are counted apart. The threshold is the suffix of the
+# master's name (_R, _L or _SL).
 array set count {R 0 L 0 SL 0}
+array set spare {R 0 L 0 SL 0}
 set unknown {}
 set cells   0
+set spares  0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -69,12 +74,17 @@ foreach inst [$block getInsts] {
   if {$signal_pins == 0} {
     continue
   }
-  incr cells
-  if {[regexp {_(R|L|SL)$} [$master getName] -> flavour]} {
-    incr count($flavour)
-  } else {
+  set known [regexp {_(R|L|SL)$} [$master getName] -> flavour]
+  if {!$known} {
     lappend unknown [$master getName]
+  } elseif {[string match $spare_prefix* [$inst getName]]} {
+    incr spares
+    incr spare($flavour)
+    continue
+  } else {
+    incr count($flavour)
   }
+  incr cells
 }
 
 proc share {part} {
@@ -89,5 +99,6 @@ verdict vt/slvt [expr {$cells > 0 && $count(SL) <= $slvt_max * $cells}] \
   [format "%.2f%% SLVT (%d cells), %.2f%% LVT, %.2f%% RVT, limit %.0f%%" \
      [share $count(SL)] $count(SL) [share $count(L)] [share $count(R)] [expr {100.0 * $slvt_max}]]
 
+puts [format "spare cells apart: %d, %d RVT, %d LVT, %d SLVT" $spares $spare(R) $spare(L) $spare(SL)]
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0 ? 1 : 0}]

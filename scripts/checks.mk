@@ -1,8 +1,8 @@
 # ============================================================================
 # checks.mk : the project's own checks of layout, scan and reset
 # ============================================================================
-.PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew scan-sim xcheck \
-        worst-paths mutant-proof unit-map report-scan-enable
+.PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim \
+        xcheck worst-paths mutant-proof unit-map report-scan-enable
 
 # ----------------------------------------------------------------------------
 # Layout under check and kit views
@@ -31,7 +31,10 @@ corner_libs = $(foreach vt,RVT LVT SLVT, \
                 $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
               $(foreach macro,$(KIT_MACROS),$(KIT_LIB)/$(macro).lib)
 
-check_env   = DEF=$(CHECK_DEF) LEFS="$(CHECK_LEFS)"
+# Spare cells are told apart by the name prefix of the flow's settings.
+SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix *//p' flow/settings.tcl)
+
+check_env   = DEF=$(CHECK_DEF) LEFS="$(CHECK_LEFS)" SPARE_PREFIX=$(SPARE_PREFIX)
 openroad_run = openroad -no_splash -threads 1 -exit
 
 # ----------------------------------------------------------------------------
@@ -47,7 +50,7 @@ BROADCAST_REGISTERS = u_weight_seq.g_arm*
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-checks: check-flow check-floorplan check-vt check-repair check-clock-slew scan-sim xcheck
+checks: check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim xcheck
 
 # Router violations, slack at both corners and connectivity of the routed
 # layout, as the flow's own reports give them, against signoff/pending
@@ -72,6 +75,13 @@ check-clock-slew:
 	$(check_env) MODES="func=constraints/ntd_func.sdc shift=constraints/ntd_shift.sdc" \
 	  CORNERS="slow fast typical" RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl $(if $(CHECK_SPEF),SPEF=$(CHECK_SPEF)) \
 	  $(openroad_run) scripts/check_clock_slew.tcl
+
+# Spare inventory by kind and region, ties, open outputs and reach. It
+# reads the final layout unless CHECK_DEF is given on the command line.
+SPARE_DEF = $(if $(filter command line,$(origin CHECK_DEF)),$(CHECK_DEF),$(BUILD)/final.def)
+
+check-spares:
+	DEF=$(SPARE_DEF) PLATFORM_DIR=$(PLATFORM_DIR) $(openroad_run) scripts/check_spares.tcl
 
 scan-sim:
 	$(check_env) PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_shift_sim.sh $(CHECK_DIR)/scan_sim

@@ -2,7 +2,8 @@
 # ============================================================================
 # scan_shift_sim.sh : scan shift simulation of the stitched layout netlist
 # ============================================================================
-# Usage: DEF=LAYOUT LEFS="TECH CELLS.." PLATFORM_DIR=KIT scripts/scan_shift_sim.sh [WORK_DIR]
+# Usage: DEF=LAYOUT LEFS="TECH CELLS.." PLATFORM_DIR=KIT SPARE_PREFIX=NAME \
+#        scripts/scan_shift_sim.sh [WORK_DIR]
 set -u
 cd "$(dirname "$0")/.."
 
@@ -15,7 +16,7 @@ fail_setup() {
   exit 1
 }
 
-for name in DEF LEFS PLATFORM_DIR; do
+for name in DEF LEFS PLATFORM_DIR SPARE_PREFIX; do
   [ -n "${!name:-}" ] || fail_setup "environment variable $name is not set"
 done
 [ -f "$DEF" ] || fail_setup "$DEF is missing"
@@ -118,9 +119,14 @@ proc reached {start polarity} {
 # ----------------------------------------------------------------------------
 # Scan flip-flops and chain ports
 # ----------------------------------------------------------------------------
-set scan_flops 0
+# Spare flip-flops have their scan pins tied and are counted apart.
+set scan_flops  0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[is_scan_flop [$inst getMaster]]} {
+  if {![is_scan_flop [$inst getMaster]]} continue
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -186,7 +192,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $expect
 
 verdict chains/cover [expr {$on_chains == $scan_flops}] \
-  "$on_chains of $scan_flops scan flip-flops on chains"
+  "$on_chains of $scan_flops scan flip-flops on chains, $spare_flops spare flip-flops apart"
 
 # ----------------------------------------------------------------------------
 # Netlist

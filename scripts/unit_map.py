@@ -53,6 +53,7 @@ UNASSIGNED = (200, 200, 200)
 CENTRE     = (0, 0, 0)
 
 SKIPPED_MASTERS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+SPARE_NAME      = re.compile(r"^spare_")
 
 
 # SRAMs stand where the floorplan put them, so the table counts standard
@@ -150,7 +151,7 @@ def read_def(path):
 def assign_units(cells, nets):
     unit = {}
     for name, (master, *_) in cells.items():
-        if SKIPPED_MASTERS.match(master):
+        if SKIPPED_MASTERS.match(master) or SPARE_NAME.match(name):
             continue
         found = unit_of(name)
         unit[name] = found
@@ -319,7 +320,8 @@ def main():
     draw(arguments.png, arguments.width, die, core_boxes, cells, unit, sizes, units_per_micron, centres)
 
     unassigned = sum(1 for found in unit.values() if found is None)
-    print(f"unit_map: {len(unit)} cells, {unassigned} on no unit, {len(rows)} units")
+    spares = sum(1 for name in cells if SPARE_NAME.match(name))
+    print(f"unit_map: {len(unit)} cells, {unassigned} on no unit, {len(rows)} units, {spares} spare cells apart")
 
 
 if __name__ == "__main__":
