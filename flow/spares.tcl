@@ -171,16 +171,12 @@ foreach square $squares {
 # ----------------------------------------------------------------------------
 # Protection
 # ----------------------------------------------------------------------------
-# Repair and buffer removal leave dont_touch cells and nets alone. The
-# flip-flops stay free, because the tree builder stops on a dont_touch
-# register (ODB-0370) even when its clock pin is tied.
+# Repair and buffer removal leave dont_touch cells and nets alone.
 foreach net $tie_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 foreach inst $spare_cells {
-  if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
-    set_dont_touch [get_cells [$inst getName]]
-  }
+  set_dont_touch [get_cells [$inst getName]]
 }
 
 # ----------------------------------------------------------------------------
