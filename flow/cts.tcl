@@ -35,6 +35,27 @@ clock_tree_synthesis -max_skew $cts_max_skew -no_gate_clones \
                      -apply_ndr none
 
 # ----------------------------------------------------------------------------
+# Root buffers at the clock pins
+# ----------------------------------------------------------------------------
+# The tree builder can leave a root buffer far from its pin (clk_fill's
+# stood 29 um up its channel), and the wire up to it then loads the
+# parent's clock driver. Each root is put at its pin, and legal placement
+# takes it to the nearest free site.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+foreach port {clk_core clk_fill} {
+  set bterm [$block findBTerm $port]
+  set pin   [$bterm getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set root   [$iterm getInst]
+    set width  [[$root getMaster] getWidth]
+    set height [[$root getMaster] getHeight]
+    $root setLocation [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}] \
+                      [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Trunk rule
 # ----------------------------------------------------------------------------
 # A trunk net is a clock net whose every load is a tree buffer. The nets are
