@@ -128,9 +128,10 @@ set mouth_margin     5.0
 set mouth_depth      20.0
 
 # Port boundary: one buffer at each signal pin, of the cell that the
-# budgets take as the parent's driver. An input may load that driver with
-# no more than the lightest load of its delay tables.
-set port_buffer      BUFx2_ASAP7_75t_R
+# budgets take as the parent's driver. It is the SLVT flavour, because repair
+# may not size it. An input may load its driver with no more than the
+# lightest load of that cell's delay tables.
+set port_buffer      BUFx2_ASAP7_75t_SL
 set port_load_max    1.44
 set port_distance    5.0
 
