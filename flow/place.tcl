@@ -44,9 +44,24 @@ foreach west [lrange $south_row 0 end-1] east [lrange $south_row 1 end] {
 }
 
 # ----------------------------------------------------------------------------
+# Port register at its pin
+# ----------------------------------------------------------------------------
+# req_ready leaves from the scheduler's ready register, and the accept gate
+# of req_valid reads it too. The register is held just inside the notch edge
+# at its pin through global placement, so that the placer gathers its cone
+# there. Left free, it went 130 um west beside the configuration decoder.
+set ready_register [$block findInst {u_sched.req_ready_q$_SDFF_PP0_}]
+set ready_pin      [[$block findBTerm req_ready] getBBox]
+source $build/outline.tcl
+$ready_register setLocation [expr {([$ready_pin xMin] + [$ready_pin xMax]) / 2}] \
+                            [expr {round(($notch_y - $register_depth) * $dbu)}]
+$ready_register setPlacementStatus FIRM
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density
+$ready_register setPlacementStatus PLACED
 
 # ----------------------------------------------------------------------------
 # Scan chains and port buffers

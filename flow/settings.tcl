@@ -135,6 +135,9 @@ set port_buffer      BUFx2_ASAP7_75t_SL
 set port_load_max    1.44
 set port_distance    5.0
 
+# Depth below the notch edge of the req_ready register in global placement
+set register_depth   2.0
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
