@@ -46,7 +46,9 @@ File               Contents
 =================  ==================================================================
 
 Both netlists leave out the filler cells, which hold no devices, and keep the
-tap cells. The SDC files give every port budget as a plain delay against a
+tap cells. They also hold the 88 groups of spare cells (instances
+``spare_*``), whose inputs are tied low and whose outputs are open, for a
+metal-only fix (design plan, section 7.4). The SDC files give every port budget as a plain delay against a
 named register clock pin (``-reference_pin``), which the tool chose near the
 mean clock arrival at both corners. They name no file of this machine.
 
