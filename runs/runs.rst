@@ -26,6 +26,7 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 11     950aa0c     5      sign-off   +14.5     0         +8.6 ps   0          0      11,696      closure_signoff.rst
 12     1538dcc     5      sign-off   +14.5     0         +8.6 ps   0          0      11,696      release.rst
 13     b9f79cf     5      sign-off   +14.5     0         +8.6 ps   0          0      11,696      release.rst
+14     3d033af     5      final      +14.4     0         +5.8 ps   0          0      11,777      spare_cells.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -58,4 +59,7 @@ the crossings, which a configuration entry then mended without a layout change.
 Runs 12 and 13 were ``make signoff`` from clean checkouts, run 13 with the
 release bars. Both rebuilt the layout of run 11 exactly and gave SIGNOFF PASS,
 and the project's checks passed. Commit b9f79cf is release 1.0.
+Run 14 added 88 groups of spare cells at 4 threads. Its slack is the sign-off
+command's, from ``--only`` runs of the timing, electrical, netlist, layout,
+DRC and LVS checks, and its area counts the 123 um\ :sup:`2` of spare cells.
 
