@@ -44,8 +44,13 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m
 # because the 18 nm rails themselves would else set most of the drop. They
 # also give the grid a lower layer, which it adds in the short rows between
 # two macros that no M9 strap crosses, and they rise to the M8 mesh.
+#
+# Each M5 strap stands at a quarter point between two M9 straps, about
+# 0.5 um clear of both, because an M5 strap under an M9 strap keeps every
+# stack of that strap off the rails. They are not snapped to their tracks,
+# whose 0.048 um pitch does not divide the 10.88 um of the M9 straps.
 add_pdn_stripe -grid core -layer M5 -width $core_strap -pitch $core_pitch \
-               -offset [expr {$m9_offset + $m9_pitch / 4.0}] -snap_to_grid
+               -offset [expr {$m9_offset + $core_pitch / 4.0}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -68,6 +73,72 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $upper_cut_pitch
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# Stacks under the M9 straps
+# ----------------------------------------------------------------------------
+# The tool drops a stack without a message wherever a shape of another
+# layer stands in its way. An M5 strap under an M9 strap, or within a few
+# nanometres of its edge, takes every stack off that strap. Each strap must
+# therefore reach most rails of its net that it crosses. A rail under an M8
+# strap has no stack, which costs about one crossing in ten.
+set stack_share 0.85
+
+proc grid_shapes {net} {
+  set straps {}
+  set rails  {}
+  set bottoms {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} { set via [$box getTechVia] }
+        if {[[$via getBottomLayer] getName] eq "M2"} { lappend bottoms [list $x $y] }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M9" && [$box getWireShapeType] eq "STRIPE"} {
+        lappend straps [list $x [$box yMin] [$box yMax]]
+      } elseif {$layer eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+        lappend rails [list $y [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  return [list $straps $rails $bottoms]
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set starved 0
+foreach net {VDD VSS} {
+  lassign [grid_shapes $net] straps rails bottoms
+  foreach strap $straps {
+    lassign $strap strap_x strap_y0 strap_y1
+    set crossed {}
+    foreach rail $rails {
+      lassign $rail rail_y rail_x0 rail_x1
+      if {$rail_x0 <= $strap_x && $strap_x <= $rail_x1 && $strap_y0 <= $rail_y && $rail_y <= $strap_y1} {
+        dict set crossed $rail_y 1
+      }
+    }
+    set stacked {}
+    foreach bottom $bottoms {
+      lassign $bottom x y
+      if {$x == $strap_x && [dict exists $crossed $y]} { dict set stacked $y 1 }
+    }
+    set rail_count  [dict size $crossed]
+    set stack_count [dict size $stacked]
+    if {$rail_count > 0 && $stack_count < $stack_share * $rail_count} {
+      puts [format "M9 %s strap at x %.3f has stacks on %d of %d rails" \
+              $net [expr {double($strap_x) / $dbu}] $stack_count $rail_count]
+      incr starved
+    }
+  }
+}
+if {$starved > 0} {
+  utl::error FLW 30 "$starved M9 straps reach too few rails through their stacks."
+}
 
 # The grid makes a pin wherever one of its shapes meets the die's edge.
 # Only the M9 straps stay pins.

@@ -109,7 +109,11 @@ set m9_pitch         10.8
 set m9_width         1.6
 set stack_columns    2
 set core_strap       0.12
-set core_pitch       5.4
+
+# The M9 straps snap to 10.88 um for each net, not 10.8. The M5 straps
+# repeat at exactly half that, so that every one stays midway between two
+# M9 straps of the other net and its own.
+set core_pitch       5.44
 set macro_strap      0.12
 set macro_pitch      2.16
 set upper_cut_pitch  0.114
