@@ -145,7 +145,7 @@ def read_grid(path, net):
 def stack_table(straps, vias, worst, window):
     # Stacks start with an M2 via on the centre line of an M9 strap
     x0, y0 = worst
-    print(f"\nVias within {window:g} um of the worst pin")
+    print(f"\nVias within {window:g} um of x {x0:.3f} y {y0:.3f}")
     near = [via for via in vias if abs(via[1] - x0) <= window and abs(via[2] - y0) <= window]
     for layer in sorted({via[0] for via in near}, key=lambda name: int(name[1:])):
         print(f"  from {layer:<4} {sum(1 for via in near if via[0] == layer):6d}")
@@ -291,6 +291,7 @@ def main():
     parser.add_argument("--tiles", type=int, default=8)
     parser.add_argument("--radius", type=float, default=10.0, help="radius of local power around the worst pin")
     parser.add_argument("--window", type=float, default=10.0, help="half side of the via count around the worst pin")
+    parser.add_argument("--at", type=float, nargs=2, metavar=("X", "Y"), help="count vias here instead")
     args = parser.parse_args()
 
     names, xs, ys, drops = read_voltages(f"{args.run}/ir/{args.net}.voltage.csv", args.net, args.supply)
@@ -310,7 +311,7 @@ def main():
 
     if args.def_file:
         straps, vias = read_grid(args.def_file, args.net)
-        stack_table(straps, vias, (xs[worst], ys[worst]), args.window)
+        stack_table(straps, vias, args.at or (xs[worst], ys[worst]), args.window)
 
     if args.png:
         macros, sizes = ([], {})
