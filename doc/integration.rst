@@ -155,10 +155,14 @@ following table.
 Net    Straps  West edges x (um)       Extent in y (um)
 =====  ======  ======================  ========================================
 VSS    14      2.996 to 144.436        2.151 to 168.489, west arm
-VSS    9       155.316 to 242.356      2.120 to 94.850, east arm
+VSS    9       155.316 to 242.356      2.151 to 94.850, east arm
 VDD    13      8.436 to 138.996        2.151 to 168.489, west arm
 VDD    10      149.876 to 247.796      2.151 to 94.850, east arm
 =====  ======  ======================  ========================================
+
+Where a via stack lands on the outermost rail, a ``VSS`` strap reaches 31 nm
+further, to y 2.120 or 168.520 um. Eight of the west arm's ``VSS`` straps and
+three of the east arm's do so at one end or both.
 
 The straps end inside the L, and M9 between them is obstructed in the
 abstract. The parent grid must therefore connect from above, with Pad-layer
@@ -176,9 +180,9 @@ table.
 ==================================  ====================  ============================================
 Item                                Value                 Source
 ==================================  ====================  ============================================
-static drop, VDD                    0.948% (6.64 mV)      closure sign-off run, commit 78860d5
-static drop, VSS                    0.758% (5.31 mV)      closure sign-off run, commit 78860d5
-left for the parent grid            2.05% of the supply   3% less the block's 0.948%
+static drop, VDD                    0.651% (4.56 mV)      M5 fix run, commit 447219c
+static drop, VSS                    0.610% (4.27 mV)      M5 fix run, commit 447219c
+left for the parent grid            2.35% of the supply   3% less the block's 0.651%
 power at the workload's activity    49.2 mW (TT)          closure sign-off run, commit 78860d5
 of which SRAM macros                29.1 mW, estimate     closure sign-off run, commit 78860d5
 of which clock                      5.4 mW (TT)           closure sign-off run, commit 78860d5
@@ -187,12 +191,21 @@ leakage                             2.5 mW (TT)           closure sign-off run, 
 
 The block's drop was computed with every M9 strap held at the supply along its
 whole length. The parent's drop up to the straps therefore comes on top of it,
-and must stay within the remaining 2.05%. The worst VDD drop lies at the north
-edge of the west arm (x 39.1, y 167.1 um). Every strap must be fed, because the
-block's figure assumes all 23 of each net. The SRAM power rests on the
-estimates of the requirement (1.1, 0.7 and 1.8 mW per 256x64, 256x32 and
-256x128 macro) and on typical-only views, so the power and the drop are
-estimates. The activity comes from a simulation without cell delays, so glitch
+and must stay within the remaining 2.35%. The worst VDD drop lies at the north
+edge of the west arm (x 17.1, y 167.7 um), in the channel between the first
+two index SRAMs, whose rows no ``VDD`` strap crosses. The drop of release 1.0
+was 0.948% on ``VDD``. The following map shows the drop of the M5 fix run,
+blue at 0 and red at 7 mV (run record "Static drop and the M5 strap
+position").
+
+.. figure:: ../runs/static_drop_grid.png
+
+   Static drop on ``VDD``, macros outlined, worst pin crossed
+
+Every strap must be fed, because the block's figure assumes all 23 of each
+net. The SRAM power rests on the estimates of the requirement (1.1, 0.7 and
+1.8 mW per 256x64, 256x32 and 256x128 macro) and on typical-only views, so
+the power and the drop are estimates. The activity comes from a simulation without cell delays, so glitch
 power is left out.
 
 5 Clocks
