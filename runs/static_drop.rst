@@ -10,10 +10,10 @@ Static drop and the M5 strap position
 ======================
 
 The static drop on VDD rose from 0.71% in run 7 to 0.95% in runs 11 to 13.
-Three layouts were analysed with the sign-off command's own drop check, each
-in a run of its own (``signoff run signoff/ntd.toml --only ir``, which also
-runs the power analysis on the workload). The layouts are given in the
-following table.
+Three layouts were analysed with the sign-off command's own drop check
+(``signoff run signoff/ntd.toml --only ir``, which also runs the power
+analysis on the workload), the M5 fix together with the checks of section 4.
+The layouts are given in the following table.
 
 ==================  ========  ==========================================================
 Layout              Commit    Build
@@ -21,7 +21,7 @@ Layout              Commit    Build
 run 7               3445458   rebuilt from a clean worktree at 4 threads
 release 1.0         b9f79cf   layout of run 13; the flow at 4 threads rebuilt the same
                               final DEF bit for bit
-M5 fix              447219c   flow from the grid stage on, at 4 threads
+M5 fix              447219c   flow from the floorplan on, at 4 threads
 ==================  ========  ==========================================================
 
 The rebuilt run 7 gave the clock figures of its record (54.5 ps clock-tree
@@ -38,11 +38,10 @@ in section 5.
 
 The grid stage's DEF of run 7 and of release 1.0 hold the same supply shapes
 and vias, shape for shape, so the grid did not move the drop. Both have the
-same fault, against the plan's power grid, which has a stack at each
-crossing: 31 of the 46 M9 straps have no via stack at all, and the rails of the west
-arm reach the M9 straps only over M8 and the thin M5 straps. The block held
-1,683 stacks against about 7,400 crossings of an M9 strap with a rail of its
-net.
+same fault, against the plan's power grid, which has a stack at each crossing:
+31 of the 46 M9 straps have no via stack at all, and the rails of the west arm
+reach the M9 straps only over M8 and the thin M5 straps. The block held 1,683
+stacks against about 7,400 crossings of an M9 strap with a rail of its net.
 
 The M5 straps had a pitch of 5.4 um, which the grid snapped to 5.472 um on
 the 0.048 um M5 tracks. Their offset put the first VDD M5 strap 8 nm from the
@@ -79,13 +78,13 @@ closure work (record "Clock trees built for the slew limit at SS") built that
 branch from LVT BUFx6f cells where run 7 had RVT BUFx2, and made the heads
 LVT. The worst pin of release 1.0 is the leaf buffer
 ``clkbuf_leaf_104_clk_core`` among them. The power of these cells doubled at
-the far end of the M5 strap. Over the whole west arm the
-cells drew 13.0 mW against 11.6 mW, with the clock trees at 3.4 mW against
-2.9 mW, which raised the drop of the M8 mesh that fed every west-arm rail.
-The trunk rule changes only signal wires, which the analysis does not see,
-and the hold buffers that the closure work removed drew under 0.1 mW in all. The
-worst pin of run 7 was an input buffer of the fill port at the west edge
-(x 1.4, y 85.6 um), where the M9 strap at x 9.236 had no stack either.
+the far end of the M5 strap. Over the whole west arm the cells drew 13.0 mW
+against 11.6 mW, with the clock trees at 3.4 mW against 2.9 mW, which raised
+the drop of the M8 mesh that fed every west-arm rail. The trunk rule changes
+only signal wires, which the analysis does not see, and the hold buffers that
+the closure work removed drew under 0.1 mW in all. The worst pin of run 7 was
+an input buffer of the fill port at the west edge (x 1.4, y 85.6 um), where
+the M9 strap at x 9.236 had no stack either.
 
 3 Fix
 =====
@@ -110,9 +109,9 @@ normal. Run once on the release 1.0 grid, the check failed as follows.
 The M9 straps keep their positions and widths. Where a stack now lands on the
 outermost rail, a VSS strap reaches 31 nm further (y 2.120 instead of 2.151,
 or 168.520 instead of 168.489 um). That holds for 11 straps, 9 more than in
-release 1.0, and their pin shapes in the abstract follow.
-Every signal pin shape of the abstract is unchanged, and the abstract check
-of ``make handoff`` passed.
+release 1.0, and their pin shapes in the abstract follow. Every signal pin
+shape of the abstract is unchanged, and the abstract check of ``make
+handoff`` passed.
 
 4 Result
 ========
@@ -171,16 +170,18 @@ to all eight banks.
 .. code-block:: text
 
    FAIL  electrical   11 of 13 items passed, 555 s
-           fail slew/func/SS: 4 pins over; worst hold11302/Y 0.3855 ns (at most 0.32),
-           hold11272/Y 0.3854 ns (at most 0.32)
+           fail slew/func/SS: 4 pins over; worst hold11302/Y 0.3855 ns
+           (at most 0.32), hold11272/Y 0.3854 ns (at most 0.32)
 
 The new routes left 2.1 ps of hold at SS in the func mode before the ECO
-stage, against 31.1 ps in release 1.0, so its hold repair ran in that scene
-too and added 923 buffers instead of 153. The stage repairs hold last and
-does not look at slew again. In a scratch copy of the flow, ``repair_design`` after the
-hold repair left the stage with no slew violator, and the sign-off command's
-slack, electrical and routing checks then passed on that layout, with the
-same worst slack (+13.3 ps setup at SS, +9.4 ps hold at FF). That change
+stage, against 31.1 ps in release 1.0. The stage's hold repair ran for the
+same ten scan links as in release 1.0, but also padded the ends that met its
+2 ps margin only narrowly, and added 923 buffers instead of 153. The stage
+repairs hold last and does not look at slew again. In a scratch copy of the
+flow, ``repair_design`` after the hold repair left the stage with no slew
+violator, and the sign-off command's slack, electrical and routing checks
+then passed on that layout, with the same worst slack (+13.3 ps setup at SS,
++9.4 ps hold at FF). That change
 belongs to the ECO stage and is not part of this fix.
 
 A rail under an M8 strap has no stack. The M8 straps lie half their width
