@@ -140,6 +140,14 @@ edge of the notch carries no pins. Request bits 14, 15, 29 to 31, 46, 47, 61 to
 63 and 75 to 95 are read by nothing in the block (interface specification,
 sections 3.1 and 5.1) and may be left unconnected.
 
+Each signal pin meets exactly one cell of the block, a ``BUFx2_ASAP7_75t_SL``
+within 5 um of the pin (design plan, section 7.4). An input pin loads only that
+buffer's input and its wire, at most 1.44 fF at SS and FF, and an output pin
+is driven only by that buffer. Each clock pin drives only the root buffer of
+its tree, a ``BUFx12_ASAP7_75t_L`` at the pin. The unread request bits meet no
+cell. The floorplan check of ``make checks`` holds these rules on the final
+layout.
+
 4 Supply
 ========
 
