@@ -192,9 +192,12 @@ following lines.
 The layouts of this record were built at 4 threads. The release is built at
 8, which gives another placement, so its boundary and port slack must be read
 again from its own floorplan check and sign-off run. Only the slack and
-electrical checks of the sign-off command ran on these layouts. The GDS was not
-rebuilt, and DRC, LVS, the power grid and the static drop were not run. The
-hand-off views were written but not compared with sign-off, so the models'
-figures at the ports in the integration notes are still those of release 1.0.
+electrical checks of the sign-off command ran on these layouts, and DRC, LVS,
+the power grid and the static drop were not run. On layout D every check of
+``make checks`` passed, and so did ``check-abstract`` and ``check-views`` on
+its views and GDS. ``make port-timing`` was not run, because it needs the
+clock figures that only the sign-off command's clock check writes, so the
+models' figures at the ports in the integration notes are still those of
+release 1.0.
 The clock lead of the request stage's gate, which sets the slack of
 ``req_valid``, was not worked on.
