@@ -156,6 +156,21 @@ Every budget is met at both corners. Three groups lost setup slack at SS.
   path behind it passes 16 cells, two of them hold buffers, against 13 in
   release 1.0 (the layout tool's timing of the shift mode on each layout).
 
+The sign-off command's clock check also passed on layout D, in a run of
+``--only slack,electrical,clocks`` that gave the same slack, with the port
+registers within 11.1 ps of the mean clock arrival. ``make port-timing`` on
+that run and layout D's timing models gave the difference between the model's
+slack and sign-off's at ``ret_ready`` as 10.5 ps at SS and 5.2 ps at FF,
+against 52.7 and 26.8 ps in release 1.0. The following lines are from its
+report at SS.
+
+.. code-block:: text
+
+   port         dir    budget arrival   model   slack signoff   diff   ocv   rest
+   req_data     input     390   395.8  -186.8   181.1   149.6   31.5  19.8   11.7
+   req_valid    input     390   395.8   -59.6    53.9    24.8   29.0  19.8    9.2
+   ret_ready    input     390   395.8  -137.2   131.4   120.9   10.5  19.8   -9.3
+
 With the ready register held at its pin, its paths from the registers that
 feed it keep 109.1 ps at SS, and its paths into the configuration decoder keep
 152.9 ps or more, by the layout tool's timing of layout D on the extracted
@@ -195,9 +210,7 @@ again from its own floorplan check and sign-off run. Only the slack and
 electrical checks of the sign-off command ran on these layouts, and DRC, LVS,
 the power grid and the static drop were not run. On layout D every check of
 ``make checks`` passed, and so did ``check-abstract`` and ``check-views`` on
-its views and GDS. ``make port-timing`` was not run, because it needs the
-clock figures that only the sign-off command's clock check writes, so the
-models' figures at the ports in the integration notes are still those of
-release 1.0.
+its views and GDS. The integration notes still give the models' figures at
+the ports of release 1.0.
 The clock lead of the request stage's gate, which sets the slack of
 ``req_valid``, was not worked on.
