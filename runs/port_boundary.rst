@@ -58,12 +58,12 @@ C            e50c35f   SLVT port buffer                        +9.3 ps   +10.8 p
 D            950e285   ready register held at its pin          +8.0 ps   +8.4 ps
 ===========  ========  ======================================  ========  ========
 
-The worst setup path of every layout lies inside a lane (lane 0's
-interpolator in A, lane 3's dot product in B and C, lane 2's dot product in D),
-as it did in release 1.0 (lane 3's dot product). None of them touches a port,
-and they move by up to 7.3 ps between layouts that differ only at the ports. The
-change from 14.5 to 8.0 ps is therefore that of a new placement, and is not
-caused by the boundary. Layout D was built twice, once before a setting was renamed and once
+The worst setup path of every layout lies inside a lane (lane 0's interpolator
+in A, lane 3's dot product in B and C, lane 2's dot product in D), as it did in
+release 1.0 (lane 3's dot product). None of them touches a port, and they move
+by up to 7.3 ps between layouts that differ only at the ports. The change from
+14.5 to 8.0 ps is therefore that of a new placement, and is not caused by the
+boundary. Layout D was built twice, once before a setting was renamed and once
 from commit 950e285, and both gave the same final DEF bit for bit.
 
 Between A and C the port paths of ``req_valid`` and ``ret_ready`` lost 10 to
