@@ -59,12 +59,13 @@ D            950e285   ready register held at its pin          +8.0 ps   +8.4 ps
 ===========  ========  ======================================  ========  ========
 
 The worst setup path of every layout lies inside a lane (lane 0's interpolator
-in A, lane 3's dot product in B and C, lane 2's dot product in D), as it did in
-release 1.0 (lane 3's dot product). None of them touches a port, and they move
-by up to 7.3 ps between layouts that differ only at the ports. The change from
-14.5 to 8.0 ps is therefore that of a new placement, and is not caused by the
-boundary. Layout D was built twice, once before a setting was renamed and once
-from commit 950e285, and both gave the same final DEF bit for bit.
+in A, lane 1's dot product in B, lane 3's dot product in C, lane 2's dot
+product in D), as it did in release 1.0 (lane 4's interpolator). None of them
+touches a port, and they move by up to 7.3 ps between layouts that differ only
+at the ports. The change from 14.5 to 8.0 ps is therefore that of a new
+placement, and is not caused by the boundary. Layout D was built twice, once
+before a setting was renamed and once from commit 950e285, and both gave the
+same final DEF bit for bit.
 
 Between A and C the port paths of ``req_valid`` and ``ret_ready`` lost 10 to
 38 ps against release 1.0, because the fixed buffer at the pin drives the
