@@ -48,7 +48,7 @@ File               Contents
 Both netlists leave out the filler cells, which hold no devices, and keep the
 tap cells. They also hold the 88 groups of spare cells (instances
 ``spare_*``), whose inputs are tied low and whose outputs are open, for a
-metal-only fix (design plan, section 7.4). The SDC files give every port budget as a plain delay against a
+metal-only fix (design plan, section 7.5). The SDC files give every port budget as a plain delay against a
 named register clock pin (``-reference_pin``), which the tool chose near the
 mean clock arrival at both corners. They name no file of this machine.
 
@@ -141,6 +141,14 @@ side, the output 0.192 um east. South pins span y 0.000 to 0.400. The vertical
 edge of the notch carries no pins. Request bits 14, 15, 29 to 31, 46, 47, 61 to
 63 and 75 to 95 are read by nothing in the block (interface specification,
 sections 3.1 and 5.1) and may be left unconnected.
+
+Each signal pin meets exactly one cell of the block, a ``BUFx2_ASAP7_75t_SL``
+within 5 um of the pin (design plan, section 7.4). An input pin loads only that
+buffer's input and its wire, at most 1.44 fF at SS and FF, and an output pin
+is driven only by that buffer. Each clock pin drives only the root buffer of
+its tree, a ``BUFx12_ASAP7_75t_L`` at the pin. The unread request bits meet no
+cell. The floorplan check of ``make checks`` holds these rules on the final
+layout.
 
 4 Supply
 ========

@@ -17,7 +17,7 @@ are fixed could only be made with new base layers.
 ========
 
 The place stage adds groups of 13 spare cells after global placement, scan
-stitching and the port buffers, as section 7.4 of the design plan gives them.
+stitching and the port buffers, as section 7.5 of the design plan gives them.
 Each group is one INVx2 pair, a BUFx2, two NAND2x1, two NOR2x1, an AOI21x1, an
 OAI21x1, an XOR2x1, an SDFHx1, a TIEHIx1 and a TIELOx1, all RVT. Every input,
 the flip-flop's clock, D, SI and SE included, is on the group's TIELO, and
