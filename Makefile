@@ -152,17 +152,22 @@ $(BUILD)/eco.def: $(BUILD)/eco.odb
 $(BUILD)/final.def: $(BUILD)/stamps/final.sum
 	$(call timed,final,$(call lay_out,flow/final.tcl,$(BUILD)/logs/final.log))
 
-$(BUILD)/final.odb $(BUILD)/views/ntd.spef: $(BUILD)/final.def
+$(BUILD)/final.odb $(BUILD)/final.spef: $(BUILD)/final.def
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Timing models by corner, constraints by mode, netlists without and with
-# supply pins, and the abstract, each written from the final database
-$(VIEWS)/ntd_%.lib: $(BUILD)/final.def flow/views.tcl $(CONSTRAINTS)
+# Parasitics as sign-off extracts them, then timing models by corner,
+# constraints by mode, netlists without and with supply pins, and the
+# abstract, each written from the final database
+$(VIEWS)/ntd.spef: $(BUILD)/final.def scripts/extract_spef.tcl
+	@mkdir -p $(VIEWS)
+	$(call timed,extract,DEF=$< SPEF=$@ $(openroad_run) scripts/extract_spef.tcl > $(BUILD)/logs/extract.log 2>&1)
+
+$(VIEWS)/ntd_%.lib: $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl $(CONSTRAINTS)
 	$(call timed,views_$*,VIEW=$* $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
 
-$(VIEWS)/ntd_%.sdc: $(BUILD)/final.def flow/views.tcl $(CONSTRAINTS)
+$(VIEWS)/ntd_%.sdc: $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl $(CONSTRAINTS)
 	$(call timed,views_$*,VIEW=$* $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
 
 $(VIEWS)/ntd.v $(VIEWS)/ntd_pg.v &: $(BUILD)/final.def flow/views.tcl

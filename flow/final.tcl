@@ -50,9 +50,11 @@ foreach inst [$block getInsts] {
 # Extraction
 # ----------------------------------------------------------------------------
 # The kit has one set of extraction rules, so both corners share a SPEF.
+# This one serves the flow's own report. The views get their own extraction,
+# made as sign-off makes it.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/ntd.spef
-read_spef  $views/ntd.spef
+write_spef $build/final.spef
+read_spef  $build/final.spef
 
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
