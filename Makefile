@@ -42,7 +42,7 @@ VIEW_FILES = $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(VIEWS)/ntd_func.sdc $
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth floorplan pdn scan place cts route eco final views gds picture flow handoff check-abstract \
-        check-views port-timing early signoff model ci clean FORCE
+        check-views check-models port-timing early signoff model ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth.v
@@ -198,9 +198,48 @@ check-views: $(HANDOFF_SOURCES) scripts/check_views.py scripts/liberty.py
 	  --sdc func=$(VIEWS)/ntd_func.sdc shift=$(VIEWS)/ntd_shift.sdc \
 	  --files $(HANDOFF_SOURCES)
 
+# Each timing model timed inside a parent netlist with the sign-off port
+# settings and derates, port by port against the slack of a sign-off run of
+# the same layout (SIGNOFF_RUN, its output folder). A port fails where the
+# model is optimistic by more than MODEL_BOUND ps. The ports that the func
+# constraints bound with no clock latency may read up to the block's
+# insertion delay more, which the integration notes give to the parent.
+SIGNOFF_RUN     ?= build/signoff/ntd
+MODEL_BOUND     ?= 5
+MODEL_CONTEXT   ?= $(BUILD)/model_context
+LATENCY_IGNORED  = 'rst_*' 'scan_in*'
+
+check-models: export LIBS_SS = $(strip $(call corner_libs,SS))
+check-models: export LIBS_FF = $(strip $(call corner_libs,FF))
+check-models: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(VIEWS)/ntd.lef $(VIEWS)/ntd.spef \
+              scripts/model_context.tcl scripts/model_context.py scripts/reference_arrival.tcl
+	@mkdir -p $(MODEL_CONTEXT)
+	@status=0; \
+	for corner in slow:SS fast:FF; do \
+	  view=$${corner%%:*}; pvt=$${corner#*:}; libs=LIBS_$$pvt; \
+	  rm -f $(MODEL_CONTEXT)/reference_$$pvt.tsv $(MODEL_CONTEXT)/parent_$$pvt.tsv; \
+	  DEF=$(BUILD)/final.def SPEF=$(VIEWS)/ntd.spef LIBS="$${!libs}" SDC=constraints/ntd_func.sdc \
+	    OUT=$(MODEL_CONTEXT)/reference_$$pvt.tsv \
+	    $(openroad_run) scripts/reference_arrival.tcl > $(MODEL_CONTEXT)/reference_$$pvt.log 2>&1 \
+	  && MODEL=$(VIEWS)/ntd_$$view.lib ABSTRACT=$(VIEWS)/ntd.lef LEFS="$(CHECK_LEFS)" LIBS="$${!libs}" \
+	    SDC=constraints/ntd_func.sdc REFERENCE=$(MODEL_CONTEXT)/reference_$$pvt.tsv \
+	    SIGNOFF=$(SIGNOFF_RUN)/timing/func/$$pvt/sta.tsv CORNER=$$pvt WORK=$(MODEL_CONTEXT) \
+	    OUT=$(MODEL_CONTEXT)/parent_$$pvt.tsv \
+	    $(openroad_run) scripts/model_context.tcl > $(MODEL_CONTEXT)/parent_$$pvt.log 2>&1; \
+	  grep -h '^reference' $(MODEL_CONTEXT)/reference_$$pvt.log $(MODEL_CONTEXT)/parent_$$pvt.log; \
+	  if [ ! -s $(MODEL_CONTEXT)/parent_$$pvt.tsv ]; then \
+	    tail -3 $(MODEL_CONTEXT)/reference_$$pvt.log $(MODEL_CONTEXT)/parent_$$pvt.log; \
+	    echo "FAIL model context $$pvt: no port slacks"; status=1; continue; \
+	  fi; \
+	  python3 scripts/model_context.py --parent $(MODEL_CONTEXT)/parent_$$pvt.tsv \
+	    --signoff $(SIGNOFF_RUN)/timing/func/$$pvt/sta.tsv --corner $$pvt --bound $(MODEL_BOUND) \
+	    --lib $(VIEWS)/ntd_$$view.lib --latency-ignored $(LATENCY_IGNORED) || status=1; \
+	done; \
+	exit $$status
+
 # GDS, LEF, Liberty, netlists, SPEF and SDC for integration, linked into one
 # folder with their sums once every check of them has passed
-handoff: check-abstract check-views
+handoff: check-abstract check-views check-models
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	ln -f $(BUILD)/final.gds $(HANDOFF)/ntd.gds
@@ -208,8 +247,7 @@ handoff: check-abstract check-views
 	cd $(HANDOFF) && sha256sum ntd* > SHA256SUMS
 
 # Model figures at the request, return and fill ports against the budgets
-# and the slack of a sign-off run (SIGNOFF_RUN, its output folder)
-SIGNOFF_RUN ?= build/signoff/ntd
+# and the slack of a sign-off run
 
 port-timing: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib scripts/port_timing.py
 	@for corner in slow:SS fast:FF; do \
