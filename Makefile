@@ -42,7 +42,7 @@ VIEW_FILES = $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(VIEWS)/ntd_func.sdc $
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth floorplan pdn scan place cts route eco final views gds picture flow handoff check-abstract \
-        check-views check-models port-timing early signoff model ci clean FORCE
+        check-views check-pins check-models port-timing early signoff model ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth.v
@@ -237,9 +237,16 @@ check-models: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(VIEWS)/ntd.lef $(VIE
 	done; \
 	exit $$status
 
+# Pins and outline of the abstract against the table taken from the
+# abstract of release 1.0
+PIN_TABLE ?= tests/cases/pins_rel10.txt
+
+check-pins: $(ABSTRACT_LEF) $(PIN_TABLE) scripts/pin_table.py
+	python3 scripts/pin_table.py --lef $(ABSTRACT_LEF) --check $(PIN_TABLE)
+
 # GDS, LEF, Liberty, netlists, SPEF and SDC for integration, linked into one
 # folder with their sums once every check of them has passed
-handoff: check-abstract check-views check-models
+handoff: check-abstract check-views check-pins check-models
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	ln -f $(BUILD)/final.gds $(HANDOFF)/ntd.gds
