@@ -42,7 +42,7 @@ VIEW_FILES = $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(VIEWS)/ntd_func.sdc $
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth floorplan pdn scan place cts route eco final views gds picture flow handoff check-abstract \
-        check-views check-pins check-models port-timing early signoff model ci clean FORCE
+        check-views check-pins check-models check-parent port-timing early signoff model ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth.v
@@ -243,6 +243,23 @@ PIN_TABLE ?= tests/cases/pins_rel10.txt
 
 check-pins: $(ABSTRACT_LEF) $(PIN_TABLE) scripts/pin_table.py
 	python3 scripts/pin_table.py --lef $(ABSTRACT_LEF) --check $(PIN_TABLE)
+
+# The abstract placed in a parent in each orientation that it allows, with
+# a buffer in the notch for every request and return pin, routed to them
+PARENT_DIR ?= $(BUILD)/parent
+
+check-parent: $(ABSTRACT_LEF) scripts/parent_notch.tcl
+	@mkdir -p $(PARENT_DIR)
+	@status=0; \
+	for orient in R0 MX MY R180; do \
+	  ABSTRACT=$(ABSTRACT_LEF) ORIENT=$$orient WORK=$(PARENT_DIR) \
+	    openroad -no_splash -threads $(THREADS) -exit scripts/parent_notch.tcl > $(PARENT_DIR)/$$orient.log 2>&1 \
+	    || status=1; \
+	  grep -h '^block\|^buffers placed\|^parent \|ERROR' $(PARENT_DIR)/$$orient.log; \
+	  grep -q "^parent $$orient: .* 0 unrouted, 0 buffers outside the notch, 0 router violations" \
+	    $(PARENT_DIR)/$$orient.log || status=1; \
+	done; \
+	exit $$status
 
 # GDS, LEF, Liberty, netlists, SPEF and SDC for integration, linked into one
 # folder with their sums once every check of them has passed
