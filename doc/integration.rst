@@ -39,8 +39,8 @@ File               Contents
 ``ntd.v``          netlist without supply pins, for timing and simulation
 ``ntd_pg.v``       netlist with ``VDD`` and ``VSS`` on the module and on every cell,
                    for LVS and power checks
-``ntd.spef``       extracted parasitics. The kit has one set of extraction rules, so
-                   the file serves both corners.
+``ntd.spef``       extracted parasitics, as sign-off extracts them. The kit has one
+                   set of extraction rules, so the file serves both corners.
 ``ntd_func.sdc``   constraints of the functional mode, as written by the timing tool
 ``ntd_shift.sdc``  constraints of the scan shift mode, as written by the timing tool
 =================  ==================================================================
@@ -102,7 +102,19 @@ The abstract allows R0, MX, MY and R180 (``SYMMETRY X Y``). Mirroring keeps
 the M9 straps vertical and every pin on its edge of the L, but it moves the
 notch, and the texture filter unit must move with it. R90 and R270 are not
 allowed, because the straps would then run along M9's non-preferred direction.
-Only R0 was timed and checked.
+Only R0 was timed.
+
+The block must be placed so that its notch pins fall on the parent's M5
+tracks (pitch 0.048 um, offset 0.012 um with the platform's tracks). At a
+location of 10.000 um the pins stand 0.032 um off them. ``make check-parent``
+places the abstract in each of the four orientations, with 98 buffers on row
+sites in the notch, and routes them to the request and return pins. On the
+release 1.0 abstract OpenROAD's router finds no access point for the notch
+pins in any orientation (DRT-0073). Each pin is reached only on M5 through
+its lane, which leaves 0.048 um to obstructions that the router holds to the
+0.072 um spacing of wide metal. Until the abstract gives that clearance, a
+parent that routes with this router cannot reach the notch pins (run record
+"Timing models and abstract checked in a parent", section 6).
 
 3 Pins
 ======
@@ -260,69 +272,65 @@ from an input delay and output delay of 0 with 8 ps of uncertainty.
 ``req_ready``, ``ret_valid`` and ``fill_tready`` are driven from registers
 through at most one gate, and no input reaches an output in the same cycle.
 
-6.2 Timing models against the budgets
--------------------------------------
+6.2 Timing models in a parent
+-----------------------------
 
-The models' setup and clock-to-output figures at the ports were compared with
-the budgets and with the port slacks of the closure sign-off run, commit
-78860d5, by the port timing script with the arguments that ``make
-port-timing`` gives it. The model figure is the worst of
-the group at a clock slew of 20 ps, a data slew of 10 ps and the budget's
-load. The slack that the model gives is 390 ps (587 ps) less the mean arrival
-and the setup for an input, and 390 ps (587 ps) plus the mean arrival less the
-clock-to-output for an output. The results at SS are given in the following
-table (picoseconds).
+The models were checked in the way a parent uses them. A parent netlist
+instantiates the model of each corner, and the block's func constraints are
+read in it unchanged, with the ``BUFx2_ASAP7_75t_R`` drivers, the 2 fF and
+4 fF loads, the budgets and the 5% derates. A register of the texture filter
+unit stands in for the reference of the budgets, with the early and late
+clock arrival of sign-off's reference register. Each port's setup or recovery
+slack is compared with the per-port slack of a sign-off run of the same
+layout, and ``make check-models`` fails where the model is more than 5 ps
+optimistic. The models and the hand-off SPEF are extracted as sign-off
+extracts them (run record "Timing models and abstract checked in a parent").
 
-===============  ==============  ============  ==============  ==========
-Port             Model figure    Model slack   Sign-off slack  Difference
-===============  ==============  ============  ==============  ==========
-``req_data``     setup -136.6    135.5         109.4           26.1
-``req_valid``    setup -80.5     79.3          50.0            29.3
-``ret_ready``    setup -159.1    157.9         105.2           52.7
-``req_ready``    output 648.7    132.4         124.9           7.5
-``ret_valid``    output 646.7    134.5         124.3           10.1
-``ret_data``     output 566.1    215.0         213.5           1.5
-``fill_tdata``   setup -60.1     399.9         380.1           19.8
-``fill_tvalid``  setup -28.2     367.9         348.1           19.8
-``fill_tlast``   setup -63.1     402.9         382.9           20.0
-``fill_tready``  output 426.4    407.8         402.8           5.0
-===============  ==============  ============  ==============  ==========
+The results on the release 1.0 layout are given in the following table, for
+the worst port of each group (picoseconds, slack run of commit 28195ee,
+difference positive where the model is optimistic).
 
-The results at FF are given in the following table (picoseconds).
+===============  ============  ============  ======  ============  ============  ======
+Port group       Parent SS     Sign-off SS   Diff    Parent FF     Sign-off FF   Diff
+===============  ============  ============  ======  ============  ============  ======
+``req_data``     147.6         145.5         +2.1    255.1         254.1         +1.0
+``req_valid``    52.0          50.0          +2.0    203.2         202.2         +0.9
+``ret_ready``    106.0         105.2         +0.8    232.2         232.7         -0.5
+``req_ready``    121.5         124.9         -3.4    239.5         241.0         -1.6
+``ret_valid``    120.6         124.3         -3.7    250.4         252.1         -1.7
+``ret_data``     239.9         243.3         -3.4    309.8         311.3         -1.5
+``fill_tdata``   413.2         411.1         +2.0    499.2         498.2         +1.0
+``fill_tvalid``  350.1         348.1         +2.0    464.8         463.8         +1.0
+``fill_tlast``   384.9         382.9         +2.0    487.4         486.4         +1.0
+``fill_tready``  399.1         402.8         -3.7    492.5         494.3         -1.7
+===============  ============  ============  ======  ============  ============  ======
 
-===============  ==============  ============  ==============  ==========
-Port             Model figure    Model slack   Sign-off slack  Difference
-===============  ==============  ============  ==============  ==========
-``req_data``     setup -101.1    259.5         242.1           17.4
-``req_valid``    setup -60.9     219.3         202.2           17.1
-``ret_ready``    setup -101.1    259.5         232.7           26.8
-``req_ready``    output 377.3    244.3         241.0           3.3
-``ret_valid``    output 366.2    255.4         252.1           3.3
-``ret_data``     output 312.9    308.7         309.7           -1.0
-``fill_tdata``   setup -55.5     495.9         484.7           11.2
-``fill_tvalid``  setup -34.7     475.1         463.8           11.3
-``fill_tlast``   setup -57.4     497.8         486.4           11.3
-``fill_tready``  output 238.8    494.8         494.3           0.6
-===============  ==============  ============  ==============  ==========
+Sign-off counts an input budget from the late clock arrival at its reference
+register and an output budget from the early one. These lie 30.1 ps either
+side of the mean on ``clk_core`` and 19.2 ps on ``clk_fill`` at SS (16.7 and
+10.7 ps at FF), more than one derated delay gives. A parent whose registers
+are timed with a smaller spread reads up to 9.7 ps more at the request inputs
+and 6.1 ps more at the fill inputs at SS. That slack is real for such a
+parent, but the block was closed without it. The parent should therefore
+launch into the block no earlier than the late arrival above.
 
-The model is optimistic by up to 53 ps at SS and 27 ps at FF. Only at
-``ret_data`` at FF is it pessimistic, by 1.0 ps. There are two reasons. First,
-sign-off counts an input budget from the late clock arrival at the reference
-register and an output budget from its early arrival, each 5% away from the
-mean, which is 19.6 ps on ``clk_core`` and 12.4 ps on ``clk_fill`` at SS (11.6
-and 7.3 ps at FF). The comparison counts from the mean. On the outputs,
-sign-off then gives part of this back as clock reconvergence pessimism,
-because the launching register and the reference register share the upper
-tree, and the outputs fall 7 to 18 ps below the derate share at SS and 7 to
-13 ps at FF. Second, the model leaves out the input driver, which sign-off
-counts, and the model is read here at fixed slews. After the derate share the
-inputs keep 6 to 10 ps at SS and 4 to 6 ps at FF, except ``ret_ready`` with
-33 ps at SS and 15 ps at FF. Its pin loads its driver with 7.61 fF, against
-1.12 fF at ``req_valid`` and 0.91 fF at the worst ``req_data`` bit (slow
-model). How much of each remainder is the driver and how much the
-slew was not measured port by port. The parent must therefore time the block
-with its own derates and drivers, and keep the budgets, not the model's slack,
-as the contract.
+The ports of the following table are bounded by the func constraints with
+clock latency ignored. The models turn each bound into a check against the
+clock pin, so a parent that applies the same bound reads the capturing
+register's clock arrival as extra slack. The parent must subtract the margin
+given, or time these ports against the budgets of sections 6.3 and 7.3.
+
+==================  ============  ============  ==========================================
+Port                Margin SS     Margin FF     Cause
+==================  ============  ============  ==========================================
+``rst_core_n``      230.9         139.1         ``clk_fill`` arrival at the synchronizer
+``rst_fill_n``      231.2         139.3         ``clk_fill`` arrival at the synchronizer
+``scan_in[0:7]``    361.2         215.6         ``clk_core`` arrival at the first scan
+                                                flip-flop (func mode only)
+==================  ============  ============  ==========================================
+
+The check allows these ports up to the model's latest insertion delay
+(407.2 ps at SS, 244.2 ps at FF). Hold was not compared.
 
 6.3 Resets
 ----------
@@ -471,9 +479,9 @@ The following are estimates, or were not checked, or stay open:
   violation.
 - The models are written from the func constraints, with ``scan_en`` freed. No
   model of the shift mode is delivered.
-- Only R0 was timed and checked. The mirrored orientations follow from the
-  abstract and were not placed.
-- The abstract was read back by OpenROAD only. It was never placed or routed in
-  a parent, so pin access from the parent's router is untried.
+- Only R0 was timed. All four orientations were placed in a parent, where
+  OpenROAD's router found no access point for the notch pins (section 2.3).
+- The models carry up to 361 ps of false slack at ports bounded with clock
+  latency ignored (section 6.2). Hold was not compared in a parent.
 - The GDS holds the SRAMs as empty cells.
 - Glitch power is not included.
