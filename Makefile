@@ -173,14 +173,14 @@ $(VIEWS)/ntd_%.sdc: $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl $(CONSTR
 $(VIEWS)/ntd.v $(VIEWS)/ntd_pg.v &: $(BUILD)/final.def flow/views.tcl
 	$(call timed,views_netlist,VIEW=netlist $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_netlist.log))
 
-$(VIEWS)/ntd.lef: $(BUILD)/final.def scripts/abstract_lef.tcl scripts/rects.tcl
+$(VIEWS)/ntd.lef: $(BUILD)/final.def scripts/abstract_lef.tcl scripts/rects.tcl scripts/layout_shapes.tcl
 	$(call timed,abstract,ABSTRACT_LEF=$@ $(call lay_out,scripts/abstract_lef.tcl,$(BUILD)/logs/abstract.log))
 
 # The abstract read back into a fresh database against the final DEF. Name
 # another file as ABSTRACT_LEF to check that one.
 ABSTRACT_LEF ?= $(VIEWS)/ntd.lef
 
-check-abstract: $(ABSTRACT_LEF) $(BUILD)/final.def scripts/check_abstract.tcl
+check-abstract: $(ABSTRACT_LEF) $(BUILD)/final.def scripts/check_abstract.tcl scripts/rects.tcl scripts/layout_shapes.tcl
 	@mkdir -p $(BUILD)/reports
 	@LEF=$(ABSTRACT_LEF) DEF=$(BUILD)/final.def PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(openroad_run) scripts/check_abstract.tcl > $(BUILD)/logs/check_abstract.log 2>&1; \

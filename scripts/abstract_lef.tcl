@@ -3,6 +3,7 @@
 # ============================================================================
 # Arguments by environment: BUILD_DIR (final.odb), ABSTRACT_LEF (output).
 source scripts/rects.tcl
+source scripts/layout_shapes.tcl
 
 read_db $::env(BUILD_DIR)/final.odb
 
@@ -40,6 +41,7 @@ if {[$die xMin] != 0 || [$die yMin] != 0} {
 # their own shapes clear.
 set pins    {}
 set lanes   {}
+set lane_pieces {}
 set highest 0
 foreach bterm [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [$block getBTerms]] {
   set shapes {}
@@ -52,7 +54,9 @@ foreach bterm [lsort -command {apply {{a b} { string compare [$a getName] [$b ge
       if {[$bterm getSigType] in {POWER GROUND}} {
         dict lappend lanes [$layer getName] $rect
       } else {
-        dict lappend lanes [$layer getName] [edge_lane $rect $outline [$layer getPitch]]
+        set lane [edge_lane $rect $outline [$layer getPitch]]
+        dict lappend lanes [$layer getName] $lane
+        dict lappend lane_pieces [$layer getName] {*}[subtract_rect [list $lane] $rect]
       }
     }
   }
@@ -64,6 +68,66 @@ foreach bterm [lsort -command {apply {{a b} { string compare [$a getName] [$b ge
 # ----------------------------------------------------------------------------
 # Every layer up to the highest pin layer is blocked over the L alone, and
 # the notch stays free on all of them. Layers above it are not used.
+set routing {}
+set passed 0
+foreach layer [$tech getLayers] {
+  if {$passed} break
+  set passed [expr {[$layer getRoutingLevel] == $highest}]
+  if {[$layer getType] eq "ROUTING"} {
+    lappend routing [$layer getName]
+  }
+}
+
+# Real metal of the layout near the lanes and the outline. A real shape
+# inside a lane is obstructed again, so that the lane only claims free
+# tracks. Each routing layer's obstructions get the width of the widest real
+# shape within the layer's widest spacing of a lane or of the outline as
+# their design-rule width, so that a parent's router spaces its wires from
+# that width rather than from the size of the obstruction.
+set outline_edges {}
+foreach point $outline next [concat [lrange $outline 1 end] [lrange $outline 0 0]] {
+  lassign [concat $point $next] ax ay bx by
+  lappend outline_edges [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+}
+foreach name $routing {
+  set layer [$tech findLayer $name]
+  set reach [$layer getSpacing [expr {1000 * $dbu}]]
+  if {[dict exists $lane_pieces $name]} {
+    foreach lane [dict get $lane_pieces $name] {
+      file_rect lane $name $lane
+      file_rect near $name [grow $lane $reach]
+    }
+  }
+  foreach edge $outline_edges {
+    file_rect near $name [grow $edge $reach]
+  }
+}
+
+set taken {}
+set rule_width {}
+proc real_shape {layer rect owner} {
+  global taken rule_width
+  set near 0
+  foreach entry [filed_at $layer $rect] {
+    lassign $entry kind band
+    if {$kind eq "lane"} {
+      lassign $rect x0 y0 x1 y1
+      lassign $band bx0 by0 bx1 by1
+      dict lappend taken $layer [list [expr {max($x0, $bx0)}] [expr {max($y0, $by0)}] \
+                                      [expr {min($x1, $bx1)}] [expr {min($y1, $by1)}]]
+    }
+    set near 1
+  }
+  if {$near} {
+    dict set rule_width $layer [expr {max([width_of $rect], [dict exists $rule_width $layer] ?
+                                                            [dict get $rule_width $layer] : 0)}]
+  }
+}
+set unhandled [layout_shapes $block]
+if {[llength $unhandled]} {
+  utl::error FLW 11 "Instances near the lanes in an orientation that the abstract does not transform: [lrange $unhandled 0 4]"
+}
+
 set obstructions {}
 set passed 0
 foreach layer [$tech getLayers] {
@@ -76,7 +140,14 @@ foreach layer [$tech getLayers] {
       set rects [subtract_rect $rects $lane]
     }
   }
-  lappend obstructions $name $rects
+  if {[dict exists $taken $name]} {
+    lappend rects {*}[lsort -unique [dict get $taken $name]]
+  }
+  set width {}
+  if {$name in $routing} {
+    set width [expr {max([$layer getWidth], [dict exists $rule_width $name] ? [dict get $rule_width $name] : 0)}]
+  }
+  lappend obstructions $name $width $rects
 }
 
 # ----------------------------------------------------------------------------
@@ -114,8 +185,12 @@ foreach pin $pins {
 }
 
 puts $lef "  OBS"
-foreach {layer rects} $obstructions {
-  puts $lef "    LAYER $layer ;"
+foreach {layer width rects} $obstructions {
+  if {$width eq ""} {
+    puts $lef "    LAYER $layer ;"
+  } else {
+    puts $lef "    LAYER $layer DESIGNRULEWIDTH [microns $width] ;"
+  }
   foreach rect $rects {
     puts $lef "      RECT [lef_rect $rect] ;"
   }
@@ -126,4 +201,4 @@ puts $lef ""
 puts $lef "END LIBRARY"
 close $lef
 
-puts "abstract: [llength $pins] pins, [expr {[llength $obstructions] / 2}] obstructed layers, outline [llength $outline] corners"
+puts "abstract: [llength $pins] pins, [expr {[llength $obstructions] / 3}] obstructed layers, [llength [concat {*}[dict values $taken]]] real shapes obstructed in lanes, design-rule widths [lmap {layer width rects} $obstructions { if {$width eq ""} continue; set width "$layer [microns $width]" }], outline [llength $outline] corners"

@@ -5,6 +5,7 @@
 # Prints one line per check and exits 1 if any fails.
 source flow/settings.tcl
 source scripts/rects.tcl
+source scripts/layout_shapes.tcl
 
 read_lefs
 read_lef $::env(LEF)
@@ -183,6 +184,134 @@ foreach layer [$tech getLayers] {
     append detail "  [area_um2 $outside] um2 outside the die"
   }
   verdict "layer $name" $ok $detail
+}
+
+# ----------------------------------------------------------------------------
+# Real shapes at the open parts
+# ----------------------------------------------------------------------------
+# A parent's wires come near the block's metal only where a routing layer
+# is open: in a lane, in the notch and outside the die. No real shape of the
+# layout may lie in a lane, and no real shape within the layer's widest
+# spacing of an open part may be wider than the width that the abstract
+# gives its obstructions (the design-rule width, else the obstruction's
+# own), because the parent's router spaces its wires from that width.
+
+# Open parts and their bands, by routing layer
+set claims     {}
+set lane_count {}
+set outline_edges {}
+foreach point $outline next [concat [lrange $outline 1 end] [lrange $outline 0 0]] {
+  lappend outline_edges [list {*}$point {*}$next]
+}
+foreach layer [$tech getLayers] {
+  set name [$layer getName]
+  if {[$layer getType] ne "ROUTING" || ![dict exists $obstruction_shapes $name]} continue
+  set reach [$layer getSpacing [expr {1000 * $dbu}]]
+  set rule  -1
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] eq $name} {
+      set rule [expr {max($rule, [$box getDesignRuleWidth])}]
+    }
+  }
+  dict set claims $name [list $reach $rule]
+
+  set open $l_rects
+  foreach rect [dict get $obstruction_shapes $name] {
+    set open [subtract_rect $open $rect]
+  }
+  if {[dict exists $pin_shapes $name]} {
+    foreach rect [dict get $pin_shapes $name] {
+      set open [subtract_rect $open $rect]
+    }
+  }
+  dict set lane_count $name [llength $open]
+  foreach rect $open {
+    file_rect lane $name $rect
+    file_rect near $name [grow $rect $reach]
+  }
+  foreach edge $outline_edges {
+    lassign $edge ax ay bx by
+    set strip [grow [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]] $reach]
+    foreach part $l_rects {
+      lassign $strip sx0 sy0 sx1 sy1
+      lassign $part px0 py0 px1 py1
+      set clipped [list [expr {max($sx0, $px0)}] [expr {max($sy0, $py0)}] [expr {min($sx1, $px1)}] [expr {min($sy1, $py1)}]]
+      if {[overlap_area $clipped $clipped] > 0} {
+        file_rect near $name $clipped
+      }
+    }
+  }
+}
+
+# Obstruction widths where no design-rule width is given
+foreach box [$master getObstructions] {
+  set name [[$box getTechLayer] getName]
+  if {[dict exists $claims $name] && [lindex [dict get $claims $name] 1] < 0} {
+    file_rect obstruction $name [box_rect $box]
+  }
+}
+
+set intrusions {}
+set widest     {}
+set too_wide   {}
+proc real_shape {layer rect owner} {
+  global claims intrusions widest too_wide
+  if {![dict exists $claims $layer]} return
+  set lane 0
+  set near 0
+  set obstruction_width {}
+  foreach entry [filed_at $layer $rect] {
+    lassign $entry kind band
+    switch $kind {
+      lane        { set lane 1 }
+      near        { set near 1 }
+      obstruction { lappend obstruction_width [width_of $band] }
+    }
+  }
+  if {$lane} {
+    lappend intrusions "$layer $owner [join [lmap value $rect { microns $value }]]"
+  }
+  set rule [lindex [dict get $claims $layer] 1]
+  if {$rule < 0 && [llength $obstruction_width]} {
+    set rule [tcl::mathfunc::min {*}$obstruction_width]
+  }
+  # A shape under no obstruction and in no lane lies in a pin, whose own
+  # width the parent sees.
+  if {$near && $rule >= 0} {
+    set width [width_of $rect]
+    if {![dict exists $widest $layer] || $width > [lindex [dict get $widest $layer] 0]} {
+      dict set widest $layer [list $width $owner [join $rect]]
+    }
+    if {$width > $rule} {
+      lappend too_wide "$layer $owner width [microns $width] over [microns $rule] at [join [lmap value $rect { microns $value }]]"
+    }
+  }
+}
+
+set unplaced [layout_shapes $block]
+verdict "cell shapes" [expr {![llength $unplaced]}] \
+  "[llength $unplaced] instances at an open part in an orientation that the check does not transform"
+foreach line [lrange $unplaced 0 9] {
+  puts "      $line"
+}
+
+verdict lanes [expr {![llength $intrusions]}] \
+  "[llength $intrusions] real shapes in the open parts of the L, $::scanned wire and via shapes read"
+foreach line [lrange $intrusions 0 9] {
+  puts "      $line"
+}
+dict for {name claim} $claims {
+  lassign $claim reach rule
+  set found [expr {[dict exists $widest $name] ? [dict get $widest $name] : {0 - {}}}]
+  lassign $found width owner rect
+  set failed [lsearch -all -inline $too_wide "$name *"]
+  verdict "width $name" [expr {![llength $failed]}] \
+    [format "%3d open parts, widest real shape within %s um %s um (%s), design-rule width %s" \
+       [dict get $lane_count $name] [microns $reach] [microns $width] $owner \
+       [expr {$rule < 0 ? "none" : "[microns $rule] um"}]]
+  foreach line [lrange $failed 0 9] {
+    puts "      $line"
+  }
 }
 
 puts [format "abstract check: %d failed" $failures]
