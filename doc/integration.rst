@@ -91,9 +91,34 @@ overlap must be allowed for the notch.
 Each signal pin keeps a lane free of obstructions on its own layer from the
 pin to the edge it faces, one track wider than the pin on each side. The
 notch pins stand 0.1 um inside the edge of the L, and the lane lets a wire of
-the parent reach them. ``make check-abstract`` reads the abstract back into a
-fresh database beside the final DEF and fails on any difference (runs,
-hand-off views).
+the parent reach them. Where a wire of the block runs inside a lane beside
+its pin, that piece is obstructed again. On release 1.1's abstract these
+are seven pieces of ``ret_valid`` and ``_036341_`` at the M5 lanes near
+x 154.6 and 163.5 um.
+
+Each routing layer's obstructions carry a ``DESIGNRULEWIDTH`` that equals
+the widest real shape of the layout within that layer's largest spacing of
+a lane or of the outline. A parent's router spaces its wires from that width
+instead of from the size of the obstruction. The following table gives the
+widths.
+
+==========  =====================  ==================================
+Layer       Design-rule width      Widest real shape at an open part
+==========  =====================  ==================================
+M1 to M3    0.018 um               none within 0.018 um
+M4          0.024 um               0.024 um (fill pins and their wires)
+M5          0.024 um               0.024 um (notch and south pins)
+M6, M7      0.032 um               none within 0.072 um
+M8, M9      0.040 um               none within 0.040 um
+==========  =====================  ==================================
+
+``make check-abstract`` reads the abstract back into a fresh database beside
+the final DEF and fails on any difference in size, pins or notch. It also
+reads every wire, via, special wire, pin and cell shape of the final layout,
+and fails where one lies in an open part of the L or where one within the
+layer's largest spacing of an open part is wider than the abstract claims
+(runs, hand-off views, and run record "Timing models and abstract checked in
+a parent", section 6).
 
 2.3 Orientation
 ---------------
@@ -108,13 +133,14 @@ The block must be placed so that its notch pins fall on the parent's M5
 tracks (pitch 0.048 um, offset 0.012 um with the platform's tracks). At a
 location of 10.000 um the pins stand 0.032 um off them. ``make check-parent``
 places the abstract in each of the four orientations, with 98 buffers on row
-sites in the notch, and routes them to the request and return pins. On the
-release 1.0 abstract OpenROAD's router finds no access point for the notch
-pins in any orientation (DRT-0073). Each pin is reached only on M5 through
-its lane, which leaves 0.048 um to obstructions that the router holds to the
-0.072 um spacing of wide metal. Until the abstract gives that clearance, a
-parent that routes with this router cannot reach the notch pins (run record
-"Timing models and abstract checked in a parent", section 6).
+sites in the notch, and routes 140 nets between them and the request and
+return pins on M2 to M7 with OpenROAD's router. With the abstract of release
+1.1 every orientation routed with no unrouted net and no router violation.
+The abstract of release 1.0, whose obstructions carry no design-rule width,
+gives no access point for the notch pins in any orientation (DRT-0073),
+because the router holds each lane's 0.048 um to the 0.072 um spacing of wide
+metal (run record "Timing models and abstract checked in a parent", section
+6).
 
 3 Pins
 ======
@@ -464,6 +490,16 @@ checks passed: the abstract read back against the final DEF with all 294 pins
 equal and the notch free on all 31 layers, and every read port with an arc or
 check in both models.
 
+On the release 1.0 layout with the abstract of commit 9deda1b, ``make
+check-abstract`` passed with no real shape in an open part of the L and no
+shape wider than the design-rule width, ``make check-pins`` found no
+difference from the pin and outline table of release 1.0, and ``make
+check-parent`` routed all four orientations with no violation. The pin
+comparison requires equal header, outline, notch and signal pins. A supply
+strap must keep its layer and x extent, and each release 1.0 strap must lie
+inside a strap of the same net, so a strap may grow longer at its ends. Every
+such strap is printed by name.
+
 The following are estimates, or were not checked, or stay open:
 
 - Two mutants of the sign-off draw survive (28 of 30 caught). The ReLU select
@@ -479,8 +515,9 @@ The following are estimates, or were not checked, or stay open:
   violation.
 - The models are written from the func constraints, with ``scan_en`` freed. No
   model of the shift mode is delivered.
-- Only R0 was timed. All four orientations were placed in a parent, where
-  OpenROAD's router found no access point for the notch pins (section 2.3).
+- Only R0 was timed. All four orientations were placed and routed in a
+  parent without a power grid, and only the router's own checks ran there
+  (section 2.3).
 - The models carry up to 361 ps of false slack at ports bounded with clock
   latency ignored (section 6.2). Hold was not compared in a parent.
 - The GDS holds the SRAMs as empty cells.

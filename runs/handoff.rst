@@ -109,8 +109,8 @@ The model figures at the request, return and fill ports were compared with the
 port budgets and with the port slacks of sign-off run 7 (``make port-timing``).
 The model is 6 to 35 ps more optimistic than sign-off, because sign-off counts
 the budgets from the derated arrival at the reference register and counts the
-input driver. The integration notes give the tables, section Timing models
-against the budgets.
+input driver. The integration notes give the tables (section 6.2, "Timing
+models in a parent").
 
 4 Not run
 =========

@@ -137,25 +137,50 @@ finds no common clock path to give back.
 ==================
 
 ``scripts/pin_table.py`` wrote ``tests/cases/pins_rel10.txt`` from the
-abstract of commit b9f79cf (294 pins, 374 rows). Written again from the
-release 1.0 build, it was identical. ``make check-pins`` passed on that
-abstract and failed on a copy with ``req_valid`` moved one pin pitch east:
+abstract of release 1.0 (294 pins, 346 rows). That abstract
+(SHA-256 cef22752...) is the one of the release 1.0 build, and the abstract
+script of commit b9f79cf, run again on the release 1.0 layout, wrote it
+again bit for bit. The table holds the header, the outline and notch, and
+every pin shape. The obstructions were in its first version and are no
+longer, because they follow the layout's metal and changed with the fix of
+section 6.
+
+``make check-pins`` requires equal header, outline, notch and signal pins.
+Each supply shape of the table must lie inside a shape of the same pin with
+the same layer and x extent, one for one, because release 1.1 moves the M5
+straps and about nine ``VSS`` M9 straps will then reach 31 nm further at their
+ends. Each longer strap is printed by name. The check passed on the new
+abstract and on a copy with nine ``VSS`` straps made 31 nm longer, and failed
+on a copy with ``req_valid`` moved one M5 track east and on one with a
+``VSS`` strap shortened by 49 nm:
 
 .. code-block:: text
 
-   FAIL only in the table:    pin req_valid INPUT SIGNAL M5 152.832 95.350 152.856 95.750
-   FAIL only in the abstract: pin req_valid INPUT SIGNAL M5 153.024 95.350 153.048 95.750
-   pin table: 294 pins, 374 rows, 2 differences against tests/cases/pins_rel10.txt
+   NOTE VSS: M9 57.396 2.151 58.996 168.489 in the table, M9 57.396 2.151 58.996 168.520 in the abstract
+   pin table: 294 pins, 346 rows, 0 differences, 9 longer supply shapes against tests/cases/pins_rel10.txt
+
+   FAIL req_valid: M5 152.832 95.350 152.856 95.750 only in the table
+   FAIL req_valid: M5 152.880 95.350 152.904 95.750 only in the abstract
+   pin table: 294 pins, 346 rows, 2 differences, 0 longer supply shapes against tests/cases/pins_rel10.txt
+
+   FAIL VSS: M9 13.876 2.151 15.476 168.489 lies in no shape of the abstract with its layer and x extent
+   FAIL VSS: M9 13.876 2.200 15.476 168.489 only in the abstract
+   pin table: 294 pins, 346 rows, 2 differences, 0 longer supply shapes against tests/cases/pins_rel10.txt
 
 6 Placement in a parent
 =======================
 
-``make check-parent`` placed the abstract in a 271.64 x 190.64 um parent in
+``make check-parent`` places the abstract in a 271.64 x 190.64 um parent in
 R0, MX, MY and R180, 10 um from the die edge and moved 0.032 um east onto the
-parent's M5 tracks. Without that move the pins stand off the tracks. It placed
-98 buffers on row sites in the notch and asked OpenROAD's router for 140 nets
-between them and the request and return pins. In every orientation the
-router stopped before routing:
+parent's M5 tracks. Without that move the pins stand off the tracks. It
+places 98 buffers on row sites in the notch and asks OpenROAD's router for
+140 nets between them and the request and return pins, on M2 to M7.
+
+6.1 Cause
+---------
+
+On the release 1.0 abstract the router stopped before routing in every
+orientation:
 
 .. code-block:: text
 
@@ -166,23 +191,100 @@ router stopped before routing:
 Each notch pin can only be reached on M5 through its lane, because M4 and M6
 are obstructed over it and the block has M4 wires there (for example at
 y 95.436 um, next to the notch edge). The lane leaves 0.048 um between the
-pin and the obstruction on each side. The obstructions between lanes are
-0.072 um wide, so the router holds them to the 0.072 um spacing of wide
-metal. Two copies of the abstract, made only to find the cause, confirm it.
-With the strips between lanes narrowed to 0.024 um, every pin got access but
-``req_valid``, whose western neighbour is the wide obstruction of the L.
-With every layer's obstruction of the east arm ended 0.55 um short of the
-notch edge, which the block's wiring does not allow, all four orientations routed with 0 unrouted nets, 0 buffers outside
-the notch and 0 router violations. The abstract must therefore give each
-notch pin 0.072 um of clearance on M5, which means obstructing the block's
-real M5 shapes in the pin band rather than the whole L, or keeping the
-neighbouring M5 tracks free there in the layout. That is left to the layout of
-release 1.1, and ``check-parent`` fails until then.
+pin and the obstruction on each side. The router takes an obstruction
+without a design-rule width at its own width, and the strips between lanes
+are 0.072 um wide, so it asks for the 0.072 um spacing of wide metal. Two
+copies of the abstract made only to find the cause confirmed it: with the
+strips narrowed to 0.024 um every pin but ``req_valid``, whose western
+neighbour is the wide obstruction of the L, got access, and with the east
+arm's obstructions ended 0.55 um short of the notch edge all four
+orientations routed.
+
+6.2 Fix
+-------
+
+``scripts/abstract_lef.tcl`` now reads every wire, via, special wire, pin and
+cell shape of the final layout near the lanes and the outline. Each routing
+layer's obstructions get a ``DESIGNRULEWIDTH`` equal to the widest real shape
+within the layer's largest spacing (0.072 um on M4 to M7) of a lane or of the
+outline, and never less than the layer's width. That is 0.024 um on M4 and M5
+and the minimum width on every other routing layer. OpenROAD's LEF reader
+keeps the value on each obstruction box, as the read-back of
+``check-abstract`` shows. The same reading found real metal inside two lanes
+of release 1.0: a ``ret_valid`` wire on the west track of the lane of
+``req_data[55]`` and a ``_036341_`` wire on the east track of the lane of
+``req_data[8]``, each 0.024 um from the pin. Their pieces inside the lanes
+(seven rectangles) are obstructed again. Pins, outline and layout are
+unchanged.
+
+``check-abstract`` reads the same shapes from the final DEF into a fresh
+database with the abstract and takes the open parts of each layer from the
+abstract itself (the L less its obstructions and pins). It fails where a
+real shape lies in an open part, or where a real shape within the layer's
+largest spacing of an open part or of the outline is wider than the
+obstruction's design-rule width (else the narrowest obstruction under it).
+On the new abstract every check passed, with 1,336,860 wire and via shapes
+read in about 70 s:
+
+.. code-block:: text
+
+   PASS  lanes            0 real shapes in the open parts of the L, 1336860 wire and via shapes read
+   PASS  width M4         262 open parts, widest real shape within 0.072 um 0.024 um (fill_tdata[0]), design-rule width 0.024 um
+   PASS  width M5         481 open parts, widest real shape within 0.072 um 0.024 um (clk_core), design-rule width 0.024 um
+   abstract check: 0 failed
+
+It failed on the release 1.0 abstract, and on a copy of the new one with the
+M4 width set to 0.020 um:
+
+.. code-block:: text
+
+   FAIL  lanes            5 real shapes in the open parts of the L, 1336860 wire and via shapes read
+         M5 ret_valid 163.536 88.848 163.560 95.388
+         M5 _036341_ 154.608 95.472 154.632 95.580
+   abstract check: 1 failed
+
+   FAIL  width M4         262 open parts, widest real shape within 0.072 um 0.024 um (fill_tdata[0]), design-rule width 0.020 um
+         M4 fill_tdata[0] width 0.024 over 0.020 at 0.000 73.392 0.381 73.416
+   abstract check: 1 failed
+
+6.3 Result
+----------
+
+With the new abstract, ``make check-parent THREADS=4`` routed all four
+orientations with no violation, in 70 s:
+
+.. code-block:: text
+
+   parent R0: 140 nets, 0 unrouted, 0 buffers outside the notch, 0 router violations
+   parent MX: 140 nets, 0 unrouted, 0 buffers outside the notch, 0 router violations
+   parent MY: 140 nets, 0 unrouted, 0 buffers outside the notch, 0 router violations
+   parent R180: 140 nets, 0 unrouted, 0 buffers outside the notch, 0 router violations
+
+A copy of the script with the router's verbose output on gave, for MX,
+``[INFO DRT-0199] Number of violations = 0.``, 1,840 um of wire and 1,256
+vias. A copy of the new abstract with the design-rule widths removed and
+everything else kept stopped in R0 with DRT-0073 at ``req_data[0]`` as
+before, so the width is what gives the access.
+
+The following table compares the two abstracts.
+
+==========================================  ==============  ==============
+Item                                        Release 1.0     New abstract
+==========================================  ==============  ==============
+design-rule width of the obstructions       none            0.018 to 0.040 um
+real shapes in lanes                        5               0
+orientations routed in the parent           0 of 4          4 of 4
+router violations                           stopped         0
+pins and outline against release 1.0        equal           equal
+==========================================  ==============  ==============
 
 7 Not checked
 =============
 
 Hold was not compared, because the models carry their own hold arcs and the
 comparison used setup and recovery only. The shift mode has no model. The
-parent had no power grid, so only the router's checks ran on it, and no
-sign-off check. The placement did not reach routing on the real abstract.
+parent had no power grid, so its M9 straps were not connected, and only the
+router's own checks ran on it, with no sign-off check. Only request and
+return pins were routed in the parent. The fill, clock and scan pins have
+lanes and widths of the same kind but were not routed to. ``check-parent`` is not a
+step of ``make handoff``.
