@@ -266,6 +266,18 @@ vias. A copy of the new abstract with the design-rule widths removed and
 everything else kept stopped in R0 with DRT-0073 at ``req_data[0]`` as
 before, so the width is what gives the access.
 
+``make handoff THREADS=4`` with ``SIGNOFF_RUN`` set to the slack run of
+section 1 then passed all four of its checks on the release 1.0 layout in
+4.5 minutes, with the new abstract (SHA-256 16c656d3...):
+
+.. code-block:: text
+
+   abstract check: 0 failed
+   view check: 0 failed
+   pin table: 294 pins, 346 rows, 0 differences, 0 longer supply shapes against tests/cases/pins_rel10.txt
+   model context SS: 258 ports compared, 0 failed, bound 5.0 ps
+   model context FF: 258 ports compared, 0 failed, bound 5.0 ps
+
 The following table compares the two abstracts.
 
 ==========================================  ==============  ==============
