@@ -43,7 +43,7 @@ VIEW_FILES = $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(VIEWS)/ntd_func.sdc $
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth floorplan pdn scan place cts route eco final views gds picture flow handoff check-abstract \
-        check-views port-timing early signoff model ci clean FORCE
+        check-views check-pins check-models check-parent port-timing early signoff model ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth.v
@@ -153,30 +153,35 @@ $(BUILD)/eco.def: $(BUILD)/eco.odb
 $(BUILD)/final.def: $(BUILD)/stamps/final.sum
 	$(call timed,final,$(call lay_out,flow/final.tcl,$(BUILD)/logs/final.log))
 
-$(BUILD)/final.odb $(BUILD)/views/ntd.spef: $(BUILD)/final.def
+$(BUILD)/final.odb $(BUILD)/final.spef: $(BUILD)/final.def
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Timing models by corner, constraints by mode, netlists without and with
-# supply pins, and the abstract, each written from the final database
-$(VIEWS)/ntd_%.lib: $(BUILD)/final.def flow/views.tcl $(CONSTRAINTS)
+# Parasitics as sign-off extracts them, then timing models by corner,
+# constraints by mode, netlists without and with supply pins, and the
+# abstract, each written from the final database
+$(VIEWS)/ntd.spef: $(BUILD)/final.def scripts/extract_spef.tcl
+	@mkdir -p $(VIEWS)
+	$(call timed,extract,DEF=$< SPEF=$@ $(openroad_run) scripts/extract_spef.tcl > $(BUILD)/logs/extract.log 2>&1)
+
+$(VIEWS)/ntd_%.lib: $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl $(CONSTRAINTS)
 	$(call timed,views_$*,VIEW=$* $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
 
-$(VIEWS)/ntd_%.sdc: $(BUILD)/final.def flow/views.tcl $(CONSTRAINTS)
+$(VIEWS)/ntd_%.sdc: $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl $(CONSTRAINTS)
 	$(call timed,views_$*,VIEW=$* $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
 
 $(VIEWS)/ntd.v $(VIEWS)/ntd_pg.v &: $(BUILD)/final.def flow/views.tcl
 	$(call timed,views_netlist,VIEW=netlist $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_netlist.log))
 
-$(VIEWS)/ntd.lef: $(BUILD)/final.def scripts/abstract_lef.tcl scripts/rects.tcl
+$(VIEWS)/ntd.lef: $(BUILD)/final.def scripts/abstract_lef.tcl scripts/rects.tcl scripts/layout_shapes.tcl
 	$(call timed,abstract,ABSTRACT_LEF=$@ $(call lay_out,scripts/abstract_lef.tcl,$(BUILD)/logs/abstract.log))
 
 # The abstract read back into a fresh database against the final DEF. Name
 # another file as ABSTRACT_LEF to check that one.
 ABSTRACT_LEF ?= $(VIEWS)/ntd.lef
 
-check-abstract: $(ABSTRACT_LEF) $(BUILD)/final.def scripts/check_abstract.tcl
+check-abstract: $(ABSTRACT_LEF) $(BUILD)/final.def scripts/check_abstract.tcl scripts/rects.tcl scripts/layout_shapes.tcl
 	@mkdir -p $(BUILD)/reports
 	@LEF=$(ABSTRACT_LEF) DEF=$(BUILD)/final.def PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(openroad_run) scripts/check_abstract.tcl > $(BUILD)/logs/check_abstract.log 2>&1; \
@@ -194,9 +199,72 @@ check-views: $(HANDOFF_SOURCES) scripts/check_views.py scripts/liberty.py
 	  --sdc func=$(VIEWS)/ntd_func.sdc shift=$(VIEWS)/ntd_shift.sdc \
 	  --files $(HANDOFF_SOURCES)
 
+# Each timing model timed inside a parent netlist with the sign-off port
+# settings and derates, port by port against the slack of a sign-off run of
+# the same layout (SIGNOFF_RUN, its output folder). A port fails where the
+# model is optimistic by more than MODEL_BOUND ps. The ports that the func
+# constraints bound with no clock latency may read up to the block's
+# insertion delay more, which the integration notes give to the parent.
+SIGNOFF_RUN     ?= build/signoff/ntd
+MODEL_BOUND     ?= 5
+MODEL_CONTEXT   ?= $(BUILD)/model_context
+LATENCY_IGNORED  = 'rst_*' 'scan_in*'
+
+check-models: export LIBS_SS = $(strip $(call corner_libs,SS))
+check-models: export LIBS_FF = $(strip $(call corner_libs,FF))
+check-models: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(VIEWS)/ntd.lef $(VIEWS)/ntd.spef \
+              scripts/model_context.tcl scripts/model_context.py scripts/reference_arrival.tcl
+	@mkdir -p $(MODEL_CONTEXT)
+	@status=0; \
+	for corner in slow:SS fast:FF; do \
+	  view=$${corner%%:*}; pvt=$${corner#*:}; libs=LIBS_$$pvt; \
+	  rm -f $(MODEL_CONTEXT)/reference_$$pvt.tsv $(MODEL_CONTEXT)/parent_$$pvt.tsv; \
+	  DEF=$(BUILD)/final.def SPEF=$(VIEWS)/ntd.spef LIBS="$${!libs}" SDC=constraints/ntd_func.sdc \
+	    OUT=$(MODEL_CONTEXT)/reference_$$pvt.tsv \
+	    $(openroad_run) scripts/reference_arrival.tcl > $(MODEL_CONTEXT)/reference_$$pvt.log 2>&1 \
+	  && MODEL=$(VIEWS)/ntd_$$view.lib ABSTRACT=$(VIEWS)/ntd.lef LEFS="$(CHECK_LEFS)" LIBS="$${!libs}" \
+	    SDC=constraints/ntd_func.sdc REFERENCE=$(MODEL_CONTEXT)/reference_$$pvt.tsv \
+	    SIGNOFF=$(SIGNOFF_RUN)/timing/func/$$pvt/sta.tsv CORNER=$$pvt WORK=$(MODEL_CONTEXT) \
+	    OUT=$(MODEL_CONTEXT)/parent_$$pvt.tsv \
+	    $(openroad_run) scripts/model_context.tcl > $(MODEL_CONTEXT)/parent_$$pvt.log 2>&1; \
+	  grep -h '^reference' $(MODEL_CONTEXT)/reference_$$pvt.log $(MODEL_CONTEXT)/parent_$$pvt.log; \
+	  if [ ! -s $(MODEL_CONTEXT)/parent_$$pvt.tsv ]; then \
+	    tail -3 $(MODEL_CONTEXT)/reference_$$pvt.log $(MODEL_CONTEXT)/parent_$$pvt.log; \
+	    echo "FAIL model context $$pvt: no port slacks"; status=1; continue; \
+	  fi; \
+	  python3 scripts/model_context.py --parent $(MODEL_CONTEXT)/parent_$$pvt.tsv \
+	    --signoff $(SIGNOFF_RUN)/timing/func/$$pvt/sta.tsv --corner $$pvt --bound $(MODEL_BOUND) \
+	    --lib $(VIEWS)/ntd_$$view.lib --latency-ignored $(LATENCY_IGNORED) || status=1; \
+	done; \
+	exit $$status
+
+# Pins and outline of the abstract against the table taken from the
+# abstract of release 1.0
+PIN_TABLE ?= tests/cases/pins_rel10.txt
+
+check-pins: $(ABSTRACT_LEF) $(PIN_TABLE) scripts/pin_table.py
+	python3 scripts/pin_table.py --lef $(ABSTRACT_LEF) --check $(PIN_TABLE)
+
+# The abstract placed in a parent in each orientation that it allows, with
+# a buffer in the notch for every request and return pin, routed to them
+PARENT_DIR ?= $(BUILD)/parent
+
+check-parent: $(ABSTRACT_LEF) scripts/parent_notch.tcl
+	@mkdir -p $(PARENT_DIR)
+	@status=0; \
+	for orient in R0 MX MY R180; do \
+	  ABSTRACT=$(ABSTRACT_LEF) ORIENT=$$orient WORK=$(PARENT_DIR) \
+	    openroad -no_splash -threads $(THREADS) -exit scripts/parent_notch.tcl > $(PARENT_DIR)/$$orient.log 2>&1 \
+	    || status=1; \
+	  grep -h '^block\|^buffers placed\|^parent \|ERROR' $(PARENT_DIR)/$$orient.log; \
+	  grep -q "^parent $$orient: .* 0 unrouted, 0 buffers outside the notch, 0 router violations" \
+	    $(PARENT_DIR)/$$orient.log || status=1; \
+	done; \
+	exit $$status
+
 # GDS, LEF, Liberty, netlists, SPEF and SDC for integration, linked into one
 # folder with their sums once every check of them has passed
-handoff: check-abstract check-views
+handoff: check-abstract check-views check-pins check-models
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	ln -f $(BUILD)/final.gds $(HANDOFF)/ntd.gds
@@ -204,8 +272,7 @@ handoff: check-abstract check-views
 	cd $(HANDOFF) && sha256sum ntd* > SHA256SUMS
 
 # Model figures at the request, return and fill ports against the budgets
-# and the slack of a sign-off run (SIGNOFF_RUN, its output folder)
-SIGNOFF_RUN ?= build/signoff/ntd
+# and the slack of a sign-off run
 
 port-timing: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib scripts/port_timing.py
 	@for corner in slow:SS fast:FF; do \
