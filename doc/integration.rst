@@ -228,25 +228,26 @@ table.
 ==================================  ====================  ============================================
 Item                                Value                 Source
 ==================================  ====================  ============================================
-static drop, VDD                    0.651% (4.56 mV)      M5 fix run, commit 447219c
-static drop, VSS                    0.610% (4.27 mV)      M5 fix run, commit 447219c
-left for the parent grid            2.35% of the supply   3% less the block's 0.651%
-power at the workload's activity    49.2 mW (TT)          closure sign-off run, commit 78860d5
-of which SRAM macros                29.1 mW, estimate     closure sign-off run, commit 78860d5
-of which clock                      5.4 mW (TT)           closure sign-off run, commit 78860d5
-leakage                             2.5 mW (TT)           closure sign-off run, commit 78860d5
+static drop, VDD                    0.528% (3.70 mV)      release 1.1 sign-off, run 17
+static drop, VSS                    0.688% (4.82 mV)      release 1.1 sign-off, run 17
+left for the parent grid            2.31% of the supply   3% less the block's 0.688%
+power at the workload's activity    48.8 mW (TT)          release 1.1 sign-off, run 17
+of which SRAM macros                29.1 mW, estimate     release 1.1 sign-off, run 17
+of which clock                      5.0 mW (TT)           release 1.1 sign-off, run 17
+leakage                             2.4 mW (TT)           release 1.1 sign-off, run 17
 ==================================  ====================  ============================================
 
 The block's drop was computed with every M9 strap held at the supply along its
 whole length. The parent's drop up to the straps therefore comes on top of it,
-and must stay within the remaining 2.35%. The worst VDD drop lies at the north
-edge of the west arm (x 17.1, y 167.7 um), in the channel between the first
-two index SRAMs, whose rows no ``VDD`` strap crosses. The drop of release 1.0
-was 0.948% on ``VDD``. The following map shows the drop of the M5 fix run,
-blue at 0 and red at 7 mV (run record "Static drop and the M5 strap
-position").
+and must stay within the remaining 2.31%. The worst ``VSS`` drop lies in the
+west arm's lane band (x 38.6, y 126.9 um) and the worst ``VDD`` drop at the
+bias SRAM's supply pins (x 130.6, y 23.3 um). Release 1.0 had 0.948% on
+``VDD`` and 0.758% on ``VSS``, because 31 of its 46 M9 straps had no via stack
+to the rails (run record "Static drop and the M5 strap position"). The
+following map shows the ``VDD`` drop of release 1.1, blue at 0 and red at
+7 mV.
 
-.. figure:: ../runs/static_drop_grid.png
+.. figure:: ../runs/static_drop_release11.png
 
    Static drop on ``VDD``, macros outlined, worst pin crossed
 
@@ -335,33 +336,37 @@ layout, and ``make check-models`` fails where the model is more than 5 ps
 optimistic. The models and the hand-off SPEF are extracted as sign-off
 extracts them (run record "Timing models and abstract checked in a parent").
 
-The results on the release 1.0 layout are given in the following table, for
-the worst port of each group (picoseconds, slack run of commit 28195ee,
-difference positive where the model is optimistic).
+The results on the release 1.1 layout are given in the following table, for
+the worst port of each group (picoseconds, ``make handoff`` on the sign-off
+run 17, difference positive where the model is optimistic). On the release
+1.0 layout the same comparison found the models of release 1.0 up to 10.8 ps
+optimistic at SS on eight ``req_data`` ports, because they were written from
+the flow's own extraction (run record "Timing models and abstract checked in
+a parent").
 
 ===============  ============  ============  ======  ============  ============  ======
 Port group       Parent SS     Sign-off SS   Diff    Parent FF     Sign-off FF   Diff
 ===============  ============  ============  ======  ============  ============  ======
-``req_data``     147.6         145.5         +2.1    255.1         254.1         +1.0
-``req_valid``    52.0          50.0          +2.0    203.2         202.2         +0.9
-``ret_ready``    106.0         105.2         +0.8    232.2         232.7         -0.5
-``req_ready``    121.5         124.9         -3.4    239.5         241.0         -1.6
-``ret_valid``    120.6         124.3         -3.7    250.4         252.1         -1.7
-``ret_data``     239.9         243.3         -3.4    309.8         311.3         -1.5
-``fill_tdata``   413.2         411.1         +2.0    499.2         498.2         +1.0
-``fill_tvalid``  350.1         348.1         +2.0    464.8         463.8         +1.0
-``fill_tlast``   384.9         382.9         +2.0    487.4         486.4         +1.0
-``fill_tready``  399.1         402.8         -3.7    492.5         494.3         -1.7
+``req_data``     157.8         155.6         +2.2    258.0         256.9         +1.1
+``req_valid``    30.4          28.4          +2.0    190.9         190.0         +1.0
+``ret_ready``    91.0          100.5         -9.6    233.4         237.7         -4.4
+``req_ready``    147.8         151.1         -3.4    261.9         263.5         -1.5
+``ret_valid``    157.8         161.2         -3.4    267.0         268.5         -1.5
+``ret_data``     199.7         203.1         -3.4    283.2         284.7         -1.5
+``fill_tdata``   424.7         422.7         +2.1    503.5         502.5         +1.0
+``fill_tvalid``  358.3         356.2         +2.0    467.3         466.3         +1.0
+``fill_tlast``   397.4         395.3         +2.1    491.1         490.1         +1.0
+``fill_tready``  408.7         412.2         -3.5    495.6         497.2         -1.6
 ===============  ============  ============  ======  ============  ============  ======
 
 Sign-off counts an input budget from the late clock arrival at its reference
-register and an output budget from the early one. These lie 30.1 ps either
-side of the mean on ``clk_core`` and 19.2 ps on ``clk_fill`` at SS (16.7 and
-10.7 ps at FF), more than one derated delay gives. A parent whose registers
-are timed with a smaller spread reads up to 9.7 ps more at the request inputs
-and 6.1 ps more at the fill inputs at SS. That slack is real for such a
-parent, but the block was closed without it. The parent should therefore
-launch into the block no earlier than the late arrival above.
+register and an output budget from the early one. These lie 30.5 ps either
+side of the mean on ``clk_core`` and 19.2 ps on ``clk_fill`` at SS (16.1 and
+10.2 ps at FF), more than one derated delay gives. A parent whose registers
+are timed with a smaller spread reads up to that much more slack at the
+inputs. That slack is real for such a parent, but the block was closed
+without it. The parent should therefore launch into the block no earlier than
+the late arrival above.
 
 The ports of the following table are bounded by the func constraints with
 clock latency ignored. The models turn each bound into a check against the
@@ -372,14 +377,14 @@ given, or time these ports against the budgets of sections 6.3 and 7.3.
 ==================  ============  ============  ==========================================
 Port                Margin SS     Margin FF     Cause
 ==================  ============  ============  ==========================================
-``rst_core_n``      230.9         139.1         ``clk_fill`` arrival at the synchronizer
-``rst_fill_n``      231.2         139.3         ``clk_fill`` arrival at the synchronizer
-``scan_in[0:7]``    361.2         215.6         ``clk_core`` arrival at the first scan
+``rst_core_n``      221.0         133.0         ``clk_fill`` arrival at the synchronizer
+``rst_fill_n``      221.0         133.2         ``clk_fill`` arrival at the synchronizer
+``scan_in[0:7]``    359.6         215.0         ``clk_core`` arrival at the first scan
                                                 flip-flop (func mode only)
 ==================  ============  ============  ==========================================
 
 The check allows these ports up to the model's latest insertion delay
-(407.2 ps at SS, 244.2 ps at FF). Hold was not compared.
+(404.7 ps at SS, 243.0 ps at FF). Hold was not compared.
 
 6.3 Resets
 ----------
@@ -522,6 +527,13 @@ comparison requires equal header, outline, notch and signal pins. A supply
 strap must keep its layer and x extent, and each release 1.0 strap must lie
 inside a strap of the same net, so a strap may grow longer at its ends. Every
 such strap is printed by name.
+
+On the release 1.1 layout (run 17), ``make handoff`` passed all four checks:
+the abstract check with no real shape in a lane, the view check, the pin
+comparison with no difference and nine ``VSS`` straps 31 nm longer at an end,
+and the model comparison with 258 ports at each corner and none past 5 ps.
+``make check-parent`` routed R0, MX, MY and R180 with 140 nets, no unrouted
+net and no router violation on the abstract of that layout.
 
 The following are estimates, or were not checked, or stay open:
 

@@ -27,6 +27,9 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 12     1538dcc     5      sign-off   +14.5     0         +8.6 ps   0          0      11,696      release.rst
 13     b9f79cf     5      sign-off   +14.5     0         +8.6 ps   0          0      11,696      release.rst
 14     3d033af     5      final      +14.4     0         +5.8 ps   0          0      11,777      spare_cells.rst
+15     447219c     5      final      +13.3     0         +9.4 ps   0          0      not kept    static_drop.rst
+16     950e285     5      final      +8.0      0         +8.4 ps   0          0      not kept    port_boundary.rst
+17     4982f24     5      sign-off   +14.1     0         +6.7 ps   0          0      11,831      release_1_1.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -62,4 +65,11 @@ and the project's checks passed. Commit b9f79cf is release 1.0.
 Run 14 added 88 groups of spare cells at 4 threads. Its slack is the sign-off
 command's, from ``--only`` runs of the timing, electrical, netlist, layout,
 DRC and LVS checks, and its area counts the 123 um\ :sup:`2` of spare cells.
-
+Run 15 set the core M5 straps midway between the M9 straps at 4 threads, and
+gives the sign-off command's slack, electrical, drop, routing, DRC and grid
+checks alone. Its electrical check failed on four slew pins of ECO hold
+buffers. Run 16 put one buffer at each signal pin at 4 threads, and gives the
+slack and electrical checks alone. Run 17 joined the spare cells, the M5
+straps, the port boundary and the views written from sign-off's extraction at
+8 threads, and gave SIGNOFF PASS with ``--record`` (about 20 minutes at
+``-j 8``). Its area counts the 123 um\ :sup:`2` of spare cells.
