@@ -228,7 +228,31 @@ check-parent`` on the abstract of run 17 gave the following lines.
 7 Release run
 =============
 
-Run 18 had not been made when this record was written.
+Run 18 checked out commit 1149800 into a new folder with an empty build
+folder and ran ``make signoff THREADS=8 SIGNOFF_ARGS=--release``. It took 30
+minutes. The layout is that of run 17: the final DEF and GDS have the same
+SHA-256 sums (0a7ed417... and 6a4bf70b...). The lock and record checks, which
+had nothing to compare in run 17, both passed, and ``report.json`` gives
+``release`` true with nothing left unrun. It ended as follows.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   ...
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... cell_area_um2=11831 ... power_mw=48.803 period_ns=0.68 setup_slack_ns=0.014095 hold_slack_ns=0.006703 ...
+   SIGNOFF PASS ntd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   ...
+   30 passed, 0 failed
+
+On the build of run 18, ``make handoff THREADS=4`` passed its four checks
+with the lines of section 6, and ``make check-parent THREADS=4`` routed all
+four orientations with 140 nets, no unrouted net and no router violation.
+``.ci/run`` on another clean checkout of commit 1149800, with an empty home
+folder, passed all 9 steps in 9 minutes.
+
+Commit 1149800 is release 1.1.
 
 8 Not checked
 =============

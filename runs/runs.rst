@@ -30,6 +30,7 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 15     447219c     5      final      +13.3     0         +9.4 ps   0          0      not kept    static_drop.rst
 16     950e285     5      final      +8.0      0         +8.4 ps   0          0      not kept    port_boundary.rst
 17     4982f24     5      sign-off   +14.1     0         +6.7 ps   0          0      11,831      release_1_1.rst
+18     1149800     5      sign-off   +14.1     0         +6.7 ps   0          0      11,831      release_1_1.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -73,3 +74,7 @@ slack and electrical checks alone. Run 17 joined the spare cells, the M5
 straps, the port boundary and the views written from sign-off's extraction at
 8 threads, and gave SIGNOFF PASS with ``--record`` (about 20 minutes at
 ``-j 8``). Its area counts the 123 um\ :sup:`2` of spare cells.
+Run 18 was ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+commit 1149800. It rebuilt the layout of run 17 exactly and gave SIGNOFF PASS
+with the release bars, and the project's checks passed. Commit 1149800 is
+release 1.1.
