@@ -21,7 +21,7 @@ RTL_FILES   = $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(RTL_LIST) 2>/dev/nul
 CONSTRAINTS = constraints/ntd_func.sdc constraints/ntd_shift.sdc constraints/ntd_common.tcl
 SETTINGS    = flow/settings.tcl flow/config.mk
 
-synth_inputs     = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/flow.mk $(CONSTRAINTS)
+synth_inputs     = $(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/flow.mk flow/config.mk $(CONSTRAINTS)
 floorplan_inputs = $(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS)
 pdn_inputs       = $(BUILD)/floorplan.odb flow/pdn.tcl $(SETTINGS)
 scan_inputs      = $(BUILD)/pdn.odb flow/scan_swap.tcl $(SETTINGS)
@@ -277,7 +277,7 @@ handoff: check-abstract check-views check-pins check-models
 port-timing: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib scripts/port_timing.py
 	@for corner in slow:SS fast:FF; do \
 	  echo "$${corner#*:}"; \
-	  python3 scripts/port_timing.py --lib $(VIEWS)/ntd_$${corner%%:*}.lib --corner $${corner#*:} \
+	  python3 scripts/port_timing.py --lib $(VIEWS)/ntd_$${corner%%:*}.lib --corner $${corner#*:} --core-period $(CORE_PERIOD_PS) \
 	    --report $(SIGNOFF_RUN)/report.json --signoff $(SIGNOFF_RUN)/timing/func/$${corner#*:}/sta.tsv || exit 1; \
 	done
 

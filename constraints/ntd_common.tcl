@@ -52,5 +52,5 @@ set fill_outside [at_mean_arrival clk_fill]
 # Each reset port reaches only the asynchronous pins of its three-stage
 # synchronizer, so it is bounded by one core period instead of being timed
 # to a clock, and has no hold check.
-set_max_delay -ignore_clock_latency -from $reset_inputs 680
+set_max_delay -ignore_clock_latency -from $reset_inputs $core_period
 set_false_path -hold -from $reset_inputs

@@ -5,8 +5,12 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name clk_core -period 680  [get_ports clk_core]
-create_clock -name clk_fill -period 1250 [get_ports clk_fill]
+# The core period is the speed grade's, in ps. Each sign-off configuration
+# sets it among its mode's variables, and make sets it for the flow.
+set core_period $::env(CORE_PERIOD_PS)
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_fill -period 1250         [get_ports clk_fill]
 
 set_clock_uncertainty -setup 20 [get_clocks clk_core]
 set_clock_uncertainty -setup 38 [get_clocks clk_fill]
@@ -44,8 +48,8 @@ set_output_delay {*}$fill_outside -min 0   $fill_outputs
 # synchronizer, or at FIFO data that a synchronized Gray pointer qualifies, so
 # both directions are bounded by one core period, which holds the skew of the
 # pointer bits within one sampling edge. Hold between them has no meaning.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_fill] -to [get_clocks clk_core] 680
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fill] 680
+set_max_delay -ignore_clock_latency -from [get_clocks clk_fill] -to [get_clocks clk_core] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fill] $core_period
 set_false_path -hold -from [get_clocks clk_fill] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fill]
 
@@ -56,7 +60,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fill]
 # follows the last flip-flop of each chain, which nothing outside reads in
 # this mode. The chains are timed against the tester in the shift mode, so
 # here each port keeps a bound of one core period and no hold check.
-set_max_delay -ignore_clock_latency -from $scan_inputs  680
-set_max_delay -ignore_clock_latency -to   $scan_outputs 680
+set_max_delay -ignore_clock_latency -from $scan_inputs  $core_period
+set_max_delay -ignore_clock_latency -to   $scan_outputs $core_period
 set_false_path -hold -from $scan_inputs
 set_false_path -hold -to   $scan_outputs

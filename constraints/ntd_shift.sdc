@@ -5,6 +5,10 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
+# Both clocks shift at 200 MHz. The bounds of one core period take the
+# speed grade's period, in ps, from the mode's variables or from make.
+set core_period $::env(CORE_PERIOD_PS)
+
 create_clock -name clk_core -period 5000 [get_ports clk_core]
 create_clock -name clk_fill -period 5000 [get_ports clk_fill]
 
@@ -28,8 +32,8 @@ source constraints/ntd_common.tcl
 # of one core period and no hold check.
 set functional_inputs  [concat $request_inputs $fill_inputs]
 set functional_outputs [concat $return_outputs $fill_outputs]
-set_max_delay -ignore_clock_latency -from $functional_inputs  680
-set_max_delay -ignore_clock_latency -to   $functional_outputs 680
+set_max_delay -ignore_clock_latency -from $functional_inputs  $core_period
+set_max_delay -ignore_clock_latency -to   $functional_outputs $core_period
 set_false_path -hold -from $functional_inputs
 set_false_path -hold -to   $functional_outputs
 
@@ -43,8 +47,8 @@ set_false_path -hold -to   $functional_outputs
 # cut with the rest of the crossing.
 set core_registers [all_registers -clock clk_core]
 set fill_registers [all_registers -clock clk_fill]
-set_max_delay -ignore_clock_latency -from $fill_registers -to [get_clocks clk_core] 680
-set_max_delay -ignore_clock_latency -from $core_registers -to [get_clocks clk_fill] 680
+set_max_delay -ignore_clock_latency -from $fill_registers -to [get_clocks clk_core] $core_period
+set_max_delay -ignore_clock_latency -from $core_registers -to [get_clocks clk_fill] $core_period
 set_false_path -hold -from [get_clocks clk_fill] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fill]
 

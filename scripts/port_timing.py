@@ -13,14 +13,16 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import liberty  # noqa: E402
 
 # Port groups with their clock, period, setup uncertainty and external delay
-# (ps), as the func constraints give them
+# (ps), as the func constraints give them. CORE stands for the core period
+# of the speed grade, which --core-period gives.
+CORE = None
 GROUPS = [
-    ('req_data', 'input', 'clk_core', 680, 20, 270),
-    ('req_valid', 'input', 'clk_core', 680, 20, 270),
-    ('ret_ready', 'input', 'clk_core', 680, 20, 270),
-    ('req_ready', 'output', 'clk_core', 680, 20, 270),
-    ('ret_valid', 'output', 'clk_core', 680, 20, 270),
-    ('ret_data', 'output', 'clk_core', 680, 20, 270),
+    ('req_data', 'input', 'clk_core', CORE, 20, 270),
+    ('req_valid', 'input', 'clk_core', CORE, 20, 270),
+    ('ret_ready', 'input', 'clk_core', CORE, 20, 270),
+    ('req_ready', 'output', 'clk_core', CORE, 20, 270),
+    ('ret_valid', 'output', 'clk_core', CORE, 20, 270),
+    ('ret_data', 'output', 'clk_core', CORE, 20, 270),
     ('fill_tdata', 'input', 'clk_fill', 1250, 38, 625),
     ('fill_tvalid', 'input', 'clk_fill', 1250, 38, 625),
     ('fill_tlast', 'input', 'clk_fill', 1250, 38, 625),
@@ -118,6 +120,7 @@ def main():
     parser.add_argument('--report', required=True, help="sign-off report.json with the clock arrivals")
     parser.add_argument('--signoff', required=True, help="sign-off sta.tsv of the same corner in func mode")
     parser.add_argument('--corner', required=True, help='sign-off corner name (SS, FF)')
+    parser.add_argument('--core-period', required=True, type=float, help='clk_core period of the grade, ps')
     parser.add_argument('--clock-slew', type=float, default=20.0)
     parser.add_argument('--data-slew', type=float, default=10.0)
     parser.add_argument('--load', type=float, default=None, help='fF; default the budget loads (2 and 4)')
@@ -142,6 +145,8 @@ def main():
         if figure is None:
             print(f'{group:<12} no arc in the model')
             continue
+        if period is CORE:
+            period = options.core_period
         budget = period - uncertainty - external
         if direction == 'input':
             slack = budget - arrival - figure
@@ -150,9 +155,9 @@ def main():
         signoff = slacks.get(group)
         ocv = 0.05 * arrival
         if signoff is None:
-            print(f'{group:<12} {direction:<6} {budget:6d} {arrival:7.1f} {figure:7.1f} {slack:7.1f} no sign-off slack')
+            print(f'{group:<12} {direction:<6} {budget:6.0f} {arrival:7.1f} {figure:7.1f} {slack:7.1f} no sign-off slack')
             continue
-        print(f'{group:<12} {direction:<6} {budget:6d} {arrival:7.1f} {figure:7.1f} {slack:7.1f} '
+        print(f'{group:<12} {direction:<6} {budget:6.0f} {arrival:7.1f} {figure:7.1f} {slack:7.1f} '
               f'{signoff:7.1f} {slack - signoff:6.1f} {ocv:5.1f} {slack - signoff - ocv:6.1f}')
 
 
