@@ -131,6 +131,10 @@ report_clock_skew > $build/reports/cts_tree_skew.rpt
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Registers on paths that the tree left late go to SLVT ahead of repair.
+source flow/vt_plan.tcl
+set slvt_registers [slvt_on_late_paths $cts_slvt_slack]
+
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
@@ -153,6 +157,9 @@ foreach corner {slow fast} {
 puts $report ""
 clock_report $report free
 puts $report [format "%-22s %6d" "trunk nets, own rule" [llength $trunk_nets]]
+puts $report [format "%-22s %6d" "SLVT late registers" $slvt_registers]
+puts $report ""
+slvt_register_share $report
 close $report
 
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $build/reports/cts_paths.rpt

@@ -58,6 +58,12 @@ $ready_register setLocation [expr {([$ready_pin xMin] + [$ready_pin xMax]) / 2}]
 $ready_register setPlacementStatus FIRM
 
 # ----------------------------------------------------------------------------
+# Threshold plan
+# ----------------------------------------------------------------------------
+source flow/vt_plan.tcl
+set slvt_gates [slvt_clock_gates]
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density
@@ -81,7 +87,9 @@ set design_tns   [sta::total_negative_slack -max]
 file mkdir $build/reports
 report_checks -path_delay max -group_path_count 20 > $build/reports/place_design_paths.rpt
 
-# Sizing and buffering on the late paths, with ideal clocks
+# Registers on late paths to SLVT, then sizing and buffering, with ideal
+# clocks
+set slvt_registers [slvt_on_late_paths $place_slvt_slack]
 repair_timing -setup
 
 detailed_placement
@@ -141,10 +149,14 @@ puts $report [format "%-24s %10.1f um2" "macro area"              $macro_area]
 puts $report [format "%-24s %10.1f um2" "L area"                  $l_area]
 puts $report [format "%-24s %10.2f %%"  "L utilization"           [expr {100.0 * ($cell_area + $spare_area + $tap_area + $macro_area) / $l_area}]]
 puts $report [format "%-24s %10.2f %%"  "SLVT share"              [expr {100.0 * $slvt / $cells}]]
+puts $report [format "%-24s %10d"       "SLVT clock gates"        $slvt_gates]
+puts $report [format "%-24s %10d"       "SLVT late registers"     $slvt_registers]
 puts $report [format "%-24s %10.1f ps"  "WNS after repair_design" $design_slack]
 puts $report [format "%-24s %10.1f ps"  "TNS after repair_design" $design_tns]
 puts $report [format "%-24s %10.1f ps"  "WNS"                     [sta::worst_slack -max]]
 puts $report [format "%-24s %10.1f ps"  "TNS"                     [sta::total_negative_slack -max]]
+puts $report ""
+slvt_register_share $report
 close $report
 
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $build/reports/place_paths.rpt

@@ -142,6 +142,12 @@ set port_distance    5.0
 # Depth below the notch edge of the req_ready register in global placement
 set register_depth   2.0
 
+# Threshold plan. Every clock gate is SLVT. A register at either end of a
+# path under these slacks becomes SLVT, at placement with ideal clocks, where
+# the margin stands for the tree's skew, and after the tree.
+set place_slvt_slack 25
+set cts_slvt_slack   10
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
@@ -182,12 +188,12 @@ set spare_reach      24.0
 set cts_max_skew         30
 
 # Tree cells
-set cts_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
-                          BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts_buffers          {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+                          BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # The root cell also heads each gated branch behind an ICGx1. A BUFx24 there
 # (2.3 fF of input) gave the gate output a slew of 55 ps at SS.
-set cts_root_buffer      BUFx12_ASAP7_75t_L
+set cts_root_buffer      BUFx12_ASAP7_75t_SL
 
 # Leaf slew aim and the longest wire between tree cells, so that the
 # clock-pin slew stays near 45 ps at SS against the 60 ps limit
