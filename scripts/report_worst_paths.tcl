@@ -259,42 +259,67 @@ proc worst_of {records} {
 
 set groups {}
 if {$check eq "setup"} {
-  set found {}
-  foreach lane $lane_names {
-    lappend found {*}[query -from $lane_from($lane) -to $lane_to($lane)]
+  # Register groups by the endpoint's unit, as the failing-endpoint list
+  # gives them
+  set gates [get_cells -filter "ref_name=~ICG*" *]
+  set unit_groups {
+    "arbitration and fetch" {u_bank_arb.* u_cb_fetch.* u_index_fetch.*}
+    "address unit"          {u_addr.*}
   }
-  lappend groups "register to register inside a lane" [worst_of $found]
+  set unit_to {}
+  set front_to {}
+  foreach cell $other_registers {
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    set name  [get_full_name $cell]
+    set found 0
+    foreach {title patterns} $unit_groups {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          dict lappend unit_to $title $cell
+          set found 1
+          break
+        }
+      }
+      if {$found} break
+    }
+    if {!$found} {
+      lappend front_to $cell
+    }
+  }
 
+  proc same_clock_only {records} {
+    set kept {}
+    foreach record $records {
+      if {[dict get $record same_clock]} {
+        lappend kept $record
+      }
+    }
+    return $kept
+  }
+
+  set lane_registers {}
+  foreach lane $lane_names {
+    foreach cell $lane_to($lane) {
+      if {![string match ICG* [get_property $cell ref_name]]} {
+        lappend lane_registers $cell
+      }
+    }
+  }
+  lappend groups "lane" [worst_of [same_clock_only [query -to $lane_registers]]]
   lappend groups "SRAM read" [worst_of [query -from $macros]]
   lappend groups "SRAM address and write data" [worst_of [query -to $macros]]
+  foreach {title patterns} $unit_groups {
+    lappend groups $title [worst_of [same_clock_only [query -to [dict get $unit_to $title]]]]
+  }
+  lappend groups "clock-gate enables" [worst_of [same_clock_only [query -to $gates]]]
   lappend groups "request and return ports" \
     [worst_of [concat [query -from $request_inputs] [query -to $return_outputs]]]
   lappend groups "fill port" [worst_of [concat [query -from $fill_inputs] [query -to $fill_outputs]]]
   lappend groups "fill and core crossing" \
     [worst_of [concat [query -from [get_clocks clk_fill] -to [get_clocks clk_core]] \
                       [query -from [get_clocks clk_core] -to [get_clocks clk_fill]]]]
-
-  # Broadcast, landing and return paths, and the front end's own
-  set found {}
-  set all_lanes {}
-  foreach lane $lane_names {
-    set outside $other_from
-    foreach other $lane_names {
-      if {$other != $lane} {
-        lappend outside {*}$lane_from($other)
-      }
-    }
-    lappend found {*}[query -from $outside -to $lane_to($lane)]
-    lappend all_lanes {*}$lane_from($lane)
-  }
-  lappend found {*}[query -from [concat $all_lanes $other_from] -to $other_registers]
-  set same {}
-  foreach record $found {
-    if {[dict get $record same_clock]} {
-      lappend same $record
-    }
-  }
-  lappend groups "other register to register" [worst_of $same]
+  lappend groups "scheduler, weights, return, control and fill" \
+    [worst_of [same_clock_only [query -to $front_to]]]
 } else {
   lappend groups "all hold checks" [worst_of [query]]
 }
