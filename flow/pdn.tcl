@@ -113,6 +113,9 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set starved 0
 foreach net {VDD VSS} {
   lassign [grid_shapes $net] straps rails bottoms
+  set net_rails  0
+  set net_stacks 0
+  set lowest     1.0
   foreach strap $straps {
     lassign $strap strap_x strap_y0 strap_y1
     set crossed {}
@@ -129,12 +132,24 @@ foreach net {VDD VSS} {
     }
     set rail_count  [dict size $crossed]
     set stack_count [dict size $stacked]
+    incr net_rails  $rail_count
+    incr net_stacks $stack_count
+    if {$rail_count > 0} {
+      set lowest [expr {min($lowest, double($stack_count) / $rail_count)}]
+    }
     if {$rail_count > 0 && $stack_count < $stack_share * $rail_count} {
       puts [format "M9 %s strap at x %.3f has stacks on %d of %d rails" \
               $net [expr {double($strap_x) / $dbu}] $stack_count $rail_count]
       incr starved
     }
   }
+
+  # Stack summary
+  if {$net_rails == 0} {
+    utl::error FLW 33 "No M9 $net strap crosses a rail."
+  }
+  puts [format "M9 %s stacks on %d of %d rail crossings (%.1f%%), lowest strap %.1f%%" \
+          $net $net_stacks $net_rails [expr {100.0 * $net_stacks / $net_rails}] [expr {100.0 * $lowest}]]
 }
 if {$starved > 0} {
   utl::error FLW 30 "$starved M9 straps reach too few rails through their stacks."
