@@ -25,13 +25,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # tracks of M3, M5 and M7 under it.
 #
 # M8 ties the M9 straps into a mesh. Each M8 strap is narrower than a row
-# and lies exactly on a rail of its own net (VSS on even row edges, VDD on
-# odd ones), because a wider one would stand in the way of the other net's
-# stacks and leave its rails floating beneath.
+# and is centred on a rail of its own net (VSS on even row edges, VDD on
+# odd ones), because a strap over a rail of the other net keeps that
+# rail's stack from passing. The offset runs from the core's lower edge to
+# the centre of the first strap, so it takes off no half width.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 set m8_pitch  [expr {$m8_rows * $row_height}]
-set m8_offset [expr {4 * $row_height - $m8_width / 2.0}]
+set m8_offset [expr {4 * $row_height}]
 set m8_gap    [expr {($m8_rows / 2 - 1) * $row_height - $m8_width}]
 set m9_offset [expr {$m9_pitch / 4.0}]
 
@@ -80,8 +81,9 @@ pdngen
 # The tool drops a stack without a message wherever a shape of another
 # layer stands in its way. An M5 strap under an M9 strap, or within a few
 # nanometres of its edge, takes every stack off that strap. Each strap must
-# therefore reach most rails of its net that it crosses. A rail under an M8
-# strap has no stack, which costs about one crossing in ten.
+# therefore reach most rails of its net that it crosses. A rail under its
+# own net's M8 strap gets no stack and is tied to that strap by the M5
+# straps instead, which costs one crossing in twenty.
 set stack_share 0.85
 
 proc grid_shapes {net} {
