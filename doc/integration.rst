@@ -205,12 +205,18 @@ Net    Straps  West edges x (um)       Extent in y (um)
 VSS    14      2.996 to 144.436        2.151 to 168.489, west arm
 VSS    9       155.316 to 242.356      2.151 to 94.850, east arm
 VDD    13      8.436 to 138.996        2.151 to 168.489, west arm
-VDD    10      149.876 to 247.796      2.151 to 94.850, east arm
+VDD    10      149.876 to 247.796      2.151 to 94.914, east arm
 =====  ======  ======================  ========================================
 
 Where a via stack lands on the outermost rail, a ``VSS`` strap reaches 31 nm
 further, to y 2.120 or 168.520 um. Eight of the west arm's ``VSS`` straps and
 three of the east arm's do so at one end or both.
+
+The M8 ``VDD`` strap on the row edge at y 94.770 um runs on across the east
+arm, above that arm's top row, and reaches y 94.914 um. The ten ``VDD`` straps
+of the east arm end there to cover their vias onto it, 64 nm further north
+than in releases 1.0 and 1.1, with the same x extent and width. The pin
+comparison prints each of them.
 
 The straps end inside the L, and M9 between them is obstructed in the
 abstract. The parent grid must therefore connect from above, with Pad-layer
