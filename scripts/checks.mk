@@ -2,7 +2,7 @@
 # checks.mk : the project's own checks of layout, scan and reset
 # ============================================================================
 .PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim \
-        xcheck worst-paths mutant-proof unit-map report-scan-enable
+        xcheck worst-paths failing-endpoints clock-paths gate-lead mutant-proof unit-map report-scan-enable
 
 # ----------------------------------------------------------------------------
 # Layout under check and kit views
@@ -107,6 +107,30 @@ worst-paths:
 	@echo "worst paths at SS and FF of $(WORST_DEF)"
 	@$(call worst_paths,SS)
 	@$(call worst_paths,FF)
+
+# Every setup miss at SS by endpoint group, the shared and divergent clock
+# latency of the 20 worst paths, and the clock lead of the clock gates, on
+# the same layout and SPEF at CORE_PERIOD_PS. MEAN_PS is the mean clk_core
+# arrival at SS that a sign-off run of the layout gives.
+timing_env = DEF=$(WORST_DEF) LEFS="$(CHECK_LEFS)" LIBS="$(strip $(call corner_libs,SS))" SPEF=$(WORST_SPEF) \
+             SDC=$(WORST_SDC)
+
+failing-endpoints:
+	@mkdir -p $(CHECK_DIR)
+	$(timing_env) REPORT=$(CHECK_DIR)/failing_endpoints_$(CORE_PERIOD_PS).rpt \
+	  TABLE=$(CHECK_DIR)/failing_endpoints_$(CORE_PERIOD_PS).tsv $(openroad_run) scripts/failing_endpoints.tcl
+
+clock-paths:
+	@mkdir -p $(CHECK_DIR)
+	$(timing_env) COUNT=20 REPORT=$(CHECK_DIR)/clock_paths_$(CORE_PERIOD_PS).rpt \
+	  $(openroad_run) scripts/clock_paths.tcl
+
+MEAN_PS ?=
+
+gate-lead:
+	@mkdir -p $(CHECK_DIR)
+	$(timing_env) MEAN_PS=$(MEAN_PS) REPORT=$(CHECK_DIR)/gate_lead_$(CORE_PERIOD_PS).rpt \
+	  $(openroad_run) scripts/gate_lead.tcl
 
 # Equivalence of one activation mutant with the RTL, on the module alone
 MUTANT ?= select_low
