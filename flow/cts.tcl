@@ -105,8 +105,8 @@ proc driven_by_gate {net} {
   return 0
 }
 
-create_ndr -name clock_trunk -width [list $trunk_rule_layers $trunk_scale] \
-                             -spacing [list $trunk_rule_layers $trunk_scale]
+set trunk_rule [concat {*}[lmap layer $trunk_rule_layers {list $layer $trunk_scale}]]
+create_ndr -name clock_trunk -width $trunk_rule -spacing $trunk_rule
 set trunk_nets [lmap net [clock_trunk_nets] {
   if {[driven_by_gate $net]} continue
   set net

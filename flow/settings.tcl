@@ -201,8 +201,10 @@ set cts_leaf_slew        36
 set cts_buffer_distance  40
 
 # Trunk wires: estimated on M6 and M5, routed at double width and spacing
+# on M5 and M7 only. M6 is the one horizontal clock layer, and a trunk there
+# under the rule took three tracks of each gcell edge that it crossed.
 set clock_wire_layers    {M6 M5}
-set trunk_rule_layers    M5:M7
+set trunk_rule_layers    {M5 M7}
 set trunk_scale          *2
 
 # Hold margins of the stages on placement, global routes and extracted
