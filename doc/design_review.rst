@@ -144,3 +144,61 @@ The findings are given in the following table.
        not clear, and discards the rest of the packet up to its
        ``fill_tlast``.
      - ``reset_core``
+
+2 Review of the 1.6 GHz grade
+=============================
+
+The plan of the 1.6 GHz grade (plan, section 10.1) was reviewed in the same
+way before the layout work on it began. Its findings SG-1 to SG-5 are given
+in the following table. The runs named are those of the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 38 32 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SG-1
+     - high
+     - Endpoints with 12 to 55 ps of slack at 680 ps that no record of worst
+       paths lists (arbitration, address unit, clock-gate enables) fail at
+       625 ps, so closing the listed paths alone leaves the grade open.
+     - Every setup miss of the layout at 625 ps is listed by endpoint group
+       (``make failing-endpoints``), on release 1.1 and after each run, and
+       the work follows that list.
+     - failing-endpoint list, runs 19 to 23
+   * - SG-2
+     - high
+     - The lane product and interpolation paths stay at about -1 and -9 ps
+       with all their skew removed, and an added pipeline stage would break
+       the 51-cycle latency of a lone request that the testbench checks.
+     - The lane paths get a budget by stage and close with SLVT registers,
+       the SLVT tree and sizing, with the RTL unchanged.
+     - record "Closing the 1.6 GHz grade", section 4, and ``bench``
+   * - SG-3
+     - medium
+     - The testbench and the power check take the period from the design
+       file, so under the grade they would run at 680 ps.
+     - The grade has its own design file with a 625 ps core clock, whose
+       other entries a check holds equal to ``design.json``.
+     - ``make check-grade``, the period in the grade's power figures
+   * - SG-4
+     - medium
+     - A grade that misses would make the release run fail as a whole, and
+       with it the 1.47 GHz sign-off.
+     - The release run applies the release bars to the grade only where it
+       is to be released, and lists its misses on the pending list otherwise.
+     - ``make signoff`` (``GRADE_RELEASE``)
+   * - SG-5
+     - medium
+     - The one-period bounds of the SDC (crossings, resets, scan ports in the
+       func mode, functional ports in the shift mode) stay at 680 ps under the
+       grade, so paths bounded by one period get 55 ps more than the grade
+       allows.
+     - Every such bound takes the period variable, and the grade's limits
+       bound every ``set_max_delay`` at 625 ps.
+     - sign-off ``sdc`` check of ``ntd_1g6``, the bound check of
+       ``make check-views``

@@ -2,7 +2,7 @@
 # checks.mk : the project's own checks of layout, scan and reset
 # ============================================================================
 .PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim \
-        xcheck worst-paths failing-endpoints clock-paths gate-lead mutant-proof unit-map report-scan-enable
+        xcheck worst-paths failing-endpoints clock-paths gate-lead vt-by-kind mutant-proof unit-map report-scan-enable
 
 # ----------------------------------------------------------------------------
 # Layout under check and kit views
@@ -131,6 +131,10 @@ gate-lead:
 	@mkdir -p $(CHECK_DIR)
 	$(timing_env) MEAN_PS=$(MEAN_PS) REPORT=$(CHECK_DIR)/gate_lead_$(CORE_PERIOD_PS).rpt \
 	  $(openroad_run) scripts/gate_lead.tcl
+
+# Threshold mix of the final layout by kind of cell, spare cells apart
+vt-by-kind:
+	python3 scripts/vt_by_kind.py --def $(WORST_DEF) --spare-prefix $(SPARE_PREFIX)
 
 # Equivalence of one activation mutant with the RTL, on the module alone
 MUTANT ?= select_low

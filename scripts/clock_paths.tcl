@@ -129,7 +129,7 @@ set_timing_derate -early 1.0 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late  1.0 -cell_delay -cell_check [get_lib_cells */fakeram*]
 
 set report [open $::env(REPORT) w]
-puts $report "Worst $::env(COUNT) setup paths at SS, clk_core at $period ps, [file tail $::env(DEF)] with [file tail $::env(SPEF)]"
+puts $report "Worst $::env(COUNT) setup paths at SS, clk_core at [format %g $period] ps, [file tail $::env(DEF)] with [file tail $::env(SPEF)]"
 puts $report "Latencies in ps. Common is the late arrival at the last shared pin, divergent the rest of each"
 puts $report "branch, CRPR the pessimism removed, nominal the launch minus capture latency without derates."
 puts $report ""

@@ -152,7 +152,7 @@ close $table
 # Report
 # ----------------------------------------------------------------------------
 set report [open $::env(REPORT) w]
-puts $report "Setup at SS, clk_core at $period ps, on [file tail $::env(DEF)] with [file tail $::env(SPEF)]"
+puts $report "Setup at SS, clk_core at [format %g $period] ps, on [file tail $::env(DEF)] with [file tail $::env(SPEF)]"
 puts $report ""
 puts $report [format "%-40s %9s %10s %12s" group endpoints "WNS ps" "TNS ps"]
 set all 0

@@ -75,7 +75,7 @@ if {[llength $rows] == 0} {
 }
 
 set report [open $::env(REPORT) w]
-puts $report "Clock gates on clk_core at SS, period $period ps, mean register arrival $::env(MEAN_PS) ps"
+puts $report "Clock gates on clk_core at SS, period [format %g $period] ps, mean register arrival $::env(MEAN_PS) ps"
 set leads [lsort -real [lmap row $rows {lindex $row 2}]]
 puts $report [format "%d gates, lead on the mean arrival: least %.1f, median %.1f, most %.1f ps" [llength $rows] \
                 [lindex $leads 0] [lindex $leads [expr {[llength $leads] / 2}]] [lindex $leads end]]
