@@ -187,3 +187,39 @@ clock gate in lane 1 at both corners, against 42.3 ps on the branch of run 9,
 so the tree keeps 10.6 ps of the 60 ps limit at SS. The sign-off command's
 clocks check gave 7.6 ps of port-register skew at SS and 22.7 ps of clock skew.
 
+
+6 SLVT tree for the 1.6 GHz grade
+=================================
+
+For the 625 ps of the 1.6 GHz grade the tree is built of SLVT buffers from
+BUFx4 to BUFx24, with an SLVT BUFx12 at the root and SLVT ``ICGx1`` gates,
+and the trunk rule covers M5 and M7 only (record "Closing the 1.6 GHz grade",
+and record "Global-route edges over the derated capacity"). The final layouts
+of release 1.1 (run 18) and of run 23 give the following figures, from the
+final stage's clock report and, for the 20 worst setup paths at SS at
+625 ps, from ``make clock-paths`` on each layout's extracted SPEF.
+
+=============================================  ==============  ==============
+Figure                                         release 1.1     run 23
+=============================================  ==============  ==============
+clk_core insertion at SS, mean (ps)            387.2           302.1
+clk_core insertion at FF, mean (ps)            227.5           193.2
+clk_core spread of arrivals at SS (ps)         24.6            23.5
+clk_core port registers from the mean, SS      8.8             10.4
+worst clock-network slew at SS, clk_core       43.5            46.0
+worst clock-network slew at SS, clk_fill       32.6            43.8
+tree buffers, clk_core and clk_fill            1,563 and 138   1,520 and 129
+20 worst paths, shared latency (ps)            223.5           170.5
+20 worst paths, divergent launch (ps)          193.6           156.3
+20 worst paths, divergent capture (ps)         163.2           131.7
+20 worst paths, pessimism removed (ps)         28.9            21.9
+20 worst paths, skew lost (ps)                 30.4            24.6
+20 worst paths, skew without derates (ps)      20.6            16.2
+=============================================  ==============  ==============
+
+The insertion delay fell by 85 ps at SS, and with it the derate on the part
+that two registers do not share. The worst paths still part above their
+clock gates, since each gate heads the tree of its own registers, so the
+shared latency is less than two thirds of the insertion. The clock-network
+slew rose by 2.5 ps on clk_core and 11.2 ps on clk_fill, and keeps 14 ps of
+the 60 ps limit at SS.
