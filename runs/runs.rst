@@ -31,6 +31,11 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 16     950e285     5      final      +8.0      0         +8.4 ps   0          0      not kept    port_boundary.rst
 17     4982f24     5      sign-off   +14.1     0         +6.7 ps   0          0      11,831      release_1_1.rst
 18     1149800     5      sign-off   +14.1     0         +6.7 ps   0          0      11,831      release_1_1.rst
+19     72f0a16     5      final      -5.1      -5.1      +10.0 ps  0          0      not kept    speed_grade.rst
+20     50a4b8a     5      sign-off   +14.3     0         +5.9 ps   0          0      not kept    speed_grade.rst
+21     e659573     5      final      -7.0      not kept  +11.0 ps  0          0      not kept    m8_straps.rst
+22     57e7bfe     5      final      +8.9      0         +6.8 ps   0          0      not kept    global_route.rst
+23     5edbf75     5      sign-off   +15.7     0         +6.9 ps   0          0      11,944      speed_grade.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -78,3 +83,14 @@ Run 18 was ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
 commit 1149800. It rebuilt the layout of run 17 exactly and gave SIGNOFF PASS
 with the release bars, and the project's checks passed. Commit 1149800 is
 release 1.1.
+Runs 19 to 23 close the layout at 625 ps for the 1.6 GHz grade, and their
+slack is setup at SS at that period. Run 19 changed only the period, and its
+slack comes from the failing-endpoint list on the extracted SPEF of its final
+layout, its hold from the flow's final report. Run 20 added the threshold
+plan of registers, gates and tree cells and gives the sign-off command's
+slack, clocks and electrical checks of the 1.6 GHz configuration alone. Runs
+21 and 22 centred the M8 straps and took the trunk rule off M6, at 4 threads
+on their own branches, and give the flow's own slack on its extraction. Run
+23 joined the three at 8 threads and gave SIGNOFF PASS with ``--record`` for
+both configurations, +70.7 ps of setup at SS at 1.47 GHz and +15.7 ps at
+1.6 GHz. Its area counts the spare cells.
