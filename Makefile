@@ -33,10 +33,18 @@ route_inputs     = $(BUILD)/cts.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)
 eco_inputs       = $(BUILD)/route.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)
 final_inputs     = $(BUILD)/eco.odb flow/final.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
 
-# Hand-off views and the folder that collects them
+# Speed grades of the one layout: each grade's sign-off configuration and
+# the core period in ps that its modes set
+GRADES               = ntd ntd_1g6
+GRADE_PERIOD_ntd     = 680
+GRADE_PERIOD_ntd_1g6 = 625
+
+# Hand-off views and the folder that collects them. The constraints are
+# written for each grade, the timing models once for both.
 VIEWS      = $(BUILD)/views
 HANDOFF    = $(BUILD)/handoff
-VIEW_FILES = $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(VIEWS)/ntd_func.sdc $(VIEWS)/ntd_shift.sdc \
+SDC_VIEWS  = $(foreach grade,$(GRADES),$(VIEWS)/$(grade)_func.sdc $(VIEWS)/$(grade)_shift.sdc)
+VIEW_FILES = $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(SDC_VIEWS) \
              $(VIEWS)/ntd.v $(VIEWS)/ntd_pg.v $(VIEWS)/ntd.lef
 
 # ----------------------------------------------------------------------------
@@ -159,17 +167,28 @@ $(BUILD)/final.odb $(BUILD)/final.spef: $(BUILD)/final.def
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Parasitics as sign-off extracts them, then timing models by corner,
-# constraints by mode, netlists without and with supply pins, and the
-# abstract, each written from the final database
+# constraints by grade and mode, netlists without and with supply pins, and
+# the abstract, each written from the final database
 $(VIEWS)/ntd.spef: $(BUILD)/final.def scripts/extract_spef.tcl
 	@mkdir -p $(VIEWS)
 	$(call timed,extract,DEF=$< SPEF=$@ $(openroad_run) scripts/extract_spef.tcl > $(BUILD)/logs/extract.log 2>&1)
 
-$(VIEWS)/ntd_%.lib: $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl $(CONSTRAINTS)
-	$(call timed,views_$*,VIEW=$* $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
+# The models hold no arc that depends on the core period, so one pair
+# serves both grades. They are written at the 1.47 GHz period.
+$(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib: $(VIEWS)/ntd_%.lib: $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl \
+                                             $(CONSTRAINTS)
+	$(call timed,views_$*,VIEW=$* CORE_PERIOD_PS=$(GRADE_PERIOD_ntd) \
+	  $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
 
-$(VIEWS)/ntd_%.sdc: $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl $(CONSTRAINTS)
-	$(call timed,views_$*,VIEW=$* $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
+$(VIEWS)/ntd_func.sdc $(VIEWS)/ntd_shift.sdc: $(VIEWS)/ntd_%.sdc: $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl \
+                                              $(CONSTRAINTS)
+	$(call timed,views_$*,VIEW=$* SDC_OUT=$@ CORE_PERIOD_PS=$(GRADE_PERIOD_ntd) \
+	  $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
+
+$(VIEWS)/ntd_1g6_func.sdc $(VIEWS)/ntd_1g6_shift.sdc: $(VIEWS)/ntd_1g6_%.sdc: $(BUILD)/final.def $(VIEWS)/ntd.spef \
+                                                      flow/views.tcl $(CONSTRAINTS)
+	$(call timed,views_1g6_$*,VIEW=$* SDC_OUT=$@ CORE_PERIOD_PS=$(GRADE_PERIOD_ntd_1g6) \
+	  $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_1g6_$*.log))
 
 $(VIEWS)/ntd.v $(VIEWS)/ntd_pg.v &: $(BUILD)/final.def flow/views.tcl
 	$(call timed,views_netlist,VIEW=netlist $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_netlist.log))

@@ -2,7 +2,8 @@
 # views.tcl : timing models, constraints and netlists for hand-off
 # ============================================================================
 # VIEW names what one session writes: a corner's model (slow, fast), a
-# mode's constraints (func, shift) or the netlists (netlist).
+# mode's constraints (func, shift) or the netlists (netlist). Constraints go
+# to SDC_OUT, at the core period of CORE_PERIOD_PS.
 source flow/settings.tcl
 
 set build $::env(BUILD_DIR)
@@ -39,8 +40,11 @@ if {$view in {slow fast}} {
 # Constraints by mode
 # ----------------------------------------------------------------------------
 # Both corners are loaded, so that each port budget refers to a register
-# near the mean clock arrival at either corner.
+# near the mean clock arrival at either corner. Each speed grade gets its
+# own pair, written at its own period.
 if {$view in {func shift}} {
+  set sdc_out $::env(SDC_OUT)
+
   read_libs {slow fast}
   read_db $build/final.odb
   read_spef $views/ntd.spef
@@ -49,7 +53,7 @@ if {$view in {func shift}} {
   read_sdc constraints/ntd_$view.sdc
   set_propagated_clock [all_clocks]
 
-  write_sdc -no_timestamp $views/ntd_$view.sdc
+  write_sdc -no_timestamp $sdc_out
 }
 
 # ----------------------------------------------------------------------------
