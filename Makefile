@@ -208,14 +208,17 @@ check-abstract: $(ABSTRACT_LEF) $(BUILD)/final.def scripts/check_abstract.tcl sc
 	grep -E '^(PASS|FAIL) |^      |^abstract check' $(BUILD)/logs/check_abstract.log | tee $(BUILD)/reports/abstract_check.rpt; \
 	grep -q '^abstract check: 0 failed' $(BUILD)/logs/check_abstract.log && exit $$status || exit 1
 
-# Arcs at every port at both corners, both modes' constraints in plain
-# numbers, and no path of this machine in any hand-off file
+# Arcs at every port at both corners, both modes' constraints of each grade
+# in plain numbers with the clk_core period and every bound at the grade's
+# period, and no path of this machine in any hand-off file
 HANDOFF_SOURCES = $(BUILD)/final.gds $(VIEW_FILES) $(VIEWS)/ntd.spef
+SDC_CHECKS      = $(foreach grade,$(GRADES),$(foreach mode,func shift, \
+                    $(mode):$(GRADE_PERIOD_$(grade))=$(VIEWS)/$(grade)_$(mode).sdc))
 
 check-views: $(HANDOFF_SOURCES) scripts/check_views.py scripts/liberty.py
 	python3 scripts/check_views.py --netlist $(VIEWS)/ntd.v \
 	  --lib $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib \
-	  --sdc func=$(VIEWS)/ntd_func.sdc shift=$(VIEWS)/ntd_shift.sdc \
+	  --sdc $(strip $(SDC_CHECKS)) \
 	  --files $(HANDOFF_SOURCES)
 
 # Each timing model timed inside a parent netlist with the sign-off port

@@ -18,7 +18,7 @@ failures = 0
 
 def verdict(name, ok, detail):
     global failures
-    print(f'{"PASS" if ok else "FAIL":<5} {name:<22} {detail}')
+    print(f'{"PASS" if ok else "FAIL":<5} {name:<26} {detail}')
     if not ok:
         failures += 1
 
@@ -85,32 +85,81 @@ def check_paths(paths):
                 'no path of this machine' if found is None else f'line {found[0]}: {found[1].strip()}')
 
 
-def check_sdc(path, mode):
+def sdc_statements(text):
+    """First line number and text of each SDC command, continuations joined."""
+    statements = []
+    start, parts = None, []
+    for number, line in enumerate(text.splitlines(), 1):
+        start = start or number
+        parts.append(line.rstrip('\\').strip())
+        if not line.endswith('\\'):
+            statements.append((start, ' '.join(parts)))
+            start, parts = None, []
+    if parts:
+        statements.append((start, ' '.join(parts)))
+    return statements
+
+
+def check_sdc(path, mode, period):
     with open(path) as handle:
         text = handle.read()
+    name = os.path.basename(path)
     helper = re.search(r'^\s*source\s|\b(?:at_mean_arrival|mean_clock_arrival|sdc\.tcl)\b', text, re.M)
     clocks = re.findall(r'^create_clock\s.*-period\s+([\d.]+)', text, re.M)
     budgets = len(re.findall(r'^set_(?:input|output)_delay\s+[\d.]+\s', text, re.M))
-    verdict(f'{os.path.basename(path)} text', helper is None and len(clocks) == 2,
+    verdict(f'{name} text', helper is None and len(clocks) == 2,
             f'{mode}: clock periods {" ".join(clocks)} ps, {budgets} port delays in plain numbers' +
             (f'; names {helper.group(0).strip()}' if helper else ''))
+
+    # Core clock and every bound at the grade's period
+    problems = []
+    found = []
+    core = re.findall(r'^create_clock\s+-name\s+clk_core\s+-period\s+([\d.]+)', text, re.M)
+    if mode == 'func':
+        if len(core) == 1:
+            found.append(f'clk_core {float(core[0]):g} ps')
+            if abs(float(core[0]) - period) > 0.001:
+                problems.append(f'clk_core period {float(core[0]):g} ps')
+        else:
+            problems.append(f'{len(core)} clk_core clocks')
+    bounds = 0
+    for number, statement in sdc_statements(text):
+        if not statement.startswith('set_max_delay'):
+            continue
+        bounds += 1
+        value = statement.split()[-1]
+        if not re.fullmatch(r'[\d.]+', value):
+            problems.append(f'line {number}: set_max_delay without a value')
+        elif abs(float(value) - period) > 0.001:
+            problems.append(f'line {number}: set_max_delay {float(value):g} ps')
+    found.append(f'{bounds} set_max_delay')
+    if not bounds:
+        problems.append('no set_max_delay')
+    verdict(f'{name} bounds', not problems,
+            f'{mode} at {period:g} ps: {", ".join(found)}' +
+            (f'; {"; ".join(problems[:4])}' if problems else ', all at the period'))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--lib', nargs='+', required=True)
-    parser.add_argument('--sdc', nargs='+', required=True, help='MODE=FILE')
+    parser.add_argument('--sdc', nargs='+', required=True, help="MODE:PERIOD=FILE, the grade's core period in ps")
     parser.add_argument('--files', nargs='+', required=True, help='every hand-off file, for the path check')
     options = parser.parse_args()
+    constraints = []
+    for item in options.sdc:
+        match = re.fullmatch(r'(func|shift):([\d.]+)=(.+)', item)
+        if not match:
+            parser.error(f'--sdc {item}: not MODE:PERIOD=FILE')
+        constraints.append((match.group(3), match.group(1), float(match.group(2))))
 
     ports, unread = netlist_ports(options.netlist)
     print(f'netlist: {len(ports)} port bits, unread inputs: {" ".join(unread)}')
     for path in options.lib:
         check_liberty(path, ports, unread)
-    for item in options.sdc:
-        mode, path = item.split('=', 1)
-        check_sdc(path, mode)
+    for path, mode, period in constraints:
+        check_sdc(path, mode, period)
     check_paths(options.files)
 
     print(f'view check: {failures} failed')
