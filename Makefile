@@ -223,39 +223,48 @@ check-views: $(HANDOFF_SOURCES) scripts/check_views.py scripts/liberty.py
 
 # Each timing model timed inside a parent netlist with the sign-off port
 # settings and derates, port by port against the slack of a sign-off run of
-# the same layout (SIGNOFF_RUN, its output folder). A port fails where the
-# model is optimistic by more than MODEL_BOUND ps. The ports that the func
-# constraints bound with no clock latency may read up to the block's
-# insertion delay more, which the integration notes give to the parent.
-SIGNOFF_RUN     ?= build/signoff/ntd
-MODEL_BOUND     ?= 5
-MODEL_CONTEXT   ?= $(BUILD)/model_context
-LATENCY_IGNORED  = 'rst_*' 'scan_in*'
+# the same layout, once for each grade with the func constraints at its
+# period. SIGNOFF_RUN and SIGNOFF_RUN_1G6 name the output folders of the
+# 1.47 and 1.6 GHz runs. A port fails where the model is optimistic by more
+# than MODEL_BOUND ps. The ports that the func constraints bound with no
+# clock latency may read up to the block's insertion delay more, which the
+# integration notes give to the parent.
+SIGNOFF_RUN       ?= build/signoff/ntd
+SIGNOFF_RUN_1G6   ?= build/signoff/ntd_1g6
+GRADE_RUN_ntd      = $(SIGNOFF_RUN)
+GRADE_RUN_ntd_1g6  = $(SIGNOFF_RUN_1G6)
+MODEL_BOUND       ?= 5
+MODEL_CONTEXT     ?= $(BUILD)/model_context
+LATENCY_IGNORED    = 'rst_*' 'scan_in*'
+MODEL_CHECKS       = $(addprefix check-models-,$(GRADES))
 
-check-models: export LIBS_SS = $(strip $(call corner_libs,SS))
-check-models: export LIBS_FF = $(strip $(call corner_libs,FF))
-check-models: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(VIEWS)/ntd.lef $(VIEWS)/ntd.spef \
-              scripts/model_context.tcl scripts/model_context.py scripts/reference_arrival.tcl
-	@mkdir -p $(MODEL_CONTEXT)
-	@status=0; \
+.PHONY: $(MODEL_CHECKS)
+check-models: $(MODEL_CHECKS)
+
+$(MODEL_CHECKS): export LIBS_SS = $(strip $(call corner_libs,SS))
+$(MODEL_CHECKS): export LIBS_FF = $(strip $(call corner_libs,FF))
+$(MODEL_CHECKS): check-models-%: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(VIEWS)/ntd.lef $(VIEWS)/ntd.spef \
+                 scripts/model_context.tcl scripts/model_context.py scripts/reference_arrival.tcl
+	@mkdir -p $(MODEL_CONTEXT)/$*
+	@echo "$*: models at $(GRADE_PERIOD_$*) ps against $(GRADE_RUN_$*)"
+	@status=0; work=$(MODEL_CONTEXT)/$*; \
 	for corner in slow:SS fast:FF; do \
 	  view=$${corner%%:*}; pvt=$${corner#*:}; libs=LIBS_$$pvt; \
-	  rm -f $(MODEL_CONTEXT)/reference_$$pvt.tsv $(MODEL_CONTEXT)/parent_$$pvt.tsv; \
-	  DEF=$(BUILD)/final.def SPEF=$(VIEWS)/ntd.spef LIBS="$${!libs}" SDC=constraints/ntd_func.sdc \
-	    OUT=$(MODEL_CONTEXT)/reference_$$pvt.tsv \
-	    $(openroad_run) scripts/reference_arrival.tcl > $(MODEL_CONTEXT)/reference_$$pvt.log 2>&1 \
-	  && MODEL=$(VIEWS)/ntd_$$view.lib ABSTRACT=$(VIEWS)/ntd.lef LEFS="$(CHECK_LEFS)" LIBS="$${!libs}" \
-	    SDC=constraints/ntd_func.sdc REFERENCE=$(MODEL_CONTEXT)/reference_$$pvt.tsv \
-	    SIGNOFF=$(SIGNOFF_RUN)/timing/func/$$pvt/sta.tsv CORNER=$$pvt WORK=$(MODEL_CONTEXT) \
-	    OUT=$(MODEL_CONTEXT)/parent_$$pvt.tsv \
-	    $(openroad_run) scripts/model_context.tcl > $(MODEL_CONTEXT)/parent_$$pvt.log 2>&1; \
-	  grep -h '^reference' $(MODEL_CONTEXT)/reference_$$pvt.log $(MODEL_CONTEXT)/parent_$$pvt.log; \
-	  if [ ! -s $(MODEL_CONTEXT)/parent_$$pvt.tsv ]; then \
-	    tail -3 $(MODEL_CONTEXT)/reference_$$pvt.log $(MODEL_CONTEXT)/parent_$$pvt.log; \
-	    echo "FAIL model context $$pvt: no port slacks"; status=1; continue; \
+	  rm -f $$work/reference_$$pvt.tsv $$work/parent_$$pvt.tsv; \
+	  CORE_PERIOD_PS=$(GRADE_PERIOD_$*) DEF=$(BUILD)/final.def SPEF=$(VIEWS)/ntd.spef LIBS="$${!libs}" \
+	    SDC=constraints/ntd_func.sdc OUT=$$work/reference_$$pvt.tsv \
+	    $(openroad_run) scripts/reference_arrival.tcl > $$work/reference_$$pvt.log 2>&1 \
+	  && CORE_PERIOD_PS=$(GRADE_PERIOD_$*) MODEL=$(VIEWS)/ntd_$$view.lib ABSTRACT=$(VIEWS)/ntd.lef \
+	    LEFS="$(CHECK_LEFS)" LIBS="$${!libs}" SDC=constraints/ntd_func.sdc REFERENCE=$$work/reference_$$pvt.tsv \
+	    SIGNOFF=$(GRADE_RUN_$*)/timing/func/$$pvt/sta.tsv CORNER=$$pvt WORK=$$work OUT=$$work/parent_$$pvt.tsv \
+	    $(openroad_run) scripts/model_context.tcl > $$work/parent_$$pvt.log 2>&1; \
+	  grep -h '^reference' $$work/reference_$$pvt.log $$work/parent_$$pvt.log; \
+	  if [ ! -s $$work/parent_$$pvt.tsv ]; then \
+	    tail -3 $$work/reference_$$pvt.log $$work/parent_$$pvt.log; \
+	    echo "FAIL model context $* $$pvt: no port slacks"; status=1; continue; \
 	  fi; \
-	  python3 scripts/model_context.py --parent $(MODEL_CONTEXT)/parent_$$pvt.tsv \
-	    --signoff $(SIGNOFF_RUN)/timing/func/$$pvt/sta.tsv --corner $$pvt --bound $(MODEL_BOUND) \
+	  python3 scripts/model_context.py --parent $$work/parent_$$pvt.tsv \
+	    --signoff $(GRADE_RUN_$*)/timing/func/$$pvt/sta.tsv --grade $* --corner $$pvt --bound $(MODEL_BOUND) \
 	    --lib $(VIEWS)/ntd_$$view.lib --latency-ignored $(LATENCY_IGNORED) || status=1; \
 	done; \
 	exit $$status

@@ -79,12 +79,14 @@ def main():
     parser.add_argument('--parent', required=True, help='port slacks of the parent session')
     parser.add_argument('--signoff', required=True, help='sign-off sta.tsv of the same corner in func mode')
     parser.add_argument('--corner', required=True)
+    parser.add_argument('--grade', default='', help='speed grade, named in the report lines')
     parser.add_argument('--bound', type=float, default=5.0, help='optimism allowed at a port (ps)')
     parser.add_argument('--all', action='store_true', help='print every port, not only the worst of each group')
     parser.add_argument('--lib', help='timing model of the corner, for its insertion delay')
     parser.add_argument('--latency-ignored', nargs='*', default=[], metavar='PATTERN',
                         help='ports bounded by set_max_delay -ignore_clock_latency')
     options = parser.parse_args()
+    label = f'{options.grade} {options.corner}'.strip()
 
     # A bound that ignores clock latency counts to the register's pin in the
     # flat layout, but the model's check counts to its clock pin, ahead of the
@@ -95,7 +97,7 @@ def main():
         if not options.lib:
             sys.exit('model context: --latency-ignored needs --lib')
         insertion = latest_insertion(options.lib)
-        print(f'{options.corner}: latest insertion delay {insertion:.1f} ps, allowed at '
+        print(f'{label}: latest insertion delay {insertion:.1f} ps, allowed at '
               + ' '.join(options.latency_ignored))
 
     parent = parent_slacks(options.parent)
@@ -133,12 +135,12 @@ def main():
         if options.all:
             print(f'     {port:<16} {direction:<6} {slack:8.1f} {signoff[port]:8.1f} {difference:6.1f}')
 
-    print(f'{options.corner}: worst port of each group, slacks in ps (positive difference: the model is optimistic)')
+    print(f'{label}: worst port of each group, slacks in ps (positive difference: the model is optimistic)')
     print(f'{"port":<16} {"dir":<6} {"parent":>8} {"signoff":>8} {"diff":>6} {"slew":>6} {"arrival":>8}')
     for group in sorted(worst_of_group):
         port, direction, slack, reference, difference, slew, arrival = worst_of_group[group]
         print(f'{port:<16} {direction:<6} {slack:8.1f} {reference:8.1f} {difference:6.1f} {slew:6.1f} {arrival:8.1f}')
-    print(f'model context {options.corner}: {compared} ports compared, {failed} failed, bound {options.bound:.1f} ps')
+    print(f'model context {label}: {compared} ports compared, {failed} failed, bound {options.bound:.1f} ps')
     sys.exit(1 if failed else 0)
 
 
