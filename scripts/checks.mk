@@ -2,7 +2,7 @@
 # checks.mk : the project's own checks of layout, scan and reset
 # ============================================================================
 .PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim \
-        xcheck worst-paths mutant-proof unit-map report-scan-enable
+        xcheck check-grade worst-paths mutant-proof unit-map report-scan-enable
 
 # ----------------------------------------------------------------------------
 # Layout under check and kit views
@@ -50,7 +50,8 @@ BROADCAST_REGISTERS = u_weight_seq.g_arm*
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-checks: check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim xcheck
+checks: check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim xcheck \
+        check-grade
 
 # Router violations, slack at both corners and connectivity of the routed
 # layout, as the flow's own reports give them, against signoff/pending
@@ -88,6 +89,11 @@ scan-sim:
 
 xcheck:
 	scripts/xcheck_sim.sh $(CHECK_DIR)/xcheck
+
+# The 1.6 GHz grade's design file against the main one and its limits
+check-grade:
+	python3 scripts/check_grade_design.py --base design.json --grade design_1g6.json \
+	  --limits signoff/ntd_1g6.limits.toml
 
 # ----------------------------------------------------------------------------
 # Records
