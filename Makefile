@@ -303,13 +303,18 @@ handoff: check-abstract check-views check-pins check-models
 	cd $(HANDOFF) && sha256sum ntd* > SHA256SUMS
 
 # Model figures at the request, return and fill ports against the budgets
-# and the slack of a sign-off run
+# and the slack of a sign-off run, for each grade at its period
+PORT_TIMINGS = $(addprefix port-timing-,$(GRADES))
 
-port-timing: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib scripts/port_timing.py
+.PHONY: $(PORT_TIMINGS)
+port-timing: $(PORT_TIMINGS)
+
+$(PORT_TIMINGS): port-timing-%: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib scripts/port_timing.py
 	@for corner in slow:SS fast:FF; do \
-	  echo "$${corner#*:}"; \
-	  python3 scripts/port_timing.py --lib $(VIEWS)/ntd_$${corner%%:*}.lib --corner $${corner#*:} --core-period $(CORE_PERIOD_PS) \
-	    --report $(SIGNOFF_RUN)/report.json --signoff $(SIGNOFF_RUN)/timing/func/$${corner#*:}/sta.tsv || exit 1; \
+	  echo "$* $${corner#*:} at $(GRADE_PERIOD_$*) ps"; \
+	  python3 scripts/port_timing.py --lib $(VIEWS)/ntd_$${corner%%:*}.lib --corner $${corner#*:} \
+	    --core-period $(GRADE_PERIOD_$*) --report $(GRADE_RUN_$*)/report.json \
+	    --signoff $(GRADE_RUN_$*)/timing/func/$${corner#*:}/sta.tsv || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
