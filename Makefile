@@ -73,14 +73,23 @@ flow:      eco final
 early: $(BUILD)/place.def
 	signoff run signoff/ntd.toml --early $(BUILD)/place.def
 
-# Whole sign-off of the final layout, then the project's own checks on it.
-# Both run, and either failing fails the target. SIGNOFF_ARGS=--release
-# adds the release bars.
-SIGNOFF_ARGS ?=
+# Whole sign-off of the final layout at each speed grade, one after the
+# other, then the project's own checks on it. All three run, and any one
+# failing fails the target. SIGNOFF_ARGS=--release adds the release bars,
+# which the 1.6 GHz grade gets only while GRADE_RELEASE is yes. Every other
+# argument, such as --record, goes to both runs.
+SIGNOFF_ARGS  ?=
+GRADE_RELEASE ?= yes
+
+ifneq ($(words $(filter yes no,$(GRADE_RELEASE))) $(words $(GRADE_RELEASE)),1 1)
+$(error GRADE_RELEASE is '$(GRADE_RELEASE)', not yes or no)
+endif
+grade_signoff_args = $(if $(filter yes,$(GRADE_RELEASE)),$(SIGNOFF_ARGS),$(filter-out --release,$(SIGNOFF_ARGS)))
 
 signoff: gds views
 	@status=0; \
 	signoff run signoff/ntd.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/ntd_1g6.toml -j $(THREADS) $(grade_signoff_args) || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_DEF=$(BUILD)/final.def \
 	  CHECK_SPEF=$(BUILD)/views/ntd.spef || status=1; \
 	exit $$status
