@@ -29,20 +29,25 @@ step() {
   fi
 }
 
-# Function
-step model     make model
-step function  signoff run signoff/ntd.toml --only lock,design,bench,coverage,mutants \
-                 -j "$THREADS" --out build/signoff/ci_function
+# Function, and the 1.6 GHz grade's bench at its own period
+step model        make model
+step function     signoff run signoff/ntd.toml --only lock,design,bench,coverage,mutants \
+                    -j "$THREADS" --out build/signoff/ci_function
+step function_1g6 signoff run signoff/ntd_1g6.toml --only lock,design,bench \
+                    -j "$THREADS" --out build/signoff/ci_function_1g6
+step grade        make check-grade
 
-# Layout as far as the flow goes
-step flow      make flow THREADS="$THREADS"
-step reports   make check-flow
-step equiv     make equiv THREADS="$THREADS"
-step floorplan make check-floorplan
-step vt        make check-vt
-step repair    make check-repair
-step early     signoff run signoff/ntd.toml --early build/ntd/place.def \
-                 -j "$THREADS" --out build/signoff/ci_early
+# Layout as far as the flow goes, and the placed design at both grades
+step flow         make flow THREADS="$THREADS"
+step reports      make check-flow
+step equiv        make equiv THREADS="$THREADS"
+step floorplan    make check-floorplan
+step vt           make check-vt
+step repair       make check-repair
+step early        signoff run signoff/ntd.toml --early build/ntd/place.def \
+                    -j "$THREADS" --out build/signoff/ci_early
+step early_1g6    signoff run signoff/ntd_1g6.toml --early build/ntd/place.def \
+                    -j "$THREADS" --out build/signoff/ci_early_1g6
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
