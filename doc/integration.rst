@@ -28,22 +28,26 @@ the macros have a typical view only.
 links them into ``build/ntd/handoff/`` with a file of SHA-256 sums. The views
 are listed in the following table.
 
-=================  ==================================================================
-File               Contents
-=================  ==================================================================
-``ntd.gds``        merged layout. The SRAMs are empty cells, because the kit ships
-                   them without layout.
-``ntd.lef``        abstract of the L, written by the project's own script
-``ntd_slow.lib``   timing model at SS, 0.63 V, 100 C
-``ntd_fast.lib``   timing model at FF
-``ntd.v``          netlist without supply pins, for timing and simulation
-``ntd_pg.v``       netlist with ``VDD`` and ``VSS`` on the module and on every cell,
-                   for LVS and power checks
-``ntd.spef``       extracted parasitics, as sign-off extracts them. The kit has one
-                   set of extraction rules, so the file serves both corners.
-``ntd_func.sdc``   constraints of the functional mode, as written by the timing tool
-``ntd_shift.sdc``  constraints of the scan shift mode, as written by the timing tool
-=================  ==================================================================
+=====================  ==================================================================
+File                   Contents
+=====================  ==================================================================
+``ntd.gds``            merged layout. The SRAMs are empty cells, because the kit ships
+                       them without layout.
+``ntd.lef``            abstract of the L, written by the project's own script
+``ntd_slow.lib``       timing model at SS, 0.63 V, 100 C
+``ntd_fast.lib``       timing model at FF
+``ntd.v``              netlist without supply pins, for timing and simulation
+``ntd_pg.v``           netlist with ``VDD`` and ``VSS`` on the module and on every cell,
+                       for LVS and power checks
+``ntd.spef``           extracted parasitics, as sign-off extracts them. The kit has one
+                       set of extraction rules, so the file serves both corners.
+``ntd_func.sdc``       constraints of the functional mode at 1.47 GHz, as written by the
+                       timing tool
+``ntd_shift.sdc``      constraints of the scan shift mode, as written by the timing tool,
+                       with the bounds of one core period at 680 ps
+``ntd_1g6_func.sdc``   constraints of the functional mode at 1.6 GHz (625 ps)
+``ntd_1g6_shift.sdc``  constraints of the scan shift mode, bounds at 625 ps
+=====================  ==================================================================
 
 Both netlists leave out the filler cells, which hold no devices, and keep the
 tap cells. They also hold the 88 groups of spare cells (instances
