@@ -33,10 +33,18 @@ route_inputs     = $(BUILD)/cts.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)
 eco_inputs       = $(BUILD)/route.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)
 final_inputs     = $(BUILD)/eco.odb flow/final.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
 
-# Hand-off views and the folder that collects them
+# Speed grades of the one layout: each grade's sign-off configuration and
+# the core period in ps that its modes set
+GRADES               = ntd ntd_1g6
+GRADE_PERIOD_ntd     = 680
+GRADE_PERIOD_ntd_1g6 = 625
+
+# Hand-off views and the folder that collects them. The constraints are
+# written for each grade, the timing models once for both.
 VIEWS      = $(BUILD)/views
 HANDOFF    = $(BUILD)/handoff
-VIEW_FILES = $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(VIEWS)/ntd_func.sdc $(VIEWS)/ntd_shift.sdc \
+SDC_VIEWS  = $(foreach grade,$(GRADES),$(VIEWS)/$(grade)_func.sdc $(VIEWS)/$(grade)_shift.sdc)
+VIEW_FILES = $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(SDC_VIEWS) \
              $(VIEWS)/ntd.v $(VIEWS)/ntd_pg.v $(VIEWS)/ntd.lef
 
 # ----------------------------------------------------------------------------
@@ -65,14 +73,23 @@ flow:      eco final
 early: $(BUILD)/place.def
 	signoff run signoff/ntd.toml --early $(BUILD)/place.def
 
-# Whole sign-off of the final layout, then the project's own checks on it.
-# Both run, and either failing fails the target. SIGNOFF_ARGS=--release
-# adds the release bars.
-SIGNOFF_ARGS ?=
+# Whole sign-off of the final layout at each speed grade, one after the
+# other, then the project's own checks on it. All three run, and any one
+# failing fails the target. SIGNOFF_ARGS=--release adds the release bars,
+# which the 1.6 GHz grade gets only while GRADE_RELEASE is yes. Every other
+# argument, such as --record, goes to both runs.
+SIGNOFF_ARGS  ?=
+GRADE_RELEASE ?= yes
+
+ifneq ($(words $(filter yes no,$(GRADE_RELEASE))) $(words $(GRADE_RELEASE)),1 1)
+$(error GRADE_RELEASE is '$(GRADE_RELEASE)', not yes or no)
+endif
+grade_signoff_args = $(if $(filter yes,$(GRADE_RELEASE)),$(SIGNOFF_ARGS),$(filter-out --release,$(SIGNOFF_ARGS)))
 
 signoff: gds views
 	@status=0; \
 	signoff run signoff/ntd.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/ntd_1g6.toml -j $(THREADS) $(grade_signoff_args) || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_DEF=$(BUILD)/final.def \
 	  CHECK_SPEF=$(BUILD)/views/ntd.spef || status=1; \
 	exit $$status
@@ -159,17 +176,28 @@ $(BUILD)/final.odb $(BUILD)/final.spef: $(BUILD)/final.def
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Parasitics as sign-off extracts them, then timing models by corner,
-# constraints by mode, netlists without and with supply pins, and the
-# abstract, each written from the final database
+# constraints by grade and mode, netlists without and with supply pins, and
+# the abstract, each written from the final database
 $(VIEWS)/ntd.spef: $(BUILD)/final.def scripts/extract_spef.tcl
 	@mkdir -p $(VIEWS)
 	$(call timed,extract,DEF=$< SPEF=$@ $(openroad_run) scripts/extract_spef.tcl > $(BUILD)/logs/extract.log 2>&1)
 
-$(VIEWS)/ntd_%.lib: $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl $(CONSTRAINTS)
-	$(call timed,views_$*,VIEW=$* $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
+# The models hold no arc that depends on the core period, so one pair
+# serves both grades. They are written at the 1.47 GHz period.
+$(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib: $(VIEWS)/ntd_%.lib: $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl \
+                                             $(CONSTRAINTS)
+	$(call timed,views_$*,VIEW=$* CORE_PERIOD_PS=$(GRADE_PERIOD_ntd) \
+	  $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
 
-$(VIEWS)/ntd_%.sdc: $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl $(CONSTRAINTS)
-	$(call timed,views_$*,VIEW=$* $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
+$(VIEWS)/ntd_func.sdc $(VIEWS)/ntd_shift.sdc: $(VIEWS)/ntd_%.sdc: $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl \
+                                              $(CONSTRAINTS)
+	$(call timed,views_$*,VIEW=$* SDC_OUT=$@ CORE_PERIOD_PS=$(GRADE_PERIOD_ntd) \
+	  $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
+
+$(VIEWS)/ntd_1g6_func.sdc $(VIEWS)/ntd_1g6_shift.sdc: $(VIEWS)/ntd_1g6_%.sdc: $(BUILD)/final.def $(VIEWS)/ntd.spef \
+                                                      flow/views.tcl $(CONSTRAINTS)
+	$(call timed,views_1g6_$*,VIEW=$* SDC_OUT=$@ CORE_PERIOD_PS=$(GRADE_PERIOD_ntd_1g6) \
+	  $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_1g6_$*.log))
 
 $(VIEWS)/ntd.v $(VIEWS)/ntd_pg.v &: $(BUILD)/final.def flow/views.tcl
 	$(call timed,views_netlist,VIEW=netlist $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_netlist.log))
@@ -189,51 +217,63 @@ check-abstract: $(ABSTRACT_LEF) $(BUILD)/final.def scripts/check_abstract.tcl sc
 	grep -E '^(PASS|FAIL) |^      |^abstract check' $(BUILD)/logs/check_abstract.log | tee $(BUILD)/reports/abstract_check.rpt; \
 	grep -q '^abstract check: 0 failed' $(BUILD)/logs/check_abstract.log && exit $$status || exit 1
 
-# Arcs at every port at both corners, both modes' constraints in plain
-# numbers, and no path of this machine in any hand-off file
+# Arcs at every port at both corners, both modes' constraints of each grade
+# in plain numbers with the clk_core period and every bound at the grade's
+# period, and no path of this machine in any hand-off file
 HANDOFF_SOURCES = $(BUILD)/final.gds $(VIEW_FILES) $(VIEWS)/ntd.spef
+SDC_CHECKS      = $(foreach grade,$(GRADES),$(foreach mode,func shift, \
+                    $(mode):$(GRADE_PERIOD_$(grade))=$(VIEWS)/$(grade)_$(mode).sdc))
 
 check-views: $(HANDOFF_SOURCES) scripts/check_views.py scripts/liberty.py
 	python3 scripts/check_views.py --netlist $(VIEWS)/ntd.v \
 	  --lib $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib \
-	  --sdc func=$(VIEWS)/ntd_func.sdc shift=$(VIEWS)/ntd_shift.sdc \
+	  --sdc $(strip $(SDC_CHECKS)) \
 	  --files $(HANDOFF_SOURCES)
 
 # Each timing model timed inside a parent netlist with the sign-off port
 # settings and derates, port by port against the slack of a sign-off run of
-# the same layout (SIGNOFF_RUN, its output folder). A port fails where the
-# model is optimistic by more than MODEL_BOUND ps. The ports that the func
-# constraints bound with no clock latency may read up to the block's
-# insertion delay more, which the integration notes give to the parent.
-SIGNOFF_RUN     ?= build/signoff/ntd
-MODEL_BOUND     ?= 5
-MODEL_CONTEXT   ?= $(BUILD)/model_context
-LATENCY_IGNORED  = 'rst_*' 'scan_in*'
+# the same layout, once for each grade with the func constraints at its
+# period. SIGNOFF_RUN and SIGNOFF_RUN_1G6 name the output folders of the
+# 1.47 and 1.6 GHz runs. A port fails where the model is optimistic by more
+# than MODEL_BOUND ps. The ports that the func constraints bound with no
+# clock latency may read up to the block's insertion delay more, which the
+# integration notes give to the parent.
+SIGNOFF_RUN       ?= build/signoff/ntd
+SIGNOFF_RUN_1G6   ?= build/signoff/ntd_1g6
+GRADE_RUN_ntd      = $(SIGNOFF_RUN)
+GRADE_RUN_ntd_1g6  = $(SIGNOFF_RUN_1G6)
+MODEL_BOUND       ?= 5
+MODEL_CONTEXT     ?= $(BUILD)/model_context
+LATENCY_IGNORED    = 'rst_*' 'scan_in*'
+MODEL_CHECKS       = $(addprefix check-models-,$(GRADES))
 
-check-models: export LIBS_SS = $(strip $(call corner_libs,SS))
-check-models: export LIBS_FF = $(strip $(call corner_libs,FF))
-check-models: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(VIEWS)/ntd.lef $(VIEWS)/ntd.spef \
-              scripts/model_context.tcl scripts/model_context.py scripts/reference_arrival.tcl
-	@mkdir -p $(MODEL_CONTEXT)
-	@status=0; \
+.PHONY: $(MODEL_CHECKS)
+check-models: $(MODEL_CHECKS)
+
+$(MODEL_CHECKS): export LIBS_SS = $(strip $(call corner_libs,SS))
+$(MODEL_CHECKS): export LIBS_FF = $(strip $(call corner_libs,FF))
+$(MODEL_CHECKS): check-models-%: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(VIEWS)/ntd.lef $(VIEWS)/ntd.spef \
+                 scripts/model_context.tcl scripts/model_context.py scripts/reference_arrival.tcl
+	@mkdir -p $(MODEL_CONTEXT)/$*
+	@echo "$*: models at $(GRADE_PERIOD_$*) ps against $(GRADE_RUN_$*)"
+	@status=0; work=$(MODEL_CONTEXT)/$*; \
 	for corner in slow:SS fast:FF; do \
 	  view=$${corner%%:*}; pvt=$${corner#*:}; libs=LIBS_$$pvt; \
-	  rm -f $(MODEL_CONTEXT)/reference_$$pvt.tsv $(MODEL_CONTEXT)/parent_$$pvt.tsv; \
-	  DEF=$(BUILD)/final.def SPEF=$(VIEWS)/ntd.spef LIBS="$${!libs}" SDC=constraints/ntd_func.sdc \
-	    OUT=$(MODEL_CONTEXT)/reference_$$pvt.tsv \
-	    $(openroad_run) scripts/reference_arrival.tcl > $(MODEL_CONTEXT)/reference_$$pvt.log 2>&1 \
-	  && MODEL=$(VIEWS)/ntd_$$view.lib ABSTRACT=$(VIEWS)/ntd.lef LEFS="$(CHECK_LEFS)" LIBS="$${!libs}" \
-	    SDC=constraints/ntd_func.sdc REFERENCE=$(MODEL_CONTEXT)/reference_$$pvt.tsv \
-	    SIGNOFF=$(SIGNOFF_RUN)/timing/func/$$pvt/sta.tsv CORNER=$$pvt WORK=$(MODEL_CONTEXT) \
-	    OUT=$(MODEL_CONTEXT)/parent_$$pvt.tsv \
-	    $(openroad_run) scripts/model_context.tcl > $(MODEL_CONTEXT)/parent_$$pvt.log 2>&1; \
-	  grep -h '^reference' $(MODEL_CONTEXT)/reference_$$pvt.log $(MODEL_CONTEXT)/parent_$$pvt.log; \
-	  if [ ! -s $(MODEL_CONTEXT)/parent_$$pvt.tsv ]; then \
-	    tail -3 $(MODEL_CONTEXT)/reference_$$pvt.log $(MODEL_CONTEXT)/parent_$$pvt.log; \
-	    echo "FAIL model context $$pvt: no port slacks"; status=1; continue; \
+	  rm -f $$work/reference_$$pvt.tsv $$work/parent_$$pvt.tsv; \
+	  CORE_PERIOD_PS=$(GRADE_PERIOD_$*) DEF=$(BUILD)/final.def SPEF=$(VIEWS)/ntd.spef LIBS="$${!libs}" \
+	    SDC=constraints/ntd_func.sdc OUT=$$work/reference_$$pvt.tsv \
+	    $(openroad_run) scripts/reference_arrival.tcl > $$work/reference_$$pvt.log 2>&1 \
+	  && CORE_PERIOD_PS=$(GRADE_PERIOD_$*) MODEL=$(VIEWS)/ntd_$$view.lib ABSTRACT=$(VIEWS)/ntd.lef \
+	    LEFS="$(CHECK_LEFS)" LIBS="$${!libs}" SDC=constraints/ntd_func.sdc REFERENCE=$$work/reference_$$pvt.tsv \
+	    SIGNOFF=$(GRADE_RUN_$*)/timing/func/$$pvt/sta.tsv CORNER=$$pvt WORK=$$work OUT=$$work/parent_$$pvt.tsv \
+	    $(openroad_run) scripts/model_context.tcl > $$work/parent_$$pvt.log 2>&1; \
+	  grep -h '^reference' $$work/reference_$$pvt.log $$work/parent_$$pvt.log; \
+	  if [ ! -s $$work/parent_$$pvt.tsv ]; then \
+	    tail -3 $$work/reference_$$pvt.log $$work/parent_$$pvt.log; \
+	    echo "FAIL model context $* $$pvt: no port slacks"; status=1; continue; \
 	  fi; \
-	  python3 scripts/model_context.py --parent $(MODEL_CONTEXT)/parent_$$pvt.tsv \
-	    --signoff $(SIGNOFF_RUN)/timing/func/$$pvt/sta.tsv --corner $$pvt --bound $(MODEL_BOUND) \
+	  python3 scripts/model_context.py --parent $$work/parent_$$pvt.tsv \
+	    --signoff $(GRADE_RUN_$*)/timing/func/$$pvt/sta.tsv --grade $* --corner $$pvt --bound $(MODEL_BOUND) \
 	    --lib $(VIEWS)/ntd_$$view.lib --latency-ignored $(LATENCY_IGNORED) || status=1; \
 	done; \
 	exit $$status
@@ -272,13 +312,18 @@ handoff: check-abstract check-views check-pins check-models
 	cd $(HANDOFF) && sha256sum ntd* > SHA256SUMS
 
 # Model figures at the request, return and fill ports against the budgets
-# and the slack of a sign-off run
+# and the slack of a sign-off run, for each grade at its period
+PORT_TIMINGS = $(addprefix port-timing-,$(GRADES))
 
-port-timing: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib scripts/port_timing.py
+.PHONY: $(PORT_TIMINGS)
+port-timing: $(PORT_TIMINGS)
+
+$(PORT_TIMINGS): port-timing-%: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib scripts/port_timing.py
 	@for corner in slow:SS fast:FF; do \
-	  echo "$${corner#*:}"; \
-	  python3 scripts/port_timing.py --lib $(VIEWS)/ntd_$${corner%%:*}.lib --corner $${corner#*:} --core-period $(CORE_PERIOD_PS) \
-	    --report $(SIGNOFF_RUN)/report.json --signoff $(SIGNOFF_RUN)/timing/func/$${corner#*:}/sta.tsv || exit 1; \
+	  echo "$* $${corner#*:} at $(GRADE_PERIOD_$*) ps"; \
+	  python3 scripts/port_timing.py --lib $(VIEWS)/ntd_$${corner%%:*}.lib --corner $${corner#*:} \
+	    --core-period $(GRADE_PERIOD_$*) --report $(GRADE_RUN_$*)/report.json \
+	    --signoff $(GRADE_RUN_$*)/timing/func/$${corner#*:}/sta.tsv || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
