@@ -179,25 +179,25 @@ Release 1.1 had 10,218 SLVT cells (15.1%), none of them registers, gates or
 tree cells. The registers made SLVT by unit at the clock tree stage of run 23
 are given in the following table.
 
-================  =========  =====  =====
-Unit              Registers  SLVT   Share
-================  =========  =====  =====
-lane 0            2,262      395    17.5%
-lane 1            2,262      247    10.9%
-lane 2            2,262      311    13.7%
-lane 3            2,262      303    13.4%
-lane 4            2,262      296    13.1%
-``u_sched``       222        90     40.5%
-``u_addr``        336        76     22.6%
-``u_index_fetch`` 89         11     12.4%
-``u_bank_arb``    91         9      9.9%
-``u_ctrl``        18         4      22.2%
-``u_cb_fetch``    1,128      32     2.8%
-``u_cfg``         242        4      1.7%
-``u_weight_seq``  539        3      0.6%
-``u_return``      462        0      0%
-``u_fill_cdc``    1,333      0      0%
-================  =========  =====  =====
+=================  =========  =====  =====
+Unit               Registers  SLVT   Share
+=================  =========  =====  =====
+lane 0             2,262      395    17.5%
+lane 1             2,262      247    10.9%
+lane 2             2,262      311    13.7%
+lane 3             2,262      303    13.4%
+lane 4             2,262      296    13.1%
+``u_sched``        222        90     40.5%
+``u_addr``         336        76     22.6%
+``u_index_fetch``  89         11     12.4%
+``u_bank_arb``     91         9      9.9%
+``u_ctrl``         18         4      22.2%
+``u_cb_fetch``     1,128      32     2.8%
+``u_cfg``          242        4      1.7%
+``u_weight_seq``   539        3      0.6%
+``u_return``       462        0      0%
+``u_fill_cdc``     1,333      0      0%
+=================  =========  =====  =====
 
 Leakage at the power check's corner rose from 2.45 mW (release 1.1, run 18)
 to 2.59 mW, and the hold buffers from 1,454 to 1,478.
