@@ -135,7 +135,7 @@ carry propagation           170      209.0   162.9   150      161.3   77.8
 round, saturate, select     0        0       0       105      103.4   254.1
 setup                       25       38.3    19.5    30       32.0    32.6
 uncertainty                 20       20.0    20.0    20       20.0    20.0
-skew                        25       21.7    15.5    25       28.2    34.8
+skew                        25       21.7    15.6    25       28.2    34.8
 slack                       15       -40.9   +15.7   15       -34.8   +18.5
 ==========================  =======  ======  ======  =======  ======  ======
 
