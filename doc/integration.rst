@@ -12,17 +12,20 @@ Ormskirk-NTD integration notes
 Ormskirk-NTD is a flat ASAP7 hard macro (top ``ntd``) with an L-shaped outline.
 The texture filter unit of the shader core sits in the notch of the L, and the
 request and return ports face it across the notch's horizontal edge. The block
-runs ``clk_core`` at 1.47 GHz and ``clk_fill`` at 800 MHz, asynchronous to each
-other, and has full scan in eight chains. The GPU carries twelve instances.
+runs ``clk_core`` at 1.47 GHz, or at 1.6 GHz in the faster speed grade, and
+``clk_fill`` at 800 MHz, asynchronous to ``clk_core``. It has full scan in
+eight chains. The GPU carries twelve instances.
 
-The figures in these notes are those of the final layout of commit 78860d5.
-Each names the run or the report that gave it. The whole sign-off ran on this
-layout with ``--record`` (the closure sign-off run, commit 78860d5) and failed
-only its crossing check, on functional inputs that the shift mode bounds with
-no clock. A configuration entry then listed them as static in that mode, and
-the crossing check, run again alone, passed. The layout was not changed.
-Figures through the SRAMs (timing, power and IR drop) are estimates, because
-the macros have a typical view only.
+Release 1.2 is one layout signed off at two speed grades, 1.47 GHz (680 ps)
+and 1.6 GHz (625 ps). The grades differ only in the core period, the bounds of
+one core period and the SRAM power estimates (design plan, section 10.1), so
+most figures below hold for both, and the notes give both where they differ.
+The figures are those of run 23 (commit 5edbf75), the layout of the release,
+and each names the run or the report that gave it. The whole sign-off ran on
+this layout with ``--record`` once for each grade and gave SIGNOFF PASS at
+both, with 28 checks passed and 6 not applicable. Figures through the SRAMs
+(timing, power and IR drop) are estimates, because the macros have a typical
+view only.
 
 ``make handoff`` builds the views from the final database, checks them and
 links them into ``build/ntd/handoff/`` with a file of SHA-256 sums. The views
@@ -50,11 +53,12 @@ File                   Contents
 =====================  ==================================================================
 
 Both netlists leave out the filler cells, which hold no devices, and keep the
-tap cells. They also hold the 88 groups of spare cells (instances
-``spare_*``), whose inputs are tied low and whose outputs are open, for a
-metal-only fix (design plan, section 7.5). The SDC files give every port budget as a plain delay against a
-named register clock pin (``-reference_pin``), which the tool chose near the
-mean clock arrival at both corners. They name no file of this machine.
+tap cells. They also hold the 89 groups of spare cells (instances
+``spare_*``, 1,157 cells in run 23), whose inputs are tied low and whose
+outputs are open, for a metal-only fix (design plan, section 7.5). The SDC
+files give every port budget as a plain delay against a named register clock
+pin (``-reference_pin``), which the tool chose near the mean clock arrival at
+both corners. They name no file of this machine.
 
 2 Outline and placement
 =======================
@@ -98,9 +102,9 @@ Each signal pin keeps a lane free of obstructions on its own layer from the
 pin to the edge it faces, one track wider than the pin on each side. The
 notch pins stand 0.1 um inside the edge of the L, and the lane lets a wire of
 the parent reach them. Where a wire of the block runs inside a lane beside
-its pin, that piece is obstructed again. On release 1.1's abstract these
-are seven pieces of ``ret_valid`` and ``_036341_`` at the M5 lanes near
-x 154.6 and 163.5 um.
+its pin, that piece is obstructed again. On the abstract of run 23 there are
+12 such pieces, as the abstract stage's log reports. Release 1.1's abstract
+had seven.
 
 Each routing layer's obstructions carry a ``DESIGNRULEWIDTH`` that equals
 the widest real shape of the layout within that layer's largest spacing of
@@ -141,12 +145,12 @@ location of 10.000 um the pins stand 0.032 um off them. ``make check-parent``
 places the abstract in each of the four orientations, with 98 buffers on row
 sites in the notch, and routes 140 nets between them and the request and
 return pins on M2 to M7 with OpenROAD's router. With the abstract of release
-1.1 every orientation routed with no unrouted net and no router violation.
-The abstract of release 1.0, whose obstructions carry no design-rule width,
-gives no access point for the notch pins in any orientation (DRT-0073),
-because the router holds each lane's 0.048 um to the 0.072 um spacing of wide
-metal (run record "Timing models and abstract checked in a parent", section
-6).
+1.1 (run 17) every orientation routed with no unrouted net and no router
+violation. The check was not run on the abstract of run 23. The abstract of
+release 1.0, whose obstructions carry no design-rule width, gives no access
+point for the notch pins in any orientation (DRT-0073), because the router
+holds each lane's 0.048 um to the 0.072 um spacing of wide metal (run record
+"Timing models and abstract checked in a parent", section 6).
 
 3 Pins
 ======
@@ -154,9 +158,10 @@ metal (run record "Timing models and abstract checked in a parent", section
 Signal pins are 0.024 um wide and 0.400 um deep, at a pitch of 0.192 um.
 Pins on a horizontal edge use M5 and pins on the west edge use M4. The groups
 are listed in the following table, with the span of their pin centres along
-the edge and the pins' extent across it, from the abstract of the final
-layout. The outline, pins and macros have been frozen since the RTL freeze,
-and every position equals that of the layout of commit 3445458.
+the edge and the pins' extent across it, from the abstract of run 23. The
+outline, pins and macros have been frozen since the RTL freeze, and every
+position equals that of the layout of commit 3445458 (pin comparison of
+``make handoff``, section 8).
 
 ========================================  ==========  =====  ======================  ===================
 Pins, in order along the edge             Edge        Layer  Position (um)           Faces
@@ -188,7 +193,7 @@ Each signal pin meets exactly one cell of the block, a ``BUFx2_ASAP7_75t_SL``
 within 5 um of the pin (design plan, section 7.4). An input pin loads only that
 buffer's input and its wire, at most 1.44 fF at SS and FF, and an output pin
 is driven only by that buffer. Each clock pin drives only the root buffer of
-its tree, a ``BUFx12_ASAP7_75t_L`` at the pin. The unread request bits meet no
+its tree, a ``BUFx12_ASAP7_75t_SL`` at the pin. The unread request bits meet no
 cell. The floorplan check of ``make checks`` holds these rules on the final
 layout.
 
@@ -232,81 +237,95 @@ the block's layers, which belongs to the texture filter unit.
 ------------------
 
 The requirement allows 3% static drop on each rail. The levels share it,
-because their drops add. The block's own figures are given in the following
-table.
+because their drops add. The block's own figures at each grade are given in
+the following table, from the sign-off of run 23, with those of release 1.1
+at 1.47 GHz (run 17). Power is taken at TT on the workload's activity.
 
-==================================  ====================  ============================================
-Item                                Value                 Source
-==================================  ====================  ============================================
-static drop, VDD                    0.528% (3.70 mV)      release 1.1 sign-off, run 17
-static drop, VSS                    0.688% (4.82 mV)      release 1.1 sign-off, run 17
-left for the parent grid            2.31% of the supply   3% less the block's 0.688%
-power at the workload's activity    48.8 mW (TT)          release 1.1 sign-off, run 17
-of which SRAM macros                29.1 mW, estimate     release 1.1 sign-off, run 17
-of which clock                      5.0 mW (TT)           release 1.1 sign-off, run 17
-leakage                             2.4 mW (TT)           release 1.1 sign-off, run 17
-==================================  ====================  ============================================
+==================================  ==================  ==================  ==================
+Item                                1.47 GHz, run 23    1.6 GHz, run 23     release 1.1
+==================================  ==================  ==================  ==================
+static drop, VDD                    0.725% (5.08 mV)    0.786% (5.50 mV)    0.528% (3.70 mV)
+static drop, VSS                    0.565% (3.95 mV)    0.608% (4.26 mV)    0.688% (4.82 mV)
+left for the parent grid, VDD       2.27%               2.21%               2.47%
+left for the parent grid, VSS       2.44%               2.39%               2.31%
+power at the workload's activity    50.1 mW             53.9 mW             48.8 mW
+of which SRAM macros, estimate      29.1 mW             31.4 mW             29.1 mW
+of which clock                      5.7 mW              6.2 mW              5.0 mW
+leakage                             2.6 mW              2.6 mW              2.4 mW
+==================================  ==================  ==================  ==================
 
 The block's drop was computed with every M9 strap held at the supply along its
 whole length. The parent's drop up to the straps therefore comes on top of it,
-and must stay within the remaining 2.31%. The worst ``VSS`` drop lies in the
-west arm's lane band (x 38.6, y 126.9 um) and the worst ``VDD`` drop at the
-bias SRAM's supply pins (x 130.6, y 23.3 um). Release 1.0 had 0.948% on
-``VDD`` and 0.758% on ``VSS``, because 31 of its 46 M9 straps had no via stack
-to the rails (run record "Static drop and the M5 strap position"). The
-following map shows the ``VDD`` drop of release 1.1, blue at 0 and red at
-7 mV.
+and must stay within what the table leaves, which is 2.21% on ``VDD`` for a
+parent that runs the 1.6 GHz grade. At both grades the worst ``VDD`` node is
+the clock leaf buffer ``clkbuf_leaf_83_clk_core`` at the top of the west arm
+(x 70.0, y 167.7 um), and the worst ``VSS`` node is the bias SRAM
+(x 130.6, y 22.9 um). In release 1.1 the worst ``VDD`` node lay at the bias
+SRAM's supply pins and the worst ``VSS`` node in the west arm's lane band. The
+``VDD`` drop at 1.47 GHz rose by 0.20 points from release 1.1, and the cause
+was not analysed. Release 1.0 had 0.948% on ``VDD`` and 0.758% on ``VSS``,
+because 31 of its 46 M9 straps had no via stack to the rails (run record
+"Static drop and the M5 strap position"). The following map shows the ``VDD``
+drop of release 1.1 (run 17), blue at 0 and red at 7 mV. No map was made of
+run 23.
 
 .. figure:: ../runs/static_drop_release11.png
 
-   Static drop on ``VDD``, macros outlined, worst pin crossed
+   Static drop on ``VDD`` in release 1.1, macros outlined, worst pin crossed
 
 Every strap must be fed, because the block's figure assumes all 23 of each
-net. The SRAM power rests on the estimates of the requirement (1.1, 0.7 and
-1.8 mW per 256x64, 256x32 and 256x128 macro) and on typical-only views, so
-the power and the drop are estimates. The activity comes from a simulation without cell delays, so glitch
-power is left out.
+net. The SRAM power rests on the estimates of the requirement at 1.47 GHz
+(1.1, 0.7 and 1.8 mW per 256x64, 256x32 and 256x128 macro), on the same
+scaled by 680/625 to 1.20, 0.77 and 1.96 mW at 1.6 GHz (design plan, section
+10.1), and on typical-only views, so the power and the drop are estimates. The
+activity comes from a simulation without cell delays, so glitch power is left
+out. At 1.6 GHz that simulation ran the core clock at 626 ps against the
+625 ps of the constraints (power check of the sign-off).
 
 5 Clocks
 ========
 
-Each clock enters at its south pin and feeds one balanced tree. The parent
-must balance its own registers that talk to the block against the block's
-insertion delay. The insertion delays from the timing models are given in the
-following table, at a port slew of 20 ps (rising edge, from the model's
-``min_clock_tree_path`` and ``max_clock_tree_path``), with the mean arrival
-at the registers from the closure sign-off run, commit 78860d5. The mean is
-the same in both modes.
+Each clock enters at its south pin and feeds one balanced tree of SLVT
+buffers. The parent must balance its own registers that talk to the block
+against the block's insertion delay. The tree is the same at both grades,
+because the layout is one. The insertion delays from the timing models are
+given in the following table, at a port slew of 20 ps (rising edge, from the
+model's ``min_clock_tree_path`` and ``max_clock_tree_path``), with the mean
+arrival at the registers from the sign-off of run 23. The mean is the same in
+both modes and at both grades.
 
 ==========  ======  ===============  ===============  =====================
 Clock       Corner  Earliest (ps)    Latest (ps)      Mean at sign-off (ps)
 ==========  ======  ===============  ===============  =====================
-clk_core    SS      365.0            407.2            391.2
-clk_core    FF      215.1            243.1            231.6
-clk_fill    SS      236.4            253.3            247.2
-clk_fill    FF      141.7            153.5            146.6
+clk_core    SS      281.9            319.4            304.3
+clk_core    FF      181.9            208.9            195.0
+clk_fill    SS      173.0            186.6            184.4
+clk_fill    FF      111.4            122.4            117.9
 ==========  ======  ===============  ===============  =====================
 
 The earliest and latest figures carry the 5% derates of the constraints. The
-closure sign-off run gives a skew of 22.7 ps for the tree. In the func mode the
-registers on port paths lie within 7.6 ps of the mean at SS and 10.3 ps at FF
-(limit 34 ps on ``clk_core``). In the shift mode, where ``scan_en`` makes
-14,556 ``clk_core`` registers port registers, they lie within 12.5 ps (limit
-250 ps). The final report of the flow gives a skew of 24.6 ps at SS and 19.3 ps
-at FF on ``clk_core``, and 5.7 and 7.1 ps on ``clk_fill``, on its own
-extraction. The parent balances against the mean, since the port budgets count
-from it.
+``clk_core`` mean at SS was 387.9 ps in release 1.1 (record "Closing the
+1.6 GHz grade", section 7), so a parent balanced for that release must be
+balanced again. The sign-off of run 23 gives a skew of 25.0 ps for the tree.
+In the func mode the ``clk_core`` registers on port paths lie within 9.9 ps
+of the mean at SS and 10.1 ps at FF, against a limit of 34 ps at 1.47 GHz and
+31.25 ps at 1.6 GHz, and the ``clk_fill`` ones within 2.0 ps (limit 62.5 ps).
+In the shift mode, where ``scan_en`` makes 14,556 ``clk_core`` registers port
+registers, they lie within 12.9 ps (limit 250 ps). The final report of the
+flow gives a skew of 23.5 ps at SS and 19.4 ps at FF on ``clk_core``, and 5.8
+and 6.3 ps on ``clk_fill``, on its own extraction. The parent balances
+against the mean, since the port budgets count from it.
 
-The clock pins load the parent with 1.78 fF (``clk_core``) and 1.43 fF
-(``clk_fill``) at SS, and 2.01 and 1.66 fF at FF (timing models). Driven by
+The clock pins load the parent with 1.57 fF (``clk_core``) and 1.45 fF
+(``clk_fill``) at SS, and 1.81 and 1.70 fF at FF (timing models). Driven by
 ``BUFx2_ASAP7_75t_R``, as the budgets assume, the ports see a rising slew of
-18.7 ps (``clk_core``) and 16.5 ps (``clk_fill``) at SS, and 9.2 and 8.2 ps at
-FF (timing reports of the closure sign-off run). The latest insertion delay
-grows by about 0.14 ps for each picosecond of port slew (45 ps from 0 to
-319 ps at SS), so a slower parent clock must be timed with the model. Inside
-the block the clock-pin slew is at most 25.3 ps at TT (closure sign-off run)
-and 49.5 ps at SS and 39.9 ps at FF (final report of the flow, at a clock
-gate's clock pin), against 60 ps.
+17.6 ps (``clk_core``) and 16.7 ps (``clk_fill``) at SS, and 8.7 and 8.4 ps at
+FF (timing reports of the sign-off of run 23). The latest insertion delay
+grows by about 0.09 ps for each picosecond of port slew (30 ps from 0 to
+320 ps at SS), so a slower parent clock must be timed with the model. Inside
+the block the clock-pin slew is at most 28.2 ps at TT (sign-off of run 23),
+46.0 ps at SS at a lane's clock gate and 32.3 ps at FF on ``clk_fill`` (final
+report of the flow), against 60 ps.
 
 6 Timing
 ========
@@ -314,10 +333,11 @@ gate's clock pin), against 60 ps.
 6.1 Port budgets
 ----------------
 
-The block is closed against the following budgets, each counted from the mean
-clock arrival at the block's registers. Inputs are driven by
-``BUFx2_ASAP7_75t_R``, and outputs drive 2 fF (request and return) or 4 fF
-(fill).
+The block is closed against the following budgets at both grades, each
+counted from the mean clock arrival at the block's registers. The budgets stay
+in absolute time, so that the texture filter unit and the fill fabric keep
+their own timing at either grade. Inputs are driven by ``BUFx2_ASAP7_75t_R``,
+and outputs drive 2 fF (request and return) or 4 fF (fill).
 
 =====================  ============  ============  ============  =========================================
 Interface              Clock         Input delay   Output delay  Assumption
@@ -327,8 +347,11 @@ fill                   clk_fill      625 ps        625 ps        fill fabric sto
 =====================  ============  ============  ============  =========================================
 
 With the setup uncertainty (20 ps on ``clk_core``, 38 ps on ``clk_fill``) the
-block keeps 390 ps of the core cycle and 587 ps of the fill cycle. Hold counts
-from an input delay and output delay of 0 with 8 ps of uncertainty.
+block keeps 390 ps of the core cycle at 1.47 GHz and 335 ps at 1.6 GHz, and
+587 ps of the fill cycle at both. The least setup slack of a port at SS is
+that of ``req_valid``, 77.3 ps at 1.47 GHz and 22.3 ps at 1.6 GHz (sign-off
+of run 23). Hold counts from an input delay and output delay of 0 with 8 ps of
+uncertainty.
 ``req_ready``, ``ret_valid`` and ``fill_tready`` are driven from registers
 through at most one gate, and no input reaches an output in the same cycle.
 
@@ -336,43 +359,66 @@ through at most one gate, and no input reaches an output in the same cycle.
 -----------------------------
 
 The models were checked in the way a parent uses them. A parent netlist
-instantiates the model of each corner, and the block's func constraints are
-read in it unchanged, with the ``BUFx2_ASAP7_75t_R`` drivers, the 2 fF and
+instantiates the model of each corner, and the func constraints of each grade
+are read in it unchanged, with the ``BUFx2_ASAP7_75t_R`` drivers, the 2 fF and
 4 fF loads, the budgets and the 5% derates. A register of the texture filter
 unit stands in for the reference of the budgets, with the early and late
 clock arrival of sign-off's reference register. Each port's setup or recovery
 slack is compared with the per-port slack of a sign-off run of the same
-layout, and ``make check-models`` fails where the model is more than 5 ps
-optimistic. The models and the hand-off SPEF are extracted as sign-off
-extracts them (run record "Timing models and abstract checked in a parent").
+layout at the same grade, and ``make check-models`` fails where the model is
+more than 5 ps optimistic. The models and the hand-off SPEF are extracted as
+sign-off extracts them (run record "Timing models and abstract checked in a
+parent"). One pair of models serves both grades.
 
-The results on the release 1.1 layout are given in the following table, for
-the worst port of each group (picoseconds, ``make handoff`` on the sign-off
-run 17, difference positive where the model is optimistic). On the release
-1.0 layout the same comparison found the models of release 1.0 up to 10.8 ps
-optimistic at SS on eight ``req_data`` ports, because they were written from
-the flow's own extraction (run record "Timing models and abstract checked in
-a parent").
+The results on the layout of run 23 are given in the following tables, for
+the port of each group with the largest difference (picoseconds, ``make
+handoff`` against the sign-off of run 23 at each grade, difference positive
+where the model is optimistic). The difference is the same at both grades. On
+the release 1.0 layout the same comparison found the models of release 1.0 up
+to 10.8 ps optimistic at SS on eight ``req_data`` ports, because they were
+written from the flow's own extraction (run record "Timing models and
+abstract checked in a parent").
 
-===============  ============  ============  ======  ============  ============  ======
-Port group       Parent SS     Sign-off SS   Diff    Parent FF     Sign-off FF   Diff
-===============  ============  ============  ======  ============  ============  ======
-``req_data``     157.8         155.6         +2.2    258.0         256.9         +1.1
-``req_valid``    30.4          28.4          +2.0    190.9         190.0         +1.0
-``ret_ready``    91.0          100.5         -9.6    233.4         237.7         -4.4
-``req_ready``    147.8         151.1         -3.4    261.9         263.5         -1.5
-``ret_valid``    157.8         161.2         -3.4    267.0         268.5         -1.5
-``ret_data``     199.7         203.1         -3.4    283.2         284.7         -1.5
-``fill_tdata``   424.7         422.7         +2.1    503.5         502.5         +1.0
-``fill_tvalid``  358.3         356.2         +2.0    467.3         466.3         +1.0
-``fill_tlast``   397.4         395.3         +2.1    491.1         490.1         +1.0
-``fill_tready``  408.7         412.2         -3.5    495.6         497.2         -1.6
-===============  ============  ============  ======  ============  ============  ======
+The slacks at SS are given in the following table.
+
+==================  ============  ============  ============  ============  ======
+Port                Parent,       Sign-off,     Parent,       Sign-off,     Diff
+                    1.47 GHz      1.47 GHz      1.6 GHz       1.6 GHz
+==================  ============  ============  ============  ============  ======
+``req_data[12]``    192.3         190.3         137.3         135.3         +2.0
+``req_valid``       80.8          77.3          25.8          22.3          +3.5
+``ret_ready``       112.5         124.9         57.5          69.9          -12.4
+``req_ready``       147.8         150.8         92.8          95.8          -3.0
+``ret_valid``       158.5         161.6         103.5         106.6         -3.1
+``ret_data[12]``    155.8         158.8         100.8         103.8         -3.0
+``fill_tdata[77]``  444.1         442.2         444.1         442.2         +1.9
+``fill_tvalid``     403.5         401.6         403.5         401.6         +1.9
+``fill_tlast``      444.9         443.0         444.9         443.0         +1.9
+``fill_tready``     401.4         404.5         401.4         404.5         -3.2
+==================  ============  ============  ============  ============  ======
+
+The slacks at FF are given in the following table.
+
+==================  ============  ============  ============  ============  ======
+Port                Parent,       Sign-off,     Parent,       Sign-off,     Diff
+                    1.47 GHz      1.47 GHz      1.6 GHz       1.6 GHz
+==================  ============  ============  ============  ============  ======
+``req_data[74]``    274.3         273.3         219.3         218.3         +1.0
+``req_valid``       220.3         219.4         165.3         164.4         +0.9
+``ret_ready``       239.4         238.6         184.4         183.6         +0.8
+``req_ready``       253.9         255.3         198.9         200.3         -1.4
+``ret_valid``       273.9         275.3         218.9         220.3         -1.4
+``ret_data[3]``     282.6         283.9         227.6         228.9         -1.3
+``fill_tdata[43]``  509.6         508.7         509.6         508.7         +0.9
+``fill_tvalid``     478.3         477.4         478.3         477.4         +0.9
+``fill_tlast``      510.6         509.6         510.6         509.6         +0.9
+``fill_tready``     498.2         499.6         498.2         499.6         -1.5
+==================  ============  ============  ============  ============  ======
 
 Sign-off counts an input budget from the late clock arrival at its reference
-register and an output budget from the early one. These lie 30.5 ps either
-side of the mean on ``clk_core`` and 19.2 ps on ``clk_fill`` at SS (16.1 and
-10.2 ps at FF), more than one derated delay gives. A parent whose registers
+register and an output budget from the early one. These lie 22.8 ps either
+side of the mean on ``clk_core`` and 14.3 ps on ``clk_fill`` at SS (13.2 and
+8.8 ps at FF), more than one derated delay gives. A parent whose registers
 are timed with a smaller spread reads up to that much more slack at the
 inputs. That slack is real for such a parent, but the block was closed
 without it. The parent should therefore launch into the block no earlier than
@@ -382,19 +428,22 @@ The ports of the following table are bounded by the func constraints with
 clock latency ignored. The models turn each bound into a check against the
 clock pin, so a parent that applies the same bound reads the capturing
 register's clock arrival as extra slack. The parent must subtract the margin
-given, or time these ports against the budgets of sections 6.3 and 7.3.
+given, which is the same at both grades, or time these ports against the
+budgets of sections 6.3 and 7.3.
 
 ==================  ============  ============  ==========================================
 Port                Margin SS     Margin FF     Cause
 ==================  ============  ============  ==========================================
-``rst_core_n``      221.0         133.0         ``clk_fill`` arrival at the synchronizer
-``rst_fill_n``      221.0         133.2         ``clk_fill`` arrival at the synchronizer
-``scan_in[0:7]``    359.6         215.0         ``clk_core`` arrival at the first scan
+``rst_core_n``      167.4         107.2         ``clk_fill`` arrival at the synchronizer
+``rst_fill_n``      168.0         107.3         ``clk_fill`` arrival at the synchronizer
+``scan_in[0:7]``    284.5         184.8         ``clk_core`` arrival at the first scan
                                                 flip-flop (func mode only)
 ==================  ============  ============  ==========================================
 
 The check allows these ports up to the model's latest insertion delay
-(404.7 ps at SS, 243.0 ps at FF). Hold was not compared.
+(319.4 ps at SS, 208.9 ps at FF). The scan outputs read at least 193.5 ps
+less slack in the parent than at sign-off at SS (123.0 ps at FF), so their
+models err on the safe side. Hold was not compared.
 
 6.3 Resets
 ----------
@@ -402,11 +451,12 @@ The check allows these ports up to the model's latest insertion delay
 ``rst_core_n`` and ``rst_fill_n`` are asynchronous and active low. Each feeds
 a three-stage synchronizer in each clock domain, which asserts at once and
 releases on the third or fourth edge of its clock. Each reset must be held low
-for at least 8 ``clk_core`` cycles and 4 ``clk_fill`` cycles (5.44 ns at the
-functional clocks), alone or together (interface specification, section
-Resets). The constraints bound each reset pin to the synchronizers' asynchronous
-pins by 680 ps and give it no hold check. The models carry a recovery-type
-setup arc against both clocks for each reset pin.
+for at least 8 ``clk_core`` cycles and 4 ``clk_fill`` cycles (5.44 ns at
+1.47 GHz and 5.00 ns at 1.6 GHz), alone or together (interface specification,
+section Resets). The constraints bound each reset pin to the synchronizers'
+asynchronous pins by one core period (680 ps at 1.47 GHz, 625 ps at 1.6 GHz)
+and give it no hold check. The models carry a recovery-type setup arc against
+both clocks for each reset pin.
 
 6.4 Fill crossing
 -----------------
@@ -414,10 +464,11 @@ setup arc against both clocks for each reset pin.
 The fill port runs on ``clk_fill`` and reaches the core through an asynchronous
 FIFO. The only paths between the clocks are the FIFO's Gray pointers, its data
 words read after the pointer has crossed, and the reset synchronizers. Each is
-bounded to one core period (680 ps) with clock latency ignored, and hold
-between the clocks is not checked. In the shift mode the bounds start at the
-registers of each domain rather than at the clocks, so that ``scan_en`` keeps
-its setup check at the other domain's registers. The parent must treat the two
+bounded to one core period (680 ps at 1.47 GHz, 625 ps at 1.6 GHz) with
+clock latency ignored, and hold between the clocks is not checked. In the
+shift mode the bounds start at the registers of each domain rather than at the
+clocks, so that ``scan_en`` keeps its setup check at the other domain's
+registers. The parent must treat the two
 clocks as asynchronous at the block's pins. A fill beat is acted on within 32
 ``clk_core`` cycles of its transfer with the decoder idle (interface
 specification, section Crossing bound).
@@ -430,8 +481,8 @@ specification, section Crossing bound).
 
 The block has eight chains. Chains never mix clock domains, so shift needs no
 lockup latch. The reset synchronizers are not on the chains. The chains are
-given in the following table (scan chain report of the flow, on the final
-layout of commit 78860d5). The lengths equal those of commit 3445458.
+given in the following table (scan chain report of the flow, on the layout of
+run 23). The lengths equal those of commit 3445458.
 
 =====  ==========  ======  ===============  ===============
 Chain  Clock       Length  Scan-in pin      Scan-out pin
@@ -454,8 +505,10 @@ The modes are set as given in the following table.
 =========  ===========  ============  ============  ==========================================
 Mode       ``scan_en``  clk_core      clk_fill      Use
 =========  ===========  ============  ============  ==========================================
-func       0            680 ps        1,250 ps      functional operation and scan capture
-shift      1            5,000 ps      5,000 ps      scan shift at 200 MHz
+func       0            680 ps        1,250 ps      functional operation and scan capture,
+                                                    1.47 GHz grade
+func       0            625 ps        1,250 ps      the same, 1.6 GHz grade
+shift      1            5,000 ps      5,000 ps      scan shift at 200 MHz, both grades
 =========  ===========  ============  ============  ==========================================
 
 While ``scan_en`` is 1 every clock gate passes the clock, so the SRAMs are
@@ -477,93 +530,103 @@ and ``scan_en`` counts from both. The maximum of 2,000 ps is the chip's scan
 route at 200 MHz. The minimum of 0 lets the tester's data change as the clock
 reaches the block, so the first and last link of every chain and every SE pin
 are checked for hold. In the func mode ``scan_en`` is held at 0 by case
-analysis, and the scan ports keep a bound of one core period (680 ps) with no
-hold check.
+analysis, and the scan ports keep a bound of one core period (680 ps at
+1.47 GHz, 625 ps at 1.6 GHz) with no hold check.
 
 The worst slack of each port group in the shift mode is given in the following
-table (picoseconds, timing of the shift mode in the closure sign-off run,
-commit 78860d5). ``scan_en`` is split into the SE pins of the 15,737 scan
-flip-flops and the test enables of the 266 clock gates.
+table (picoseconds, timing of the shift mode in the sign-off of run 23). The
+figures are the same at both grades, whose shift modes have the same clocks.
+``scan_en`` is split into the SE pins of the 15,737 scan flip-flops and the
+test enables of the 266 clock gates.
 
 ======================  ============  ============  ============  ============
 Port group              Setup SS      Hold SS       Setup FF      Hold FF
 ======================  ============  ============  ============  ============
-``scan_in[0:6]``        +2,670.0      +49.8         +2,831.0      +12.3
-``scan_in[7]``          +2,766.2      +67.5         +2,865.2      +20.4
-``scan_out[0:6]``       +2,541.8      +219.4        +2,771.8      +102.1
-``scan_out[7]``         +2,730.7      +185.8        +2,855.0      +84.3
-``scan_en`` to SE       +1,696.4      +45.0         +2,332.7      +15.6
-``scan_en`` to gates    +1,598.1      +326.0        +2,285.1      +169.3
+``scan_in[0:6]``        +2,751.0      +64.4         +2,856.9      +26.3
+``scan_in[7]``          +2,798.0      +56.0         +2,874.6      +18.7
+``scan_out[0:6]``       +2,669.0      +143.8        +2,808.7      +75.5
+``scan_out[7]``         +2,765.8      +158.2        +2,866.5      +75.0
+``scan_en`` to SE       +1,662.7      +91.0         +2,309.7      +33.3
+``scan_en`` to gates    +1,468.9      +352.2        +2,194.4      +177.4
 ======================  ============  ============  ============  ============
 
 Each scan input reaches its chain's first flip-flop through a port buffer and
-two or three buffers of the flow's repairs, among them hold buffers of the ECO
-stage, and ``scan_en`` enters through a port buffer. The tree behind it is
-described in the run record "Scan ports and scan enable in the shift mode",
-section 5.
+two to four hold buffers of the flow's repairs (netlist of run 23), and
+``scan_en`` enters through a port buffer. The tree behind it is described in
+the run record "Scan ports and scan enable in the shift mode", section 5.
 
 The timing models free ``scan_en`` from the case analysis, so that it has
 setup and hold arcs into the scan multiplexers and the clock-gate test
-enables. At SS they ask for ``scan_en`` to settle 993 ps before a ``clk_core``
-edge at the pin and to hold 303 ps after it, and to settle 570 ps before a
-``clk_fill`` edge (at FF 460 ps and 188 ps for ``clk_core``), at a clock slew
-of 20 ps and a data slew of 10 ps. The hold figure is large because the enable
-reaches its pins much earlier than the clock, which goes through about 390 ps
-of tree. A ``scan_en`` launched by the parent on the same clock edge must be
-delayed by that much, or launched from the opposite edge. The models carry no
-hold arc for ``scan_in``, so the parent times the scan ports with the shift
-mode's SDC.
+enables. At SS they ask for ``scan_en`` to settle 1,184 ps before a
+``clk_core`` edge at the pin and to hold 179 ps after it, and to settle 780 ps
+before a ``clk_fill`` edge (at FF 578 ps and 140 ps for ``clk_core``), at a
+clock slew of 20 ps and a data slew of 10 ps, the larger of the rising and
+falling figures. The setup figure at SS is more than one core period at
+either grade, so ``scan_en`` cannot be timed in a parent as a path of one
+core cycle. The hold figure is large because the enable reaches its pins much
+earlier than the clock, which goes through about 300 ps of tree. A
+``scan_en`` launched by the parent on the same clock edge must be delayed by
+that much, or launched from the opposite edge. The models carry no hold arc
+for ``scan_in``, so the parent times the scan ports with the shift mode's SDC.
 
 8 Checks, estimates and open items
 ==================================
 
-The closure sign-off run, commit 78860d5, checked the final layout and its GDS
+The sign-off of run 23 checked the final layout and its GDS at both grades
 (placement, routing, the power grid, DRC, and LVS labels on all 294 ports,
-among others). The view check of ``make check-views`` passed on the views of
-the final layout (an arc or check at every read port in both models, both SDC
-files in plain numbers, and no path of this machine in any view), run as the
-script with that target's arguments. ``make handoff`` then ran on a build of
-the release layout (commit 0ed57ad, the layout of runs 11 to 13), and both its
-checks passed: the abstract read back against the final DEF with all 294 pins
-equal and the notch free on all 31 layers, and every read port with an arc or
-check in both models.
+among others) and gave SIGNOFF PASS at each. ``make handoff`` then ran on the
+same layout, and all four of its checks passed with the following results.
 
-On the release 1.0 layout with the abstract of commit 9deda1b, ``make
-check-abstract`` passed with no real shape in an open part of the L and no
-shape wider than the design-rule width, ``make check-pins`` found no
-difference from the pin and outline table of release 1.0, and ``make
-check-parent`` routed all four orientations with no violation. The pin
-comparison requires equal header, outline, notch and signal pins. A supply
-strap must keep its layer and x extent, and each release 1.0 strap must lie
-inside a strap of the same net, so a strap may grow longer at its ends. Every
-such strap is printed by name.
+- The abstract read back against the final DEF with all 294 pins equal, the
+  notch free on all 30 layers, and no real shape in an open part of the L
+  among 1,454,737 wire and via shapes.
+- The view check found an arc or check at 261 ports in both models (the 31
+  unread request bits have none), each grade's two SDC files in plain numbers
+  with its own core period and its four bounds of one core period at that
+  period, and no path of this machine in any of the eleven files.
+- The pin comparison found no difference from the pin and outline table of
+  release 1.0, and 19 supply straps longer than in that table. They are nine
+  ``VSS`` straps 31 nm longer at an end, as in release 1.1, and the ten
+  ``VDD`` straps of the east arm 64 nm longer at their north end (section
+  4.1).
+- The model comparison covered 258 ports at each corner and grade, and none
+  was optimistic beyond its bound (section 6.2).
 
-On the release 1.1 layout (run 17), ``make handoff`` passed all four checks:
-the abstract check with no real shape in a lane, the view check, the pin
-comparison with no difference and nine ``VSS`` straps 31 nm longer at an end,
-and the model comparison with 258 ports at each corner and none past 5 ps.
-``make check-parent`` routed R0, MX, MY and R180 with 140 nets, no unrouted
-net and no router violation on the abstract of that layout.
+The pin comparison requires equal header, outline, notch and signal pins. A
+supply strap must keep its layer and x extent, and each release 1.0 strap must
+lie inside a strap of the same net, so a strap may grow longer at its ends.
+Every such strap is printed by name. On the release 1.1 layout (run 17),
+``make handoff`` passed the same four checks, and ``make check-parent`` routed
+R0, MX, MY and R180 with 140 nets, no unrouted net and no router violation on
+the abstract of that layout. ``make check-parent`` was not run on the abstract
+of run 23.
 
 The following are estimates, or were not checked, or stay open:
 
-- Two mutants of the sign-off draw survive (28 of 30 caught). The ReLU select
-  of lane 4's activation (``rtl/ntd_activate.sv`` line 26) was proved equal to
-  the RTL, so it can never be caught (run record "Mutant proof of the hidden
-  ReLU select"). The reset term of the codebook bank enable held at 1
-  (``rtl/ntd_cb_fetch.sv`` line 76) is neither caught by a test nor proved.
+- Two mutants of the sign-off draw survive at each grade (28 of 30 caught).
+  The ReLU select of lane 4's activation (``rtl/ntd_activate.sv`` line 26) was
+  proved equal to the RTL, so it can never be caught (run record "Mutant proof
+  of the hidden ReLU select"). The reset term of the codebook bank enable held
+  at 1 (``rtl/ntd_cb_fetch.sv`` line 76) is neither caught by a test nor
+  proved.
 - SRAM timing, power and drop rest on typical-only views with a 10% derate and
-  on the requirement's power figures, so they are estimates.
-- Global routing of the final layout left 4 gcell edges over the derated
-  capacity by 4 tracks, and 3 edges by 3 tracks after the route stage's repair,
+  on the requirement's power figures, scaled by 680/625 at 1.6 GHz, so they
+  are estimates.
+- The ``VDD`` drop rose from 0.528% in release 1.1 to 0.725% at 1.47 GHz and
+  0.786% at 1.6 GHz, and the cause was not analysed (section 4.2).
+- Global routing of run 23 left 42 gcell edges over the derated capacity by
+  42 tracks in all, and 29 edges by 29 tracks after the route stage's repair,
   all with free tracks (route log of the flow). Detailed routing ended with no
   violation.
+- The sign-off DRC ran on 94 of the die's 468 windows. The kit has no LVS
+  deck, so LVS traced the GDS's metal and vias to the cells' pins and
+  extracted no device.
 - The models are written from the func constraints, with ``scan_en`` freed. No
   model of the shift mode is delivered.
 - Only R0 was timed. All four orientations were placed and routed in a
-  parent without a power grid, and only the router's own checks ran there
-  (section 2.3).
-- The models carry up to 361 ps of false slack at ports bounded with clock
+  parent without a power grid on release 1.1's abstract, and only the
+  router's own checks ran there (section 2.3).
+- The models carry up to 284.5 ps of false slack at ports bounded with clock
   latency ignored (section 6.2). Hold was not compared in a parent.
 - The GDS holds the SRAMs as empty cells.
 - Glitch power is not included.
