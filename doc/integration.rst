@@ -144,9 +144,9 @@ tracks (pitch 0.048 um, offset 0.012 um with the platform's tracks). At a
 location of 10.000 um the pins stand 0.032 um off them. ``make check-parent``
 places the abstract in each of the four orientations, with 98 buffers on row
 sites in the notch, and routes 140 nets between them and the request and
-return pins on M2 to M7 with OpenROAD's router. With the abstract of release
-1.1 (run 17) every orientation routed with no unrouted net and no router
-violation. The check was not run on the abstract of run 23. The abstract of
+return pins on M2 to M7 with OpenROAD's router. With the abstract of run 23
+every orientation routed with no unrouted net and no router violation, as with
+that of release 1.1 (run 17). The abstract of
 release 1.0, whose obstructions carry no design-rule width, gives no access
 point for the notch pins in any orientation (DRT-0073), because the router
 holds each lane's 0.048 um to the 0.072 um spacing of wide metal (run record
@@ -562,8 +562,8 @@ enables. At SS they ask for ``scan_en`` to settle 1,184 ps before a
 before a ``clk_fill`` edge (at FF 578 ps and 140 ps for ``clk_core``), at a
 clock slew of 20 ps and a data slew of 10 ps, the larger of the rising and
 falling figures. The setup figure at SS is more than one core period at
-either grade, so ``scan_en`` cannot be timed in a parent as a path of one
-core cycle. The hold figure is large because the enable reaches its pins much
+either grade, so the parent times ``scan_en`` at the shift period, as the
+shift mode's SDC does. The hold figure is large because the enable reaches its pins much
 earlier than the clock, which goes through about 300 ps of tree. A
 ``scan_en`` launched by the parent on the same clock edge must be delayed by
 that much, or launched from the opposite edge. The models carry no hold arc
@@ -595,11 +595,9 @@ same layout, and all four of its checks passed with the following results.
 The pin comparison requires equal header, outline, notch and signal pins. A
 supply strap must keep its layer and x extent, and each release 1.0 strap must
 lie inside a strap of the same net, so a strap may grow longer at its ends.
-Every such strap is printed by name. On the release 1.1 layout (run 17),
-``make handoff`` passed the same four checks, and ``make check-parent`` routed
-R0, MX, MY and R180 with 140 nets, no unrouted net and no router violation on
-the abstract of that layout. ``make check-parent`` was not run on the abstract
-of run 23.
+Every such strap is printed by name. ``make check-parent`` routed R0, MX, MY and R180
+with 140 nets, no unrouted net and no router violation on the abstract of run
+23, as on that of release 1.1 (run 17).
 
 The following are estimates, or were not checked, or stay open:
 
