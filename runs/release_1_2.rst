@@ -141,7 +141,10 @@ was not run again.
 6 Release run
 =============
 
-RELEASE_RUN
+Run 24 checks out the release commit into a new folder with an empty build
+folder and runs ``make signoff THREADS=8 SIGNOFF_ARGS=--release``, which
+builds the layout, runs the sign-off command at both grades with the release
+bars, and then the project's own checks.
 
 7 Not checked
 =============
