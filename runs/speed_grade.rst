@@ -75,8 +75,11 @@ Three causes were read from the paths.
 3 Runs
 ======
 
-Each run was judged on the extracted SPEF of its final layout, written as
-sign-off extracts it, with the failing-endpoint list at 625 ps.
+Runs 19, 20 and 23 were judged on the extracted SPEF of their final layouts,
+written as sign-off extracts it, with the failing-endpoint list at 625 ps.
+Runs 21 and 22 changed the power grid and the trunk rule on their own
+branches, were judged by the grid, drop and routing figures of their records
+and the flow's own slack, and had no failing-endpoint list.
 
 - Run 19 (commit 72f0a16, 4 threads) changed only the period: the flow
   closes at 625 ps, and synthesis and repair work to it. One endpoint failed,
