@@ -87,8 +87,12 @@ flow now closes at and 1.6 ps more. Hold at FF is unchanged within 0.2 ps,
 with 24 more hold buffers, although 1,781 registers and every gate and tree
 cell became SLVT. The ``VDD`` drop rose by 0.2 points, its worst node now at a
 clock leaf buffer at the top of the west arm (x 70.0, y 167.7 um) instead of
-the bias SRAM, and the ``VSS`` drop fell. The cause of the ``VDD`` rise was not
-analysed. The port-register skew is the largest of the sign-off command's
+the bias SRAM, and the ``VSS`` drop fell. That node lies in the top row of the
+pin channel between index SRAMs 4 and 5, about 8 um above the nearest ``VDD``
+M8 strap (y 159.57 um), where the clock leaf buffer, a hold buffer and logic
+sit. The worst ``VDD`` node of that channel (x 60 to 80 um, y above 160 um)
+read 2.79 mV in release 1.1 and 5.08 mV in run 23, from each run's
+``ir/VDD.voltage.csv``. It was not worked on. The port-register skew is the largest of the sign-off command's
 corners and modes.
 
 4 Hand-off
