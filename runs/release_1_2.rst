@@ -150,6 +150,27 @@ folder and runs ``make signoff THREADS=8 SIGNOFF_ARGS=--release``, which
 builds the layout, runs the sign-off command at both grades with the release
 bars, and then the project's own checks.
 
+Run 24 checked out commit a6bd42b and took 39 minutes. Its layout is that of
+run 23: the final DEF and GDS have the same SHA-256 sums (4a59eaad... and
+c80f841a...). The lock and record checks, which run 23 could not compare,
+passed at both grades, and each ``report.json`` gives ``release`` true. It
+ended as follows.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ntd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ntd_1g6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   ...
+   30 passed, 0 failed
+   grade design check: 0 failed
+
+Every own check of ``make checks`` passed, the grade's design-file check among
+them. Commit a6bd42b is release 1.2.
+
 7 Not checked
 =============
 

@@ -36,6 +36,7 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 21     e659573     5      final      -7.0      not kept  +11.0 ps  0          0      not kept    m8_straps.rst
 22     57e7bfe     5      final      +8.9      0         +6.8 ps   0          0      not kept    global_route.rst
 23     5edbf75     5      sign-off   +15.7     0         +6.9 ps   0          0      11,944      speed_grade.rst
+24     a6bd42b     5      sign-off   +15.7     0         +6.9 ps   0          0      11,944      release_1_2.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -94,3 +95,7 @@ on their own branches, and give the flow's own slack on its extraction. Run
 23 joined the three at 8 threads and gave SIGNOFF PASS with ``--record`` for
 both configurations, +70.7 ps of setup at SS at 1.47 GHz and +15.7 ps at
 1.6 GHz. Its area counts the spare cells.
+Run 24 was ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+commit a6bd42b. It rebuilt the layout of run 23 exactly and gave SIGNOFF PASS
+with the release bars at both grades, and the project's checks passed. Commit
+a6bd42b is release 1.2.
