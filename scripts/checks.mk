@@ -3,7 +3,7 @@
 # ============================================================================
 .PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim \
         xcheck check-grade worst-paths failing-endpoints clock-paths gate-lead vt-by-kind mutant-proof unit-map \
-        report-scan-enable
+        report-scan-enable power-window check-window power-whole-run
 
 # ----------------------------------------------------------------------------
 # Layout under check and kit views
@@ -52,7 +52,7 @@ BROADCAST_REGISTERS = u_weight_seq.g_arm*
 # Targets
 # ----------------------------------------------------------------------------
 checks: check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim xcheck \
-        check-grade
+        check-grade check-window
 
 # Router violations, slack at both corners and connectivity of the routed
 # layout, as the flow's own reports give them, against signoff/pending
@@ -96,9 +96,24 @@ check-grade:
 	python3 scripts/check_grade_design.py --base design.json --grade design_1g6.json \
 	  --limits signoff/ntd_1g6.limits.toml
 
+# Power window of each grade's configuration against the workload run
+GRADE_CONFIGS = signoff/ntd.toml signoff/ntd_1g6.toml
+
+power-window:
+	python3 scripts/power_window.py $(GRADE_CONFIGS) --work $(CHECK_DIR)/power_window
+
+check-window:
+	python3 scripts/power_window.py $(GRADE_CONFIGS) --work $(CHECK_DIR)/power_window --check
+
 # ----------------------------------------------------------------------------
 # Records
 # ----------------------------------------------------------------------------
+# Power of the whole workload run at each grade, beside the sustained window
+# that sign-off judges, each in a folder of its own
+power-whole-run:
+	signoff run signoff/ntd_whole_run.toml --only power -j $(THREADS) --out $(SIGNOFF_RUN)_whole_run
+	signoff run signoff/ntd_1g6_whole_run.toml --only power -j $(THREADS) --out $(SIGNOFF_RUN_1G6)_whole_run
+
 # Worst paths of the final layout by group, setup at SS and hold at FF, in
 # one session a corner on the extracted SPEF
 WORST_DEF  ?= $(BUILD)/final.def

@@ -1,20 +1,16 @@
 # ============================================================================
 # ntd.toml : sign-off configuration of the ntd hard macro at 1.47 GHz
 # ============================================================================
-include = ["signoff/ntd.limits.toml", "signoff/ntd_common.toml"]
-design  = "design.json"
+include = ["signoff/ntd.limits.toml", "signoff/ntd_common.toml", "signoff/ntd_modes.toml"]
 
 # ----------------------------------------------------------------------------
-# Modes
+# Power window
 # ----------------------------------------------------------------------------
-# CORE_PERIOD_PS sets clk_core and every bound of one core period in both
-# SDC files.
-[[mode]]
-name = "func"
-sdc  = ["constraints/ntd_func.sdc"]
-vars = { CORE_PERIOD_PS = "680" }
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ntd_shift.sdc"]
-vars = { CORE_PERIOD_PS = "680" }
+# Power is judged on sustained decoding, from the last configuration fill
+# beat to the last result of the workload run. The run's first 58% is reset
+# and configuration load with idle lanes, which the whole-run average would
+# count. make power-window gives both times, and make check-window holds
+# them equal to this file.
+[power]
+from_ns = 1711.561
+to_ns   = 2933.860

@@ -1,20 +1,13 @@
 # ============================================================================
 # ntd_1g6.toml : sign-off configuration of the 1.6 GHz speed grade
 # ============================================================================
-include = ["signoff/ntd_1g6.limits.toml", "signoff/ntd_common.toml"]
-design  = "design_1g6.json"
+include = ["signoff/ntd_1g6.limits.toml", "signoff/ntd_common.toml", "signoff/ntd_1g6_modes.toml"]
 
 # ----------------------------------------------------------------------------
-# Modes
+# Power window
 # ----------------------------------------------------------------------------
-# CORE_PERIOD_PS sets clk_core and every bound of one core period in both
-# SDC files.
-[[mode]]
-name = "func"
-sdc  = ["constraints/ntd_func.sdc"]
-vars = { CORE_PERIOD_PS = "625" }
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ntd_shift.sdc"]
-vars = { CORE_PERIOD_PS = "625" }
+# Sustained decoding only, as in ntd.toml. The fill clock keeps its period,
+# so the times differ from those at 1.47 GHz.
+[power]
+from_ns = 1607.811
+to_ns   = 2733.429

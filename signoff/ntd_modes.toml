@@ -1,0 +1,19 @@
+# ============================================================================
+# ntd_modes.toml : design file and modes at 1.47 GHz
+# ============================================================================
+design = "design.json"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+# CORE_PERIOD_PS sets clk_core and every bound of one core period in both
+# SDC files.
+[[mode]]
+name = "func"
+sdc  = ["constraints/ntd_func.sdc"]
+vars = { CORE_PERIOD_PS = "680" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ntd_shift.sdc"]
+vars = { CORE_PERIOD_PS = "680" }
