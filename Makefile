@@ -326,6 +326,30 @@ $(PORT_TIMINGS): port-timing-%: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib scri
 	    --signoff $(GRADE_RUN_$*)/timing/func/$${corner#*:}/sta.tsv || exit 1; \
 	done
 
+# Power of each grade's sign-off run by kind of cell and by unit, with each
+# clock gate's duty and the registers' clocked edges that keep their value
+# in the workload run of the RTL at the grade's period. POWER_SPAN=whole
+# reads the whole-run power of make power-whole-run instead.
+POWER_SPAN    ?= window
+POWER_DEF     ?= $(BUILD)/final.def
+POWER_DIR     ?= $(BUILD)/power
+POWER_OUT     ?= $(BUILD)/reports
+POWER_REPORTS  = $(addprefix power-report-,$(GRADES))
+
+.PHONY: power-report $(POWER_REPORTS)
+power-report: $(POWER_REPORTS)
+
+$(POWER_REPORTS): power-report-%: scripts/power_report.py scripts/unit_map.py
+	python3 scripts/power_report.py --def $(POWER_DEF) --dump $(POWER_DIR)/$*
+	tools/simulate.sh $(POWER_DIR)/$*/files.f ntd_tb $(POWER_DIR)/$*/cache +test=workload \
+	  +period_ns=$$(awk 'BEGIN { print $(GRADE_PERIOD_$*) / 1000 }') +power_vcd=$(POWER_DIR)/$*/workload.vcd \
+	  > $(POWER_DIR)/$*/workload.log 2>&1; \
+	grep -q '^BENCH PASS$$' $(POWER_DIR)/$*/workload.log || { tail -n 5 $(POWER_DIR)/$*/workload.log; exit 1; }
+	python3 scripts/power_report.py --def $(POWER_DEF) --vcd $(POWER_DIR)/$*/workload.vcd --span $(POWER_SPAN) \
+	  $(if $(filter whole,$(POWER_SPAN)),--signoff $(GRADE_RUN_$*)_whole_run --config signoff/$*_whole_run.toml, \
+	                                     --signoff $(GRADE_RUN_$*) --config signoff/$*.toml) \
+	  --out $(POWER_OUT)/power_report_$*$(if $(filter whole,$(POWER_SPAN)),_whole).txt
+
 # ----------------------------------------------------------------------------
 # GDS and picture
 # ----------------------------------------------------------------------------
