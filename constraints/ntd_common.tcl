@@ -41,10 +41,17 @@ set_load 2 $return_outputs
 set_load 4 $fill_outputs
 set_load 2 $scan_outputs
 
-# Budgets count from the mean clock arrival at the registers
+# Budgets count from the mean clock arrival at the registers. A report that
+# repeats sign-off's port timing names sign-off's reference registers in
+# ::reference_pins instead.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk_core]
-set fill_outside [at_mean_arrival clk_fill]
+if {[info exists ::reference_pins]} {
+  set core_outside [list -clock clk_core -reference_pin [get_pins [dict get $::reference_pins clk_core]]]
+  set fill_outside [list -clock clk_fill -reference_pin [get_pins [dict get $::reference_pins clk_fill]]]
+} else {
+  set core_outside [at_mean_arrival clk_core]
+  set fill_outside [at_mean_arrival clk_fill]
+}
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

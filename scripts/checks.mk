@@ -120,7 +120,11 @@ WORST_DEF  ?= $(BUILD)/final.def
 WORST_SPEF ?= $(BUILD)/views/ntd.spef
 WORST_SDC  ?= constraints/ntd_func.sdc
 
+# Sign-off folder whose reference registers the port budgets take, by corner
+WORST_SIGNOFF ?=
+
 worst_paths = DEF=$(WORST_DEF) LEFS="$(CHECK_LEFS)" SPEF=$(WORST_SPEF) SDC=$(WORST_SDC) \
+              $(if $(WORST_SIGNOFF),REFERENCE_SDC=$(WORST_SIGNOFF)/timing/func/$(1)/effective.sdc) \
               CORNER=$(1) LIBS="$(strip $(call corner_libs,$(1)))" REPORT=$(CHECK_DIR)/worst_paths_$(1).rpt \
               $(openroad_run) scripts/report_worst_paths.tcl
 

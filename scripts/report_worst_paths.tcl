@@ -3,7 +3,9 @@
 # ============================================================================
 # Run in openroad from the project's root, one session a corner, with env
 # CORNER (SS for setup, FF for hold), DEF, LEFS (technology first), LIBS,
-# SPEF, SDC and REPORT.
+# SPEF, SDC and REPORT. REFERENCE_SDC, where given, is sign-off's effective
+# SDC of the same corner, whose reference registers the port budgets then
+# count from.
 
 proc fail {message} {
   puts "FAIL worst_paths: $message"
@@ -68,6 +70,29 @@ read_def $def_file
 # ----------------------------------------------------------------------------
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
+# Sign-off picks its reference register on its own extraction, which can
+# name another register than this session would, about 1.4 ps apart.
+if {[info exists ::env(REFERENCE_SDC)] && $::env(REFERENCE_SDC) ne ""} {
+  set reference_file $::env(REFERENCE_SDC)
+  if {![file exists $reference_file]} {
+    fail "$reference_file is missing"
+  }
+  set handle [open $reference_file]
+  set ::reference_pins {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {\-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      dict set ::reference_pins $clock $pin
+    }
+  }
+  close $handle
+  foreach clock {clk_core clk_fill} {
+    if {![dict exists $::reference_pins $clock]} {
+      fail "$reference_file names no reference register of $clock"
+    }
+  }
+  puts "reference registers from $reference_file: $::reference_pins"
+}
+
 set ::clock_tree_built 1
 read_sdc $sdc
 if {[catch {read_spef $spef} message]} {
