@@ -154,7 +154,7 @@ foreach net {VDD VSS} {
           $net $net_stacks $net_rails [expr {100.0 * $net_stacks / $net_rails}] [expr {100.0 * $lowest}]]
 }
 if {$starved > 0} {
-  utl::error FLW 30 "$starved M9 straps reach too few rails through their stacks."
+  utl::error FLW 34 "$starved M9 straps reach too few rails through their stacks."
 }
 
 # The grid makes a pin wherever one of its shapes meets the die's edge.

@@ -23,8 +23,14 @@ file mkdir $build/reports
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
+# Both congestion reports are removed first, so that a report left from an
+# earlier run cannot stand for a step that wrote none.
+set congestion_first    $build/reports/route_congestion.rpt
+set congestion_repaired $build/reports/route_congestion_repaired.rpt
+file delete $congestion_first $congestion_repaired
+
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
+global_route -congestion_report_file $congestion_first -verbose
 
 estimate_parasitics -global_routing
 set global_slack [list [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
@@ -38,7 +44,20 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $global_hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $congestion_repaired
+
+# Overflowed gcell edges in each report
+proc congested_edges {file} {
+  if {![file exists $file]} {
+    utl::error FLW 50 "Global route wrote no congestion report $file."
+  }
+  set handle [open $file]
+  set count [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  return $count
+}
+set edges_first    [congested_edges $congestion_first]
+set edges_repaired [congested_edges $congestion_repaired]
 
 estimate_parasitics -global_routing
 set repaired_slack [list [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
@@ -76,6 +95,7 @@ set report [open $build/reports/route.rpt w]
 puts $report [format "%-22s %10s %10s %12s %12s" step "WNS ps" "TNS ps" "hold SS ps" "hold FF ps"]
 puts $report [format "%-22s %10.1f %10.1f %12.1f %12.1f" "global route" {*}$global_slack]
 puts $report [format "%-22s %10.1f %10.1f %12.1f %12.1f" "repaired, global" {*}$repaired_slack]
+puts $report [format "%-22s %10d %10d" "congested edges" $edges_first $edges_repaired]
 puts $report [format "%-22s %10d" "router violations" $drc_count]
 puts $report [format "%-22s %10d" "antenna violations" $antenna_count]
 close $report

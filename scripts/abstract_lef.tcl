@@ -28,7 +28,7 @@ set outline [lmap point [[$block getDieAreaPolygon] getPoints] { lrange $point 0
 set l_rects [polygon_rects $outline]
 set die     [$block getDieArea]
 if {[$die xMin] != 0 || [$die yMin] != 0} {
-  utl::error FLW 10 "The die does not start at the origin, so the abstract would shift the pins."
+  utl::error FLW 40 "The die does not start at the origin, so the abstract would shift the pins."
 }
 
 # ----------------------------------------------------------------------------
@@ -125,7 +125,7 @@ proc real_shape {layer rect owner} {
 }
 set unhandled [layout_shapes $block]
 if {[llength $unhandled]} {
-  utl::error FLW 11 "Instances near the lanes in an orientation that the abstract does not transform: [lrange $unhandled 0 4]"
+  utl::error FLW 41 "Instances near the lanes in an orientation that the abstract does not transform: [lrange $unhandled 0 4]"
 }
 
 set obstructions {}
