@@ -31,7 +31,8 @@ place_inputs    += flow/port_buffers.tcl flow/vt_plan.tcl
 cts_inputs       = $(BUILD)/place.odb flow/cts.tcl flow/vt_plan.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
 route_inputs     = $(BUILD)/cts.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)
 eco_inputs       = $(BUILD)/route.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)
-final_inputs     = $(BUILD)/eco.odb flow/final.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
+recover_inputs   = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/recover.tcl $(SETTINGS) $(CONSTRAINTS)
+final_inputs     = $(BUILD)/recover.odb flow/final.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
 
 # Speed grades of the one layout: each grade's sign-off configuration and
 # the core period in ps that its modes set
@@ -50,7 +51,7 @@ VIEW_FILES = $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(SDC_VIEWS) \
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan pdn scan place cts route eco final views gds picture flow handoff check-abstract \
+.PHONY: synth floorplan pdn scan place cts route eco recover final views gds picture flow handoff check-abstract \
         check-views check-pins check-models check-parent port-timing early signoff model ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -62,11 +63,12 @@ place:     $(BUILD)/place.odb
 cts:       $(BUILD)/cts.odb
 route:     $(BUILD)/route.odb
 eco:       $(BUILD)/eco.odb
+recover:   $(BUILD)/recover.odb
 final:     $(BUILD)/final.def
 views:     $(VIEW_FILES)
 gds:       $(BUILD)/final.gds
 picture:   doc/layout.png
-flow:      eco final
+flow:      recover final
 
 
 # Constraints and taps of the placed design, in every mode and corner
@@ -121,7 +123,8 @@ $(BUILD)/stamps/place.sum:     $(BUILD)/scan.odb
 $(BUILD)/stamps/cts.sum:       $(BUILD)/place.odb
 $(BUILD)/stamps/route.sum:     $(BUILD)/cts.odb
 $(BUILD)/stamps/eco.sum:       $(BUILD)/route.odb
-$(BUILD)/stamps/final.sum:     $(BUILD)/eco.odb
+$(BUILD)/stamps/recover.sum:   $(BUILD)/eco.odb
+$(BUILD)/stamps/final.sum:     $(BUILD)/recover.odb
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -165,7 +168,10 @@ $(BUILD)/route.odb: $(BUILD)/stamps/route.sum
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco.sum
 	$(call timed,eco,$(call lay_out,flow/eco.tcl,$(BUILD)/logs/eco.log))
 
-$(BUILD)/eco.def: $(BUILD)/eco.odb
+$(BUILD)/eco.def $(BUILD)/eco.spef: $(BUILD)/eco.odb
+
+$(BUILD)/recover.odb: $(BUILD)/stamps/recover.sum
+	$(call timed,recover,$(call lay_out,flow/recover.tcl,$(BUILD)/logs/recover.log))
 
 $(BUILD)/final.def: $(BUILD)/stamps/final.sum
 	$(call timed,final,$(call lay_out,flow/final.tcl,$(BUILD)/logs/final.log))

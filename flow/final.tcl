@@ -8,7 +8,7 @@ set views $build/views
 file mkdir $views $build/reports
 
 read_libs {slow fast}
-read_db $build/eco.odb
+read_db $build/recover.odb
 set ::clock_tree_built 1
 read_sdc constraints/ntd_func.sdc
 set_propagated_clock [all_clocks]

@@ -215,6 +215,15 @@ set hold_margin          7
 set global_hold_margin   -0.01
 set routed_hold_margin   2
 
+# Threshold recovery on the routed layout: the setup slack at SS that every
+# path keeps, the most that a round may leave it under that, the slack
+# steps above it at which cells go up one threshold, and the cells taken
+# in one chunk
+set recover_margin       10
+set recover_tolerance    0.5
+set recover_slack_steps  {80 50 30 20}
+set recover_chunk        500
+
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------

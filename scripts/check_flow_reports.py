@@ -34,6 +34,8 @@ for limit in ("slew", "capacitance", "fanout"):
 FIGURES += [
     ("flow-router-violations", "ECO router violations", "eco.rpt", r"^router violations\s+(\d+)", "count"),
     ("flow-antennas", "ECO antenna violations", "eco.rpt", r"^antenna violations\s+(\d+)", "count"),
+    ("flow-setup", "recovery setup WNS (ps)", "recover.rpt", rf"^setup WNS ps{ECO_AFTER}", "slack"),
+    ("flow-hold", "recovery hold WNS (ps)", "recover.rpt", rf"^hold WNS ps{ECO_AFTER}", "slack"),
 ]
 
 # Section titles that a report must hold: key, report, title
