@@ -157,6 +157,7 @@ module ntd_lane (
   // ==========================================================================
   logic                  operand_en;
   logic                  operand_clk;
+  logic                  operands_current;
   logic                  advance_en;
   logic                  advance_clk;
   logic [15:0][7:0]      operand_next;
@@ -188,8 +189,11 @@ module ntd_lane (
       negative_count = negative_count + 5'(pending_features[i][7]);
   end
 
-  assign operand_en = (take | (bcast_valid & bcast_output)) & ~stall;
-  assign advance_en = start & ~stall;
+  // An output row right after another one would load the same activations
+  // again, since they move only at a slot start, so it keeps the operands
+  assign operands_current = capture_valid_q & capture_output_q & ~bcast_start;
+  assign operand_en       = (take | (bcast_valid & bcast_output & ~operands_current)) & ~stall;
+  assign advance_en       = start & ~stall;
 
   ntd_clock_gate u_operand_gate (
     .clk         (clk),
