@@ -1,5 +1,5 @@
 .. ============================================================================
-.. mutant_proof.rst : equivalence proof of the surviving ReLU mutant
+.. mutant_proof.rst : equivalence proofs of ReLU and operand mutants
 .. ============================================================================
 
 ======================================
@@ -80,3 +80,42 @@ The proof covers the activation module alone, with every input free, so it
 holds in each lane whatever the lane drives. The clock-gate cell is the job's
 own model, not the kit's. The sign-off command still lists the mutant as a
 survivor, since its draw is not changed.
+
+5 Operand enable of the lane
+============================
+
+Release 1.3 narrowed the lane's operand enable, so that the three later
+output rows of a slot keep the operands that the first one loaded. A mutant
+that puts the old enable back reloads the same values and changes no output,
+which the testbench cannot catch. ``make mutant-proof MUTANT=operand_reload``
+proves it equal to the RTL, and ``operand_skip_start`` narrows the enable too
+far, so that a slot start keeps the operands too.
+
+The job copies ``rtl/ntd_lane.sv`` twice as before and reads the lane with its
+submodules through ``read_slang``, because the generate arrays of the dot
+product are not sized by the native reader. Both copies start from zeros with
+``scan_en`` at 0, and the miter drives them from the same free inputs. It
+asserts that every output is equal, and, to make the induction hold, that
+each of the 80 register variables is equal in both copies and that the
+operands equal the held activations after an output row. The prover is SBY
+with the engine ``smtbmc yices`` in prove mode, depth 4, which covers two
+clock cycles, so every gate's latch has been open once. No sum in the lane is
+wider than 25 bits.
+
+The following table gives both mutants as run with the job of release 1.3.
+
+==================  ==============================================  ==================================
+Mutant              Operand enable                                  Result
+==================  ==============================================  ==================================
+operand_reload      ``take | (bcast_valid & bcast_output)``         PASS, equal to the RTL, about 4 min
+operand_skip_start  ``operands_current`` without ``~bcast_start``   FAIL, the induction step fails
+==================  ==============================================  ==================================
+
+For ``operand_skip_start`` the induction step fails on ``digits_q[8]``, which
+SBY reports as UNKNOWN and the job counts as a failure. An induction failure
+gives no reachable trace, so the workload run of the testbench with the same
+enable shows that the outputs change: it fails at cycle 4310.
+
+The proof starts from zeros rather than from every state, and assumes
+``scan_en`` low. An unbounded search on the two lanes had not ended after 23
+minutes and was stopped.

@@ -162,7 +162,7 @@ gate-lead:
 vt-by-kind:
 	python3 scripts/vt_by_kind.py --def $(WORST_DEF) --spare-prefix $(SPARE_PREFIX)
 
-# Equivalence of one activation mutant with the RTL, on the module alone
+# Equivalence of one activation or lane mutant with the RTL, on its module
 MUTANT ?= select_low
 
 mutant-proof:
