@@ -131,9 +131,9 @@ proc has_output {inst} {
 # Cells that load the nets of the paths under the margin, since a swap
 # also changes the load of the net that feeds the cell
 proc cells_on_late_paths {} {
-  global recover_margin
+  global floor
   set cells {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max $recover_margin \
+  foreach path_end [find_timing_paths -path_delay max -slack_max $floor \
                       -group_path_count 10000 -endpoint_path_count 1] {
     set pins [[$path_end path] pins]
     set capture [sta::PathEnd_target_clk_path $path_end]
@@ -183,6 +183,9 @@ proc flavour_counts {} {
 }
 
 set setup_before   [worst_setup]
+
+# A layout that comes in under the margin keeps its own worst slack.
+set floor [expr {min($recover_margin, $setup_before)}]
 set hold_before    [worst_hold]
 set flavour_before [flavour_counts]
 set swapped  0
@@ -219,17 +222,17 @@ proc round_chunks {step} {
 # under the margin until none is left. A path that fell through none of the
 # chunk's cells takes the whole chunk back. Returns the swaps kept.
 proc apply_chunk {batch} {
-  global recover_margin recover_tolerance returned
+  global floor recover_tolerance returned
   foreach entry $batch {
     lassign $entry inst old new
     replace_cell [$inst getName] [$new getName]
   }
-  while {[llength $batch] && [worst_setup] < $recover_margin - $recover_tolerance} {
+  while {[llength $batch] && [worst_setup] < $floor - $recover_tolerance} {
     set late  [cells_on_late_paths]
     set still {}
     foreach entry $batch {
       lassign $entry inst old new
-      if {[dict exists $late [string map {\\ {}} [$inst getName]]] || [cell_slack $inst] < $recover_margin} {
+      if {[dict exists $late [string map {\\ {}} [$inst getName]]] || [cell_slack $inst] < $floor} {
         replace_cell [$inst getName] [$old getName]
         incr returned
       } else {
@@ -263,8 +266,8 @@ foreach step $recover_slack_steps {
 
 set setup_after [worst_setup]
 set hold_after  [worst_hold]
-if {$setup_after < $recover_margin - $recover_tolerance && $setup_after < $setup_before} {
-  utl::error FLW 60 [format "Recovery left setup at %.1f ps, under the margin of %.1f ps." $setup_after $recover_margin]
+if {$setup_after < $floor - $recover_tolerance} {
+  utl::error FLW 60 [format "Recovery left setup at %.1f ps, under its floor of %.1f ps." $setup_after $floor]
 }
 if {$hold_after < min($hold_before, $routed_hold_margin)} {
   utl::error FLW 61 [format "Recovery left hold at %.1f ps, from %.1f ps." $hold_after $hold_before]
@@ -278,7 +281,7 @@ write_def $build/recover.def
 
 set flavour_after [flavour_counts]
 set report [open $build/reports/recover.rpt w]
-puts $report "Threshold recovery on extracted wires, margin $recover_margin ps"
+puts $report [format "Threshold recovery on extracted wires, floor %.1f ps" $floor]
 puts $report [format "%-26s %10s %10s" figure before after]
 puts $report [format "%-26s %10.1f %10.1f" "setup WNS ps" $setup_before $setup_after]
 puts $report [format "%-26s %10.1f %10.1f" "hold WNS ps" $hold_before $hold_after]
