@@ -36,6 +36,7 @@ step function     signoff run signoff/ntd.toml --only lock,design,bench,coverage
 step function_1g6 signoff run signoff/ntd_1g6.toml --only lock,design,bench \
                     -j "$THREADS" --out build/signoff/ci_function_1g6
 step grade        make check-grade
+step window       make check-window
 
 # Layout as far as the flow goes, and the placed design at both grades
 step flow         make flow THREADS="$THREADS"
