@@ -202,3 +202,54 @@ in the following table. The runs named are those of the run table.
        bound every ``set_max_delay`` at 625 ps.
      - sign-off ``sdc`` check of ``ntd_1g6``, the bound check of
        ``make check-views``
+
+3 Review of the power plan of release 1.3
+=========================================
+
+The plan to lower the standard cells' power of release 1.2 was read against
+the budgets and the sign-off power check before the work began. Its findings
+PR-1 to PR-4 are given in the following table. The runs named are those of
+the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 38 32 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - PR-1
+     - high
+     - The power check averaged the whole workload run, 58% of it reset and
+       configuration load with idle lanes, so a target could be met by idle
+       savings alone (17 gates whose enable is only the stall and the reset
+       are open in every cycle).
+     - Both configurations judge the sustained window, from the last
+       configuration fill beat to the last result, and every change gives
+       its gain on the window and on the whole run.
+     - ``make check-window``, ``make power-report``, run 25
+   * - PR-2
+     - medium
+     - Most tree power was taken to be the full-rate level above the gates,
+       and a gate moved toward the trunk takes its clock lead from its
+       enable's slack.
+     - The tree above the gates is measured first (2.50 mW of 40.41 on the
+       window), and each attempt on it is judged by the power check. No gate
+       was moved, so no enable lost slack to a longer lead.
+     - runs 26 and 27, design plan section 9.6
+   * - PR-3
+     - medium
+     - Fewer SRAM reads cannot move the target, because ``power.macro_mw``
+       is a fixed sum and the reads are already gated per use.
+     - No SRAM work.
+     - the SRAM rows of ``make power-report``
+   * - PR-4
+     - medium
+     - A narrowed enable gives mutants that restore the old enable and change
+       no output, which the locked testbench cannot catch.
+     - Each narrowing term gets a proof on its module, run by
+       ``make mutant-proof``, and the mutant figures stay at or above
+       sign-off's bars.
+     - ``make mutant-proof``, sign-off ``mutants``

@@ -37,6 +37,12 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 22     57e7bfe     5      final      +8.9      0         +6.8 ps   0          0      not kept    global_route.rst
 23     5edbf75     5      sign-off   +15.7     0         +6.9 ps   0          0      11,944      speed_grade.rst
 24     a6bd42b     5      sign-off   +15.7     0         +6.9 ps   0          0      11,944      release_1_2.rst
+25     a6bd42b     5      power      +15.7     0         +6.9 ps   0          0      11,944      power.rst
+26     see record  5      final      +8.0      0         +7.1 ps   0          0      not kept    power.rst
+27     see record  5      final      +5.0      0         +6.3 ps   0          0      not kept    power.rst
+28     see record  5      power      +10.0     0         +7.1 ps   0          0      not kept    power.rst
+29     7e563bd     5      sign-off   +6.8      0         +6.9 ps   0          0      11,944      power.rst
+30     0f80eb3     5      sign-off   +8.5      0         +5.7 ps   0          0      11,883      power.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -99,3 +105,16 @@ Run 24 was ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
 commit a6bd42b. It rebuilt the layout of run 23 exactly and gave SIGNOFF PASS
 with the release bars at both grades, and the project's checks passed. Commit
 a6bd42b is release 1.2.
+Runs 25 to 30 lower the standard cells' power on the sustained window of the
+workload, and their slack is setup at SS at 625 ps. Run 25 is the power and
+drop checks alone on release 1.2's layout with the window. Runs 26 to 28 ran
+on branches of their own, 26 and 27 at 8 and 4 threads from the floorplan and
+28 on release 1.2's routed database at 4 threads, and give the flow's own
+slack on its extraction; runs 26 to 28 were judged by the power check alone.
+Run 29 gives the sign-off command's figures at 1.6 GHz, the layout of run 28
+with the final recovery stage. Run 30 joined the operand enable and the
+recovery stage at 8 threads and gave SIGNOFF PASS with ``--record`` for both
+configurations, +63.5 ps of setup at SS at 1.47 GHz and +8.5 ps at 1.6 GHz.
+Run 30's global route leaves 27 overflowed gcell edges after repair, 21 of
+them one to three tracks over the capacity that the report gives and 6 with
+tracks free, and detailed routing ends with no violation.
