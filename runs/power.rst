@@ -108,7 +108,8 @@ standard cells by 0.575 mW (1.42%) at 1.47 GHz. Run 29 took the rounds in
 chunks of 500 cells, most slack first, and added a 20 ps step. It kept 19,679
 steps, SLVT function cells fell from 16,085 to 8,575 and LVT from 13,456 to
 8,797, and the standard cells came to 39.423 mW at 1.47 GHz (-0.982 mW,
--2.43%) and 42.786 mW at 1.6 GHz (-1.058 mW, -2.41%). Registers fell by
+-2.43%) and 42.786 mW at 1.6 GHz (-1.058 mW, -2.41%) on the window, and to
+20.482 and 22.015 mW over the whole run (-2.43% and -2.40%). Registers fell by
 0.388 mW and other logic by 0.499 mW at 1.47 GHz, leakage by 0.098 mW. Its
 full sign-off at 1.6 GHz passed every check but the record, whose power
 figure the window had changed, with +6.8 ps of setup at SS on an SRAM address
@@ -145,7 +146,10 @@ change                                      -5.34%                    -5.32%
 leakage of standard cells      0.240        0.131        0.240        0.131
 =============================  ===========  ===========  ===========  ===========
 
-Of the 2.159 mW at 1.47 GHz, the recovery gave 0.982 mW on release 1.2's
+Over the whole run the standard cells came to 19.614 mW at 1.47 GHz and
+21.081 mW at 1.6 GHz, 6.6% and 6.5% below release 1.2 (``make
+power-whole-run``). Of the 2.159 mW at 1.47 GHz on the window, the recovery
+gave 0.982 mW on release 1.2's
 layout (run 29), and the new netlist with the operand enable the remaining
 1.178 mW, of which the level above the gates 0.575 mW, hold buffers 0.042 mW
 (843 against 1,478) and the operand gate about 0.33 mW by its measured duty.
@@ -210,7 +214,8 @@ on run 30 reads ``req_valid`` at +16.5 ps at 625 ps.
 6 Not done
 ==========
 
-The whole-run power of runs 26 to 28 was not measured. The operand gate's
+The whole-run power of runs 26 to 28 was not measured, nor the power at
+1.6 GHz of runs 26 to 28. The operand gate's
 0.33 mW is an estimate from its measured duty and the power of its registers
 and subtree in release 1.2, not a power run of that change alone. The clock
 tree was not clustered by data flow (the level above the gates and the

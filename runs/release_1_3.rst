@@ -1,0 +1,100 @@
+.. ============================================================================
+.. release_1_3.rst : sign-off of release 1.3 against release 1.2
+.. ============================================================================
+
+=======================================
+Runs 30 and 31: sign-off of release 1.3
+=======================================
+
+1 Runs
+======
+
+Release 1.3 lowers the standard cells' power on the sustained window of the
+workload run at both grades, with release 1.2's outline, pins, macro
+positions and testbench. Three changes went in, recorded in "Runs 25 to 30:
+standard-cell power of sustained decoding".
+
+- The power check of both configurations judges the sustained window, and
+  two configurations of their own keep the whole-run figure.
+- The lane's operand enable leaves out the output rows whose operands are
+  current (commit 89bc103), with a proof of the old enable's equality.
+- A threshold recovery stage follows the ECO stage.
+
+Run 30 built the layout at 8 threads from commit 0f80eb3, and the sign-off
+command ran with ``signoff/ntd.toml`` and then ``signoff/ntd_1g6.toml``, both
+with ``--record``, which renewed both rows of ``runs/signoff.csv``. ``make
+checks`` on the final layout followed, then ``make handoff``, ``make
+check-parent`` and ``make power-whole-run`` on the same build.
+
+Run 31 is ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+commit 7ad2d34 with an empty build folder, at 8 threads. Its final DEF and GDS
+are those of run 30 byte for byte (SHA-256 5bfef9c992f1800f... and
+0bc32e16a5261979...). Its result is given in section 5.
+
+2 Verdicts
+==========
+
+Run 30 ended as follows, at 1.47 GHz and at 1.6 GHz.
+
+.. code-block:: text
+
+   figures: ... synth_cells=62526 ... cell_area_um2=11883 ... power_mw=79.009 period_ns=0.68 setup_slack_ns=0.063486 hold_slack_ns=0.005679 ...
+   SIGNOFF PASS ntd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=62526 ... cell_area_um2=11883 ... power_mw=85.716 period_ns=0.625 setup_slack_ns=0.008486 hold_slack_ns=0.005679 ...
+   SIGNOFF PASS ntd_1g6: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make checks`` then passed every check on the same layout, the new power
+window check among them.
+
+3 Figures
+=========
+
+The main figures of release 1.3 against release 1.2 are given in the
+following table. Release 1.2's figures are those of run 23, and its power on
+the window those of run 25. Both columns of each release are the same layout.
+
+=======================================  ================  ================  ================  ================
+Figure                                   Release 1.2,      Release 1.3,      Release 1.2,      Release 1.3,
+                                         680 ps            680 ps            625 ps            625 ps
+=======================================  ================  ================  ================  ================
+setup WNS, SS, func                      +70.7 ps          +63.5 ps          +15.7 ps          +8.5 ps
+hold WNS, FF, func and shift             +6.9 ps           +5.7 ps           +6.9 ps           +5.7 ps
+setup WNS, SS, shift                     +369 ps           +371 ps           +314 ps           +316 ps
+synthesized cells                        61,621            62,526            61,621            62,526
+function cells (placed, no taps)         68,733            69,065            68,733            69,065
+standard-cell area, spares included      11,944 um2        11,883 um2        11,944 um2        11,883 um2
+spare groups                             88                87                88                87
+SLVT share of function cells (routed)    23.4%             11.2%             23.4%             11.2%
+hold buffers                             1,478             843               1,478             843
+repair buffers on stall, enable and      0.98%             0.87%             0.98%             0.87%
+broadcast nets
+standard cells, sustained window         40.41 mW          38.25 mW          43.84 mW          41.51 mW
+power, sustained window (TT)             81.2 mW           79.0 mW           88.1 mW           85.7 mW
+standard cells, whole run                20.99 mW          19.61 mW          22.56 mW          21.08 mW
+leakage (TT)                             2.56 mW           2.45 mW           2.56 mW           2.45 mW
+clock power, window (TT)                 8.47 mW           7.63 mW           9.19 mW           8.28 mW
+static drop on the window, VDD           0.99%             0.99%             1.08%             1.08%
+static drop on the window, VSS           1.07%             1.07%             1.16%             1.16%
+``clk_core`` tree buffers                1,520             1,372             1,520             1,372
+``clk_core`` insertion, SS, flow         302.1 ps          271.9 ps          302.1 ps          271.9 ps
+port-register skew, SS, func             9.9 ps            9.3 ps            9.9 ps            9.3 ps
+clock-tree slew, SS                      44.7 ps           45.8 ps           44.7 ps           45.8 ps
+``req_valid`` setup slack, SS            77.3 ps           71.5 ps           22.3 ps           16.5 ps
+DRC markers beyond stock, LVS            0, clean          0, clean          0, clean          0, clean
+=======================================  ================  ================  ================  ================
+
+The drop on the window is the same in both releases to the hundredth of a
+point, because its worst node at each net is the bias SRAM, whose power is
+the specification's estimate. Setup at 625 ps fell by 7.2 ps, which the
+recovery stage spent above its floor (design plan, section 9.4). Hold at FF
+fell by 1.2 ps with 635 fewer hold buffers.
+
+4 Hand-off
+==========
+
+HANDOFF
+
+5 Release run
+=============
+
+RUN31
