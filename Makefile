@@ -259,15 +259,17 @@ check-models: $(MODEL_CHECKS)
 $(MODEL_CHECKS): export LIBS_SS = $(strip $(call corner_libs,SS))
 $(MODEL_CHECKS): export LIBS_FF = $(strip $(call corner_libs,FF))
 $(MODEL_CHECKS): check-models-%: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(VIEWS)/ntd.lef $(VIEWS)/ntd.spef \
-                 scripts/model_context.tcl scripts/model_context.py scripts/reference_arrival.tcl
+                 scripts/model_context.tcl scripts/model_context.py scripts/reference_arrival.tcl \
+                 scripts/reference_pins.tcl
 	@mkdir -p $(MODEL_CONTEXT)/$*
 	@echo "$*: models at $(GRADE_PERIOD_$*) ps against $(GRADE_RUN_$*)"
 	@status=0; work=$(MODEL_CONTEXT)/$*; \
 	for corner in slow:SS fast:FF; do \
 	  view=$${corner%%:*}; pvt=$${corner#*:}; libs=LIBS_$$pvt; \
-	  rm -f $$work/reference_$$pvt.tsv $$work/parent_$$pvt.tsv; \
+	  rm -f $$work/reference_$$pvt.tsv $$work/parent_$$pvt.tsv $$work/flat_$$pvt.tsv; \
 	  CORE_PERIOD_PS=$(GRADE_PERIOD_$*) DEF=$(BUILD)/final.def SPEF=$(VIEWS)/ntd.spef LIBS="$${!libs}" \
-	    SDC=constraints/ntd_func.sdc OUT=$$work/reference_$$pvt.tsv \
+	    SDC=constraints/ntd_func.sdc OUT=$$work/reference_$$pvt.tsv PORT_OUT=$$work/flat_$$pvt.tsv \
+	    REFERENCE_SDC=$(GRADE_RUN_$*)/timing/func/$$pvt/effective.sdc \
 	    $(openroad_run) scripts/reference_arrival.tcl > $$work/reference_$$pvt.log 2>&1 \
 	  && CORE_PERIOD_PS=$(GRADE_PERIOD_$*) MODEL=$(VIEWS)/ntd_$$view.lib ABSTRACT=$(VIEWS)/ntd.lef \
 	    LEFS="$(CHECK_LEFS)" LIBS="$${!libs}" SDC=constraints/ntd_func.sdc REFERENCE=$$work/reference_$$pvt.tsv \
@@ -280,7 +282,7 @@ $(MODEL_CHECKS): check-models-%: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(V
 	  fi; \
 	  python3 scripts/model_context.py --parent $$work/parent_$$pvt.tsv \
 	    --signoff $(GRADE_RUN_$*)/timing/func/$$pvt/sta.tsv --grade $* --corner $$pvt --bound $(MODEL_BOUND) \
-	    --lib $(VIEWS)/ntd_$$view.lib --latency-ignored $(LATENCY_IGNORED) || status=1; \
+	    --lib $(VIEWS)/ntd_$$view.lib --latency-ignored $(LATENCY_IGNORED) --flat $$work/flat_$$pvt.tsv || status=1; \
 	done; \
 	exit $$status
 

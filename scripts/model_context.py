@@ -48,6 +48,15 @@ def signoff_slacks(path):
     return worst
 
 
+def flat_slacks(path):
+    """Worst setup slack (ps) of each port on the flat layout."""
+    rows = {}
+    with open(path, newline='') as handle:
+        for row in csv.DictReader(handle, delimiter='\t'):
+            rows[row['port']] = float(row['slack'])
+    return rows
+
+
 def latest_insertion(path):
     """Latest rising insertion delay (ps) over the model's clock pins."""
     library = liberty.read(path)
@@ -85,6 +94,7 @@ def main():
     parser.add_argument('--lib', help='timing model of the corner, for its insertion delay')
     parser.add_argument('--latency-ignored', nargs='*', default=[], metavar='PATTERN',
                         help='ports bounded by set_max_delay -ignore_clock_latency')
+    parser.add_argument('--flat', help='port slacks of the flat layout, for ports that sign-off lists no path from')
     options = parser.parse_args()
     label = f'{options.grade} {options.corner}'.strip()
 
@@ -106,16 +116,24 @@ def main():
         sys.exit(f'model context: {options.parent} holds no port')
 
     # Every port that sign-off times must have a slack in the parent, and the
-    # reverse, or the comparison is incomplete.
+    # reverse, or the comparison is incomplete. Sign-off keeps the worst path
+    # into each register, so a port none of whose paths is the worst at its
+    # registers gets its reference from the flat layout instead.
+    flat = flat_slacks(options.flat) if options.flat else {}
     missing = sorted(set(signoff) - set(parent), key=bit_order)
     extra = sorted(set(parent) - set(signoff), key=bit_order)
     for port in missing:
         print(f'FAIL {port}: timed at sign-off, no path in the parent')
+    failed = len(missing)
     for port in extra:
-        print(f'FAIL {port}: timed in the parent, no slack at sign-off')
+        if port in flat:
+            signoff[port] = flat[port]
+            print(f'     {port}: no path of its own at sign-off, flat layout {flat[port]:.1f} ps')
+        else:
+            failed += 1
+            print(f'FAIL {port}: timed in the parent, no slack at sign-off or on the flat layout')
 
     worst_of_group = {}
-    failed = len(missing) + len(extra)
     compared = 0
     for port in sorted(set(parent) & set(signoff), key=bit_order):
         direction, slack, slew, arrival = parent[port]

@@ -3,7 +3,10 @@
 # ============================================================================
 # Arguments by environment: DEF, SPEF, LIBS (one corner), SDC (func mode),
 # OUT. Writes, for each clock, the register that the budgets count from and
-# its early, late and mean clock arrival in ps, on the flat layout.
+# its early, late and mean clock arrival in ps, on the flat layout. With
+# REFERENCE_SDC (sign-off's effective SDC of the corner) and PORT_OUT it also
+# writes each signal port's worst setup slack on the flat layout, counted
+# from sign-off's reference registers.
 source flow/settings.tcl
 
 foreach name {DEF SPEF LIBS SDC OUT} {
@@ -19,6 +22,16 @@ foreach lib $::env(LIBS) {
 }
 read_def $::env(DEF)
 read_spef $::env(SPEF)
+
+set port_out ""
+if {[info exists ::env(PORT_OUT)] && $::env(PORT_OUT) ne ""} {
+  if {![info exists ::env(REFERENCE_SDC)]} {
+    error "reference_arrival: PORT_OUT needs REFERENCE_SDC"
+  }
+  set port_out $::env(PORT_OUT)
+  source scripts/reference_pins.tcl
+  read_reference_pins $::env(REFERENCE_SDC)
+}
 
 set ::clock_tree_built 1
 source $::env(SDC)
@@ -36,3 +49,22 @@ foreach clock {clk_core clk_fill} {
           $clock [get_full_name $pin] $early $late $mean]
 }
 close $out
+
+# ----------------------------------------------------------------------------
+# Port slack on the flat layout
+# ----------------------------------------------------------------------------
+# Sign-off keeps the worst path into each register, so a port whose paths are
+# never the worst at their registers has no slack of its own there.
+if {$port_out ne ""} {
+  set ports [open $port_out w]
+  puts $ports "port\tslack"
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {clk_core clk_fill}} continue
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set ends [find_timing_paths $side $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} continue
+    puts $ports [format "%s\t%.3f" $name [get_property [lindex $ends 0] slack]]
+  }
+  close $ports
+}

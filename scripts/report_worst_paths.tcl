@@ -73,24 +73,11 @@ read_def $def_file
 # Sign-off picks its reference register on its own extraction, which can
 # name another register than this session would, about 1.4 ps apart.
 if {[info exists ::env(REFERENCE_SDC)] && $::env(REFERENCE_SDC) ne ""} {
-  set reference_file $::env(REFERENCE_SDC)
-  if {![file exists $reference_file]} {
-    fail "$reference_file is missing"
+  source scripts/reference_pins.tcl
+  if {[catch {read_reference_pins $::env(REFERENCE_SDC)} message]} {
+    fail $message
   }
-  set handle [open $reference_file]
-  set ::reference_pins {}
-  foreach line [split [read $handle] \n] {
-    if {[regexp {\-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
-      dict set ::reference_pins $clock $pin
-    }
-  }
-  close $handle
-  foreach clock {clk_core clk_fill} {
-    if {![dict exists $::reference_pins $clock]} {
-      fail "$reference_file names no reference register of $clock"
-    }
-  }
-  puts "reference registers from $reference_file: $::reference_pins"
+  puts "reference registers from $::env(REFERENCE_SDC): $::reference_pins"
 }
 
 set ::clock_tree_built 1
