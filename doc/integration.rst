@@ -16,16 +16,20 @@ runs ``clk_core`` at 1.47 GHz, or at 1.6 GHz in the faster speed grade, and
 ``clk_fill`` at 800 MHz, asynchronous to ``clk_core``. It has full scan in
 eight chains. The GPU carries twelve instances.
 
-Release 1.2 is one layout signed off at two speed grades, 1.47 GHz (680 ps)
-and 1.6 GHz (625 ps). The grades differ only in the core period, the bounds of
-one core period and the SRAM power estimates (design plan, section 10.1), so
-most figures below hold for both, and the notes give both where they differ.
-The figures are those of run 23 (commit 5edbf75), the layout of the release,
-and each names the run or the report that gave it. The whole sign-off ran on
-this layout with ``--record`` once for each grade and gave SIGNOFF PASS at
-both, with 28 checks passed and 6 not applicable. Figures through the SRAMs
-(timing, power and IR drop) are estimates, because the macros have a typical
-view only.
+Release 1.3 (run 30) is one layout signed off at two speed grades, 1.47 GHz
+(680 ps) and 1.6 GHz (625 ps). The grades differ only in the core period, the
+bounds of one core period and the SRAM power estimates (design plan, section
+10.1), so most figures below hold for both, and the notes give both where they
+differ. Release 1.3 changes the lanes' operand enable in the RTL and adds a threshold
+recovery stage on the routed layout, so the layout is new and every layout
+figure differs from release 1.2, although the clock trees are built as before.
+The figures are those of run 30 (commit 0f80eb3), the layout of the release,
+and each names the run or the report that gave it. Where the notes compare,
+release 1.2 is run 23. The whole sign-off ran on this layout with
+``--record`` once for each grade and gave SIGNOFF PASS at both, with 28 checks
+passed and 6 not applicable. Power is judged on the workload's sustained
+window (section 4.2). Figures through the SRAMs (timing, power and IR drop)
+are estimates, because the macros have a typical view only.
 
 ``make handoff`` builds the views from the final database, checks them and
 links them into ``build/ntd/handoff/`` with a file of SHA-256 sums. The views
@@ -53,8 +57,8 @@ File                   Contents
 =====================  ==================================================================
 
 Both netlists leave out the filler cells, which hold no devices, and keep the
-tap cells. They also hold the 89 groups of spare cells (instances
-``spare_*``, 1,157 cells in run 23), whose inputs are tied low and whose
+tap cells. They also hold the 87 groups of spare cells (instances
+``spare_*``, 1,131 cells in run 30), whose inputs are tied low and whose
 outputs are open, for a metal-only fix (design plan, section 7.5). The SDC
 files give every port budget as a plain delay against a named register clock
 pin (``-reference_pin``), which the tool chose near the mean clock arrival at
@@ -102,9 +106,9 @@ Each signal pin keeps a lane free of obstructions on its own layer from the
 pin to the edge it faces, one track wider than the pin on each side. The
 notch pins stand 0.1 um inside the edge of the L, and the lane lets a wire of
 the parent reach them. Where a wire of the block runs inside a lane beside
-its pin, that piece is obstructed again. On the abstract of run 23 there are
-12 such pieces, as the abstract stage's log reports. Release 1.1's abstract
-had seven.
+its pin, that piece is obstructed again. On the abstract of run 30 there are
+11 such pieces, as the abstract stage's log reports. Release 1.2's abstract
+(run 23) had 12.
 
 Each routing layer's obstructions carry a ``DESIGNRULEWIDTH`` that equals
 the widest real shape of the layout within that layer's largest spacing of
@@ -144,9 +148,9 @@ tracks (pitch 0.048 um, offset 0.012 um with the platform's tracks). At a
 location of 10.000 um the pins stand 0.032 um off them. ``make check-parent``
 places the abstract in each of the four orientations, with 98 buffers on row
 sites in the notch, and routes 140 nets between them and the request and
-return pins on M2 to M7 with OpenROAD's router. With the abstract of run 23
+return pins on M2 to M7 with OpenROAD's router. With the abstract of run 30
 every orientation routed with no unrouted net and no router violation, as with
-that of release 1.1 (run 17). The abstract of
+that of release 1.2 (run 23). The abstract of
 release 1.0, whose obstructions carry no design-rule width, gives no access
 point for the notch pins in any orientation (DRT-0073), because the router
 holds each lane's 0.048 um to the 0.072 um spacing of wide metal (run record
@@ -158,7 +162,7 @@ holds each lane's 0.048 um to the 0.072 um spacing of wide metal (run record
 Signal pins are 0.024 um wide and 0.400 um deep, at a pitch of 0.192 um.
 Pins on a horizontal edge use M5 and pins on the west edge use M4. The groups
 are listed in the following table, with the span of their pin centres along
-the edge and the pins' extent across it, from the abstract of run 23. The
+the edge and the pins' extent across it, from the abstract of run 30. The
 outline, pins and macros have been frozen since the RTL freeze, and every
 position equals that of the layout of commit 3445458 (pin comparison of
 ``make handoff``, section 8).
@@ -238,36 +242,66 @@ the block's layers, which belongs to the texture filter unit.
 
 The requirement allows 3% static drop on each rail. The levels share it,
 because their drops add. The block's own figures at each grade are given in
-the following table, from the sign-off of run 23, with those of release 1.1
-at 1.47 GHz (run 17). Power is taken at TT on the workload's activity.
+the following table, from the sign-off of run 30 and from ``make
+power-whole-run`` on the same layout, with those of release 1.2 at 1.47 GHz
+(run 25 on the window, run 23 over the whole run). Power is taken at TT on
+the workload's activity. Sign-off judges it
+on the sustained window, which runs from the last configuration beat on the
+fill port to the last result, 1,711.6 to 2,933.9 ns of the run at 1.47 GHz
+and 1,607.8 to 2,733.4 ns at 1.6 GHz (power check of the sign-off). The first
+58% of the run is reset and configuration load with idle lanes, which the
+whole-run figure averages in. Release 1.2 was judged on the whole run, and
+run 25 measured its layout again on the window.
 
 ==================================  ==================  ==================  ==================
-Item                                1.47 GHz, run 23    1.6 GHz, run 23     release 1.1
+Item                                1.47 GHz, run 30    1.6 GHz, run 30     release 1.2
 ==================================  ==================  ==================  ==================
-static drop, VDD                    0.725% (5.08 mV)    0.786% (5.50 mV)    0.528% (3.70 mV)
-static drop, VSS                    0.565% (3.95 mV)    0.608% (4.26 mV)    0.688% (4.82 mV)
-left for the parent grid, VDD       2.27%               2.21%               2.47%
-left for the parent grid, VSS       2.44%               2.39%               2.31%
-power at the workload's activity    50.1 mW             53.9 mW             48.8 mW
+static drop, VDD                    0.993% (6.95 mV)    1.079% (7.55 mV)    0.994% (6.95 mV)
+static drop, VSS                    1.065% (7.46 mV)    1.157% (8.10 mV)    1.065% (7.46 mV)
+left for the parent grid, VDD       2.01%               1.92%               2.01%
+left for the parent grid, VSS       1.93%               1.84%               1.93%
+power on the sustained window       79.0 mW             85.7 mW             81.2 mW
+of which SRAM macros, estimate      40.8 mW             44.2 mW             40.8 mW
+of which clock                      7.6 mW              8.3 mW              8.5 mW
+leakage                             2.5 mW              2.5 mW              2.6 mW
+power on the whole run              48.7 mW             52.4 mW             50.1 mW
 of which SRAM macros, estimate      29.1 mW             31.4 mW             29.1 mW
-of which clock                      5.7 mW              6.2 mW              5.0 mW
-leakage                             2.6 mW              2.6 mW              2.4 mW
+of which clock                      5.0 mW              5.4 mW              5.7 mW
+leakage                             2.5 mW              2.5 mW              2.6 mW
 ==================================  ==================  ==================  ==================
 
-The block's drop was computed with every M9 strap held at the supply along its
-whole length. The parent's drop up to the straps therefore comes on top of it,
-and must stay within what the table leaves, which is 2.21% on ``VDD`` for a
-parent that runs the 1.6 GHz grade. At both grades the worst ``VDD`` node is
-the clock leaf buffer ``clkbuf_leaf_83_clk_core`` at the top of the west arm
-(x 70.0, y 167.7 um), and the worst ``VSS`` node is the bias SRAM
-(x 130.6, y 22.9 um). In release 1.1 the worst ``VDD`` node lay at the bias
-SRAM's supply pins and the worst ``VSS`` node in the west arm's lane band. The
-``VDD`` drop at 1.47 GHz rose by 0.20 points from release 1.1, and the cause
-was not analysed. Release 1.0 had 0.948% on ``VDD`` and 0.758% on ``VSS``,
-because 31 of its 46 M9 straps had no via stack to the rails (run record
-"Static drop and the M5 strap position"). The following map shows the ``VDD``
-drop of release 1.1 (run 17), blue at 0 and red at 7 mV. No map was made of
-run 23.
+On the whole run, the block takes 1.4 mW less than release 1.2 at 1.47 GHz,
+all of it outside the SRAM macros. The block's drop was computed with every
+M9 strap held at the supply along its whole length. The parent's drop up to
+the straps therefore comes on top of it, and must stay within what the table
+leaves, which is 1.92% on ``VDD`` and 1.84% on ``VSS`` for a parent that runs
+the 1.6 GHz grade.
+
+The worst node of each rail is a supply pin of the bias SRAM at both grades
+(x 130.6 um, y 23.3 um on ``VDD`` and y 22.9 um on ``VSS``). The worst
+standard-cell nodes are given in the following table, from the node voltages
+of the sign-off's drop analysis of run 30 against 0.7 V.
+
+====  ==========================================  ================  ================  ================
+Rail  Cell                                        Location (um)     1.47 GHz          1.6 GHz
+====  ==========================================  ================  ================  ================
+VDD   ``clkbuf_leaf_26_clk_core``, clock leaf     x 65.6, y 133.7   5.67 mV (0.810%)  6.16 mV (0.880%)
+      buffer in the west arm
+VSS   ``g_lane[3].u_lane.u_dot.product_q[237]``,  x 39.3, y 125.8   5.54 mV (0.792%)  6.02 mV (0.859%)
+      register of lane 3 in the west arm
+====  ==========================================  ================  ================  ================
+
+The drop is judged at the window's power, which is higher than the whole
+run's, so it rose from release 1.2's 0.725% on ``VDD`` and 0.565% on ``VSS``
+over the whole run (run 23, worst ``VDD`` node the clock leaf buffer
+``clkbuf_leaf_83_clk_core`` at x 70.0, y 167.7 um). On the window, release
+1.2's layout gives the same figures as release 1.3 to the hundredth of a
+point (run 25), because the worst node of each rail is the bias SRAM, whose
+power is the requirement's estimate. Release
+1.0 had 0.948% on ``VDD`` and 0.758% on ``VSS``, because 31 of its 46 M9
+straps had no via stack to the rails (run record "Static drop and the M5
+strap position"). The following map shows the ``VDD`` drop of release 1.1
+(run 17), blue at 0 and red at 7 mV. No map was made of run 23 or run 30.
 
 .. figure:: ../runs/static_drop_release11.png
 
@@ -291,41 +325,43 @@ against the block's insertion delay. The tree is the same at both grades,
 because the layout is one. The insertion delays from the timing models are
 given in the following table, at a port slew of 20 ps (rising edge, from the
 model's ``min_clock_tree_path`` and ``max_clock_tree_path``), with the mean
-arrival at the registers from the sign-off of run 23. The mean is the same in
+arrival at the registers from the sign-off of run 30. The mean is the same in
 both modes and at both grades.
 
 ==========  ======  ===============  ===============  =====================
 Clock       Corner  Earliest (ps)    Latest (ps)      Mean at sign-off (ps)
 ==========  ======  ===============  ===============  =====================
-clk_core    SS      281.9            319.4            304.3
-clk_core    FF      181.9            208.9            195.0
-clk_fill    SS      173.0            186.6            184.4
-clk_fill    FF      111.4            122.4            117.9
+clk_core    SS      253.4            296.6            274.2
+clk_core    FF      163.4            194.2            176.2
+clk_fill    SS      151.4            166.5            163.3
+clk_fill    FF      97.6             108.9            104.0
 ==========  ======  ===============  ===============  =====================
 
-The earliest and latest figures carry the 5% derates of the constraints. The
-``clk_core`` mean at SS was 387.9 ps in release 1.1 (record "Closing the
-1.6 GHz grade", section 7), so a parent balanced for that release must be
-balanced again. The sign-off of run 23 gives a skew of 25.0 ps for the tree.
-In the func mode the ``clk_core`` registers on port paths lie within 9.9 ps
-of the mean at SS and 10.1 ps at FF, against a limit of 34 ps at 1.47 GHz and
-31.25 ps at 1.6 GHz, and the ``clk_fill`` ones within 2.0 ps (limit 62.5 ps).
-In the shift mode, where ``scan_en`` makes 14,556 ``clk_core`` registers port
-registers, they lie within 12.9 ps (limit 250 ps). The final report of the
-flow gives a skew of 23.5 ps at SS and 19.4 ps at FF on ``clk_core``, and 5.8
-and 6.3 ps on ``clk_fill``, on its own extraction. The parent balances
-against the mean, since the port budgets count from it.
+The earliest and latest figures carry the 5% derates of the constraints. In
+release 1.2 (run 23) the means were 304.3 ps at SS and 195.0 ps at FF on
+``clk_core``, and 184.4 and 117.9 ps on ``clk_fill``. Every mean is now 13.9
+to 30.1 ps earlier, so a parent balanced for release 1.2 must be balanced
+again. The sign-off of run 30 gives a skew of 32.6 ps for the tree, against
+25.0 ps in run 23. In the func mode the ``clk_core`` registers on port paths
+lie within 9.3 ps of the mean at SS and 7.5 ps at FF, against a limit of
+34 ps at 1.47 GHz and 31.25 ps at 1.6 GHz, and the ``clk_fill`` ones within
+2.3 ps (limit 62.5 ps). In the shift mode, where ``scan_en`` makes 14,556
+``clk_core`` registers port registers, they lie within 21.9 ps (limit
+250 ps). The final report of the flow gives a skew of 28.9 ps at SS and
+22.8 ps at FF on ``clk_core``, and 5.4 and 5.7 ps on ``clk_fill``, on its own
+extraction. The parent balances against the mean, since the port budgets
+count from it.
 
-The clock pins load the parent with 1.57 fF (``clk_core``) and 1.45 fF
-(``clk_fill``) at SS, and 1.81 and 1.70 fF at FF (timing models). Driven by
+The clock pins load the parent with 1.53 fF (``clk_core``) and 1.45 fF
+(``clk_fill``) at SS, and 1.78 and 1.69 fF at FF (timing models). Driven by
 ``BUFx2_ASAP7_75t_R``, as the budgets assume, the ports see a rising slew of
-17.6 ps (``clk_core``) and 16.7 ps (``clk_fill``) at SS, and 8.7 and 8.4 ps at
-FF (timing reports of the sign-off of run 23). The latest insertion delay
+17.3 ps (``clk_core``) and 16.7 ps (``clk_fill``) at SS, and 8.6 and 8.4 ps at
+FF (timing reports of the sign-off of run 30). The latest insertion delay
 grows by about 0.09 ps for each picosecond of port slew (30 ps from 0 to
 320 ps at SS), so a slower parent clock must be timed with the model. Inside
-the block the clock-pin slew is at most 28.2 ps at TT (sign-off of run 23),
-46.0 ps at SS at a lane's clock gate and 32.3 ps at FF on ``clk_fill`` (final
-report of the flow), against 60 ps.
+the block the clock-pin slew is at most 26.7 ps at TT (sign-off of run 30),
+45.8 ps at SS at the input of a ``clk_core`` leaf buffer and 33.9 ps at FF on
+``clk_core`` (final report of the flow), against 60 ps.
 
 6 Timing
 ========
@@ -349,8 +385,8 @@ fill                   clk_fill      625 ps        625 ps        fill fabric sto
 With the setup uncertainty (20 ps on ``clk_core``, 38 ps on ``clk_fill``) the
 block keeps 390 ps of the core cycle at 1.47 GHz and 335 ps at 1.6 GHz, and
 587 ps of the fill cycle at both. The least setup slack of a port at SS is
-that of ``req_valid``, 77.3 ps at 1.47 GHz and 22.3 ps at 1.6 GHz (sign-off
-of run 23). Hold counts from an input delay and output delay of 0 with 8 ps of
+that of ``req_valid``, 71.5 ps at 1.47 GHz and 16.5 ps at 1.6 GHz (sign-off
+of run 30). Hold counts from an input delay and output delay of 0 with 8 ps of
 uncertainty.
 ``req_ready``, ``ret_valid`` and ``fill_tready`` are driven from registers
 through at most one gate, and no input reaches an output in the same cycle.
@@ -370,14 +406,14 @@ more than 5 ps optimistic. The models and the hand-off SPEF are extracted as
 sign-off extracts them (run record "Timing models and abstract checked in a
 parent"). One pair of models serves both grades.
 
-The results on the layout of run 23 are given in the following tables, for
+The results on the layout of run 30 are given in the following tables, for
 the port of each group with the largest difference (picoseconds, ``make
-handoff`` against the sign-off of run 23 at each grade, difference positive
-where the model is optimistic). The difference is the same at both grades. On
-the release 1.0 layout the same comparison found the models of release 1.0 up
-to 10.8 ps optimistic at SS on eight ``req_data`` ports, because they were
-written from the flow's own extraction (run record "Timing models and
-abstract checked in a parent").
+handoff`` and ``make check-models`` against the sign-off of run 30 at each
+grade, difference positive where the model is optimistic). The difference is
+the same at both grades. On the release 1.0 layout the same comparison found
+the models of release 1.0 up to 10.8 ps optimistic at SS on eight
+``req_data`` ports, because they were written from the flow's own extraction
+(run record "Timing models and abstract checked in a parent").
 
 The slacks at SS are given in the following table.
 
@@ -385,17 +421,29 @@ The slacks at SS are given in the following table.
 Port                Parent,       Sign-off,     Parent,       Sign-off,     Diff
                     1.47 GHz      1.47 GHz      1.6 GHz       1.6 GHz
 ==================  ============  ============  ============  ============  ======
-``req_data[12]``    192.3         190.3         137.3         135.3         +2.0
-``req_valid``       80.8          77.3          25.8          22.3          +3.5
-``ret_ready``       112.5         124.9         57.5          69.9          -12.4
-``req_ready``       147.8         150.8         92.8          95.8          -3.0
-``ret_valid``       158.5         161.6         103.5         106.6         -3.1
-``ret_data[12]``    155.8         158.8         100.8         103.8         -3.0
-``fill_tdata[77]``  444.1         442.2         444.1         442.2         +1.9
-``fill_tvalid``     403.5         401.6         403.5         401.6         +1.9
-``fill_tlast``      444.9         443.0         444.9         443.0         +1.9
-``fill_tready``     401.4         404.5         401.4         404.5         -3.2
+``req_data[43]``    163.7         161.6         108.7         106.6         +2.1
+``req_valid``       74.2          71.5          19.2          16.5          +2.7
+``ret_ready``       100.6         98.8 (flat)   45.6          43.8 (flat)   +1.9
+``req_ready``       138.6         141.7         83.6          86.7          -3.0
+``ret_valid``       144.5         147.4         89.5          92.4          -2.9
+``ret_data[24]``    166.6         169.5         111.6         114.5         -2.9
+``fill_tdata[98]``  450.1         448.2         450.1         448.2         +1.9
+``fill_tvalid``     396.4         394.5         396.4         394.5         +1.9
+``fill_tlast``      431.1         429.2         431.1         429.2         +1.9
+``fill_tready``     339.5         342.6         339.5         342.6         -3.1
 ==================  ============  ============  ============  ============  ======
+
+The sign-off of run 30 gives no setup slack for ``ret_ready`` at SS, at either
+grade. Its timing lists the worst path of each endpoint, and at SS every
+register that ``ret_ready`` reaches (the stall registers of ``u_ctrl`` and
+``u_return.beat_q``) has a worse path from inside the block, from
+``u_addr.e2_valid`` or from the core reset synchronizer. The worst of these
+has 80.3 ps at 1.47 GHz. For such a port the check takes the port's slack on
+the flat layout instead, timed with the hand-off SPEF and with the budgets
+counted from sign-off's reference registers, marked "flat" in the table. That
+timing gives sign-off's own figures for the ports that sign-off lists
+(``req_valid`` 71.5 ps, ``req_data[43]`` 161.6 ps at SS at 1.47 GHz). At FF
+the port's own paths are the worst at those registers.
 
 The slacks at FF are given in the following table.
 
@@ -403,22 +451,22 @@ The slacks at FF are given in the following table.
 Port                Parent,       Sign-off,     Parent,       Sign-off,     Diff
                     1.47 GHz      1.47 GHz      1.6 GHz       1.6 GHz
 ==================  ============  ============  ============  ============  ======
-``req_data[74]``    274.3         273.3         219.3         218.3         +1.0
-``req_valid``       220.3         219.4         165.3         164.4         +0.9
-``ret_ready``       239.4         238.6         184.4         183.6         +0.8
-``req_ready``       253.9         255.3         198.9         200.3         -1.4
-``ret_valid``       273.9         275.3         218.9         220.3         -1.4
-``ret_data[3]``     282.6         283.9         227.6         228.9         -1.3
-``fill_tdata[43]``  509.6         508.7         509.6         508.7         +0.9
-``fill_tvalid``     478.3         477.4         478.3         477.4         +0.9
-``fill_tlast``      510.6         509.6         510.6         509.6         +0.9
-``fill_tready``     498.2         499.6         498.2         499.6         -1.5
+``req_data[25]``    259.5         258.5         204.5         203.5         +1.0
+``req_valid``       206.2         205.3         151.2         150.3         +0.9
+``ret_ready``       232.9         232.4         177.9         177.4         +0.5
+``req_ready``       264.0         265.4         209.0         210.4         -1.4
+``ret_valid``       267.5         268.9         212.5         213.9         -1.4
+``ret_data[22]``    279.7         281.0         224.7         226.0         -1.3
+``fill_tdata[29]``  515.5         514.5         515.5         514.5         +0.9
+``fill_tvalid``     475.5         474.6         475.5         474.6         +0.9
+``fill_tlast``      505.9         505.0         505.9         505.0         +0.9
+``fill_tready``     466.6         468.0         466.6         468.0         -1.4
 ==================  ============  ============  ============  ============  ======
 
 Sign-off counts an input budget from the late clock arrival at its reference
-register and an output budget from the early one. These lie 22.8 ps either
-side of the mean on ``clk_core`` and 14.3 ps on ``clk_fill`` at SS (13.2 and
-8.8 ps at FF), more than one derated delay gives. A parent whose registers
+register and an output budget from the early one. These lie 21.0 ps either
+side of the mean on ``clk_core`` and 13.7 ps on ``clk_fill`` at SS (12.7 and
+8.1 ps at FF), more than one derated delay gives. A parent whose registers
 are timed with a smaller spread reads up to that much more slack at the
 inputs. That slack is real for such a parent, but the block was closed
 without it. The parent should therefore launch into the block no earlier than
@@ -434,15 +482,15 @@ budgets of sections 6.3 and 7.3.
 ==================  ============  ============  ==========================================
 Port                Margin SS     Margin FF     Cause
 ==================  ============  ============  ==========================================
-``rst_core_n``      167.4         107.2         ``clk_fill`` arrival at the synchronizer
-``rst_fill_n``      168.0         107.3         ``clk_fill`` arrival at the synchronizer
-``scan_in[0:7]``    284.5         184.8         ``clk_core`` arrival at the first scan
+``rst_core_n``      148.8         96.3          ``clk_fill`` arrival at the synchronizer
+``rst_fill_n``      149.8         96.7          ``clk_fill`` arrival at the synchronizer
+``scan_in[0:7]``    256.0         168.0         ``clk_core`` arrival at the first scan
                                                 flip-flop (func mode only)
 ==================  ============  ============  ==========================================
 
 The check allows these ports up to the model's latest insertion delay
-(319.4 ps at SS, 208.9 ps at FF). The scan outputs read at least 193.5 ps
-less slack in the parent than at sign-off at SS (123.0 ps at FF), so their
+(296.6 ps at SS, 194.2 ps at FF). The scan outputs read at least 172.3 ps
+less slack in the parent than at sign-off at SS (110.3 ps at FF), so their
 models err on the safe side. Hold was not compared.
 
 6.3 Resets
@@ -482,7 +530,7 @@ specification, section Crossing bound).
 The block has eight chains. Chains never mix clock domains, so shift needs no
 lockup latch. The reset synchronizers are not on the chains. The chains are
 given in the following table (scan chain report of the flow, on the layout of
-run 23). The lengths equal those of commit 3445458.
+run 30). The lengths equal those of commit 3445458.
 
 =====  ==========  ======  ===============  ===============
 Chain  Clock       Length  Scan-in pin      Scan-out pin
@@ -534,7 +582,7 @@ analysis, and the scan ports keep a bound of one core period (680 ps at
 1.47 GHz, 625 ps at 1.6 GHz) with no hold check.
 
 The worst slack of each port group in the shift mode is given in the following
-table (picoseconds, timing of the shift mode in the sign-off of run 23). The
+table (picoseconds, timing of the shift mode in the sign-off of run 30). The
 figures are the same at both grades, whose shift modes have the same clocks.
 ``scan_en`` is split into the SE pins of the 15,737 scan flip-flops and the
 test enables of the 266 clock gates.
@@ -542,29 +590,30 @@ test enables of the 266 clock gates.
 ======================  ============  ============  ============  ============
 Port group              Setup SS      Hold SS       Setup FF      Hold FF
 ======================  ============  ============  ============  ============
-``scan_in[0:6]``        +2,751.0      +64.4         +2,856.9      +26.3
-``scan_in[7]``          +2,798.0      +56.0         +2,874.6      +18.7
-``scan_out[0:6]``       +2,669.0      +143.8        +2,808.7      +75.5
-``scan_out[7]``         +2,765.8      +158.2        +2,866.5      +75.0
-``scan_en`` to SE       +1,662.7      +91.0         +2,309.7      +33.3
-``scan_en`` to gates    +1,468.9      +352.2        +2,194.4      +177.4
+``scan_in[0:6]``        +2,705.0      +61.4         +2,844.5      +26.1
+``scan_in[7]``          +2,801.5      +54.8         +2,878.8      +17.8
+``scan_out[0:6]``       +2,633.9      +148.9        +2,816.8      +74.5
+``scan_out[7]``         +2,784.4      +148.8        +2,874.5      +69.5
+``scan_en`` to SE       +1,403.3      +30.1         +2,202.0      +8.3
+``scan_en`` to gates    +1,279.6      +323.4        +2,165.8      +156.3
 ======================  ============  ============  ============  ============
 
 Each scan input reaches its chain's first flip-flop through a port buffer and
-two to four hold buffers of the flow's repairs (netlist of run 23), and
+then, on chains 1 to 7, two to four hold buffers of the flow's repairs, and on
+chain 0 a pair of inverters of its timing repair (netlist of run 30).
 ``scan_en`` enters through a port buffer. The tree behind it is described in
 the run record "Scan ports and scan enable in the shift mode", section 5.
 
 The timing models free ``scan_en`` from the case analysis, so that it has
 setup and hold arcs into the scan multiplexers and the clock-gate test
-enables. At SS they ask for ``scan_en`` to settle 1,184 ps before a
-``clk_core`` edge at the pin and to hold 179 ps after it, and to settle 780 ps
-before a ``clk_fill`` edge (at FF 578 ps and 140 ps for ``clk_core``), at a
-clock slew of 20 ps and a data slew of 10 ps, the larger of the rising and
-falling figures. The setup figure at SS is more than one core period at
+enables. At SS they ask for ``scan_en`` to settle 1,405 ps before a
+``clk_core`` edge at the pin and to hold 212 ps after it, and to settle
+1,256 ps before a ``clk_fill`` edge (at FF 625 ps and 147 ps for
+``clk_core``), at a clock slew of 20 ps and a data slew of 10 ps, the larger
+of the rising and falling figures. The setup figure at SS is more than one core period at
 either grade, so the parent times ``scan_en`` at the shift period, as the
 shift mode's SDC does. The hold figure is large because the enable reaches its pins much
-earlier than the clock, which goes through about 300 ps of tree. A
+earlier than the clock, which goes through about 270 ps of tree. A
 ``scan_en`` launched by the parent on the same clock edge must be delayed by
 that much, or launched from the opposite edge. The models carry no hold arc
 for ``scan_in``, so the parent times the scan ports with the shift mode's SDC.
@@ -572,32 +621,34 @@ for ``scan_in``, so the parent times the scan ports with the shift mode's SDC.
 8 Checks, estimates and open items
 ==================================
 
-The sign-off of run 23 checked the final layout and its GDS at both grades
+The sign-off of run 30 checked the final layout and its GDS at both grades
 (placement, routing, the power grid, DRC, and LVS labels on all 294 ports,
 among others) and gave SIGNOFF PASS at each. ``make handoff`` then ran on the
-same layout, and all four of its checks passed with the following results.
+same layout, and all four of its checks passed, with the following results.
 
 - The abstract read back against the final DEF with all 294 pins equal, the
   notch free on all 30 layers, and no real shape in an open part of the L
-  among 1,454,737 wire and via shapes.
+  among 1,449,626 wire and via shapes.
 - The view check found an arc or check at 261 ports in both models (the 31
   unread request bits have none), each grade's two SDC files in plain numbers
   with its own core period and its four bounds of one core period at that
   period, and no path of this machine in any of the eleven files.
 - The pin comparison found no difference from the pin and outline table of
   release 1.0, and 19 supply straps longer than in that table. They are nine
-  ``VSS`` straps 31 nm longer at an end, as in release 1.1, and the ten
-  ``VDD`` straps of the east arm 64 nm longer at their north end (section
-  4.1).
-- The model comparison covered 258 ports at each corner and grade, and none
-  was optimistic beyond its bound (section 6.2).
+  ``VSS`` straps 31 nm longer at an end and the ten ``VDD`` straps of the
+  east arm 64 nm longer at their north end, as in release 1.2 (section 4.1).
+- The model comparison covered 258 ports at SS and at FF at each grade, and
+  none was optimistic beyond its bound. At SS ``ret_ready`` was compared with
+  its slack on the flat layout, since sign-off lists no path of its own
+  there (section 6.2). A first run of the check, before it took the flat
+  figure, failed on that port.
 
 The pin comparison requires equal header, outline, notch and signal pins. A
 supply strap must keep its layer and x extent, and each release 1.0 strap must
 lie inside a strap of the same net, so a strap may grow longer at its ends.
-Every such strap is printed by name. ``make check-parent`` routed R0, MX, MY and R180
-with 140 nets, no unrouted net and no router violation on the abstract of run
-23, as on that of release 1.1 (run 17).
+Every such strap is printed by name. ``make check-parent`` routed R0, MX, MY
+and R180 with 140 nets, no unrouted net and no router violation on the
+abstract of run 30, as on that of release 1.2 (run 23).
 
 The following are estimates, or were not checked, or stay open:
 
@@ -610,21 +661,26 @@ The following are estimates, or were not checked, or stay open:
 - SRAM timing, power and drop rest on typical-only views with a 10% derate and
   on the requirement's power figures, scaled by 680/625 at 1.6 GHz, so they
   are estimates.
-- The ``VDD`` drop rose from 0.528% in release 1.1 to 0.725% at 1.47 GHz and
-  0.786% at 1.6 GHz, and the cause was not analysed (section 4.2).
-- Global routing of run 23 left 42 gcell edges over the derated capacity by
-  42 tracks in all, and 29 edges by 29 tracks after the route stage's repair,
-  all with free tracks (route log of the flow). Detailed routing ended with no
-  violation.
+- The drop at 1.47 GHz is 0.993% on ``VDD`` and 1.065% on ``VSS`` at the
+  window's power (1.079% and 1.157% at 1.6 GHz), against 0.725% and 0.565%
+  of release 1.2 over the whole run. Release 1.2's layout gives the same
+  figures as release 1.3 on the window (section 4.2).
+- The model's setup check of ``ret_ready`` at SS is compared with the flat
+  layout's timing by the project's own session, not with sign-off, which
+  lists no path from that port at SS (section 6.2).
+- Global routing of run 30 left 36 overflowed gcell edges, and 27 after the
+  route stage's repair, 21 of them one to three tracks over the capacity that
+  the congestion report gives (route stage's reports). Detailed routing ended
+  with no violation.
 - The sign-off DRC ran on 94 of the die's 468 windows. The kit has no LVS
   deck, so LVS traced the GDS's metal and vias to the cells' pins and
   extracted no device.
 - The models are written from the func constraints, with ``scan_en`` freed. No
   model of the shift mode is delivered.
 - Only R0 was timed. All four orientations were placed and routed in a
-  parent without a power grid on release 1.1's abstract, and only the
+  parent without a power grid on the abstract of run 30, and only the
   router's own checks ran there (section 2.3).
-- The models carry up to 284.5 ps of false slack at ports bounded with clock
+- The models carry up to 256.0 ps of false slack at ports bounded with clock
   latency ignored (section 6.2). Hold was not compared in a parent.
 - The GDS holds the SRAMs as empty cells.
 - Glitch power is not included.
