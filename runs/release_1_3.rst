@@ -92,9 +92,55 @@ fell by 1.2 ps with 635 fewer hold buffers.
 4 Hand-off
 ==========
 
-HANDOFF
+``make handoff`` on run 30 gave the following lines, after the model check
+took the flat layout's slack for a port that sign-off lists no path from. A
+first run failed on ``ret_ready`` at SS at both grades (integration notes,
+section 6.2).
+
+.. code-block:: text
+
+   abstract check: 0 failed
+   view check: 0 failed
+   pin table: 294 pins, 346 rows, 0 differences, 19 longer supply shapes against tests/cases/pins_rel10.txt
+        ret_ready: no path of its own at sign-off, flat layout 98.8 ps
+   model context ntd SS: 258 ports compared, 0 failed, bound 5.0 ps
+   model context ntd FF: 258 ports compared, 0 failed, bound 5.0 ps
+        ret_ready: no path of its own at sign-off, flat layout 43.8 ps
+   model context ntd_1g6 SS: 258 ports compared, 0 failed, bound 5.0 ps
+   model context ntd_1g6 FF: 258 ports compared, 0 failed, bound 5.0 ps
+
+The worst optimism of a model in the parent is 2.7 ps at SS (``req_valid``)
+and 1.0 ps at FF (``req_data[25]``) at both grades, against 2.0 and 1.0 ps in
+release 1.2. ``make check-parent`` on the abstract of run 30 gave the
+following lines.
+
+.. code-block:: text
+
+   parent R0: 140 nets, 0 unrouted, 0 buffers outside the notch, 0 router violations
+   parent MX: 140 nets, 0 unrouted, 0 buffers outside the notch, 0 router violations
+   parent MY: 140 nets, 0 unrouted, 0 buffers outside the notch, 0 router violations
+   parent R180: 140 nets, 0 unrouted, 0 buffers outside the notch, 0 router violations
+
+The ``clk_core`` mean arrival at the registers at SS fell from 304.3 to
+274.2 ps, so a parent balanced for release 1.2 must be balanced again
+(integration notes, section 5).
 
 5 Release run
 =============
 
-RUN31
+Run 31 ran from 12:14 to 13:05 at 8 threads, flow and both sign-offs and
+``make checks`` included, and ended as follows.
+
+.. code-block:: text
+
+   SIGNOFF PASS ntd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ntd_1g6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS vt/slvt: 11.16% SLVT (7709 cells), 14.05% LVT, 74.79% RVT, limit 32%
+   PASS repair/area: 1171 repair buffers of 102.2 um2, 0.87% of 11761.0 um2 standard cell area, limit 5%
+   PASS power window: every configuration holds the run's sustained window
+   exit 0
+
+The release bars passed at both grades, the lock and record checks among
+them, with the project's own row of the missed power target in
+``signoff/pending``. Every check of ``make checks`` passed. Commit 7ad2d34 is
+release 1.3.
