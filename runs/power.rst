@@ -45,10 +45,10 @@ leakage, in the rows above     2.591        2.560        2.592        2.560
 
 On the window the five lanes take 27.96 of the 40.41 mW of standard cells.
 The gates of the lanes' product, compress, capture and weight registers are
-open in 90.1% of the window's cycles, and the registers keep their value on 53
-to 56% of those edges, about what new data gives, so they load only when their
-stage holds valid data. Most register power (13.36 mW internal) is the clock
-pins' energy at those edges. The level above the gates toggles in every cycle
+open in 90.1% of the window's cycles, and the registers keep their value on 51
+to 66% of those edges, near the half that new data gives, so they load only
+when their stage holds valid data. Most of the registers' power is internal
+(13.36 of 15.96 mW), which the clock edges that reach them set. The level above the gates toggles in every cycle
 and takes 2.50 mW. Leakage is 2.56 mW, 2.32 mW of it in the SRAMs. The static
 drop on the window is 0.99% of ``VDD`` and 1.07% of ``VSS`` at 1.47 GHz, both
 at the bias SRAM, whose power is the specification's estimate.

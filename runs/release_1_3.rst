@@ -27,7 +27,9 @@ checks`` on the final layout followed, then ``make handoff``, ``make
 check-parent`` and ``make power-whole-run`` on the same build.
 
 Run 31 is ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
-commit 7ad2d34 with an empty build folder, at 8 threads. Its final DEF and GDS
+commit 7ad2d34 with an empty build folder, at 8 threads, and run 32 the same
+from commit 5b1d91f, whose model check of ``make handoff`` takes the flat
+layout's slack for ``ret_ready`` at SS. Its final DEF and GDS
 are those of run 30 byte for byte (SHA-256 5bfef9c992f1800f... and
 0bc32e16a5261979...). Its result is given in section 5.
 
@@ -142,5 +144,12 @@ Run 31 ran from 12:14 to 13:05 at 8 threads, flow and both sign-offs and
 
 The release bars passed at both grades, the lock and record checks among
 them, with the project's own row of the missed power target in
-``signoff/pending``. Every check of ``make checks`` passed. Commit 7ad2d34 is
-release 1.3.
+``signoff/pending``. Every check of ``make checks`` passed.
+
+Run 32 ran from 13:31 to 14:19 on commit 5b1d91f in the same way. Its final
+DEF was that of runs 30 and 31 byte for byte, and it ended with the same
+lines: SIGNOFF PASS with the release bars at both grades (29 passed each) and
+every check of ``make checks`` passed, ``exit 0``. ``make handoff`` on the same build then
+passed its four checks at both grades, 258 ports compared at SS and FF with
+none failed, and linked the views into ``build/ntd/handoff/``. Commit
+5b1d91f is release 1.3.

@@ -44,6 +44,7 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 29     7e563bd     5      sign-off   +6.8      0         +6.9 ps   0          0      11,944      power.rst
 30     0f80eb3     5      sign-off   +8.5      0         +5.7 ps   0          0      11,883      release_1_3.rst
 31     7ad2d34     5      sign-off   +8.5      0         +5.7 ps   0          0      11,883      release_1_3.rst
+32     5b1d91f     5      sign-off   +8.5      0         +5.7 ps   0          0      11,883      release_1_3.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -118,8 +119,10 @@ recovery stage at 8 threads and gave SIGNOFF PASS with ``--record`` for both
 configurations, +63.5 ps of setup at SS at 1.47 GHz and +8.5 ps at 1.6 GHz.
 Run 31 was ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
 commit 7ad2d34. It rebuilt the layout of run 30 exactly and gave SIGNOFF PASS
-with the release bars at both grades, and the project's checks passed. Commit
-7ad2d34 is release 1.3.
+with the release bars at both grades, and the project's checks passed. The
+model check of ``make handoff`` at that commit failed on ``ret_ready``, so run
+32 repeated the release run on commit 5b1d91f, after that check was mended, with
+the same result. Commit 5b1d91f is release 1.3.
 Run 30's global route leaves 27 overflowed gcell edges after repair, 21 of
 them one to three tracks over the capacity that the report gives and 6 with
 tracks free, and detailed routing ends with no violation.
