@@ -40,13 +40,19 @@ GRADES               = ntd ntd_1g6
 GRADE_PERIOD_ntd     = 680
 GRADE_PERIOD_ntd_1g6 = 625
 
-# Hand-off views and the folder that collects them. The constraints are
-# written for each grade, the timing models once for both.
-VIEWS      = $(BUILD)/views
-HANDOFF    = $(BUILD)/handoff
-SDC_VIEWS  = $(foreach grade,$(GRADES),$(VIEWS)/$(grade)_func.sdc $(VIEWS)/$(grade)_shift.sdc)
-VIEW_FILES = $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(SDC_VIEWS) \
-             $(VIEWS)/ntd.v $(VIEWS)/ntd_pg.v $(VIEWS)/ntd.lef
+# Hand-off views and the folder that collects them. The timing models are
+# written for each mode and corner and serve both grades. The block's
+# constraints are written for each grade and mode, and the parent's for
+# each grade, mode and corner.
+VIEWS       = $(BUILD)/views
+HANDOFF     = $(BUILD)/handoff
+MODES       = func shift
+MODEL_VIEWS = $(foreach mode,$(MODES),$(VIEWS)/ntd_$(mode)_slow.lib $(VIEWS)/ntd_$(mode)_fast.lib)
+SDC_VIEWS   = $(foreach grade,$(GRADES),$(VIEWS)/$(grade)_func.sdc $(VIEWS)/$(grade)_shift.sdc)
+parent_sdc  = $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(VIEWS)/$(grade)_parent_$(mode)_$(1).sdc))
+PARENT_SDC  = $(call parent_sdc,slow) $(call parent_sdc,fast)
+VIEW_FILES  = $(MODEL_VIEWS) $(SDC_VIEWS) $(PARENT_SDC) \
+              $(VIEWS)/ntd.v $(VIEWS)/ntd_pg.v $(VIEWS)/ntd.lef
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -188,12 +194,25 @@ $(VIEWS)/ntd.spef: $(BUILD)/final.def scripts/extract_spef.tcl
 	@mkdir -p $(VIEWS)
 	$(call timed,extract,DEF=$< SPEF=$@ $(openroad_run) scripts/extract_spef.tcl > $(BUILD)/logs/extract.log 2>&1)
 
-# The models hold no arc that depends on the core period, so one pair
+# The models hold no arc that depends on the core period, so one set
 # serves both grades. They are written at the 1.47 GHz period.
-$(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib: $(VIEWS)/ntd_%.lib: $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl \
-                                             $(CONSTRAINTS)
+$(MODEL_VIEWS): $(VIEWS)/ntd_%.lib: $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl $(CONSTRAINTS)
 	$(call timed,views_$*,VIEW=$* CORE_PERIOD_PS=$(GRADE_PERIOD_ntd) \
 	  $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
+
+# Parent constraints of both grades and modes, one session for each corner
+PARENT_SDC_INPUTS = $(BUILD)/final.def $(VIEWS)/ntd.spef flow/parent_constraints.tcl $(CONSTRAINTS)
+PARENT_SDC_ENV    = CORE_PERIOD_PS=$(GRADE_PERIOD_ntd) PERIOD_ntd=$(GRADE_PERIOD_ntd) PERIOD_ntd_1g6=$(GRADE_PERIOD_ntd_1g6)
+
+$(call parent_sdc,slow) &: $(PARENT_SDC_INPUTS)
+	@mkdir -p $(VIEWS)
+	$(call timed,parent_slow,CORNER=slow $(PARENT_SDC_ENV) \
+	  $(openroad_run) flow/parent_constraints.tcl > $(BUILD)/logs/parent_slow.log 2>&1)
+
+$(call parent_sdc,fast) &: $(PARENT_SDC_INPUTS)
+	@mkdir -p $(VIEWS)
+	$(call timed,parent_fast,CORNER=fast $(PARENT_SDC_ENV) \
+	  $(openroad_run) flow/parent_constraints.tcl > $(BUILD)/logs/parent_fast.log 2>&1)
 
 $(VIEWS)/ntd_func.sdc $(VIEWS)/ntd_shift.sdc: $(VIEWS)/ntd_%.sdc: $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl \
                                               $(CONSTRAINTS)
@@ -223,68 +242,79 @@ check-abstract: $(ABSTRACT_LEF) $(BUILD)/final.def scripts/check_abstract.tcl sc
 	grep -E '^(PASS|FAIL) |^      |^abstract check' $(BUILD)/logs/check_abstract.log | tee $(BUILD)/reports/abstract_check.rpt; \
 	grep -q '^abstract check: 0 failed' $(BUILD)/logs/check_abstract.log && exit $$status || exit 1
 
-# Arcs at every port at both corners, both modes' constraints of each grade
-# in plain numbers with the clk_core period and every bound at the grade's
-# period, and no path of this machine in any hand-off file
+# Arcs at every port in every model and the same timing groups in all four,
+# both modes' constraints of each grade in plain numbers with the clk_core
+# period and every bound at the grade's period, the parent constraints with
+# the mode's clocks and each bound at the period or derived from it, and no
+# path of this machine in any hand-off file
 HANDOFF_SOURCES = $(BUILD)/final.gds $(VIEW_FILES) $(VIEWS)/ntd.spef
 SDC_CHECKS      = $(foreach grade,$(GRADES),$(foreach mode,func shift, \
                     $(mode):$(GRADE_PERIOD_$(grade))=$(VIEWS)/$(grade)_$(mode).sdc))
 
+PARENT_CHECKS   = $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(foreach corner,slow fast, \
+                    $(mode):$(corner):$(GRADE_PERIOD_$(grade))=$(VIEWS)/$(grade)_parent_$(mode)_$(corner).sdc)))
+
 check-views: $(HANDOFF_SOURCES) scripts/check_views.py scripts/liberty.py
 	python3 scripts/check_views.py --netlist $(VIEWS)/ntd.v \
-	  --lib $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib \
+	  --lib $(MODEL_VIEWS) \
 	  --sdc $(strip $(SDC_CHECKS)) \
+	  --parent-sdc $(strip $(PARENT_CHECKS)) \
 	  --files $(HANDOFF_SOURCES)
 
-# Each timing model timed inside a parent netlist with the sign-off port
-# settings and derates, port by port against the slack of a sign-off run of
-# the same layout, once for each grade with the func constraints at its
-# period. SIGNOFF_RUN and SIGNOFF_RUN_1G6 name the output folders of the
+# The timing models timed in a parent that reads them with the parent
+# constraints of one grade, both modes and corners in one session, port by
+# port against the slack of a sign-off run of the same layout at that grade.
+# A port whose paths sign-off never lists as the worst at their registers is
+# compared with the flat layout's slack, timed from sign-off's reference
+# registers. SIGNOFF_RUN and SIGNOFF_RUN_1G6 name the output folders of the
 # 1.47 and 1.6 GHz runs. A port fails where the model is optimistic by more
-# than MODEL_BOUND ps. The ports that the func constraints bound with no
-# clock latency may read up to the block's insertion delay more, which the
-# integration notes give to the parent.
+# than SETUP_BOUND ps for setup or HOLD_BOUND ps for hold, or where it has no
+# figure on one side and the design plan does not leave it out.
 SIGNOFF_RUN       ?= build/signoff/ntd
 SIGNOFF_RUN_1G6   ?= build/signoff/ntd_1g6
 GRADE_RUN_ntd      = $(SIGNOFF_RUN)
 GRADE_RUN_ntd_1g6  = $(SIGNOFF_RUN_1G6)
-MODEL_BOUND       ?= 5
+SETUP_BOUND       ?= 5
+HOLD_BOUND        ?= 1
 MODEL_CONTEXT     ?= $(BUILD)/model_context
-LATENCY_IGNORED    = 'rst_*' 'scan_in*'
+MODEL_SCENES       = func_slow func_fast shift_slow shift_fast
 MODEL_CHECKS       = $(addprefix check-models-,$(GRADES))
+PARENT_KIT_LEFS    = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
+PARENT_KIT_LIB     = $(KIT_LIB)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
 
 .PHONY: $(MODEL_CHECKS)
 check-models: $(MODEL_CHECKS)
 
 $(MODEL_CHECKS): export LIBS_SS = $(strip $(call corner_libs,SS))
 $(MODEL_CHECKS): export LIBS_FF = $(strip $(call corner_libs,FF))
-$(MODEL_CHECKS): check-models-%: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(VIEWS)/ntd.lef $(VIEWS)/ntd.spef \
+$(MODEL_CHECKS): check-models-%: $(MODEL_VIEWS) $(PARENT_SDC) $(VIEWS)/ntd.lef $(VIEWS)/ntd.spef \
                  scripts/model_context.tcl scripts/model_context.py scripts/reference_arrival.tcl \
-                 scripts/reference_pins.tcl
+                 scripts/reference_pins.tcl doc/plan.rst
+	@rm -rf $(MODEL_CONTEXT)/$*
 	@mkdir -p $(MODEL_CONTEXT)/$*
 	@echo "$*: models at $(GRADE_PERIOD_$*) ps against $(GRADE_RUN_$*)"
-	@status=0; work=$(MODEL_CONTEXT)/$*; \
-	for corner in slow:SS fast:FF; do \
-	  view=$${corner%%:*}; pvt=$${corner#*:}; libs=LIBS_$$pvt; \
-	  rm -f $$work/reference_$$pvt.tsv $$work/parent_$$pvt.tsv $$work/flat_$$pvt.tsv; \
+	@work=$(MODEL_CONTEXT)/$*; pids=""; \
+	for scene in $(MODEL_SCENES); do \
+	  mode=$${scene%_*}; pvt=$$([ $${scene#*_} = slow ] && echo SS || echo FF); libs=LIBS_$$pvt; \
 	  CORE_PERIOD_PS=$(GRADE_PERIOD_$*) DEF=$(BUILD)/final.def SPEF=$(VIEWS)/ntd.spef LIBS="$${!libs}" \
-	    SDC=constraints/ntd_func.sdc OUT=$$work/reference_$$pvt.tsv PORT_OUT=$$work/flat_$$pvt.tsv \
-	    REFERENCE_SDC=$(GRADE_RUN_$*)/timing/func/$$pvt/effective.sdc \
-	    $(openroad_run) scripts/reference_arrival.tcl > $$work/reference_$$pvt.log 2>&1 \
-	  && CORE_PERIOD_PS=$(GRADE_PERIOD_$*) MODEL=$(VIEWS)/ntd_$$view.lib ABSTRACT=$(VIEWS)/ntd.lef \
-	    LEFS="$(CHECK_LEFS)" LIBS="$${!libs}" SDC=constraints/ntd_func.sdc REFERENCE=$$work/reference_$$pvt.tsv \
-	    SIGNOFF=$(GRADE_RUN_$*)/timing/func/$$pvt/sta.tsv CORNER=$$pvt WORK=$$work OUT=$$work/parent_$$pvt.tsv \
-	    $(openroad_run) scripts/model_context.tcl > $$work/parent_$$pvt.log 2>&1; \
-	  grep -h '^reference' $$work/reference_$$pvt.log $$work/parent_$$pvt.log; \
-	  if [ ! -s $$work/parent_$$pvt.tsv ]; then \
-	    tail -3 $$work/reference_$$pvt.log $$work/parent_$$pvt.log; \
-	    echo "FAIL model context $* $$pvt: no port slacks"; status=1; continue; \
-	  fi; \
-	  python3 scripts/model_context.py --parent $$work/parent_$$pvt.tsv \
-	    --signoff $(GRADE_RUN_$*)/timing/func/$$pvt/sta.tsv --grade $* --corner $$pvt --bound $(MODEL_BOUND) \
-	    --lib $(VIEWS)/ntd_$$view.lib --latency-ignored $(LATENCY_IGNORED) --flat $$work/flat_$$pvt.tsv || status=1; \
+	    SDC=constraints/ntd_$$mode.sdc OUT=$$work/reference_$$scene.tsv PORT_OUT=$$work/flat_$$scene.tsv \
+	    REFERENCE_SDC=$(GRADE_RUN_$*)/timing/$$mode/$$pvt/effective.sdc \
+	    $(openroad_run) scripts/reference_arrival.tcl > $$work/reference_$$scene.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	exit $$status
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for scene in $(MODEL_SCENES); do \
+	  if [ ! -s $$work/flat_$$scene.tsv ]; then tail -3 $$work/reference_$$scene.log; status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL model context $*: flat port slacks"; exit 1; fi
+	MODELS="$(foreach scene,$(MODEL_SCENES),$(scene)=$(VIEWS)/ntd_$(scene).lib)" \
+	PARENT_SDC="$(foreach scene,$(MODEL_SCENES),$(scene)=$(VIEWS)/$*_parent_$(scene).sdc)" \
+	LIBS_slow=$(call PARENT_KIT_LIB,SS) LIBS_fast=$(call PARENT_KIT_LIB,FF) LEFS="$(PARENT_KIT_LEFS)" \
+	ABSTRACT=$(VIEWS)/ntd.lef WORK=$(MODEL_CONTEXT)/$* \
+	  $(openroad_run) scripts/model_context.tcl > $(MODEL_CONTEXT)/$*/parent.log 2>&1 \
+	  || { tail -5 $(MODEL_CONTEXT)/$*/parent.log; exit 1; }
+	python3 scripts/model_context.py --work $(MODEL_CONTEXT)/$* --signoff $(GRADE_RUN_$*) --grade $* \
+	  --parent-sdc $(foreach scene,$(MODEL_SCENES),$(scene)=$(VIEWS)/$*_parent_$(scene).sdc) \
+	  --plan doc/plan.rst --setup-bound $(SETUP_BOUND) --hold-bound $(HOLD_BOUND)
 
 # Pins and outline of the abstract against the table taken from the
 # abstract of release 1.0
@@ -326,10 +356,10 @@ PORT_TIMINGS = $(addprefix port-timing-,$(GRADES))
 .PHONY: $(PORT_TIMINGS)
 port-timing: $(PORT_TIMINGS)
 
-$(PORT_TIMINGS): port-timing-%: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib scripts/port_timing.py
+$(PORT_TIMINGS): port-timing-%: $(VIEWS)/ntd_func_slow.lib $(VIEWS)/ntd_func_fast.lib scripts/port_timing.py
 	@for corner in slow:SS fast:FF; do \
 	  echo "$* $${corner#*:} at $(GRADE_PERIOD_$*) ps"; \
-	  python3 scripts/port_timing.py --lib $(VIEWS)/ntd_$${corner%%:*}.lib --corner $${corner#*:} \
+	  python3 scripts/port_timing.py --lib $(VIEWS)/ntd_func_$${corner%%:*}.lib --corner $${corner#*:} \
 	    --core-period $(GRADE_PERIOD_$*) --report $(GRADE_RUN_$*)/report.json \
 	    --signoff $(GRADE_RUN_$*)/timing/func/$${corner#*:}/sta.tsv || exit 1; \
 	done

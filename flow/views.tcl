@@ -1,9 +1,10 @@
 # ============================================================================
 # views.tcl : timing models, constraints and netlists for hand-off
 # ============================================================================
-# VIEW names what one session writes: a corner's model (slow, fast), a
-# mode's constraints (func, shift) or the netlists (netlist). Constraints go
-# to SDC_OUT, at the core period of CORE_PERIOD_PS.
+# VIEW names what one session writes: a mode's model at one corner
+# (func_slow, shift_fast, ...), a mode's constraints (func, shift) or the
+# netlists (netlist). Constraints go to SDC_OUT, at the core period of
+# CORE_PERIOD_PS.
 source flow/settings.tcl
 
 set build $::env(BUILD_DIR)
@@ -13,27 +14,42 @@ set view  $::env(VIEW)
 # ----------------------------------------------------------------------------
 # Timing models
 # ----------------------------------------------------------------------------
-# Each corner is written in a session of its own, because with several
-# corners loaded every model takes the slow corner's clock-to-output. The
-# SPEF is read ahead of the constraints, so that the port budgets count from
-# the extracted clock arrivals, as at sign-off.
-if {$view in {slow fast}} {
-  read_libs $view
+# VIEW is MODE_CORNER. Each model is written in a session of its own,
+# because with several corners loaded every model takes the slow corner's
+# clock-to-output. The SPEF is read ahead of the constraints, so that the
+# port budgets count from the extracted clock arrivals, as at sign-off.
+if {[regexp {^(func|shift)_(slow|fast)$} $view -> mode corner]} {
+  read_libs $corner
   read_db $build/final.odb
   read_spef $views/ntd.spef
 
   set ::clock_tree_built  1
   set ::timing_model_view 1
-  read_sdc constraints/ntd_func.sdc
+  read_sdc constraints/ntd_$mode.sdc
   set_propagated_clock [all_clocks]
 
-  # The func mode ties scan_en low, which would leave it without an arc.
-  # The model frees it, so that the parent can time scan enable into the
-  # scan multiplexers and clock-gate test enables. No other port's arc
-  # changes, since scan_en reaches only those pins.
-  unset_case_analysis [get_ports scan_en]
+  # Both modes' models carry the same arcs at every port, so that a parent
+  # can link either. scan_en is freed from the func mode's case analysis,
+  # and the port exceptions of each mode are lifted: a false hold path from
+  # a port would drop its hold arc. The parent constraints of each mode
+  # carry the bounds and disable what the mode does not check.
+  set reset_ports [get_ports {rst_core_n rst_fill_n}]
+  unset_path_exceptions -from $reset_ports
+  unset_path_exceptions -hold -from $reset_ports
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+    foreach option {{} -hold} {
+      unset_path_exceptions {*}$option -from [get_ports {scan_in[*]}]
+      unset_path_exceptions {*}$option -to [get_ports {scan_out[*]}]
+    }
+  } else {
+    foreach option {{} -hold} {
+      unset_path_exceptions {*}$option -from [get_ports {req_valid req_data[*] ret_ready fill_tvalid fill_tlast fill_tdata[*]}]
+      unset_path_exceptions {*}$option -to [get_ports {req_ready ret_valid ret_data[*] fill_tready}]
+    }
+  }
 
-  write_timing_model -library_name ntd_$view -cell_name ntd $views/ntd_$view.lib
+  write_timing_model -library_name ntd_${mode}_$corner -cell_name ntd $views/ntd_${mode}_$corner.lib
 }
 
 # ----------------------------------------------------------------------------

@@ -72,6 +72,118 @@ def check_liberty(path, ports, unread):
             f'{len(unread)} unread inputs without' + (f'; none on {" ".join(bare[:8])}' if bare else ''))
 
 
+def timing_groups(path):
+    """Set of (pin, related pin, timing type) of the model's cell."""
+    groups = set()
+    for name, pin in liberty.pins(liberty.cell(liberty.read(path), 'ntd')).items():
+        for timing in pin.find('timing'):
+            groups.add((name, timing.get('related_pin', ''), timing.get('timing_type', 'combinational')))
+    return groups
+
+
+def check_groups(paths):
+    """Every model carries the timing groups of the first, so a parent can link any of them."""
+    first = timing_groups(paths[0])
+    for path in paths[1:]:
+        groups = timing_groups(path)
+        missing = sorted(first - groups)
+        extra = sorted(groups - first)
+        verdict(f'{os.path.basename(path)} groups', not missing and not extra,
+                f'{len(groups)} timing groups against {len(first)} of {os.path.basename(paths[0])}' +
+                (f'; missing {" ".join("/".join(item) for item in missing[:3])}' if missing else '') +
+                (f'; extra {" ".join("/".join(item) for item in extra[:3])}' if extra else ''))
+
+
+def latest_insertion(path, clock, slew=20.0):
+    """Latest rising insertion delay (ps) of a clock pin at a given clock slew."""
+    library = liberty.read(path)
+    templates = {}
+    for library_group in library.find('library'):
+        for template in library_group.find('lu_table_template'):
+            index = template.get('index_1')
+            if index:
+                templates[template.args[0]] = [float(value) for value in index[0][0].split(',')]
+    pin = liberty.pins(liberty.cell(library, 'ntd')).get(clock)
+    latest = None
+    for timing in pin.find('timing') if pin else []:
+        if timing.get('timing_type') != 'max_clock_tree_path':
+            continue
+        slews = templates[timing.find('cell_rise')[0].args[0]]
+        values = liberty.table(timing, 'cell_rise')[0]
+        for (x0, y0), (x1, y1) in zip(zip(slews, values), zip(slews[1:], values[1:])):
+            if x0 <= slew <= x1:
+                delay = y0 + (y1 - y0) * (slew - x0) / (x1 - x0)
+                latest = delay if latest is None else max(latest, delay)
+    if latest is None:
+        raise ValueError(f'{path}: no max_clock_tree_path arc on {clock}')
+    return latest
+
+
+# Drive of the parent's clock port, which the bound's arrival includes but the
+# model's insertion delay leaves out (ps)
+DRIVER_ALLOWANCE = 30.0
+
+
+def check_parent_sdc(path, mode, period, model):
+    """Parent constraints: plain numbers, the mode's clocks, and each bound at the period or derived."""
+    with open(path) as handle:
+        text = handle.read()
+    name = os.path.basename(path)
+    problems = []
+    if re.search(r'^\s*source\s|-reference_pin|\b(?:at_mean_arrival|mean_clock_arrival|all_registers)\b', text, re.M):
+        problems.append('names the block\'s helper, a register or a reference pin')
+    expected = {'clk_core': period, 'clk_fill': 1250.0} if mode == 'func' else {'clk_core': 5000.0, 'clk_fill': 5000.0}
+    for clock, value in expected.items():
+        found = re.findall(rf'^create_clock\s+-name\s+{clock}\s+-period\s+([\d.]+)', text, re.M)
+        if len(found) != 1 or abs(float(found[0]) - value) > 0.001:
+            problems.append(f'{clock} period {" ".join(found) or "missing"}, not {value:g} ps')
+    budgets = len(re.findall(r'^set_(?:input|output)_delay\s+-clock\s+\w+\s+-(?:max|min)\s+-?[\d.]+\s', text, re.M))
+    if not budgets:
+        problems.append('no port budget in plain numbers')
+
+    # A bound between clocks takes one core period. A bound from a port
+    # counts to the model's clock pin, so it must carry its derivation, one
+    # core period less the clock's arrival at the port's registers.
+    derivations = {}
+    crossings = derived = 0
+    for number, statement in sdc_statements(text):
+        match = re.fullmatch(r'#\s*bound\s+(\S+)\s+(\S+):\s*([\d.]+)\s*-\s*([\d.]+)', statement)
+        if match:
+            derivations[(match.group(1), match.group(2))] = (float(match.group(3)), float(match.group(4)))
+            continue
+        if not statement.startswith('set_max_delay'):
+            continue
+        value = statement.split()[-1]
+        if not re.fullmatch(r'[\d.]+', value):
+            problems.append(f'line {number}: set_max_delay without a value')
+            continue
+        port = re.search(r'-from\s+\[get_ports\s+\{?([^\]\}]+)\}?\]', statement)
+        if not port:
+            crossings += 1
+            if abs(float(value) - period) > 0.001:
+                problems.append(f'line {number}: bound between clocks {float(value):g} ps, not {period:g}')
+            continue
+        clock = re.search(r'-to\s+\[get_clocks\s+(\w+)\]', statement)
+        key = (port.group(1).strip(), clock.group(1) if clock else '')
+        if key not in derivations:
+            problems.append(f'line {number}: bound from {key[0]} without its derivation')
+            continue
+        stated_period, arrival = derivations[key]
+        latest = latest_insertion(model, key[1]) + DRIVER_ALLOWANCE if key[1] else 0.0
+        if abs(stated_period - period) > 0.001:
+            problems.append(f'line {number}: {key[0]} derived from {stated_period:g} ps, not {period:g}')
+        elif abs(float(value) - (stated_period - arrival)) > 0.051:
+            problems.append(f'line {number}: {key[0]} bound {float(value):g} ps, not {stated_period:g} - {arrival:g}')
+        elif not 0.0 < arrival <= latest:
+            problems.append(f'line {number}: {key[0]} arrival {arrival:g} ps outside 0 to {latest:.1f} ps '
+                            f'(latest insertion of {key[1]} and the port driver)')
+        else:
+            derived += 1
+    verdict(f'{name}', not problems,
+            f'{mode} at {period:g} ps: {budgets} budgets, {crossings} bounds between clocks, '
+            f'{derived} derived bounds' + (f'; {"; ".join(problems[:4])}' if problems else ''))
+
+
 def check_paths(paths):
     for path in paths:
         found = None
@@ -145,6 +257,8 @@ def main():
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--lib', nargs='+', required=True)
     parser.add_argument('--sdc', nargs='+', required=True, help="MODE:PERIOD=FILE, the grade's core period in ps")
+    parser.add_argument('--parent-sdc', nargs='+', default=[],
+                        help='MODE:CORNER:PERIOD=FILE, parent constraints and the core period of their grade')
     parser.add_argument('--files', nargs='+', required=True, help='every hand-off file, for the path check')
     options = parser.parse_args()
     constraints = []
@@ -154,12 +268,27 @@ def main():
             parser.error(f'--sdc {item}: not MODE:PERIOD=FILE')
         constraints.append((match.group(3), match.group(1), float(match.group(2))))
 
+    parents = []
+    for item in options.parent_sdc:
+        match = re.fullmatch(r'(func|shift):(slow|fast):([\d.]+)=(.+)', item)
+        if not match:
+            parser.error(f'--parent-sdc {item}: not MODE:CORNER:PERIOD=FILE')
+        parents.append((match.group(4), match.group(1), match.group(2), float(match.group(3))))
+
     ports, unread = netlist_ports(options.netlist)
     print(f'netlist: {len(ports)} port bits, unread inputs: {" ".join(unread)}')
     for path in options.lib:
         check_liberty(path, ports, unread)
+    check_groups(options.lib)
     for path, mode, period in constraints:
         check_sdc(path, mode, period)
+    models = {os.path.basename(path): path for path in options.lib}
+    for path, mode, corner, period in parents:
+        model = models.get(f'ntd_{mode}_{corner}.lib')
+        if model is None:
+            verdict(os.path.basename(path), False, f'no model ntd_{mode}_{corner}.lib among --lib')
+            continue
+        check_parent_sdc(path, mode, period, model)
     check_paths(options.files)
 
     print(f'view check: {failures} failed')

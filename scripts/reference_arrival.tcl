@@ -5,8 +5,8 @@
 # OUT. Writes, for each clock, the register that the budgets count from and
 # its early, late and mean clock arrival in ps, on the flat layout. With
 # REFERENCE_SDC (sign-off's effective SDC of the corner) and PORT_OUT it also
-# writes each signal port's worst setup slack on the flat layout, counted
-# from sign-off's reference registers.
+# writes each signal port's worst setup and hold slack on the flat layout,
+# counted from sign-off's reference registers.
 source flow/settings.tcl
 
 foreach name {DEF SPEF LIBS SDC OUT} {
@@ -55,16 +55,26 @@ close $out
 # ----------------------------------------------------------------------------
 # Sign-off keeps the worst path into each register, so a port whose paths are
 # never the worst at their registers has no slack of its own there.
+proc port_slack {port side delay} {
+  set worst ""
+  foreach path [find_timing_paths $side $port -path_delay $delay -group_path_count 1000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$slack eq "INF" || $slack eq ""} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  expr {$worst eq "" ? "-" : [format %.3f $worst]}
+}
+
 if {$port_out ne ""} {
   set ports [open $port_out w]
-  puts $ports "port\tslack"
+  puts $ports "port\tsetup\thold"
   foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name in {clk_core clk_fill}} continue
     set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-    set ends [find_timing_paths $side $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $ends] == 0} continue
-    puts $ports [format "%s\t%.3f" $name [get_property [lindex $ends 0] slack]]
+    puts $ports [format "%s\t%s\t%s" $name [port_slack $port $side max] [port_slack $port $side min]]
   }
   close $ports
 }
