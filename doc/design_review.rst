@@ -253,3 +253,51 @@ the run table.
        ``make mutant-proof``, and the mutant figures stay at or above
        sign-off's bars.
      - ``make mutant-proof``, sign-off ``mutants``
+
+4 Review of the hand-off plan of release 1.4
+============================================
+
+The plan to make the hand-off views usable as delivered was read against the
+parent's use of the views, the mode changes and the budgets before the work
+began. Its findings HO-1 to HO-3 are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 38 32 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - HO-1
+     - high
+     - Every model is the cell ``ntd``, and a parent that links one model and
+       reads the other mode's model for a second analysis gets only the
+       timing groups of the linked one. The func model had no ``scan_in``
+       hold arc, and a shift model written from the shift constraints had no
+       hold arc at the request, return and fill inputs, so one mode would
+       lose checks without a message.
+     - Both modes' models are written with the mode's port exceptions
+       lifted and carry the same 481 timing groups at each corner. The
+       parent constraints of each mode disable what the mode does not check.
+     - the group comparison of ``make check-views``, the four-scene session
+       of ``make check-models``, which fails on a Liberty mapping warning
+   * - HO-2
+     - high
+     - The delivered SDC counts every budget from ``-reference_pin`` on a
+       register inside the block, which a parent that reads the model does
+       not have, and ``make check-models`` read the source constraints with
+       a stand-in register, not a file that the parent receives.
+     - Parent constraint files of their own for each grade, mode and corner,
+       with each budget against the clock port and the reference arrival as
+       a number. The check reads them unchanged.
+     - ``make check-models``, the parent-file rules of ``make check-views``
+   * - HO-3
+     - medium
+     - A 5 ps bound on hold would take 62% of the 8 ps hold uncertainty, and
+       the block keeps +5.7 ps of hold at FF and +8.3 ps at the ``scan_en``
+       SE pins.
+     - The hold bound is 1 ps. The models were within it at every port
+       without a margin, so none is written into them.
+     - ``make check-models``

@@ -33,36 +33,47 @@ are estimates, because the macros have a typical view only.
 
 ``make handoff`` builds the views from the final database, checks them and
 links them into ``build/ntd/handoff/`` with a file of SHA-256 sums. The views
-are listed in the following table.
+are listed in the following table. The grade prefix ``ntd`` names the
+1.47 GHz grade (680 ps) and ``ntd_1g6`` the 1.6 GHz grade (625 ps).
 
-=====================  ==================================================================
-File                   Contents
-=====================  ==================================================================
-``ntd.gds``            merged layout. The SRAMs are empty cells, because the kit ships
-                       them without layout.
-``ntd.lef``            abstract of the L, written by the project's own script
-``ntd_slow.lib``       timing model at SS, 0.63 V, 100 C
-``ntd_fast.lib``       timing model at FF
-``ntd.v``              netlist without supply pins, for timing and simulation
-``ntd_pg.v``           netlist with ``VDD`` and ``VSS`` on the module and on every cell,
-                       for LVS and power checks
-``ntd.spef``           extracted parasitics, as sign-off extracts them. The kit has one
-                       set of extraction rules, so the file serves both corners.
-``ntd_func.sdc``       constraints of the functional mode at 1.47 GHz, as written by the
-                       timing tool
-``ntd_shift.sdc``      constraints of the scan shift mode, as written by the timing tool,
-                       with the bounds of one core period at 680 ps
-``ntd_1g6_func.sdc``   constraints of the functional mode at 1.6 GHz (625 ps)
-``ntd_1g6_shift.sdc``  constraints of the scan shift mode, bounds at 625 ps
-=====================  ==================================================================
+================================  ===============================================================
+File                              Contents and use
+================================  ===============================================================
+``ntd.gds``                       merged layout. The SRAMs are empty cells, because the kit ships
+                                  them without layout.
+``ntd.lef``                       abstract of the L, written by the project's own script
+``ntd_func_slow.lib``             timing model of the func mode at SS, 0.63 V, 100 C, both grades
+``ntd_func_fast.lib``             timing model of the func mode at FF, both grades
+``ntd_shift_slow.lib``            timing model of the shift mode at SS, both grades
+``ntd_shift_fast.lib``            timing model of the shift mode at FF, both grades
+``GRADE_parent_MODE_CORNER.sdc``  parent constraints that go with the model of that mode and
+                                  corner, eight files (two grades, func and shift, slow and fast)
+``ntd.v``                         netlist without supply pins, for timing and simulation
+``ntd_pg.v``                      netlist with ``VDD`` and ``VSS`` on the module and on every cell,
+                                  for LVS and power checks
+``ntd.spef``                      extracted parasitics, as sign-off extracts them. The kit has
+                                  one set of extraction rules, so the file serves both corners.
+``ntd_func.sdc``                  block constraints of the func mode at 1.47 GHz, for timing the
+                                  netlist with the SPEF
+``ntd_shift.sdc``                 block constraints of the shift mode, bounds of one core period
+                                  at 680 ps, netlist with the SPEF
+``ntd_1g6_func.sdc``              block constraints of the func mode at 1.6 GHz (625 ps), netlist
+                                  with the SPEF
+``ntd_1g6_shift.sdc``             block constraints of the shift mode, bounds at 625 ps, netlist
+                                  with the SPEF
+================================  ===============================================================
 
 Both netlists leave out the filler cells, which hold no devices, and keep the
 tap cells. They also hold the 87 groups of spare cells (instances
 ``spare_*``, 1,131 cells in run 30), whose inputs are tied low and whose
-outputs are open, for a metal-only fix (design plan, section 7.5). The SDC
-files give every port budget as a plain delay against a named register clock
-pin (``-reference_pin``), which the tool chose near the mean clock arrival at
-both corners. They name no file of this machine.
+outputs are open, for a metal-only fix (design plan, section 7.5).
+
+The block constraints give every port budget as a plain delay against a
+register clock pin inside the block (``-reference_pin``), which the tool
+chose near the mean clock arrival at both corners. Such a register exists
+only in the netlist, so these files serve the netlist with the SPEF and not
+the models. A parent that links the models reads the parent constraints
+instead (section 6.2). No view names a file of this machine.
 
 2 Outline and placement
 =======================
@@ -394,104 +405,145 @@ through at most one gate, and no input reaches an output in the same cycle.
 6.2 Timing models in a parent
 -----------------------------
 
-The models were checked in the way a parent uses them. A parent netlist
-instantiates the model of each corner, and the func constraints of each grade
-are read in it unchanged, with the ``BUFx2_ASAP7_75t_R`` drivers, the 2 fF and
-4 fF loads, the budgets and the 5% derates. A register of the texture filter
-unit stands in for the reference of the budgets, with the early and late
-clock arrival of sign-off's reference register. Each port's setup or recovery
-slack is compared with the per-port slack of a sign-off run of the same
-layout at the same grade, and ``make check-models`` fails where the model is
-more than 5 ps optimistic. The models and the hand-off SPEF are extracted as
-sign-off extracts them (run record "Timing models and abstract checked in a
-parent"). One pair of models serves both grades.
+The block is timed in a parent with a Liberty model of each mode and corner
+and the parent constraints of the same grade, mode and corner. All four
+models carry the same 481 timing groups, so the parent links the cell
+``ntd`` from any of them and times each mode and corner as a scene of its
+own, with that scene's model. Both modes can be timed in one session. The
+following commands, in OpenROAD or OpenSTA, read the views for the 1.47 GHz
+grade (``SS_LIBS`` and ``FF_LIBS`` stand for the parent's own cell views at
+each corner).
 
-The results on the layout of run 30 are given in the following tables, for
-the port of each group with the largest difference (picoseconds, ``make
-handoff`` and ``make check-models`` against the sign-off of run 30 at each
-grade, difference positive where the model is optimistic). The difference is
-the same at both grades. On the release 1.0 layout the same comparison found
-the models of release 1.0 up to 10.8 ps optimistic at SS on eight
-``req_data`` ports, because they were written from the flow's own extraction
-(run record "Timing models and abstract checked in a parent").
+.. code-block:: tcl
 
-The slacks at SS are given in the following table.
+   foreach scene {func_slow func_fast shift_slow shift_fast} {
+     read_liberty ntd_$scene.lib
+   }
+   read_verilog parent.v
+   link_design parent
+   foreach scene {func_slow func_fast shift_slow shift_fast} {
+     set corner [lindex [split $scene _] 1]
+     set_mode $scene
+     define_scene $scene -mode $scene -liberty [concat [set [string toupper $corner]_LIBS] ntd_$scene.lib]
+     read_sdc -mode $scene ntd_parent_$scene.sdc
+   }
+   report_checks -scenes {func_slow shift_slow} -path_delay max
+   report_checks -scenes {func_fast shift_fast} -path_delay min
 
-==================  ============  ============  ============  ============  ======
-Port                Parent,       Sign-off,     Parent,       Sign-off,     Diff
-                    1.47 GHz      1.47 GHz      1.6 GHz       1.6 GHz
-==================  ============  ============  ============  ============  ======
-``req_data[43]``    163.7         161.6         108.7         106.6         +2.1
-``req_valid``       74.2          71.5          19.2          16.5          +2.7
-``ret_ready``       100.6         98.8 (flat)   45.6          43.8 (flat)   +1.9
-``req_ready``       138.6         141.7         83.6          86.7          -3.0
-``ret_valid``       144.5         147.4         89.5          92.4          -2.9
-``ret_data[24]``    166.6         169.5         111.6         114.5         -2.9
-``fill_tdata[98]``  450.1         448.2         450.1         448.2         +1.9
-``fill_tvalid``     396.4         394.5         396.4         394.5         +1.9
-``fill_tlast``      431.1         429.2         431.1         429.2         +1.9
-``fill_tready``     339.5         342.6         339.5         342.6         -3.1
-==================  ============  ============  ============  ============  ======
+The 1.6 GHz grade reads ``ntd_1g6_parent_*.sdc`` instead. The parent
+constraints define the block's two clocks at its clock pins, with the mode's
+periods, the uncertainties and derates of the block, the
+``BUFx2_ASAP7_75t_R`` drivers and the output loads that the budgets assume.
+A parent whose own cells drive the pins replaces the driver and load lines
+with its netlist. Each budget is given against the clock at the block's pin,
+with sign-off's reference arrival added as a number. An input budget adds the
+late arrival (the early one for hold), and an output budget takes away the
+late arrival (the early one for hold), because sign-off counts every setup
+budget from the reference register's late arrival and every hold budget from
+its early one. The arrivals are given in the following table (picoseconds,
+parent constraints of run 30's layout). A parent with its own clock tree
+ahead of the block's pins adds that tree's delay to the block's clock pins as
+usual.
 
-The sign-off of run 30 gives no setup slack for ``ret_ready`` at SS, at either
-grade. Its timing lists the worst path of each endpoint, and at SS every
-register that ``ret_ready`` reaches (the stall registers of ``u_ctrl`` and
-``u_return.beat_q``) has a worse path from inside the block, from
-``u_addr.e2_valid`` or from the core reset synchronizer. The worst of these
-has 80.3 ps at 1.47 GHz. For such a port the check takes the port's slack on
-the flat layout instead, timed with the hand-off SPEF and with the budgets
-counted from sign-off's reference registers, marked "flat" in the table. That
-timing gives sign-off's own figures for the ports that sign-off lists
-(``req_valid`` 71.5 ps, ``req_data[43]`` 161.6 ps at SS at 1.47 GHz). At FF
-the port's own paths are the worst at those registers.
+=========  ======  =====================================================  =======  =======
+Clock      Corner  Reference register                                     Early    Late
+=========  ======  =====================================================  =======  =======
+clk_core   SS      ``g_lane[3].u_lane.u_interp.landing_word_q[120]``      253.2    295.1
+clk_fill   SS      ``u_fill_cdc.g_entry[5].entry_q[79]``                  149.6    177.0
+clk_core   FF      ``g_lane[1].u_lane.u_interp.carry_q[24]``              163.6    188.9
+clk_fill   FF      ``u_fill_cdc.g_entry[2].entry_q[71]``                  95.9     112.0
+=========  ======  =====================================================  =======  =======
 
-The slacks at FF are given in the following table.
+The resets are bounded in the block by one core period with clock latency
+ignored. The model's check of a reset counts to the block's clock pin, ahead
+of the tree, so the parent constraints cut each reset bound by the latest
+early clock arrival among the registers of each clock that the reset
+reaches, as given in the following table. The parent then reads no more
+slack than the block has. The func mode's bounds on the scan ports and the
+shift mode's bounds on the request, return and fill ports are disabled in the
+parent constraints, because those ports are static in that mode (design
+plan, section 10.3). The block's own constraints keep every bound.
 
-==================  ============  ============  ============  ============  ======
-Port                Parent,       Sign-off,     Parent,       Sign-off,     Diff
-                    1.47 GHz      1.47 GHz      1.6 GHz       1.6 GHz
-==================  ============  ============  ============  ============  ======
-``req_data[25]``    259.5         258.5         204.5         203.5         +1.0
-``req_valid``       206.2         205.3         151.2         150.3         +0.9
-``ret_ready``       232.9         232.4         177.9         177.4         +0.5
-``req_ready``       264.0         265.4         209.0         210.4         -1.4
-``ret_valid``       267.5         268.9         212.5         213.9         -1.4
-``ret_data[22]``    279.7         281.0         224.7         226.0         -1.3
-``fill_tdata[29]``  515.5         514.5         515.5         514.5         +0.9
-``fill_tvalid``     475.5         474.6         475.5         474.6         +0.9
-``fill_tlast``      505.9         505.0         505.9         505.0         +0.9
-``fill_tready``     466.6         468.0         466.6         468.0         -1.4
-==================  ============  ============  ============  ============  ======
+==============  ========  ===========  ==============  ==============
+Reset           Clock     Corner       Arrival (ps)    Bound at 680 ps
+                                                       (625 ps)
+==============  ========  ===========  ==============  ==============
+``rst_core_n``  clk_core  SS           246.7           433.3 (378.3)
+``rst_core_n``  clk_fill  SS           152.3           527.7 (472.7)
+``rst_fill_n``  clk_core  SS           245.0           435.0 (380.0)
+``rst_fill_n``  clk_fill  SS           153.3           526.7 (471.7)
+``rst_core_n``  clk_core  FF           161.0           519.0 (464.0)
+``rst_core_n``  clk_fill  FF           98.2            581.8 (526.8)
+``rst_fill_n``  clk_core  FF           161.0           519.0 (464.0)
+``rst_fill_n``  clk_fill  FF           98.6            581.4 (526.4)
+==============  ========  ===========  ==============  ==============
 
-Sign-off counts an input budget from the late clock arrival at its reference
-register and an output budget from the early one. These lie 21.0 ps either
-side of the mean on ``clk_core`` and 13.7 ps on ``clk_fill`` at SS (12.7 and
-8.1 ps at FF), more than one derated delay gives. A parent whose registers
-are timed with a smaller spread reads up to that much more slack at the
-inputs. That slack is real for such a parent, but the block was closed
-without it. The parent should therefore launch into the block no earlier than
-the late arrival above.
+``make check-models`` builds a parent whose ports are the block's pins,
+reads the four models and the parent constraints of one grade unchanged, and
+times the four scenes in one session. It compares each port's setup or
+recovery slack and its hold or removal slack with sign-off's per-port slack
+of the same mode and corner. A model may be at most 5 ps optimistic for setup
+and 1 ps for hold. The check fails on any warning of the session (a Liberty
+mapping warning among them), on a parent constraints file that counts from
+another reference register than sign-off, and on a port with a figure on one
+side only, except the ports that the design plan's table leaves out (section
+10.3: the 31 unread request bits, the resets' hold, ``scan_en`` in the func
+mode, and the ports that a mode disables).
 
-The ports of the following table are bounded by the func constraints with
-clock latency ignored. The models turn each bound into a check against the
-clock pin, so a parent that applies the same bound reads the capturing
-register's clock arrival as extra slack. The parent must subtract the margin
-given, which is the same at both grades, or time these ports against the
-budgets of sections 6.3 and 7.3.
+The results against the sign-off of run 30 are given in the following
+tables, for the port of each group where the model is most optimistic
+(picoseconds, ``make check-models`` on run 30's layout, difference positive
+where the model is optimistic). The differences are the same at both
+grades to the tenth of a picosecond, and the 1.6 GHz setup slacks at the
+``clk_core`` ports are 55 ps lower. No model needed a hold margin. The func
+mode's slacks at 1.47 GHz are given in the following table.
 
-==================  ============  ============  ==========================================
-Port                Margin SS     Margin FF     Cause
-==================  ============  ============  ==========================================
-``rst_core_n``      148.8         96.3          ``clk_fill`` arrival at the synchronizer
-``rst_fill_n``      149.8         96.7          ``clk_fill`` arrival at the synchronizer
-``scan_in[0:7]``    256.0         168.0         ``clk_core`` arrival at the first scan
-                                                flip-flop (func mode only)
-==================  ============  ============  ==========================================
+==================  =================  =====  =================  =====  =================  =====  =================  =====
+Port                Setup SS,          Diff   Setup FF,          Diff   Hold SS,           Diff   Hold FF,           Diff
+                    parent / sign-off         parent / sign-off         parent / sign-off         parent / sign-off
+==================  =================  =====  =================  =====  =================  =====  =================  =====
+``req_valid``       72.4 / 71.5        +0.8   205.3 / 205.3      0.0    96.8 / 96.8        0.0    42.5 / 42.4        +0.1
+``req_data``        161.9 / 161.6      +0.3   258.6 / 258.5      +0.1   85.9 / 85.8        0.0    24.0 / 23.9        +0.1
+``ret_ready``       98.8 / 98.8 (1)    0.0    232.0 / 232.4      -0.4   78.5 / 83.8        -5.3   39.9 / 42.8        -2.9
+``req_ready``       141.4 / 141.7      -0.3   265.3 / 265.4      -0.1   195.0 / 195.2      -0.2   94.0 / 94.1        -0.1
+``ret_valid``       147.2 / 147.4      -0.2   268.8 / 268.9      0.0    195.4 / 195.7      -0.3   90.0 / 90.2        -0.2
+``ret_data``        169.3 / 169.5      -0.2   281.0 / 281.0      0.0    178.4 / 178.4      +0.1   87.5 / 87.6        -0.1
+``fill_tvalid``     394.5 / 394.5      +0.1   474.6 / 474.6      +0.1   43.6 / 43.6        0.0    13.8 / 13.8        0.0
+``fill_tlast``      429.2 / 429.2      0.0    505.1 / 505.0      0.0    53.3 / 53.2        0.0    18.1 / 18.1        0.0
+``fill_tdata``      435.1 / 435.0      +0.1   514.1 / 514.1      +0.1   41.6 / 41.6        0.0    11.6 / 11.6        0.0
+``fill_tready``     342.2 / 342.6      -0.3   467.9 / 468.0      -0.1   140.6 / 140.6      0.0    66.2 / 66.2        0.0
+``rst_core_n``      451.0 / 455.1      -4.1   561.9 / 566.6      -4.7   cut                       cut
+``rst_fill_n``      621.6 / 625.7      -4.1   645.3 / 647.5      -2.2   cut                       cut
+==================  =================  =====  =================  =====  =================  =====  =================  =====
 
-The check allows these ports up to the model's latest insertion delay
-(296.6 ps at SS, 194.2 ps at FF). The scan outputs read at least 172.3 ps
-less slack in the parent than at sign-off at SS (110.3 ps at FF), so their
-models err on the safe side. Hold was not compared.
+(1) Sign-off lists no setup path of its own from ``ret_ready`` at SS, because
+every register that it reaches has a worse path from inside the block. The
+check then takes the port's slack on the flat layout, timed with the hand-off
+SPEF and with the budgets counted from sign-off's reference registers, which
+gives sign-off's own figures at the ports that sign-off lists.
+
+The shift mode's slacks are given in the following table. They are the same
+at both grades, whose shift modes differ only in the reset bounds.
+
+=================  =================  =====  =================  =====  =================  =====  =================  =====
+Port               Setup SS,          Diff   Setup FF,          Diff   Hold SS,           Diff   Hold FF,           Diff
+                   parent / sign-off         parent / sign-off         parent / sign-off         parent / sign-off
+=================  =================  =====  =================  =====  =================  =====  =================  =====
+``scan_in``        2,754.3 / 2,754.2  +0.1   2,878.8 / 2,878.8  +0.1   61.5 / 61.4        +0.1   46.4 / 46.3        +0.1
+``scan_out``       2,757.2 / 2,757.4  -0.2   2,826.9 / 2,827.0  -0.1   148.8 / 148.8      0.0    75.7 / 75.8        -0.1
+``scan_en``        1,280.0 / 1,279.6  +0.4   2,165.6 / 2,165.8  -0.2   30.0 / 30.1        -0.1   8.3 / 8.3          0.0
+=================  =================  =====  =================  =====  =================  =====  =================  =====
+
+The reset bounds read 2.2 to 4.7 ps less slack in the parent than at
+sign-off, because the arrival that they take away includes the clock port's
+driver, which the model's insertion leaves out. The check ran 242 ports for
+setup and 240 for hold in the func mode and 19 and 17 in the shift mode, at
+each corner and grade, and none failed. It was seen to fail on a model whose
+``req_valid`` setup arc was lowered by 6 ps (optimistic by 6.8 ps), on one
+whose ``req_valid`` hold arc was lowered by 2 ps (optimistic by 2.1 ps at
+FF), on parent constraints that left ``ret_ready`` untimed in the func mode,
+and on the func model of release 1.3 at FF, which lacks the hold groups of
+the resets and scan inputs (Liberty mapping warning STA-1111).
 
 6.3 Resets
 ----------
@@ -615,8 +667,9 @@ either grade, so the parent times ``scan_en`` at the shift period, as the
 shift mode's SDC does. The hold figure is large because the enable reaches its pins much
 earlier than the clock, which goes through about 270 ps of tree. A
 ``scan_en`` launched by the parent on the same clock edge must be delayed by
-that much, or launched from the opposite edge. The models carry no hold arc
-for ``scan_in``, so the parent times the scan ports with the shift mode's SDC.
+that much, or launched from the opposite edge. In a parent the scan ports
+are timed with the shift models and the shift mode's parent constraints, in
+which ``scan_in`` has its hold arc against its chain's clock (section 6.2).
 
 8 Checks, estimates and open items
 ==================================
