@@ -435,7 +435,9 @@ constraints define the block's two clocks at its clock pins, with the mode's
 periods, the uncertainties and derates of the block, the
 ``BUFx2_ASAP7_75t_R`` drivers and the output loads that the budgets assume.
 A parent whose own cells drive the pins replaces the driver and load lines
-with its netlist. Each budget is given against the clock at the block's pin,
+with its netlist. The models' clocks must be propagated. The derates apply to
+the models' delay arcs, which hold underated delays, and not to their checks,
+which hold the block's derates already. Each budget is given against the clock at the block's pin,
 with sign-off's reference arrival added as a number. An input budget adds the
 late arrival (the early one for hold), and an output budget takes away the
 late arrival (the early one for hold), because sign-off counts every setup

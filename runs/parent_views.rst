@@ -45,6 +45,17 @@ than at sign-off. Sign-off counts every setup budget from the late arrival
 and every hold budget from the early one, at inputs and outputs alike, and
 with that the outputs agree to 0.3 ps.
 
+The record "Timing models and abstract checked in a parent" put the 1.5 to
+3.7 ps of output pessimism of the earlier check down to the parent derating
+the models' clock-to-output arcs. A flat session of the layout at SS and
+625 ps with the hand-off SPEF contradicts that. The model's clock-to-output
+arc of ``ret_data[11]`` reads 497.99 ps without derates against 497.80 ps
+flat, and 522.89 ps against 522.69 ps with them, so the arcs hold underated
+delays and the parent's derate is due. The checks hold the block's derates
+already, and the parent constraints derate no check. The parent check of
+the orientations (run record "Parent check timing by orientation") made
+that measurement.
+
 3 Results
 =========
 
