@@ -294,18 +294,22 @@ check-pins: $(ABSTRACT_LEF) $(PIN_TABLE) scripts/pin_table.py
 	python3 scripts/pin_table.py --lef $(ABSTRACT_LEF) --check $(PIN_TABLE)
 
 # The abstract placed in a parent in each orientation that it allows, with
-# a buffer in the notch for every request and return pin, routed to them
+# a buffer in the notch for every request and return pin, routed to them,
+# and the parent's Pad straps joined to every M9 strap clear of the notch.
+# PARENT_FAULT=unjoined, notch or short builds a faulty grid, which must fail.
 PARENT_DIR ?= $(BUILD)/parent
 
-check-parent: $(ABSTRACT_LEF) scripts/parent_notch.tcl
+check-parent: $(ABSTRACT_LEF) scripts/parent_notch.tcl scripts/parent_grid.tcl
 	@mkdir -p $(PARENT_DIR)
 	@status=0; \
 	for orient in R0 MX MY R180; do \
 	  ABSTRACT=$(ABSTRACT_LEF) ORIENT=$$orient WORK=$(PARENT_DIR) \
 	    openroad -no_splash -threads $(THREADS) -exit scripts/parent_notch.tcl > $(PARENT_DIR)/$$orient.log 2>&1 \
 	    || status=1; \
-	  grep -h '^block\|^buffers placed\|^parent \|ERROR' $(PARENT_DIR)/$$orient.log; \
+	  grep -h '^block\|^buffers placed\|^parent \|^grid \|ERROR\|Error' $(PARENT_DIR)/$$orient.log; \
 	  grep -q "^parent $$orient: .* 0 unrouted, 0 buffers outside the notch, 0 router violations" \
+	    $(PARENT_DIR)/$$orient.log || status=1; \
+	  grep -q "^grid $$orient: [1-9][0-9]* M9 straps, 0 unjoined .*, 0 cut arrays on the other net, 0 grid shapes in the notch or within " \
 	    $(PARENT_DIR)/$$orient.log || status=1; \
 	done; \
 	exit $$status

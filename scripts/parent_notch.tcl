@@ -2,10 +2,13 @@
 # parent_notch.tcl : abstract placed and routed to in a parent
 # ============================================================================
 # Arguments by environment: ABSTRACT (the block's LEF), ORIENT (R0, MX, MY
-# or R180), PLATFORM_DIR, WORK (scratch folder). The parent holds the block
+# or R180), PLATFORM_DIR, WORK (scratch folder) and PARENT_FAULT (a
+# deliberate grid error, see parent_grid.tcl). The parent holds the block
 # and one buffer per request and return pin, placed in the notch, and the
-# router connects them to the pins. Prints the router's violation count.
+# router connects them to the pins. The parent's supply grid then joins
+# every M9 strap from the Pad layer. Prints the routing and grid results.
 source flow/settings.tcl
+source scripts/parent_grid.tcl
 
 foreach name {ABSTRACT ORIENT WORK} {
   if {![info exists ::env($name)]} {
@@ -261,9 +264,66 @@ if {[file exists $::env(WORK)/drc_$orient.rpt]} {
   }
   close $handle
 }
+set signal_nets [llength [$block getNets]]
+
+# ----------------------------------------------------------------------------
+# Supply grid
+# ----------------------------------------------------------------------------
+# Pad straps across the block and V9 cut arrays onto its M9 straps, planned
+# in the block's frame and placed with it. Strap ends at the block's edge
+# run on to the die's edge.
+set m9 [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+  foreach mpin [[$master findMTerm $net] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] eq "M9"} {
+        dict lappend m9 $net [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+}
+set fault [expr {[info exists ::env(PARENT_FAULT)] ? $::env(PARENT_FAULT) : ""}]
+set plan [parent_grid_plan $tech $m9 [list $block_w $block_h] [list $notch_x $notch_y $block_w $block_h] $fault]
+
+foreach {net type} {VDD POWER VSS GROUND} {
+  set supply [odb::dbNet_create $block $net]
+  $supply setSpecial
+  $supply setSigType $type
+  set iterm [$macro findITerm $net]
+  $iterm connect $supply
+  $iterm setSpecial
+}
+
+set die [$block getDieArea]
+parent_grid_build $block $plan to_parent [$die xMin] [$die xMax]
+
+# The check reads the grid back against the abstract's straps where they
+# were placed.
+set placed [dict map {net boxes} $m9 {
+  lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    lassign [to_parent $x0 $y0] ax ay
+    lassign [to_parent $x1 $y1] bx by
+    list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]
+  }
+}]
+set supply_grid [parent_grid_check $block $placed $notch [dict get $plan spacing]]
+set joined [dict get $supply_grid joined]
+set total  [dict get $supply_grid total]
+set unjoined [expr {[dict get $total VDD] - [dict get $joined VDD] + [dict get $total VSS] - [dict get $joined VSS]}]
+set empty [expr {[dict get $total VDD] == 0 || [dict get $total VSS] == 0}]
+if {$fault ne ""} {
+  puts "grid fault applied: $fault"
+}
+
 write_def $::env(WORK)/parent_$orient.def
 puts [format "parent %s: %d nets, %d unrouted, %d buffers outside the notch, %d router violations" \
-        $orient [llength [$block getNets]] $unrouted $outside $violations]
-if {$unrouted || $outside || $violations} {
+        $orient $signal_nets $unrouted $outside $violations]
+puts [format "grid %s: %d M9 straps, %d unjoined (VDD %d of %d, VSS %d of %d), %d Pad straps, %d cut arrays, %d cut arrays on the other net, %d grid shapes in the notch or within %.3f um of it" \
+        $orient [expr {[dict get $total VDD] + [dict get $total VSS]}] $unjoined \
+        [dict get $joined VDD] [dict get $total VDD] [dict get $joined VSS] [dict get $total VSS] \
+        [dict get $supply_grid pads] [dict get $supply_grid cuts] [dict get $supply_grid other] [dict get $supply_grid in_notch] \
+        [expr {double([dict get $plan spacing]) / $dbu}]]
+if {$unrouted || $outside || $violations || $empty || $unjoined || [dict get $supply_grid other] || [dict get $supply_grid in_notch]} {
   exit 1
 }
