@@ -52,7 +52,7 @@ VIEW_FILES = $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(SDC_VIEWS) \
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth floorplan pdn scan place cts route eco recover final views gds picture flow handoff check-abstract \
-        check-views check-pins check-models check-parent port-timing early signoff model ci clean FORCE
+        check-views check-pins check-models check-parent parent-drop port-timing early signoff model ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth.v
@@ -284,6 +284,27 @@ $(MODEL_CHECKS): check-models-%: $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(V
 	    --signoff $(GRADE_RUN_$*)/timing/func/$$pvt/sta.tsv --grade $* --corner $$pvt --bound $(MODEL_BOUND) \
 	    --lib $(VIEWS)/ntd_$$view.lib --latency-ignored $(LATENCY_IGNORED) --flat $$work/flat_$$pvt.tsv || status=1; \
 	done; \
+	exit $$status
+
+# Static drop of the final layout with the parent's Pad straps and cuts of
+# check-parent in the path, beside that with ideal M9 straps, on the power
+# of each grade's sign-off runs over the window and the whole run. The
+# straps are fed at their ends on the block's edges, and then also every
+# PARENT_FEED_PITCH um along them. It fails where a rail passes 3% with
+# the feeds at that pitch.
+PARENT_DROP_DIR   ?= $(BUILD)/parent_drop
+PARENT_FEED_PITCH ?= 100
+PARENT_DROP_RUNS  ?= $(foreach grade,$(GRADES),$(grade)_window=$(GRADE_RUN_$(grade))=signoff/$(grade).limits.toml \
+                       $(grade)_whole=$(GRADE_RUN_$(grade))_whole_run=signoff/$(grade).limits.toml)
+
+parent-drop: scripts/parent_drop.tcl scripts/parent_grid.tcl
+	@mkdir -p $(PARENT_DROP_DIR)
+	@DEF=$(BUILD)/final.def RUNS="$(PARENT_DROP_RUNS)" FEED_PITCH=$(PARENT_FEED_PITCH) OUT=$(PARENT_DROP_DIR) \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/parent_drop.tcl > $(PARENT_DROP_DIR)/drop.log 2>&1; \
+	status=$$?; \
+	grep -h '^power \|^grid\|^feeds \|^drop \|^  \|^parent drop\|ERROR\|Error' $(PARENT_DROP_DIR)/drop.log; \
+	test $$(grep -c '^drop ' $(PARENT_DROP_DIR)/drop.log) -eq $$(( 2 * $(words $(PARENT_DROP_RUNS)) )) || status=1; \
+	grep -q '^parent drop: 0 of ' $(PARENT_DROP_DIR)/drop.log || status=1; \
 	exit $$status
 
 # Pins and outline of the abstract against the table taken from the
