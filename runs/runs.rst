@@ -45,6 +45,7 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 30     0f80eb3     5      sign-off   +8.5      0         +5.7 ps   0          0      11,883      release_1_3.rst
 31     7ad2d34     5      sign-off   +8.5      0         +5.7 ps   0          0      11,883      release_1_3.rst
 32     5b1d91f     5      sign-off   +8.5      0         +5.7 ps   0          0      11,883      release_1_3.rst
+33     54324e7     5      parent     +8.5      0         +5.7 ps   0          0      11,883      parent_grid.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -123,6 +124,12 @@ with the release bars at both grades, and the project's checks passed. The
 model check of ``make handoff`` at that commit failed on ``ret_ready``, so run
 32 repeated the release run on commit 5b1d91f, after that check was mended, with
 the same result. Commit 5b1d91f is release 1.3.
+Run 33 is the parent check with the parent's supply grid and the drop
+analysis through it, on the layout and abstract of run 32, at 4 threads. Its
+slack and area are those of run 32. Every M9 strap was joined in all four
+orientations, and with the Pad straps fed only at their ends on the block's
+edges the drop rose to 6.74% on ``VSS`` at 1.6 GHz, so the straps need a feed
+point every 100 um, which gives 1.89% at worst.
 Run 30's global route leaves 27 overflowed gcell edges after repair, 21 of
 them one to three tracks over the capacity that the report gives and 6 with
 tracks free, and detailed routing ends with no violation.
