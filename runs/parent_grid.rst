@@ -209,7 +209,7 @@ and failed at 250 um, which leaves only the ends, on the 1.6 GHz window alone
 A run with a missing power table stopped with
 ``parent_drop: no power table at build/signoff/ntd_missing/power/instances.tsv``
 and failed as well. The whole ``make parent-drop`` took 743 s at 4 threads
-and exited 0, in 2.4 GB.
+and exited 0. One set of power alone took 2.4 GB.
 
 4 Not checked
 =============
