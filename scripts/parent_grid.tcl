@@ -81,7 +81,7 @@ proc parent_grid_plan {tech straps size notch {fault ""}} {
 
   # Each strap ends at the block's edge or short of the notch
   set pads {}
-  set trimmed 0
+  set through 0
   for {set index 0} {$index < $count} {incr index} {
     set net [expr {$index % 2 ? "VDD" : "VSS"}]
     set y0  [expr {$first + $index * $step}]
@@ -91,8 +91,8 @@ proc parent_grid_plan {tech straps size notch {fault ""}} {
     set west edge
     set east edge
     if {$y1 + $spacing > $notch_y0 && $y0 - $spacing < $notch_y1} {
-      if {$fault eq "notch" && !$trimmed && $y1 > $notch_y0 && $y0 < $notch_y1} {
-        set trimmed 1
+      if {$fault eq "notch" && !$through && $y1 > $notch_y0 && $y0 < $notch_y1} {
+        set through 1
       } elseif {$notch_x0 > 0} {
         set x1 [expr {$notch_x0 - $spacing}]
         set east notch
