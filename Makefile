@@ -58,7 +58,7 @@ VIEW_FILES  = $(MODEL_VIEWS) $(SDC_VIEWS) $(PARENT_SDC) \
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth floorplan pdn scan place cts route eco recover final views gds picture flow handoff check-abstract \
-        check-views check-pins check-models check-parent port-timing early signoff model ci clean FORCE
+        check-views check-pins check-models check-parent parent-drop port-timing early signoff model ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth.v
@@ -316,6 +316,27 @@ $(MODEL_CHECKS): check-models-%: $(MODEL_VIEWS) $(PARENT_SDC) $(VIEWS)/ntd.lef $
 	  --parent-sdc $(foreach scene,$(MODEL_SCENES),$(scene)=$(VIEWS)/$*_parent_$(scene).sdc) \
 	  --plan doc/plan.rst --setup-bound $(SETUP_BOUND) --hold-bound $(HOLD_BOUND)
 
+# Static drop of the final layout with the parent's Pad straps and cuts of
+# check-parent in the path, beside that with ideal M9 straps, on the power
+# of each grade's sign-off runs over the window and the whole run. The
+# straps are fed at their ends on the block's edges, and then also every
+# PARENT_FEED_PITCH um along them. It fails where a rail passes 3% with
+# the feeds at that pitch.
+PARENT_DROP_DIR   ?= $(BUILD)/parent_drop
+PARENT_FEED_PITCH ?= 100
+PARENT_DROP_RUNS  ?= $(foreach grade,$(GRADES),$(grade)_window=$(GRADE_RUN_$(grade))=signoff/$(grade).limits.toml \
+                       $(grade)_whole=$(GRADE_RUN_$(grade))_whole_run=signoff/$(grade).limits.toml)
+
+parent-drop: scripts/parent_drop.tcl scripts/parent_grid.tcl
+	@mkdir -p $(PARENT_DROP_DIR)
+	@DEF=$(BUILD)/final.def RUNS="$(PARENT_DROP_RUNS)" FEED_PITCH=$(PARENT_FEED_PITCH) OUT=$(PARENT_DROP_DIR) \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/parent_drop.tcl > $(PARENT_DROP_DIR)/drop.log 2>&1; \
+	status=$$?; \
+	grep -h '^power \|^grid\|^feeds \|^drop \|^  \|^parent drop\|ERROR\|Error' $(PARENT_DROP_DIR)/drop.log; \
+	test $$(grep -c '^drop ' $(PARENT_DROP_DIR)/drop.log) -eq $$(( 2 * $(words $(PARENT_DROP_RUNS)) )) || status=1; \
+	grep -q '^parent drop: 0 of ' $(PARENT_DROP_DIR)/drop.log || status=1; \
+	exit $$status
+
 # Pins and outline of the abstract against the table taken from the
 # abstract of release 1.0
 PIN_TABLE ?= tests/cases/pins_rel10.txt
@@ -324,18 +345,22 @@ check-pins: $(ABSTRACT_LEF) $(PIN_TABLE) scripts/pin_table.py
 	python3 scripts/pin_table.py --lef $(ABSTRACT_LEF) --check $(PIN_TABLE)
 
 # The abstract placed in a parent in each orientation that it allows, with
-# a buffer in the notch for every request and return pin, routed to them
+# a buffer in the notch for every request and return pin, routed to them,
+# and the parent's Pad straps joined to every M9 strap clear of the notch.
+# PARENT_FAULT=unjoined, notch or short builds a faulty grid, which must fail.
 PARENT_DIR ?= $(BUILD)/parent
 
-check-parent: $(ABSTRACT_LEF) scripts/parent_notch.tcl
+check-parent: $(ABSTRACT_LEF) scripts/parent_notch.tcl scripts/parent_grid.tcl
 	@mkdir -p $(PARENT_DIR)
 	@status=0; \
 	for orient in R0 MX MY R180; do \
 	  ABSTRACT=$(ABSTRACT_LEF) ORIENT=$$orient WORK=$(PARENT_DIR) \
 	    openroad -no_splash -threads $(THREADS) -exit scripts/parent_notch.tcl > $(PARENT_DIR)/$$orient.log 2>&1 \
 	    || status=1; \
-	  grep -h '^block\|^buffers placed\|^parent \|ERROR' $(PARENT_DIR)/$$orient.log; \
+	  grep -h '^block\|^buffers placed\|^parent \|^grid \|ERROR\|Error' $(PARENT_DIR)/$$orient.log; \
 	  grep -q "^parent $$orient: .* 0 unrouted, 0 buffers outside the notch, 0 router violations" \
+	    $(PARENT_DIR)/$$orient.log || status=1; \
+	  grep -q "^grid $$orient: [1-9][0-9]* M9 straps, 0 unjoined .*, 0 cut arrays on the other net, 0 grid shapes in the notch or within " \
 	    $(PARENT_DIR)/$$orient.log || status=1; \
 	done; \
 	exit $$status
