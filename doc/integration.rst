@@ -248,6 +248,35 @@ straps across the block and V9 cuts onto every M9 strap. M8 is the block's own
 mesh and is obstructed. The parent's supply must not enter the notch region of
 the block's layers, which belongs to the texture filter unit.
 
+The Pad layer runs horizontally, across the M9 straps. The parent grid that
+the project builds and checks has one Pad strap of each net every 10.880 um,
+``VDD`` and ``VSS`` 5.440 um apart, each 3.440 um wide, so that every strap
+crosses every M9 strap of its net once in each 10.880 um. Each crossing holds
+an array of 18 by 39 V9 cuts, spaced by the V9 rule, because the via rule's
+78 nm pitch leaves less than the 57 nm spacing. The 16 southern straps run
+across the block, and the 14 beside the notch stop 2.0 um (one Pad spacing)
+short of it. Its figures are given in the following table (block frame, run
+record "Parent supply grid and the static drop with it").
+
+=====================================  ==========================================
+Item                                   Value
+=====================================  ==========================================
+Pad straps                             30, 15 of each net, 3.440 um wide
+first and last strap centre            y 6.440 um (``VSS``), y 164.200 um (``VDD``)
+straps beside the notch                14, ending at x 149.848 um
+Pad density over the block             63%
+V9 cut arrays                          557, 282 on ``VSS`` and 275 on ``VDD``
+=====================================  ==========================================
+
+``make check-parent`` builds this grid in R0, MX, MY and R180 after the notch
+buffers are routed, planned in the block's frame and mirrored with it. It
+fails in an orientation where an M9 strap has no cut array of its own net,
+where a cut array lies on a strap of the other net, or where a grid shape lies
+in the notch or within 2.0 um of it. On the abstract of release 1.3 every
+orientation joined all 46 straps (23 of each net) with 557 cut arrays and no
+shape near the notch. A grid with one strap left unjoined, one strap run
+through the notch and one cut array on the other net each made it fail.
+
 4.2 Drop and power
 ------------------
 
@@ -269,8 +298,8 @@ Item                                1.47 GHz, run 30    1.6 GHz, run 30     rele
 ==================================  ==================  ==================  ==================
 static drop, VDD                    0.993% (6.95 mV)    1.079% (7.55 mV)    0.994% (6.95 mV)
 static drop, VSS                    1.065% (7.46 mV)    1.157% (8.10 mV)    1.065% (7.46 mV)
-left for the parent grid, VDD       2.01%               1.92%               2.01%
-left for the parent grid, VSS       1.93%               1.84%               1.93%
+left above ideal M9 straps, VDD     2.01%               1.92%               2.01%
+left above ideal M9 straps, VSS     1.93%               1.84%               1.93%
 power on the sustained window       79.0 mW             85.7 mW             81.2 mW
 of which SRAM macros, estimate      40.8 mW             44.2 mW             40.8 mW
 of which clock                      7.6 mW              8.3 mW              8.5 mW
@@ -282,11 +311,42 @@ leakage                             2.5 mW              2.5 mW              2.6 
 ==================================  ==================  ==================  ==================
 
 On the whole run, the block takes 1.4 mW less than release 1.2 at 1.47 GHz,
-all of it outside the SRAM macros. The block's drop was computed with every
-M9 strap held at the supply along its whole length. The parent's drop up to
-the straps therefore comes on top of it, and must stay within what the table
-leaves, which is 1.92% on ``VDD`` and 1.84% on ``VSS`` for a parent that runs
-the 1.6 GHz grade.
+all of it outside the SRAM macros. Sign-off computes the block's drop with
+every M9 strap held at the supply along its whole length. The parent's Pad
+straps and V9 cuts come on top of it, and so does the parent's drop up to
+them.
+
+The project's own analysis (``make parent-drop``) adds the grid of section
+4.1 to the block's grid in R0, which stands for every orientation, and feeds
+the Pad straps where the parent would. With the M9 straps ideal it gives
+sign-off's worst pins to 1 uV (6.955 mV ``VDD`` and 7.459 mV ``VSS`` at
+1.47 GHz on the window). Fed only at their ends on the block's edges, the Pad
+straps add 35.0 to 39.1 mV on the window, and every rail of every case
+exceeds 3%, up to 6.74% on ``VSS`` at 1.6 GHz. The parent must therefore feed
+each Pad strap at most 100 um apart along its length, over the block as well
+as at its edges. The pitch gives the straps half of what the block leaves at
+1.6 GHz on the window (6.45 mV of 12.90 mV), since their drop grows with the
+square of the feed distance. With that feed the drops and what the parent may
+add at the feed points are given in the following table (current of each
+rail, worst pin, run record "Parent supply grid and the static drop with
+it"). This is the project's own analysis beside sign-off's figure, which
+keeps ideal supply at the M9 straps.
+
+=================  =========  ==================  ==================  ===============  ===================
+Grade, span        Current    Block, ideal M9     With Pad straps     Straps add       Parent may add at
+                   per rail   VDD / VSS           VDD / VSS           VDD / VSS        the feed points
+=================  =========  ==================  ==================  ===============  ===================
+1.47 GHz, window   112.9 mA   0.994% / 1.066%     1.740% / 1.733%     5.22 / 4.67 mV   1.260% / 1.267%
+1.47 GHz, whole    69.5 mA    0.600% / 0.654%     1.049% / 1.169%     3.14 / 3.60 mV   1.951% / 1.831%
+1.6 GHz, window    122.5 mA   1.079% / 1.157%     1.888% / 1.881%     5.67 / 5.07 mV   1.112% / 1.119%
+1.6 GHz, whole     74.9 mA    0.649% / 0.709%     1.134% / 1.264%     3.39 / 3.89 mV   1.866% / 1.736%
+=================  =========  ==================  ==================  ===============  ===================
+
+A parent that runs the 1.6 GHz grade may therefore drop 1.11% at the feed
+points of the Pad straps (7.8 mV), where release 1.3's notes gave 1.84% on
+the assumption of ideal M9 straps. The Pad sheet resistance is not in the
+kit, and M7's 0.401 ohm per square stands in for it, as at sign-off, so a
+thicker top layer would leave the parent more.
 
 The worst node of each rail is a supply pin of the bias SRAM at both grades
 (x 130.6 um, y 23.3 um on ``VDD`` and y 22.9 um on ``VSS``). The worst
