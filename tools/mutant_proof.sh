@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# mutant_proof.sh : equivalence proof of an activation or lane mutant
+# mutant_proof.sh : equivalence proof of an activation, lane or fetch mutant
 # ============================================================================
 # Arguments: mutant name, work folder. Exit 0 only when the proof holds.
 set -eu
@@ -14,7 +14,12 @@ gate_file=rtl/ntd_clock_gate.sv
 # ReLU select of the activation, and the operand enable of the lane. The
 # operand mutants restore the enable before its narrowing (operand_reload)
 # and narrow it too far, so that a start also keeps the operands
-# (operand_skip_start).
+# (operand_skip_start). The fetch mutants hold the reset term of the
+# codebook bank enable at 1, with and without the rule that no codebook
+# write falls on an edge in reset (bank_enable_reset and
+# bank_enable_reset_write), and give the banks an edge while the stall holds
+# them (bank_enable_stall).
+reset_write=excluded
 case $mutant in
   select_low)
     module=ntd_activate
@@ -41,8 +46,25 @@ case $mutant in
     original='capture_valid_q \& capture_output_q \& ~bcast_start;'
     replacement='capture_valid_q \& capture_output_q;'
     ;;
+  bank_enable_reset)
+    module=ntd_cb_fetch
+    original='= rst_n \& (bank_write\[b\] | cb_read_en\[b\]);'
+    replacement="= 1'b1 \& (bank_write[b] | cb_read_en[b]);"
+    ;;
+  bank_enable_reset_write)
+    module=ntd_cb_fetch
+    original='= rst_n \& (bank_write\[b\] | cb_read_en\[b\]);'
+    replacement="= 1'b1 \& (bank_write[b] | cb_read_en[b]);"
+    reset_write=allowed
+    ;;
+  bank_enable_stall)
+    module=ntd_cb_fetch
+    original='= rst_n \& (bank_write\[b\] | cb_read_en\[b\]);'
+    replacement='= rst_n \& (bank_write[b] | cb_read_en[b] | stall);'
+    ;;
   *)
-    echo "unknown mutant $mutant (select_low, select_high, sign_flip, operand_reload, operand_skip_start)" >&2
+    echo "unknown mutant $mutant (select_low, select_high, sign_flip, operand_reload, operand_skip_start," \
+         "bank_enable_reset, bank_enable_reset_write, bank_enable_stall)" >&2
     exit 2
     ;;
 esac
@@ -52,8 +74,8 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # Both copies come from the RTL, renamed so that the miter can hold both.
-sed "s/^module $module (/module ${module}_original (/" "$source_file" > "$work/original.sv"
-sed -e "s/^module $module (/module ${module}_mutant (/" \
+sed "s/^module $module\( (\|\$\)/module ${module}_original\1/" "$source_file" > "$work/original.sv"
+sed -e "s/^module $module\( (\|\$\)/module ${module}_mutant\1/" \
     -e "s/$original/$replacement/" "$source_file" > "$work/mutant.sv"
 
 changed=$(diff "$work/original.sv" "$work/mutant.sv" | grep -c '^>' || true)
@@ -141,6 +163,179 @@ original.sv
 mutant.sv
 miter.sv
 EOF
+elif [ "$module" = ntd_cb_fetch ]; then
+  # --------------------------------------------------------------------------
+  # Proof model of the codebook macro
+  # --------------------------------------------------------------------------
+  # The model keeps the ports and edges of the simulation model, which
+  # loads rd_out at every edge of its gated clock, because ce_in is tied
+  # high. The word read at an edge is a free input of the miter, common to
+  # both copies, in place of the stored word. A free word covers any stored
+  # word, and both copies read the same address at the same edge, so one
+  # common word is sound while both memories hold the same words. The miter
+  # checks that below.
+  cat > "$work/macro_model.sv" <<'EOF'
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+  logic [63:0] read_word;
+  always_ff @(posedge clk) begin
+    if (ce_in)
+      rd_out <= read_word;
+    else
+      rd_out <= 'x;
+  end
+endmodule
+EOF
+  fetch_files="ntd_pkg.sv icg_model.sv ntd_clock_gate.sv macro_model.sv ntd_sram_256x64.sv ntd_bank_arb.sv"
+  for file in ntd_pkg.sv ntd_sram_256x64.sv ntd_bank_arb.sv; do
+    cp "rtl/$file" "$work/$file"
+  done
+
+  # --------------------------------------------------------------------------
+  # Fetch miter
+  # --------------------------------------------------------------------------
+  # One bank arbiter drives both copies, as in the block, because its
+  # rounds decide which banks a landed corner reads. Its inputs and the
+  # configuration writes are free. scan_en is held at 0, because the RTL
+  # has no scan path and in the shift mode the chains replace every
+  # register's function. Unless the mutant allows it, no codebook write is
+  # pending at an edge in reset.
+  if [ "$reset_write" = excluded ]; then
+    reset_rule='    assume (rst_n || !cfg_cb_write);'
+  else
+    reset_rule='    // A codebook write may be pending at an edge in reset'
+  fi
+  cat > "$work/miter.sv" <<EOF
+module fetch_miter
+  import ntd_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         stall,
+  input  logic                         cfg_cb_write,
+  input  logic [2:0]                   cfg_cb_sram,
+  input  logic [7:0]                   cfg_cb_addr,
+  input  logic [CB_WORD_BITS-1:0]      cfg_cb_data,
+  input  logic                         e2_valid,
+  input  logic [7:0][INDEX_BITS-1:0]   e2_index,
+  input  logic                         e2_conflict,
+  input  logic [TAG_BITS-1:0]          e2_tag,
+  input  logic [LANE_ID_BITS-1:0]      e2_lane,
+  input  logic [7:0][7:0]              e3_weight,
+  input  logic [7:0][CB_WORD_BITS-1:0] read_word
+);
+  logic [7:0]                   cb_read_en;
+  logic [7:0][7:0]              cb_read_addr;
+  logic                         round_issue;
+  logic                         round_repeat;
+  logic [7:0]                   round_served;
+  logic [7:0][1:0]              e3_corner_bank;
+  logic                         fetch_conflict;
+
+  ntd_bank_arb u_arb (.*);
+
+  logic [LANES-1:0]             land_load_original;
+  logic [LANES-1:0]             land_load_mutant;
+  logic [7:0][CB_WORD_BITS-1:0] land_word_original;
+  logic [7:0][CB_WORD_BITS-1:0] land_word_mutant;
+  logic [7:0][7:0]              land_weight_original;
+  logic [7:0][7:0]              land_weight_mutant;
+  logic [TAG_BITS-1:0]          land_tag_original;
+  logic [TAG_BITS-1:0]          land_tag_mutant;
+
+  ntd_cb_fetch_original u_original (
+    .*,
+    .land_load   (land_load_original),
+    .land_word   (land_word_original),
+    .land_weight (land_weight_original),
+    .land_tag    (land_tag_original)
+  );
+
+  ntd_cb_fetch_mutant u_mutant (
+    .*,
+    .land_load   (land_load_mutant),
+    .land_word   (land_word_mutant),
+    .land_weight (land_weight_mutant),
+    .land_tag    (land_tag_mutant)
+  );
+
+  // Outputs
+  always_comb begin
+    assume (!scan_en);
+$reset_rule
+    assert (land_load_original == land_load_mutant);
+    assert (land_word_original == land_word_mutant);
+    assert (land_weight_original == land_weight_mutant);
+    assert (land_tag_original == land_tag_mutant);
+  end
+
+  // Memory words
+  // Each copy writes a bank at an edge of its gate with the write high.
+  // Address and word are compared too, so equal write edges keep equal
+  // memories.
+  logic [7:0] original_wrote;
+  logic [7:0] mutant_wrote;
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    assign u_original.g_bank[b].u_sram.u_macro.read_word = read_word[b];
+    assign u_mutant.g_bank[b].u_sram.u_macro.read_word   = read_word[b];
+
+    always_ff @(posedge clk) begin
+      original_wrote[b] <= u_original.g_bank[b].u_sram.u_gate.u_icg.enable_latched & u_original.bank_write[b];
+      mutant_wrote[b]   <= u_mutant.g_bank[b].u_sram.u_gate.u_icg.enable_latched & u_mutant.bank_write[b];
+    end
+  end
+
+  always_comb begin
+    assert (original_wrote == mutant_wrote);
+    assert (u_original.bank_addr == u_mutant.bank_addr);
+    assert (u_original.cfg_cb_data == u_mutant.cfg_cb_data);
+  end
+
+  // Induction strength
+  // Every register of the module is equal in both copies but the bank
+  // outputs. A bank output that a landed corner reads (direct set) is
+  // equal too, because the round that set direct also read that bank.
+  always_comb begin
+    assert (u_original.direct == u_mutant.direct);
+    assert (u_original.e3_valid == u_mutant.e3_valid);
+    assert (u_original.e4_valid == u_mutant.e4_valid);
+    assert (u_original.e3_tag == u_mutant.e3_tag);
+    assert (u_original.e3_lane == u_mutant.e3_lane);
+    assert (u_original.e4_lane == u_mutant.e4_lane);
+    assert (u_original.capture_word == u_mutant.capture_word);
+    for (int c = 0; c < 8; c++) begin
+      if (u_original.direct[c])
+        assert (u_original.bank_rdata[4 * (c / 4) + int'(u_arb.held_bank[c])]
+                == u_mutant.bank_rdata[4 * (c / 4) + int'(u_arb.held_bank[c])]);
+    end
+  end
+endmodule
+EOF
+
+  # --------------------------------------------------------------------------
+  # Proof by induction
+  # --------------------------------------------------------------------------
+  # The module has no sum, so Yices serves. Four steps cover two clock
+  # cycles, so every gate's latch has been open once.
+  engine="smtbmc yices"
+  limit=1800
+  {
+    printf '[options]\nmode prove\ndepth 4\nmulticlock on\n\n'
+    printf '[engines]\nsmtbmc yices\n\n'
+    printf '[script]\n'
+    printf 'read_slang --top fetch_miter %s original.sv mutant.sv miter.sv\n' "$fetch_files"
+    printf 'prep -top fetch_miter\nflatten\nsetundef -zero -init\n\n'
+    printf '[files]\n'
+    printf '%s\n' $fetch_files original.sv mutant.sv miter.sv
+  } > "$work/proof.sby"
 else
   # --------------------------------------------------------------------------
   # Lane submodules and registers
@@ -271,6 +466,9 @@ cat "$work/substitution.txt"
 if [ "$status" -eq 0 ] && [ "$verdict" = PASS ]; then
   if [ "$module" = ntd_activate ]; then
     echo "PASS mutant_proof/$mutant: equal to the original, unbounded ($engine)"
+  elif [ "$module" = ntd_cb_fetch ]; then
+    echo "PASS mutant_proof/$mutant: equal to the original from a zero start, by induction ($engine," \
+         "scan_en low, codebook write in reset $reset_write)"
   else
     echo "PASS mutant_proof/$mutant: equal to the original from a zero start, by induction ($engine, $registers register variables)"
   fi
