@@ -3,7 +3,7 @@
 # ============================================================================
 .PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim \
         xcheck check-grade worst-paths failing-endpoints clock-paths gate-lead vt-by-kind mutant-proof unit-map \
-        report-scan-enable power-window check-window power-whole-run
+        report-scan-enable power-window check-window power-whole-run bank-reset-case
 
 # ----------------------------------------------------------------------------
 # Layout under check and kit views
@@ -162,11 +162,17 @@ gate-lead:
 vt-by-kind:
 	python3 scripts/vt_by_kind.py --def $(WORST_DEF) --spare-prefix $(SPARE_PREFIX)
 
-# Equivalence of one activation or lane mutant with the RTL, on its module
+# Equivalence of one activation, lane or fetch mutant with the RTL, on its
+# module
 MUTANT ?= select_low
 
 mutant-proof:
 	tools/mutant_proof.sh $(MUTANT) $(CHECK_DIR)/mutant_proof/$(MUTANT)
+
+# The codebook write that a core reset cuts, in the RTL and in the mutant
+# that keeps the bank enable on in reset
+bank-reset-case:
+	scripts/bank_reset_case.sh $(CHECK_DIR)/bank_reset_case
 
 # ----------------------------------------------------------------------------
 # Placement of the units
