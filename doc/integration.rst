@@ -656,8 +656,11 @@ The following are estimates, or were not checked, or stay open:
   The ReLU select of lane 4's activation (``rtl/ntd_activate.sv`` line 26) was
   proved equal to the RTL, so it can never be caught (run record "Mutant proof
   of the hidden ReLU select"). The reset term of the codebook bank enable held
-  at 1 (``rtl/ntd_cb_fetch.sv`` line 76) is neither caught by a test nor
-  proved.
+  at 1 (``rtl/ntd_cb_fetch.sv`` line 76) changes a result only where a core
+  reset cuts a codebook write, which the interface specification allows
+  either way, so no test can catch it. Apart from that write it is proved
+  equal on the codebook fetch with its arbiter, with ``scan_en`` low (same
+  record, section 6).
 - SRAM timing, power and drop rest on typical-only views with a 10% derate and
   on the requirement's power figures, scaled by 680/625 at 1.6 GHz, so they
   are estimates.
