@@ -738,32 +738,35 @@ which ``scan_in`` has its hold arc against its chain's clock (section 6.2).
 
 The sign-off of run 30 checked the final layout and its GDS at both grades
 (placement, routing, the power grid, DRC, and LVS labels on all 294 ports,
-among others) and gave SIGNOFF PASS at each. ``make handoff`` then ran on the
+among others) and gave SIGNOFF PASS at each. The release run of release 1.4
+rebuilt that layout byte for byte and gave SIGNOFF PASS with the release bars
+at both grades (run record "Release 1.4"). ``make handoff`` then ran on the
 same layout, and all four of its checks passed, with the following results.
 
 - The abstract read back against the final DEF with all 294 pins equal, the
   notch free on all 30 layers, and no real shape in an open part of the L
   among 1,449,626 wire and via shapes.
-- The view check found an arc or check at 261 ports in both models (the 31
-  unread request bits have none), each grade's two SDC files in plain numbers
-  with its own core period and its four bounds of one core period at that
-  period, and no path of this machine in any of the eleven files.
+- The view check found an arc or check at 261 ports in all four models (the
+  31 unread request bits have none), the same 481 timing groups in each, each
+  grade's two block SDC files in plain numbers with its own core period and
+  its four bounds of one core period at that period, each of the eight parent
+  files with its mode's clocks and its reset bounds derived from the period,
+  and no path of this machine in any of the 21 files.
 - The pin comparison found no difference from the pin and outline table of
   release 1.0, and 19 supply straps longer than in that table. They are nine
   ``VSS`` straps 31 nm longer at an end and the ten ``VDD`` straps of the
   east arm 64 nm longer at their north end, as in release 1.2 (section 4.1).
-- The model comparison covered 258 ports at SS and at FF at each grade, and
-  none was optimistic beyond its bound. At SS ``ret_ready`` was compared with
-  its slack on the flat layout, since sign-off lists no path of its own
-  there (section 6.2). A first run of the check, before it took the flat
-  figure, failed on that port.
+- The model comparison timed the four scenes of each grade in one session
+  with the delivered parent constraints, and no port was optimistic beyond
+  5 ps for setup or 1 ps for hold (section 6.2).
 
 The pin comparison requires equal header, outline, notch and signal pins. A
 supply strap must keep its layer and x extent, and each release 1.0 strap must
 lie inside a strap of the same net, so a strap may grow longer at its ends.
 Every such strap is printed by name. ``make check-parent`` routed R0, MX, MY
-and R180 with 140 nets, no unrouted net and no router violation on the
-abstract of run 30, as on that of release 1.2 (run 23).
+and R180 with 140 nets, no unrouted net and no router violation, joined all
+46 M9 straps with the parent's Pad grid in each (section 4.1), and timed each
+orientation (section 2.3).
 
 The following are estimates, or were not checked, or stay open:
 
@@ -780,12 +783,18 @@ The following are estimates, or were not checked, or stay open:
   on the requirement's power figures, scaled by 680/625 at 1.6 GHz, so they
   are estimates.
 - The drop at 1.47 GHz is 0.993% on ``VDD`` and 1.065% on ``VSS`` at the
-  window's power (1.079% and 1.157% at 1.6 GHz), against 0.725% and 0.565%
-  of release 1.2 over the whole run. Release 1.2's layout gives the same
-  figures as release 1.3 on the window (section 4.2).
+  window's power (1.079% and 1.157% at 1.6 GHz) with ideal M9 straps. With
+  the parent's Pad straps fed every 100 um it is 1.74% (1.89% at 1.6 GHz) by
+  the project's own analysis, and fed only at their ends it exceeds 3%
+  (section 4.2). The Pad layer's resistance is not in the kit, and no
+  design-rule deck ran on the parent's grid shapes.
 - The model's setup check of ``ret_ready`` at SS is compared with the flat
   layout's timing by the project's own session, not with sign-off, which
   lists no path from that port at SS (section 6.2).
+- The parent constraints give the reference arrivals and reset bounds of one
+  corner, so each corner has a file of its own. The model check's parent has
+  the block's pins as its ports, with the budgets' drivers and loads, and the
+  parent check's notch buffers are driven from the block's own outputs.
 - Global routing of run 30 left 36 overflowed gcell edges, and 27 after the
   route stage's repair, 21 of them one to three tracks over the capacity that
   the congestion report gives (route stage's reports). Detailed routing ended
@@ -793,12 +802,5 @@ The following are estimates, or were not checked, or stay open:
 - The sign-off DRC ran on 94 of the die's 468 windows. The kit has no LVS
   deck, so LVS traced the GDS's metal and vias to the cells' pins and
   extracted no device.
-- The models are written from the func constraints, with ``scan_en`` freed. No
-  model of the shift mode is delivered.
-- Only R0 was timed. All four orientations were placed and routed in a
-  parent without a power grid on the abstract of run 30, and only the
-  router's own checks ran there (section 2.3).
-- The models carry up to 256.0 ps of false slack at ports bounded with clock
-  latency ignored (section 6.2). Hold was not compared in a parent.
 - The GDS holds the SRAMs as empty cells.
 - Glitch power is not included.
