@@ -52,7 +52,7 @@ VIEW_FILES = $(VIEWS)/ntd_slow.lib $(VIEWS)/ntd_fast.lib $(SDC_VIEWS) \
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth floorplan pdn scan place cts route eco recover final views gds picture flow handoff check-abstract \
-        check-views check-pins check-models check-parent port-timing early signoff model ci clean FORCE
+        check-views check-pins check-models check-parent parent-timing port-timing early signoff model ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth.v
@@ -307,6 +307,61 @@ check-parent: $(ABSTRACT_LEF) scripts/parent_notch.tcl
 	  grep -h '^block\|^buffers placed\|^parent \|ERROR' $(PARENT_DIR)/$$orient.log; \
 	  grep -q "^parent $$orient: .* 0 unrouted, 0 buffers outside the notch, 0 router violations" \
 	    $(PARENT_DIR)/$$orient.log || status=1; \
+	done; \
+	exit $$status
+
+# The routed parents of check-parent extracted and timed with the models,
+# setup and hold at SS and FF, each grade at its period. The clock pins get
+# the slew that a BUFx2_ASAP7_75t_R gives them at sign-off. The request bits
+# that the netlist reads nowhere have no arc and are not timed. A warning of
+# a session that names no Liberty file of the kit fails the target, so that a
+# model pin or arc that the abstract or the timing tool does not match shows.
+MODEL_SS        ?= $(VIEWS)/ntd_slow.lib
+MODEL_FF        ?= $(VIEWS)/ntd_fast.lib
+PARENT_TIMING   ?= $(BUILD)/parent_timing
+PARENT_ORIENTS  ?= R0 MX MY R180
+CLOCK_SLEWS_SS  ?= clk_core 17.3 clk_fill 16.7
+CLOCK_SLEWS_FF  ?= clk_core 8.6 clk_fill 8.4
+PARENT_GRADES    = $(foreach grade,$(GRADES),$(grade):$(GRADE_PERIOD_$(grade)))
+unread_inputs    = python3 -c 'import sys; sys.path.insert(0, "scripts"); import check_views; \
+                   print(" ".join(check_views.netlist_ports(sys.argv[1])[1]))'
+
+parent-timing: export LIBS_SS = $(strip $(call corner_libs,SS))
+parent-timing: export LIBS_FF = $(strip $(call corner_libs,FF))
+parent-timing: $(MODEL_SS) $(MODEL_FF) $(ABSTRACT_LEF) $(VIEWS)/ntd.v scripts/parent_timing.tcl scripts/check_views.py
+	@mkdir -p $(PARENT_TIMING)
+	@status=0; \
+	unread=$$($(unread_inputs) $(VIEWS)/ntd.v) || { echo "FAIL parent timing: no port list from $(VIEWS)/ntd.v"; exit 1; }; \
+	echo "parent timing: $(words $(PARENT_ORIENTS)) orientations, grades $(PARENT_GRADES), unread inputs $$unread"; \
+	for orient in $(PARENT_ORIENTS); do \
+	  work=$(PARENT_TIMING)/$$orient; def=$(PARENT_DIR)/parent_$$orient.def; \
+	  mkdir -p $$work; rm -f $$work/*.spef $$work/*.tsv; \
+	  if [ ! -s $$def ]; then echo "FAIL parent timing $$orient: no $$def (make check-parent)"; status=1; continue; fi; \
+	  start=$$(date +%s); \
+	  STEP=extract ORIENT=$$orient ABSTRACT=$(ABSTRACT_LEF) DEF=$$def SPEF=$$work/parent.spef WORK=$$work \
+	    openroad -no_splash -threads $(THREADS) -exit scripts/parent_timing.tcl > $$work/extract.log 2>&1 \
+	    || { grep -h '^FAIL\|^Error\|ERROR' $$work/extract.log; echo "FAIL parent timing $$orient: extraction"; \
+	         status=1; continue; }; \
+	  grep -h '^parasitics' $$work/extract.log; \
+	  for corner in SS:$(MODEL_SS) FF:$(MODEL_FF); do \
+	    pvt=$${corner%%:*}; model=$${corner#*:}; libs=LIBS_$$pvt; slews=CLOCK_SLEWS_$$pvt; \
+	    STEP=time ORIENT=$$orient ABSTRACT=$(ABSTRACT_LEF) DEF=$$def SPEF=$$work/parent.spef WORK=$$work \
+	      CORNER=$$pvt MODEL=$$model LIBS="$${!libs}" GRADES="$(PARENT_GRADES)" UNREAD="$$unread" \
+	      CLOCK_SLEWS="$$([ $$pvt = SS ] && echo '$(CLOCK_SLEWS_SS)' || echo '$(CLOCK_SLEWS_FF)')" \
+	      OUT=$$work/timing_$$pvt.tsv \
+	      openroad -no_splash -threads $(THREADS) -exit scripts/parent_timing.tcl > $$work/timing_$$pvt.log 2>&1 \
+	      || status=1; \
+	    grep -h '^FAIL\|^Error\|ERROR\|^parasitics\|^slack\|^wire\|^parent timing' $$work/timing_$$pvt.log; \
+	    warnings=$$(grep -i 'warning' $$work/timing_$$pvt.log | grep -v -F '$(KIT_LIB)/'); \
+	    if [ -n "$$warnings" ]; then \
+	      echo "$$warnings" | head -5; \
+	      echo "FAIL parent timing $$orient $$pvt: $$(echo "$$warnings" | wc -l) warnings beyond the kit's Liberty"; \
+	      status=1; \
+	    fi; \
+	    grep -q "^parent timing $$orient $$pvt: 0 failures" $$work/timing_$$pvt.log \
+	      || { echo "FAIL parent timing $$orient $$pvt"; status=1; }; \
+	  done; \
+	  echo "parent timing $$orient: $$(( $$(date +%s) - start )) s"; \
 	done; \
 	exit $$status
 
