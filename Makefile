@@ -340,7 +340,7 @@ parent-timing: $(MODEL_SS) $(MODEL_FF) $(ABSTRACT_LEF) $(VIEWS)/ntd.v scripts/pa
 	  start=$$(date +%s); \
 	  STEP=extract ORIENT=$$orient ABSTRACT=$(ABSTRACT_LEF) DEF=$$def SPEF=$$work/parent.spef WORK=$$work \
 	    openroad -no_splash -threads $(THREADS) -exit scripts/parent_timing.tcl > $$work/extract.log 2>&1 \
-	    || { grep -h '^FAIL\|^Error\|ERROR' $$work/extract.log; echo "FAIL parent timing $$orient: extraction"; \
+	    || { grep -h '^FAIL\|^Error\|ERROR\|^Signal' $$work/extract.log; echo "FAIL parent timing $$orient: extraction"; \
 	         status=1; continue; }; \
 	  grep -h '^parasitics' $$work/extract.log; \
 	  for corner in SS:$(MODEL_SS) FF:$(MODEL_FF); do \
@@ -349,9 +349,10 @@ parent-timing: $(MODEL_SS) $(MODEL_FF) $(ABSTRACT_LEF) $(VIEWS)/ntd.v scripts/pa
 	      CORNER=$$pvt MODEL=$$model LIBS="$${!libs}" GRADES="$(PARENT_GRADES)" UNREAD="$$unread" \
 	      CLOCK_SLEWS="$$([ $$pvt = SS ] && echo '$(CLOCK_SLEWS_SS)' || echo '$(CLOCK_SLEWS_FF)')" \
 	      OUT=$$work/timing_$$pvt.tsv \
-	      openroad -no_splash -threads $(THREADS) -exit scripts/parent_timing.tcl > $$work/timing_$$pvt.log 2>&1 \
-	      || status=1; \
-	    grep -h '^FAIL\|^Error\|ERROR\|^parasitics\|^slack\|^wire\|^parent timing' $$work/timing_$$pvt.log; \
+	      openroad -no_splash -threads $(THREADS) -exit scripts/parent_timing.tcl > $$work/timing_$$pvt.log 2>&1; \
+	    exit_status=$$?; \
+	    grep -h '^FAIL\|^Error\|ERROR\|^Signal\|^parasitics\|^slack\|^wire\|^parent timing' $$work/timing_$$pvt.log; \
+	    if [ $$exit_status != 0 ]; then echo "FAIL parent timing $$orient $$pvt: session ended with $$exit_status"; status=1; fi; \
 	    warnings=$$(grep -i 'warning' $$work/timing_$$pvt.log | grep -v -F '$(KIT_LIB)/'); \
 	    if [ -n "$$warnings" ]; then \
 	      echo "$$warnings" | head -5; \
