@@ -131,6 +131,5 @@ Run 33 is no layout run. It timed the routed parents of ``make
 check-parent`` on release 1.3's abstract with the release 1.3 models, in all
 four orientations, at 4 threads. Its slack is the parent's own, setup at SS
 at 625 ps on the path from a return output through a notch buffer back into
-a request input, which R0 misses by 0.4 ps and MX by 8.1 ps (TNS adds the two),
-and its hold
-the worst at FF.
+a request input, which R0 misses by 0.4 ps and MX by 8.1 ps (TNS adds the
+two), and its hold the worst at FF.
