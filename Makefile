@@ -344,11 +344,11 @@ parent-timing: $(MODEL_SS) $(MODEL_FF) $(ABSTRACT_LEF) $(VIEWS)/ntd.v scripts/pa
 	         status=1; continue; }; \
 	  grep -h '^parasitics' $$work/extract.log; \
 	  for corner in SS:$(MODEL_SS) FF:$(MODEL_FF); do \
-	    pvt=$${corner%%:*}; model=$${corner#*:}; libs=LIBS_$$pvt; slews=CLOCK_SLEWS_$$pvt; \
+	    pvt=$${corner%%:*}; model=$${corner#*:}; libs=LIBS_$$pvt; \
+	    slews='$(CLOCK_SLEWS_SS)'; [ $$pvt = FF ] && slews='$(CLOCK_SLEWS_FF)'; \
 	    STEP=time ORIENT=$$orient ABSTRACT=$(ABSTRACT_LEF) DEF=$$def SPEF=$$work/parent.spef WORK=$$work \
 	      CORNER=$$pvt MODEL=$$model LIBS="$${!libs}" GRADES="$(PARENT_GRADES)" UNREAD="$$unread" \
-	      CLOCK_SLEWS="$$([ $$pvt = SS ] && echo '$(CLOCK_SLEWS_SS)' || echo '$(CLOCK_SLEWS_FF)')" \
-	      OUT=$$work/timing_$$pvt.tsv \
+	      CLOCK_SLEWS="$$slews" OUT=$$work/timing_$$pvt.tsv \
 	      openroad -no_splash -threads $(THREADS) -exit scripts/parent_timing.tcl > $$work/timing_$$pvt.log 2>&1; \
 	    exit_status=$$?; \
 	    grep -h '^FAIL\|^Error\|ERROR\|^Signal\|^parasitics\|^slack\|^wire\|^parent timing' $$work/timing_$$pvt.log; \
