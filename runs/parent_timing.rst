@@ -284,7 +284,9 @@ Negative slack was seen on the real inputs at 625 ps (section 3).
 
 ``make parent-timing THREADS=4`` took 56 s for the four orientations, 12 to
 16 s each. An extraction takes 0.4 s and a timing session about 6 s, most of
-it reading the kit's Liberty files.
+it reading the kit's Liberty files. The figures were made at commit 06f0478
+and repeated at commit 5f953a3 with the same result to the hundredth of a
+picosecond.
 
 7 Not checked
 =============
