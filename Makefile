@@ -341,28 +341,46 @@ check-parent: $(ABSTRACT_LEF) scripts/parent_notch.tcl
 	exit $$status
 
 # The routed parents of check-parent extracted and timed with the models,
-# setup and hold at SS and FF, each grade at its period. The clock pins get
-# the slew that a BUFx2_ASAP7_75t_R gives them at sign-off. The request bits
+# setup and hold at SS and FF, each grade with its func parent constraints.
+# Each port is timed against its budget at the notch buffers, beside its
+# model-only slack from the check-models parent session. The request bits
 # that the netlist reads nowhere have no arc and are not timed. A warning of
-# a session that names no Liberty file of the kit fails the target, so that a
-# model pin or arc that the abstract or the timing tool does not match shows.
-MODEL_SS        ?= $(VIEWS)/ntd_slow.lib
-MODEL_FF        ?= $(VIEWS)/ntd_fast.lib
+# a session that names no Liberty file of the kit fails the target, so that
+# a model pin or arc that the abstract or the timing tool does not match
+# shows.
+MODEL_SS        ?= $(VIEWS)/ntd_func_slow.lib
+MODEL_FF        ?= $(VIEWS)/ntd_func_fast.lib
 PARENT_TIMING   ?= $(BUILD)/parent_timing
 PARENT_ORIENTS  ?= R0 MX MY R180
-CLOCK_SLEWS_SS  ?= clk_core 17.3 clk_fill 16.7
-CLOCK_SLEWS_FF  ?= clk_core 8.6 clk_fill 8.4
 PARENT_GRADES    = $(foreach grade,$(GRADES),$(grade):$(GRADE_PERIOD_$(grade)))
+PARENT_FUNC_SDC  = $(foreach grade,$(GRADES),$(grade)=$(VIEWS)/$(grade)_parent_func_$(1).sdc)
+PARENT_MODELS    = func_slow=$(MODEL_SS) func_fast=$(MODEL_FF) \
+                   shift_slow=$(VIEWS)/ntd_shift_slow.lib shift_fast=$(VIEWS)/ntd_shift_fast.lib
 unread_inputs    = python3 -c 'import sys; sys.path.insert(0, "scripts"); import check_views; \
                    print(" ".join(check_views.netlist_ports(sys.argv[1])[1]))'
 
 parent-timing: export LIBS_SS = $(strip $(call corner_libs,SS))
 parent-timing: export LIBS_FF = $(strip $(call corner_libs,FF))
-parent-timing: $(MODEL_SS) $(MODEL_FF) $(ABSTRACT_LEF) $(VIEWS)/ntd.v scripts/parent_timing.tcl scripts/check_views.py
+parent-timing: $(MODEL_VIEWS) $(MODEL_SS) $(MODEL_FF) $(PARENT_SDC) $(ABSTRACT_LEF) $(VIEWS)/ntd.v \
+               scripts/parent_timing.tcl scripts/model_context.tcl scripts/check_views.py
 	@mkdir -p $(PARENT_TIMING)
 	@status=0; \
 	unread=$$($(unread_inputs) $(VIEWS)/ntd.v) || { echo "FAIL parent timing: no port list from $(VIEWS)/ntd.v"; exit 1; }; \
 	echo "parent timing: $(words $(PARENT_ORIENTS)) orientations, grades $(PARENT_GRADES), unread inputs $$unread"; \
+	for grade in $(GRADES); do \
+	  work=$(PARENT_TIMING)/model_$$grade; rm -rf $$work; mkdir -p $$work; \
+	  MODELS="$(PARENT_MODELS)" \
+	  PARENT_SDC="$(foreach scene,$(MODEL_SCENES),$(scene)=$(VIEWS)/$${grade}_parent_$(scene).sdc)" \
+	  LIBS_slow=$(call PARENT_KIT_LIB,SS) LIBS_fast=$(call PARENT_KIT_LIB,FF) LEFS="$(PARENT_KIT_LEFS)" \
+	  ABSTRACT=$(ABSTRACT_LEF) WORK=$$work \
+	    $(openroad_run) scripts/model_context.tcl > $$work/parent.log 2>&1 \
+	    || { tail -5 $$work/parent.log; echo "FAIL parent timing: model-only session of $$grade"; exit 1; }; \
+	  grep -h '^scene' $$work/parent.log; \
+	  warnings=$$(grep -i 'warning' $$work/parent.log | grep -v -F '$(KIT_LIB)/'); \
+	  if [ -n "$$warnings" ]; then \
+	    echo "$$warnings" | head -5; echo "FAIL parent timing: warnings in the model-only session of $$grade"; exit 1; \
+	  fi; \
+	done; \
 	for orient in $(PARENT_ORIENTS); do \
 	  work=$(PARENT_TIMING)/$$orient; def=$(PARENT_DIR)/parent_$$orient.def; \
 	  mkdir -p $$work; rm -f $$work/*.spef $$work/*.tsv; \
@@ -373,15 +391,17 @@ parent-timing: $(MODEL_SS) $(MODEL_FF) $(ABSTRACT_LEF) $(VIEWS)/ntd.v scripts/pa
 	    || { grep -h '^FAIL\|^Error\|ERROR\|^Signal' $$work/extract.log; echo "FAIL parent timing $$orient: extraction"; \
 	         status=1; continue; }; \
 	  grep -h '^parasitics' $$work/extract.log; \
-	  for corner in SS:$(MODEL_SS) FF:$(MODEL_FF); do \
-	    pvt=$${corner%%:*}; model=$${corner#*:}; libs=LIBS_$$pvt; \
-	    slews='$(CLOCK_SLEWS_SS)'; [ $$pvt = FF ] && slews='$(CLOCK_SLEWS_FF)'; \
+	  for corner in SS:slow:$(MODEL_SS) FF:fast:$(MODEL_FF); do \
+	    pvt=$${corner%%:*}; model=$${corner##*:}; view=$${corner#*:}; view=$${view%%:*}; libs=LIBS_$$pvt; \
+	    sdc="$(call PARENT_FUNC_SDC,slow)"; [ $$pvt = FF ] && sdc="$(call PARENT_FUNC_SDC,fast)"; \
+	    ports=""; for grade in $(GRADES); do ports="$$ports $$grade=$(PARENT_TIMING)/model_$$grade/ports_func_$$view.tsv"; done; \
 	    STEP=time ORIENT=$$orient ABSTRACT=$(ABSTRACT_LEF) DEF=$$def SPEF=$$work/parent.spef WORK=$$work \
 	      CORNER=$$pvt MODEL=$$model LIBS="$${!libs}" GRADES="$(PARENT_GRADES)" UNREAD="$$unread" \
-	      CLOCK_SLEWS="$$slews" OUT=$$work/timing_$$pvt.tsv \
+	      PARENT_SDC="$$sdc" MODEL_PORTS="$$ports" OUT=$$work/timing_$$pvt.tsv \
 	      openroad -no_splash -threads $(THREADS) -exit scripts/parent_timing.tcl > $$work/timing_$$pvt.log 2>&1; \
 	    exit_status=$$?; \
-	    grep -h '^FAIL\|^Error\|ERROR\|^Signal\|^parasitics\|^slack\|^wire\|^parent timing' $$work/timing_$$pvt.log; \
+	    grep -h '^FAIL\|^Error\|ERROR\|^Signal\|^parasitics\|^buffers\|^constraints\|^loop\|^slack\|^wire\|^parent timing' \
+	      $$work/timing_$$pvt.log; \
 	    if [ $$exit_status != 0 ]; then echo "FAIL parent timing $$orient $$pvt: session ended with $$exit_status"; status=1; fi; \
 	    warnings=$$(grep -i 'warning' $$work/timing_$$pvt.log | grep -v -F '$(KIT_LIB)/'); \
 	    if [ -n "$$warnings" ]; then \

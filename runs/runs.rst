@@ -45,7 +45,6 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 30     0f80eb3     5      sign-off   +8.5      0         +5.7 ps   0          0      11,883      release_1_3.rst
 31     7ad2d34     5      sign-off   +8.5      0         +5.7 ps   0          0      11,883      release_1_3.rst
 32     5b1d91f     5      sign-off   +8.5      0         +5.7 ps   0          0      11,883      release_1_3.rst
-33     06f0478     5      parent     -8.1      -8.5      +109 ps   not run    --     --          parent_timing.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -127,9 +126,3 @@ the same result. Commit 5b1d91f is release 1.3.
 Run 30's global route leaves 27 overflowed gcell edges after repair, 21 of
 them one to three tracks over the capacity that the report gives and 6 with
 tracks free, and detailed routing ends with no violation.
-Run 33 is no layout run. It timed the routed parents of ``make
-check-parent`` on release 1.3's abstract with the release 1.3 models, in all
-four orientations, at 4 threads. Its slack is the parent's own, setup at SS
-at 625 ps on the path from a return output through a notch buffer back into
-a request input, which R0 misses by 0.4 ps and MX by 8.1 ps (TNS adds the
-two), and its hold the worst at FF.
