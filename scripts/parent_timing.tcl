@@ -64,7 +64,8 @@ if {$step eq "extract"} {
   }
   close $handle
 
-  set nets [[ord::get_db_block] getNets]
+  # The parent's supply grid is not timed, so its special nets are left out.
+  set nets [lmap net [[ord::get_db_block] getNets] { expr {[$net isSpecial] ? [continue] : $net} }]
   set bare {}
   foreach net $nets {
     set name [$net getName]
@@ -105,7 +106,7 @@ set macro [$block findInst u_ntd]
 if {$macro eq "NULL" || [[$macro getMaster] getName] ne "ntd"} {
   error "parent_timing: $::env(DEF) has no instance u_ntd of ntd"
 }
-set parent_nets [llength [$block getNets]]
+set parent_nets [llength [lmap net [$block getNets] { expr {[$net isSpecial] ? [continue] : $net} }]]
 
 # The parent constraints name the clock ports of a parent that drives the
 # block's clock pins straight from them. The routed parent has no clock
