@@ -1,10 +1,10 @@
 .. ============================================================================
-.. parent_timing.rst : every orientation of the notch parent timed
+.. parent_timing.rst : notch parent timed against the port budgets
 .. ============================================================================
 
-==============================================
-Run 33: notch parent timed in each orientation
-==============================================
+============================
+Parent timing by orientation
+============================
 
 1 Method
 ========
@@ -13,175 +13,241 @@ Run 33: notch parent timed in each orientation
 with 98 ``BUFx2_ASAP7_75t_R`` buffers on row sites in the notch, and routes
 the 140 nets between them and the request and return pins on M2 to M7. Each
 return output drives two or three buffers, and each buffer drives one request
-input, so every path of the parent leaves the block at a return output and
-comes back at a request input in the same cycle. ``make parent-timing``
-(``scripts/parent_timing.tcl``) times these routed parents.
+input. ``make parent-timing`` (``scripts/parent_timing.tcl``) times these
+routed parents with the func models, ``ntd_func_slow.lib`` at SS and
+``ntd_func_fast.lib`` at FF, against the func parent constraints of each
+grade and corner as delivered.
 
 For each orientation one OpenROAD session extracts the routed DEF with the
 platform's rules, ``rcx_patterns.rules`` of the ASAP7 platform, and the via
-resistances of its ``setRC.tcl``, as the hand-off SPEF is extracted. Two
-more sessions time it, one at SS with the kit's slow Liberty and the slow
-model and one at FF with the fast ones, each at 680 ps and at 625 ps. The
-model files come from ``MODEL_SS`` and ``MODEL_FF``, so other models are
-timed by naming them on the command. The clocks are created on the block's
-pins ``u_ntd/clk_core`` and ``u_ntd/clk_fill`` (1250 ps) and propagated. The
-uncertainties (setup 20 and 38 ps, hold 8 ps), the derates and the fill period
-are read from the block's func constraints. Each clock pin is given the slew
-that a ``BUFx2_ASAP7_75t_R`` gives it at the sign-off of run 30 (17.3 ps at
-SS, 8.6 ps at FF on ``clk_core``).
+resistances of its ``setRC.tcl``, as the hand-off SPEF is extracted. The
+parent's supply grid is not timed, so its two special nets are left out.
+Two more sessions time the parent, one at SS and one at FF, each at 680 ps
+and at 625 ps. Each grade is timed with its own parent constraints, in the
+same session, and timing the 625 ps grade alone in R0 gave the same figures
+to the hundredth of a picosecond.
 
-The target fails where a session ends with an error or a crash, where a net
-has no extracted resistor or capacitance, where the timing tool finds a net
-without parasitics, where a request or return pin that the block reads has no
-timed setup or hold path, where a session prints a warning that names no
-Liberty file of the kit, and on negative slack. The 31 request bits that the
-hand-off netlist reads nowhere (``req_data[14]``, ``[15]``, ``[29:31]``,
-``[46:47]``, ``[61:63]`` and ``[75:95]``) have no arc in the models and are
-not timed. Their wires are measured.
+The notch buffers stand for the texture filter unit's cells next to the
+pins. A buffer that drives a request input is the unit's last cell, so the
+input budget (``set_input_delay``, -max 270 ps plus the late reference
+arrival, -min the early one) is set on that buffer's input pin. A buffer
+that a return output drives is the unit's first cell, so the output budget
+(-max 270 ps less the late arrival, -min less the early one) is set on its
+input pin. Each budget is read from the parent constraints of that grade and
+corner, not typed in. The request input's slack is that of its check at the
+block's pin, on the path from its buffer's input, and the return output's is
+the worst of its paths to the buffers that it drives.
 
-2 Clocks and derates
-====================
+The parent constraints are applied line by line. The following table gives
+what becomes of each kind of line.
 
-An ideal clock on the model's clock pin is not used. The timing tool then
-takes the model's latest tree out of each clock-to-output arc and its earliest
-tree out of each check, which drops the spread between them. On R0 at SS at
-680 ps this read 43 ps more slack than a propagated clock.
+=====================================================  ==============================================
+Lines                                                  Use in the parent
+=====================================================  ==============================================
+clocks, uncertainties, derates, clock driving cell     applied as written, on two clock ports that
+                                                       the session adds to the parent
+fill crossing                                          applied as written
+clk_core budgets of the request and return ports       moved to the notch buffers' input pins
+case analysis on ``scan_en``                           moved to the block's pin
+loads of the outputs                                   skipped, the parent's wires and buffers load
+                                                       the pins
+fill budgets, reset bounds, scan exceptions            skipped, the parent leaves these pins open
+any other line                                         FAIL
+=====================================================  ==============================================
 
-The model's clock-to-output arcs hold the block's delays without the 5%
-derates, and its setup and hold arcs hold them with. This was measured at SS
-at 625 ps against a flat timing of the final DEF with the hand-off SPEF and the
-func constraints, with the model alone in a netlist with the same
-``BUFx2_ASAP7_75t_R`` clock driver and 2 fF loads, and with the request inputs
-given an input delay of 0 against ``clk_core`` in both. The results are given
-in the following table (ps).
+The routed parent has no clock ports, so the session adds ``clk_core`` and
+``clk_fill``, each on a net to the block's pin without wire. The clocks,
+their ``BUFx2_ASAP7_75t_R`` driver and the budgets then mean what they mean
+in the parent of ``make check-models``. The driver gives ``u_ntd/clk_core``
+a slew of 17.4 ps at SS and 8.5 ps at FF, where sign-off's port driver gives
+17.3 and 8.6 ps.
 
-==========================  ============  ============  ============  ============
-Figure                      Flat,         Model,        Flat,         Model,
-                            derated       derated       no derate     no derate
-==========================  ============  ============  ============  ============
-``ret_data[11]`` arrival    522.69        522.89        497.80        497.99
-``ret_valid`` arrival       537.71        537.88        512.11        512.26
-``req_ready`` arrival       543.47        543.72        517.59        517.83
-``ret_data[11]`` early      441.96        441.96        465.22        465.23
-``req_valid`` setup slack   581.68        582.48        604.36        582.86
-``ret_ready`` setup slack   608.92        608.92        631.04        609.28
-``req_data[43]`` setup      671.79        671.99        691.88        672.36
-``ret_ready`` hold slack    -169.45       -174.74       -149.05       -174.36
-==========================  ============  ============  ============  ============
+The model-only slack of each port is timed in the parent session of ``make
+check-models`` (``scripts/model_context.tcl``), with the same models and
+parent constraints, whose ports are the block's pins. ``make
+parent-timing`` runs that session once for each grade before the
+orientations. Its setup and hold figures at ``req_valid``, ``ret_ready``,
+``req_ready`` and ``ret_valid`` at 680 ps agree with the table of the
+integration notes, section 6.2, to the tenth of a picosecond.
 
-The parent therefore applies the constraints' derates (early 0.95, late 1.05
-on cell and net delay) to every delay arc, the model's included, and to no
-check. This is how ``make check-models`` applies them, and it is not a double
-count. Left off the model, the derates would read about 25 ps too much setup
-slack at the outputs and 23 ps too much hold slack. Applied to the checks as
-well, they would count the block's derate twice on the inputs. The model then
-follows the flat layout within 0.8 ps on every figure but the ``ret_ready``
-hold check, where it is 5.3 ps pessimistic. The arrivals agree within 0.25
-ps, so the 1.5 to 3.7 ps by which ``make check-models`` finds the outputs
-pessimistic does not come from the derates.
+The target fails where a session ends with an error or a crash, where a
+signal net has no extracted resistor or capacitance, where the timing tool
+finds a net without parasitics, where the parent has other signal nets than
+one for each request and return pin, where a request input has other than
+one driver or a return output drives no buffer, where a parent constraints
+line is not one of the kinds above or a budget is missing or given twice,
+where the ``clk_core`` period of a file is not its grade's, where a path
+from a return output still reaches a request input after the cut (section
+5), where a
+request or return pin that the block reads has no timed setup or hold path or
+no model-only figure, where a request input's worst path starts elsewhere
+than at its buffer's input, where a session prints a warning that names no
+Liberty file of the kit (the model-only session included), and on negative
+slack. The 31 request bits that the hand-off netlist reads nowhere
+(``req_data[14]``, ``[15]``, ``[29:31]``, ``[46:47]``, ``[61:63]`` and
+``[75:95]``) have no arc in the models and are not timed. Their wires are
+measured.
 
-3 Slack
-=======
+2 Slack by port group
+=====================
 
 The worst slack of each port group is given in the following tables, in ps,
-for the release 1.3 views (models SHA-256 0f915846... and bb1629eb..., abstract
-f1d0f999...) and the routed parents of ``make check-parent`` on that abstract.
-An input group's slack is that of its checks at the block's pins. An output
-group's is the worst of the paths that it launches. Hold is the same at both
-periods. A return output and the request input that it reaches share a path,
-so ``ret_data`` and ``req_valid`` show the same worst setup slack, from
-``ret_data[11]`` through ``u_drive_96``.
+as the parent's figure and the model-only figure of the same port
+(parent / model-only). The figures are from ``make parent-timing
+THREADS=4`` on commit e5f22b5, with the views that ``make views`` wrote from
+the final layout of release 1.3 (abstract SHA-256 f1d0f999..., models
+defc021a... and 4d322664..., parent constraints 109de18f... and 8e00f003...
+at 680 ps, 052184be... and 9224e7af... at 625 ps) and the routed parents that
+``make check-parent`` wrote on commit e8d9534. Hold is the same at both
+periods. The group's own worst model-only slack can lie at another pin, for
+example 42.3 ps at ``req_data[74]`` for ``req_data`` at SS at 625 ps.
 
 The slacks in R0 are given in the following table.
 
-=============  ==========  ==========  ========  ==========  ==========  ========
-Group          SS setup,   SS setup,   SS hold   FF setup,   FF setup,   FF hold
-               680 ps      625 ps                680 ps      625 ps
-=============  ==========  ==========  ========  ==========  ==========  ========
-req_valid      54.57       -0.43       340.34    335.07      280.07      166.07
-req_data       128.13      73.13       233.86    394.28      339.28      110.21
-ret_ready      107.85      52.85       298.24    373.29      318.29      152.23
-req_ready      151.27      96.27       301.56    402.33      347.33      149.27
-ret_valid      197.48      142.48      285.95    419.34      364.34      139.98
-ret_data       54.57       -0.43       233.86    335.07      280.07      110.21
-=============  ==========  ==========  ========  ==========  ==========  ========
+===========  ================  ================  ================  ================  ================  ================
+Group        SS setup,         SS setup,         SS hold           FF setup,         FF setup,         FF hold
+             680 ps            625 ps                              680 ps            625 ps
+===========  ================  ================  ================  ================  ================  ================
+req_valid    21.9 / 72.4       -33.1 / 17.4      142.0 / 96.8      180.8 / 205.3     125.8 / 150.3     64.4 / 42.5
+req_data     65.7 / 97.3       10.7 / 42.3       66.2 / 31.6       225.2 / 240.6     170.2 / 185.6     29.2 / 13.5
+ret_ready    56.5 / 98.8       1.5 / 43.8        116.1 / 78.5      211.9 / 232.0     156.9 / 177.0     57.6 / 39.9
+req_ready    129.1 / 141.4     74.1 / 86.4       203.8 / 195.0     258.3 / 265.3     203.3 / 210.3     98.5 / 94.0
+ret_valid    146.2 / 147.2     91.2 / 92.2       195.5 / 195.4     267.9 / 268.8     212.9 / 213.8     90.4 / 90.0
+ret_data     141.4 / 151.9     86.4 / 96.9       144.1 / 139.6     269.1 / 275.1     214.1 / 220.1     71.1 / 68.1
+===========  ================  ================  ================  ================  ================  ================
 
 The slacks in MX are given in the following table.
 
-=============  ==========  ==========  ========  ==========  ==========  ========
-Group          SS setup,   SS setup,   SS hold   FF setup,   FF setup,   FF hold
-               680 ps      625 ps                680 ps      625 ps
-=============  ==========  ==========  ========  ==========  ==========  ========
-req_valid      46.93       -8.07       346.64    331.71      276.71      169.12
-req_data       130.02      75.02       231.02    395.31      340.31      108.63
-ret_ready      100.68      45.68       303.96    370.00      315.00      155.19
-req_ready      151.34      96.34       303.24    402.14      347.14      150.55
-ret_valid      196.47      141.47      286.66    418.85      363.84      140.42
-ret_data       46.93       -8.07       231.02    331.71      276.71      108.63
-=============  ==========  ==========  ========  ==========  ==========  ========
+===========  ================  ================  ================  ================  ================  ================
+Group        SS setup,         SS setup,         SS hold           FF setup,         FF setup,         FF hold
+             680 ps            625 ps                              680 ps            625 ps
+===========  ================  ================  ================  ================  ================  ================
+req_valid    15.3 / 72.4       -39.7 / 17.4      147.5 / 96.8      177.9 / 205.3     122.9 / 150.3     67.0 / 42.5
+req_data     65.9 / 97.3       10.9 / 42.3       66.8 / 31.6       225.1 / 240.6     170.1 / 185.6     29.1 / 14.2
+ret_ready    53.5 / 98.8       -1.6 / 43.8       118.9 / 78.5      210.4 / 232.0     155.4 / 177.0     58.8 / 39.9
+req_ready    128.0 / 141.4     73.0 / 86.4       203.9 / 195.0     257.6 / 265.3     202.6 / 210.3     98.5 / 94.0
+ret_valid    145.6 / 147.2     90.6 / 92.2       196.1 / 195.4     267.5 / 268.8     212.5 / 213.8     90.7 / 90.0
+ret_data     141.5 / 151.9     86.5 / 96.9       143.1 / 139.6     269.2 / 275.1     214.2 / 220.1     70.5 / 68.1
+===========  ================  ================  ================  ================  ================  ================
 
 The slacks in MY are given in the following table.
 
-=============  ==========  ==========  ========  ==========  ==========  ========
-Group          SS setup,   SS setup,   SS hold   FF setup,   FF setup,   FF hold
-               680 ps      625 ps                680 ps      625 ps
-=============  ==========  ==========  ========  ==========  ==========  ========
-req_valid      66.26       11.26       330.74    338.94      283.94      162.46
-req_data       108.41      53.41       233.57    387.07      332.07      109.48
-ret_ready      92.73       37.73       310.86    364.65      309.65      159.64
-req_ready      138.86      83.86       303.78    392.94      337.94      149.27
-ret_valid      208.15      153.15      276.38    423.52      368.52      135.95
-ret_data       66.26       11.26       233.57    338.94      283.94      109.48
-=============  ==========  ==========  ========  ==========  ==========  ========
+===========  ================  ================  ================  ================  ================  ================
+Group        SS setup,         SS setup,         SS hold           FF setup,         FF setup,         FF hold
+             680 ps            625 ps                              680 ps            625 ps
+===========  ================  ================  ================  ================  ================  ================
+req_valid    35.2 / 72.4       -19.8 / 17.4      130.9 / 96.8      186.6 / 205.3     131.6 / 150.3     59.1 / 42.5
+req_data     55.3 / 118.4      0.3 / 63.4        67.1 / 37.2       224.0 / 240.6     169.0 / 185.6     30.2 / 13.5
+ret_ready    45.8 / 98.8       -9.2 / 43.8       125.8 / 78.5      206.1 / 232.0     151.1 / 177.0     62.5 / 39.9
+req_ready    129.1 / 141.4     74.1 / 86.4       204.6 / 195.0     258.5 / 265.3     203.5 / 210.3     99.2 / 94.0
+ret_valid    142.2 / 147.2     87.2 / 92.2       199.0 / 195.4     265.4 / 268.8     210.4 / 213.8     92.5 / 90.0
+ret_data     149.0 / 162.2     94.0 / 107.2      142.7 / 139.6     270.4 / 278.0     215.4 / 223.0     70.2 / 68.1
+===========  ================  ================  ================  ================  ================  ================
 
 The slacks in R180 are given in the following table.
 
-=============  ==========  ==========  ========  ==========  ==========  ========
-Group          SS setup,   SS setup,   SS hold   FF setup,   FF setup,   FF hold
-               680 ps      625 ps                680 ps      625 ps
-=============  ==========  ==========  ========  ==========  ==========  ========
-req_valid      70.10       15.10       327.72    341.07      286.07      160.45
-req_data       110.26      55.26       233.50    387.86      332.86      110.19
-ret_ready      94.27       39.27       309.59    365.54      310.54      158.92
-req_ready      150.82      95.82       303.74    397.68      342.68      149.05
-ret_valid      207.45      152.45      276.91    423.31      368.31      136.16
-ret_data       70.10       15.10       233.50    341.07      286.07      110.19
-=============  ==========  ==========  ========  ==========  ==========  ========
+===========  ================  ================  ================  ================  ================  ================
+Group        SS setup,         SS setup,         SS hold           FF setup,         FF setup,         FF hold
+             680 ps            625 ps                              680 ps            625 ps
+===========  ================  ================  ================  ================  ================  ================
+req_valid    36.2 / 72.4       -18.8 / 17.4      130.0 / 96.8      187.1 / 205.3     132.1 / 150.3     58.6 / 42.5
+req_data     58.5 / 118.4      3.5 / 63.4        67.5 / 37.2       223.7 / 240.6     168.7 / 185.6     29.6 / 13.5
+ret_ready    47.2 / 98.8       -7.8 / 43.8       124.5 / 78.5      206.8 / 232.0     151.8 / 177.0     61.9 / 39.9
+req_ready    129.2 / 141.4     74.2 / 86.4       204.5 / 195.0     258.6 / 265.3     203.6 / 210.3     99.1 / 94.0
+ret_valid    142.0 / 147.2     87.0 / 92.2       199.3 / 195.4     265.4 / 268.8     210.4 / 213.8     92.7 / 90.0
+ret_data     150.0 / 151.9     95.0 / 96.9       142.5 / 139.6     270.1 / 278.0     215.1 / 223.0     70.1 / 68.1
+===========  ================  ================  ================  ================  ================  ================
 
-Every orientation meets setup and hold at 680 ps, and at FF at 625 ps. At SS
-at 625 ps R0 misses setup by 0.43 ps and MX by 8.07 ps, on the path from
-``ret_data[11]`` through ``u_drive_96`` to ``req_valid``, so ``make
-parent-timing`` fails. The path of MX is the following.
+Every group meets setup and hold at 680 ps in every orientation, and at FF at
+625 ps. At SS at 625 ps ``req_valid`` misses its budget in every orientation,
+by 33.1 ps (R0), 39.7 ps (MX), 19.8 ps (MY) and 18.8 ps (R180), and
+``ret_ready`` misses in MX, MY and R180 by 1.6, 9.2 and 7.8 ps, so ``make
+parent-timing`` fails. The return outputs lose 1.0 to 13.3 ps of setup slack at
+SS, and 0.9 to 8.0 ps at FF, to the parent's wires and the buffers' load. Every hold slack of the
+parent is above the model-only one, at the inputs by the buffer's delay.
+
+3 Cost of the notch buffers
+===========================
+
+The cost of a request input is its model-only setup slack less the parent's.
+The two inputs that miss at 625 ps are given in the following table, at SS at
+625 ps, with the distance from the buffer's output pin to the block's pin
+(Manhattan, between their centres), the load that the buffer drives, the
+edge at its input, its delay and the wire's.
+
+======  ==========  ==========  ========  ======  =======  ======  =====  ======  ==========  =====
+Orient  Input       Buffer      Distance  Load    Edge in  Delay   Wire   Slack   Model-only  Cost
+                                (um)      (fF)    (ps)     (ps)    (ps)   (ps)    (ps)        (ps)
+======  ==========  ==========  ========  ======  =======  ======  =====  ======  ==========  =====
+R0      req_valid   u_drive_96  28.6      3.89    43.9     48.3    1.17   -33.1   17.4        50.5
+R0      ret_ready   u_drive_97  10.2      2.43    38.4     42.1    0.53   1.5     43.8        42.3
+MX      req_valid   u_drive_96  28.7      5.16    45.9     53.2    1.53   -39.7   17.4        57.1
+MX      ret_ready   u_drive_97  10.2      2.58    47.0     44.9    0.58   -1.6    43.8        45.4
+MY      req_valid   u_drive_96  7.3       1.38    43.0     40.1    0.35   -19.8   17.4        37.2
+MY      ret_ready   u_drive_97  18.5      4.40    42.3     48.5    1.93   -9.2    43.8        53.0
+R180    req_valid   u_drive_96  7.3       1.46    38.0     38.9    0.34   -18.8   17.4        36.1
+R180    ret_ready   u_drive_97  18.6      3.99    43.1     47.5    2.06   -7.8    43.8        51.6
+======  ==========  ==========  ========  ======  =======  ======  =====  ======  ==========  =====
+
+The cost falls into the following parts, for ``req_valid`` in R0 (rising
+edge). The buffer's delays at no load were timed in a separate session on
+the kit's slow Liberty with the same 1.05 derate.
+
+====================================================================  =========
+Part                                                                  ps
+====================================================================  =========
+buffer at no load from a sharp edge                                   17.24
+edge of 43.9 ps at the buffer's input                                 15.15
+load of 3.89 fF and its wire on the buffer                            15.93
+load part of the budget's driving cell, in the model-only figure      -3.18
+wire                                                                  1.17
+setup time at the pin's 35.1 ps edge against 12.7 ps                  4.20
+total                                                                 50.51
+====================================================================  =========
+
+The buffer is therefore the main cost, not the distance. Over the 67 timed
+request inputs at SS the cost is 31.4 to 70.3 ps, 35.7 to 36.7 ps on average
+for the buffers within 8 um of their pins in each orientation, and it grows
+by 1.0 to 1.2 ps per um of distance. At FF the cost is 15.3 to 32.1 ps. The distance costs
+``req_valid`` 13 to 21 ps in R0 and MX, where ``u_drive_96`` stands 28.6 um
+from the pin, against MY and R180 at 7.3 um. It costs ``ret_ready`` 6 to 11
+ps in MY and R180, where ``u_drive_97`` stands 18.5 um from the pin, against
+R0 and MX at 10.2 um. With its buffer at 7.3 um, ``req_valid`` still misses
+by 18.8 and 19.8 ps, because a buffer next to the pin costs about twice its
+17.4 ps budget slack. ``ret_ready`` misses by 1.6 ps in MX with its buffer
+at 10.2 um, where the edge at the buffer's input is 47.0 ps. The far buffers
+of R0 and MX make ``req_valid``'s miss worse, but a nearer buffer would not
+close it.
+
+Two parts of this cost come from the method and not from the layout. The
+budget's driving cell already holds a buffer's delay at no load, because the
+timing tool adds only the load-dependent part of a driving cell's delay to
+an input port's arrival. Counting the notch buffer's whole delay therefore
+reads 17.2 to 21.4 ps (SS) and 9.0 to 9.6 ps (FF) less setup slack, and about
+as much more hold slack, than the budget gives. The edge at the buffer's input
+comes from the return output that drives it in this parent, 18 to 47 ps at
+SS, while the budget's driving cell has a sharp edge. With both given back,
+``req_valid`` would keep about 14 ps in MY and still miss by about 1 ps in R0
+and 7 ps in MX. These three figures are estimates from the buffer's delays
+at no load and were not timed as such.
+
+The failing path of MX is the following.
 
 .. code-block:: text
 
-      7.31   45.85  529.01  529.01 ^ u_ntd/ret_data[11] (ntd)
-             45.94    0.56  529.58 ^ u_drive_96/A (BUFx2_ASAP7_75t_R)
-      5.16   44.52   53.18  582.76 ^ u_drive_96/Y (BUFx2_ASAP7_75t_R)
-             44.68    1.53  584.29 ^ u_ntd/req_valid (ntd)
+   Startpoint: u_drive_96/A (internal path startpoint clocked by clk_core)
+                    565.10  565.10 ^ input external delay
+             45.94    0.00  565.10 ^ u_drive_96/A (BUFx2_ASAP7_75t_R)
+      5.16   44.52   53.18  618.28 ^ u_drive_96/Y (BUFx2_ASAP7_75t_R)
+             44.68    1.53  619.81 ^ u_ntd/req_valid (ntd)
+                            619.81   data arrival time
+
                     625.00  625.00   clock clk_core (rise edge)
-                    -20.00  605.00   clock uncertainty
-                    -28.78  576.22   library setup time
-                             -8.07   slack (VIOLATED)
-
-``req_valid`` is the first pin along the notch edge, and ``u_drive_96`` the
-97th of 98 buffers, which ``make check-parent`` places in index order from
-the west end of the notch rows. In R0 and MX the buffer stands about 25 um
-east of the pin, in MY and R180 about 4 um from it. The longer wire loads the
-buffer with 3.89 fF in R0 and 5.16 fF in MX against 1.38 fF in MY, and the
-slew at ``req_valid`` grows from 17 ps to 35 and 45 ps. The buffer and the
-model's setup check then take 12.5 ps (R0) and 18.7 ps (MX) more than in MY.
-
-The miss is not a fault of the port budgets. The budgets give the texture
-filter unit 270 ps after each return output and 270 ps before each request
-input, each counted from one of its registers. A path that leaves the block
-and returns in the same cycle through parent logic has no register between,
-so no budget covers it. It is met only where the output's slack and the
-input's slack together exceed the parent's delay and the spread of the
-block's tree, which at 625 ps is not guaranteed. The models also cannot give
-back the common part of the block's own tree, which the launch and the
-capture of this loop share, so the loop is read pessimistically against a
-flat timing.
+      1.25   15.48    4.33  629.33 ^ clk_core (in)
+                    -20.00  609.33   clock uncertainty
+                    -29.22  580.12   library setup time
+                            580.12   data required time
+                            -39.69   slack (VIOLATED)
 
 4 Wires
 =======
@@ -191,6 +257,8 @@ are given in the following table, at SS, without derates (ps). For the request
 groups each wire runs from a buffer's output to the block's input pin, and for
 the return groups from the block's output pin to each buffer that it drives.
 The delays at FF are within 0.22 ps of those at SS, and the slews about half.
+The supply grid that ``make check-parent`` now adds left every signal route
+as it was, and the table is the same as before it.
 
 =========  =============  =====  ======================  ======================
 Orient     Group          Wires  Delay min, mean, max    Slew min, mean, max
@@ -227,76 +295,104 @@ pins, not through its delay. Mirroring in x (MY and R180) reverses the order
 of the pins along the edge, while the buffers keep their order along the
 notch rows, so each orientation pairs other pins with near and far buffers.
 
-5 Failing inputs
+5 The return-to-request loop
+============================
+
+In the check parent every return output reaches a request input through a
+buffer in the same cycle. The first version of ``make parent-timing`` timed
+that loop and failed it at SS at 625 ps, by 0.43 ps in R0 and 8.07 ps in MX.
+No parent has such a path, because the texture filter unit's registers stand
+between the two ports, and no budget covers it. The loop's slack follows from
+the two budgets' slacks, the period and the parent's delay, and it is read
+pessimistically because the models cannot give back the common part of the
+block's clock tree that its launch and capture share. It is therefore no
+longer timed or reported.
+
+The session cuts it with ``set_false_path -through`` the return outputs
+``-to`` the request inputs that the block reads. Before the cut the session
+counts the request inputs that a path from a return output reaches (67, every
+timed request input, in every orientation, corner and grade) and after it the
+paths that are left, which must be none. The cut of one grade is lifted
+before the next grade counts.
+
+.. code-block:: text
+
+   loop R0 SS ntd_1g6: 67 request inputs reached from the return outputs before the cut, 0 after
+
+6 Failing inputs
 ================
 
-Each check was seen to fail on a bad input, with ``PARENT_ORIENTS=R0`` and
-``GRADES=ntd`` (680 ps alone, where the release views pass). With
-``GRADES=ntd`` and the real inputs every orientation passes. The runs were
-the following, each copy made by hand in a scratch folder of the build.
+Each check was seen to fail on a bad input, at SS in R0 at 680 ps (where the
+real inputs pass), with the results of the following table, on commit
+e5f22b5. The copies were made by hand in a scratch folder of the build. The
+runs marked make used ``make parent-timing THREADS=4 PARENT_ORIENTS=R0
+GRADES=ntd`` with the variable given, and the others a timing session
+started by hand with the target's arguments and one input replaced.
 
-.. code-block:: text
+===========================================================  ====================================================
+Input                                                        Result
+===========================================================  ====================================================
+``parent_R0.def`` without the routing of ``to_req_data[5]``  make (``PARENT_DIR``): FAIL parasitics R0: net
+                                                             to_req_data[5] has no extracted wire
+parent SPEF without the ``*D_NET`` of that net               FAIL parasitics R0 SS: net to_req_data[5] of
+                                                             u_drive_5/Y is not annotated
+``parent_R0.def`` with a spare net                           FAIL nets R0: 141 nets for 140 request and return
+                                                             pins
+the same copy, with the driver of ``req_data[5]`` taken off  FAIL buffers R0: u_ntd/req_data[5] has 0 drivers
+the same copy, with the buffers of ``ret_valid`` taken off   FAIL buffers R0: u_ntd/ret_valid drives no buffer
+slow model without the setup arc of ``req_data[5]``          make (``MODEL_SS``): the model-only session warns
+                                                             (STA-1111, setup group not found) and fails. By
+                                                             hand: FAIL slack R0 SS ntd setup: u_ntd/req_data[5]
+                                                             has no timed path
+slow model without the output arcs of ``ret_data[4]``        FAIL slack R0 SS ntd setup: u_ntd/ret_data[4] has
+                                                             no timed path, and the same for hold
+slow model with a ``related_pin`` naming no pin              make (``MODEL_SS``): the model-only session crashes
+                                                             and fails. By hand: two warnings (STA-1294,
+                                                             STA-1216), signal 11, exit 139
+model-only table without ``req_valid``'s setup figure        FAIL slack R0 SS ntd setup: u_ntd/req_valid has no
+                                                             model-only slack
+parent constraints without the input -max budget             FAIL constraints ntd SS: no clk_core input -max
+                                                             budget
+parent constraints with the input -max budget twice          FAIL constraints ntd SS: input -max budget given
+                                                             twice
+parent constraints with input budgets without ret_ready      FAIL constraints ntd SS: input -max budget ... names
+                                                             other ports than the request pins
+parent constraints with a false path from ``ret_ready``      FAIL constraints ntd SS: line ... not applied
+parent constraints with a load on a port ``req_strobe``      FAIL constraints ntd SS: req_strobe ... matches no
+                                                             pin of the block
+parent constraints of 625 ps given for 680 ps                FAIL constraints ntd SS: clk_core period 625 ... not
+                                                             680
+script without the ``set_false_path`` of the cut             FAIL loop R0 SS ntd: 134 paths from a return output
+                                                             to a request input after the cut
+script without the cut and the input budgets                 FAIL slack R0 SS ntd setup: u_ntd/req_data[0] starts
+                                                             at u_ntd/req_ready, not u_drive_0/A
+===========================================================  ====================================================
 
-   make parent-timing THREADS=4 GRADES=ntd
-   make parent-timing THREADS=4 GRADES=ntd PARENT_ORIENTS=R0 PARENT_DIR=COPY PARENT_TIMING=OUT
-   make parent-timing THREADS=4 GRADES=ntd PARENT_ORIENTS=R0 MODEL_SS=COPY.lib PARENT_TIMING=OUT
+Negative slack was seen on the real inputs at 625 ps (section 2).
 
-A copy of ``parent_R0.def`` with the routing of ``to_req_data[5]`` deleted
-(``PARENT_DIR`` naming the copy) failed at extraction.
-
-.. code-block:: text
-
-   FAIL parasitics R0: net to_req_data[5] has no extracted wire
-   FAIL parent timing R0: extraction
-
-The timing session run by hand on a copy of the R0 SPEF without the
-``*D_NET`` of that net failed on the annotation check.
-
-.. code-block:: text
-
-   FAIL parasitics R0 SS: net to_req_data[5] of u_drive_5/Y is not annotated
-   parasitics R0 SS: 140 nets, 1 without parasitics
-
-A copy of the slow model without the setup arc of ``req_data[5]``
-(``MODEL_SS`` naming the copy) failed at SS. ``ret_data[4]`` fails with it,
-because its other two buffers drive unread bits.
-
-.. code-block:: text
-
-   FAIL slack R0 SS ntd setup: u_ntd/req_data[5] has no timed path
-   FAIL slack R0 SS ntd setup: u_ntd/ret_data[4] has no timed path
-
-A copy of the slow model with one ``related_pin`` of ``req_data[6]`` naming a
-pin that does not exist gave two warnings, and the timing tool then crashed
-reading it.
-
-.. code-block:: text
-
-   Signal 11 received
-   FAIL parent timing R0 SS: session ended with 139
-   [WARNING STA-1294] build/ntd/parent_timing_tests/arc/ntd_slow_bad_related.lib line 13041, port clk_core_x not found.
-   FAIL parent timing R0 SS: 2 warnings beyond the kit's Liberty
-
-Negative slack was seen on the real inputs at 625 ps (section 3).
-
-6 Run times
+7 Run times
 ===========
 
-``make parent-timing THREADS=4`` took 56 s for the four orientations, 12 to
-16 s each. An extraction takes 0.4 s and a timing session about 6 s, most of
-it reading the kit's Liberty files. The figures were made at commit 06f0478
-and repeated at commit 5f953a3 with the same result to the hundredth of a
-picosecond.
+``make parent-timing THREADS=4`` took 47 to 54 s in four runs, about 3 s for
+the two model-only sessions and 11 to 13 s for each orientation, which is one
+extraction and two timing sessions. ``make check-parent THREADS=4`` took 44 s.
+The run on commit e5f22b5 gave the same tables as the runs on commit 4031010
+to the hundredth of a picosecond, and as the run on commit 71fbfe1, before
+the supply grid reached the check parent, to the tenth.
 
-7 Not checked
+8 Not checked
 =============
 
 - Only the func mode was timed. Scan shift, the fill port, the reset and scan
   pins and ``clk_fill`` have no path in this parent.
+- The budgets were moved to the notch buffers as stated. The budget's own
+  convention (a buffer at no load from a sharp edge inside the 270 ps) was
+  not timed, and section 3 gives its effect as an estimate.
 - Coupling capacitance is grounded, and no crosstalk analysis ran.
-- The parent's supply grid is not in these DEFs.
-- The loop was not timed flat, so the part of the 625 ps miss that the
-  common path of the block's tree would give back was not measured.
-- The clock pin slews are those of sign-off's driver, not of a parent tree.
+- The clock ports drive the block's pins without wire, as in the parent of
+  ``make check-models``. No parent clock tree was timed.
+- The checks on a missing annotation report, partly annotated drivers, a
+  wire with other than one timing arc and a buffer with other than one input
+  were not seen to fail.
 - The figures through the SRAMs inside the models are estimates, because the
   macros have a typical view only.
