@@ -368,7 +368,8 @@ check-parent: $(ABSTRACT_LEF) scripts/parent_notch.tcl scripts/parent_grid.tcl
 
 # The routed parents of check-parent extracted and timed with the models,
 # setup and hold at SS and FF, each grade with its func parent constraints.
-# Each port is timed against its budget at the notch buffers, beside its
+# Each port is timed against its budget at the block's pin, with the edge
+# and load that the parent's wires and buffers give it, beside its
 # model-only slack from the check-models parent session. The request bits
 # that the netlist reads nowhere have no arc and are not timed. A warning of
 # a session that names no Liberty file of the kit fails the target, so that
@@ -426,7 +427,7 @@ parent-timing: $(MODEL_VIEWS) $(MODEL_SS) $(MODEL_FF) $(PARENT_SDC) $(ABSTRACT_L
 	      PARENT_SDC="$$sdc" MODEL_PORTS="$$ports" OUT=$$work/timing_$$pvt.tsv \
 	      openroad -no_splash -threads $(THREADS) -exit scripts/parent_timing.tcl > $$work/timing_$$pvt.log 2>&1; \
 	    exit_status=$$?; \
-	    grep -h '^FAIL\|^Error\|ERROR\|^Signal\|^parasitics\|^buffers\|^constraints\|^loop\|^slack\|^wire\|^parent timing' \
+	    grep -h '^FAIL\|^Error\|ERROR\|^Signal\|^parasitics\|^buffers\|^constraints\|^loop\|^slew\|^slack\|^wire\|^parent timing' \
 	      $$work/timing_$$pvt.log; \
 	    if [ $$exit_status != 0 ]; then echo "FAIL parent timing $$orient $$pvt: session ended with $$exit_status"; status=1; fi; \
 	    warnings=$$(grep -i 'warning' $$work/timing_$$pvt.log | grep -v -F '$(KIT_LIB)/'); \

@@ -168,26 +168,15 @@ puts [format "parasitics %s %s: %d nets, %d without parasitics" $orient $corner 
 # ----------------------------------------------------------------------------
 # Notch buffers
 # ----------------------------------------------------------------------------
-# Each request input is driven by one buffer, which stands for the texture
-# filter unit's last cell, so the input budget starts at that buffer's
-# input. Each return output drives buffers that stand for the unit's first
-# cells, so the output budget ends at their inputs. Note that the budget's
-# driving cell already holds a buffer's delay at no load, which the timing
-# tool leaves out of an input port's arrival. The buffer's whole delay
-# counted here therefore reads that delay less setup slack and more hold
-# slack than the budget gives.
-proc buffer_input {driver} {
-  set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-  if {[llength $inputs] != 1} {
-    error "parent_timing: [get_full_name $driver] has [llength $inputs] inputs"
-  }
-  return $inputs
-}
-
-set request_pins {}
-set return_pins  {}
-set launch_pins  {}
-set capture_pins {}
+# Each request input is driven by one buffer and each return output drives
+# at least one. The buffers stand for the texture filter unit's cells and
+# give each pin its real input edge and load. They are the unit's side of
+# the budgets, which are timed at the block's pins.
+set request_pins   {}
+set request_starts {}
+set request_wires  {}
+set return_pins    {}
+set timed_pins     {}
 dict for {group pins} $groups {
   foreach entry $pins {
     lassign $entry name net direction
@@ -196,35 +185,36 @@ dict for {group pins} $groups {
       set drivers [get_pins -of_objects [get_nets $net] -filter "direction == output"]
       if {[llength $drivers] != 1} {
         fail "buffers $orient: u_ntd/$name has [llength $drivers] drivers"
-        continue
+      } else {
+        set buffer_driver($name) $drivers
+        lappend request_starts $drivers
+        lappend request_wires $drivers $pin
       }
-      set launch($name) [buffer_input $drivers]
-      lappend launch_pins $launch($name)
+      lappend request_pins $pin
       if {$name ni $unread} {
-        lappend request_pins $pin
+        lappend timed_pins $pin
       }
     } else {
-      set capture($name) [get_pins -of_objects [get_nets $net] -filter "direction == input"]
-      if {![llength $capture($name)]} {
+      set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+      if {![llength $loads]} {
         fail "buffers $orient: u_ntd/$name drives no buffer"
       }
-      lappend capture_pins {*}$capture($name)
       lappend return_pins $pin
     }
   }
 }
-puts [format "buffers %s: %d launch the request inputs, %d capture the return outputs" \
-        $orient [llength $launch_pins] [llength $capture_pins]]
+puts [format "buffers %s: %d drive the request inputs, %d return outputs drive buffers" \
+        $orient [array size buffer_driver] [llength $return_pins]]
 
 # ----------------------------------------------------------------------------
 # Parent constraints
 # ----------------------------------------------------------------------------
 # Each grade's func parent constraints of this corner, as delivered. Lines
 # on the clocks and [all_inputs] (here the clock ports alone) apply as
-# written. The clk_core budgets of the request and return ports move to the
-# notch buffers, and a case analysis moves to the block's pin. Lines on
-# ports that this parent leaves open, and the budgets' loads, which the
-# parent's wires and buffers replace, are skipped. Any other line fails.
+# written. The clk_core budgets of the request and return ports and a case
+# analysis move to the block's pins. Lines on ports that this parent leaves
+# open, and the budgets' loads, which the parent's wires and buffers
+# replace, are skipped. Any other line fails.
 proc port_names {line} {
   set names {}
   foreach {match braced bare} [regexp -all -inline {\[get_ports (?:\{([^\}]*)\}|([^\]\s]+))\]} $line] {
@@ -342,18 +332,84 @@ foreach item $::env(PARENT_SDC) {
 }
 
 # ----------------------------------------------------------------------------
+# Wire delay by port group
+# ----------------------------------------------------------------------------
+# The parent's wire from a notch buffer to a block input, and from a block
+# output to each buffer that it drives, without derates: the worst of the
+# max rise and fall delay of each wire arc, and the worst slew at its load.
+# They are read before the request wires' delays are annotated away.
+proc wire_table {} {
+  global groups orient corner wire_delay
+  set rows {}
+  dict for {group pins} $groups {
+    set delays {}
+    set slews  {}
+    foreach entry $pins {
+      lassign $entry name net direction
+      set pin [get_pins u_ntd/$name]
+      if {$direction eq "INPUT"} {
+        set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set arcs [list $driver $pin]
+      } else {
+        set arcs {}
+        foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+          lappend arcs $pin $load
+        }
+      }
+      foreach {from to} $arcs {
+        set edges [get_timing_edges -from $from -to $to]
+        if {[llength $edges] != 1} {
+          fail "wire $orient $corner: [get_full_name $from] to [get_full_name $to] has [llength $edges] wire arcs"
+          continue
+        }
+        set delay [expr {max([get_property $edges delay_max_rise], [get_property $edges delay_max_fall])}]
+        lappend delays $delay
+        lappend slews  [expr {max([get_property $to slew_max_rise], [get_property $to slew_max_fall])}]
+        if {$direction eq "INPUT"} {
+          set wire_delay($name) $delay
+        }
+      }
+    }
+    if {![llength $delays]} {
+      fail "wire $orient $corner: group $group has no wire"
+      continue
+    }
+    set kind [expr {[lindex $pins 0 2] eq "INPUT" ? "buffer_to_block" : "block_to_buffer"}]
+    set row [list $orient $corner $kind $group [llength $delays]]
+    foreach values [list $delays $slews] {
+      lappend row [format %.2f [tcl::mathfunc::min {*}$values]] \
+        [format %.2f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]] \
+        [format %.2f [tcl::mathfunc::max {*}$values]]
+    }
+    lappend rows $row
+  }
+  return $rows
+}
+
+# ----------------------------------------------------------------------------
 # Slack by port group
 # ----------------------------------------------------------------------------
-# A request input's slack is that of its check at the block pin, on the
-# path from its buffer's input. A return output's is the worst of its
-# paths to the buffers that it drives.
-proc path_slack {arguments} {
-  set paths [find_timing_paths {*}$arguments -group_path_count 1 -endpoint_path_count 1]
+# Each port's slack is that of its check at the block's pin, where the
+# budget is defined. A request input's path starts at the pin with the
+# budget as its arrival. A return output's path ends at the pin, so the
+# parent's wire and buffers act through the load that they give the model.
+proc pin_path {pin delay} {
+  set paths [find_timing_paths -to $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
   if {[llength $paths] != 1} {
-    return [list "" ""]
+    return ""
   }
-  set path [lindex $paths 0]
-  return [list [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+  return [lindex $paths 0]
+}
+
+proc pin_slews {pins} {
+  set slews {}
+  foreach pin $pins {
+    lappend slews [lmap property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+      format %.3f [get_property $pin $property]
+    }]
+  }
+  return $slews
 }
 
 set out [open $::env(OUT) w]
@@ -370,21 +426,59 @@ foreach grade $::env(GRADES) {
   foreach line $applied {
     eval $line
   }
-  set_input_delay  -clock clk_core -max [dict get $budgets input,max]  $launch_pins
-  set_input_delay  -clock clk_core -min [dict get $budgets input,min]  $launch_pins
-  set_output_delay -clock clk_core -max [dict get $budgets output,max] $capture_pins
-  set_output_delay -clock clk_core -min [dict get $budgets output,min] $capture_pins
+
+  # The timing tool checks no path at the pin where an input delay on that
+  # pin starts it, so a budget set on a request pin itself is never timed.
+  # Each request budget is therefore set on the output of the pin's buffer,
+  # less the delay of the wire from there to the pin as timed with the
+  # budget alone, for each edge and limit. The arrival at the pin is then
+  # the budget, and the pin keeps the slew of its buffer and wire. The
+  # slews of the request pins are read before the budgets are set and must
+  # stay.
+  unset_input_delay  -clock clk_core $request_starts
+  unset_output_delay -clock clk_core $return_pins
+  set slews_before [pin_slews $timed_pins]
+  if {![info exists wire_rows]} {
+    set wire_rows [wire_table]
+  }
+
+  set_input_delay  -clock clk_core -max [dict get $budgets input,max]  $request_starts
+  set_input_delay  -clock clk_core -min [dict get $budgets input,min]  $request_starts
+  set_output_delay -clock clk_core -max [dict get $budgets output,max] $return_pins
+  set_output_delay -clock clk_core -min [dict get $budgets output,min] $return_pins
+
+  set offsets {}
+  foreach {start pin} $request_wires {
+    if {[get_full_name $pin] ni [lmap timed $timed_pins { get_full_name $timed }]} continue
+    foreach limit {max min} {
+      set budget [dict get $budgets input,$limit]
+      foreach edge {rise fall} {
+        set paths [find_timing_paths -from $start -${edge}_to $pin -path_delay $limit \
+                     -group_path_count 1 -endpoint_path_count 1 -unconstrained]
+        if {[llength $paths] != 1} {
+          fail "arrival $orient $corner $grade_name: no $edge $limit path from [get_full_name $start] to [get_full_name $pin]"
+          continue
+        }
+        set reached [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+        lappend offsets [list $start $edge $limit [expr {$budget - ($reached - $budget)}]]
+      }
+    }
+  }
+  foreach offset $offsets {
+    lassign $offset start edge limit value
+    set_input_delay -clock clk_core -$edge -$limit $value $start
+  }
 
   # The check parent feeds each return output back to a request input
   # through a buffer. A real parent has the unit's registers between them,
   # so that round trip is cut. Before the cut the request inputs that it
   # reaches are counted, after it there must be none. The cut of the grade
   # before is lifted first, so that each grade counts the loop afresh.
-  unset_path_exceptions -through $return_pins -to $request_pins
-  set reached [llength [find_timing_paths -through $return_pins -to $request_pins -path_delay max \
+  unset_path_exceptions -through $return_pins -to $timed_pins
+  set reached [llength [find_timing_paths -through $return_pins -to $timed_pins -path_delay max \
                           -group_path_count 1000 -endpoint_path_count 1]]
-  set_false_path -through $return_pins -to $request_pins
-  set left [llength [find_timing_paths -through $return_pins -to $request_pins -path_delay min_max \
+  set_false_path -through $return_pins -to $timed_pins
+  set left [llength [find_timing_paths -through $return_pins -to $timed_pins -path_delay min_max \
                        -group_path_count 1000 -endpoint_path_count 1]]
   puts "loop $orient $corner $grade_name: $reached request inputs reached from the return outputs before the cut, $left after"
   if {$left} {
@@ -393,6 +487,16 @@ foreach grade $::env(GRADES) {
 
   report_worst_slack -max
   report_worst_slack -min
+
+  set changed 0
+  foreach pin $timed_pins before $slews_before after [pin_slews $timed_pins] {
+    if {$before ne $after} {
+      fail "slew $orient $corner $grade_name: [get_full_name $pin] slews $before without its budget, $after with it"
+      incr changed
+    }
+  }
+  puts [format "slew %s %s %s: %d of %d request pins keep their slew under the budget" \
+          $orient $corner $grade_name [expr {[llength $timed_pins] - $changed}] [llength $timed_pins]]
 
   dict for {group pins} $groups {
     foreach {check delay index} {setup max 0 hold min 1} {
@@ -406,34 +510,39 @@ foreach grade $::env(GRADES) {
         lassign $entry name net direction
         if {$name in $unread} continue
         incr expected
-        if {$direction eq "INPUT" && ![info exists launch($name)]} continue
-        set slack ""
+        set pin_name u_ntd/$name
+        set path [pin_path [get_pins $pin_name] $delay]
+        set slack [expr {$path eq "" ? "" : [get_property $path slack]}]
+        if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} {
+          fail "slack $orient $corner $grade_name $check: $pin_name has no timed path"
+          continue
+        }
+        set end [get_full_name [get_property $path endpoint]]
+        if {$end ne $pin_name} {
+          fail "slack $orient $corner $grade_name $check: $pin_name path ends at $end"
+          continue
+        }
         if {$direction eq "INPUT"} {
-          lassign [path_slack [list -to [get_pins u_ntd/$name] -path_delay $delay]] slack start
-          set launch_name [get_full_name $launch($name)]
-          if {$slack ne "" && $start ne $launch_name} {
-            fail "slack $orient $corner $grade_name $check: u_ntd/$name starts at $start, not $launch_name"
+          # The path starts at the buffer's output and reaches the pin with
+          # the budget alone.
+          set start [get_full_name [get_property $path startpoint]]
+          set budget [dict get $budgets input,$delay]
+          set arrival [get_property [lindex [get_property $path points] end] arrival]
+          set expected_start [expr {[info exists buffer_driver($name)] ? [get_full_name $buffer_driver($name)] : "none"}]
+          if {$start ne $expected_start} {
+            fail "slack $orient $corner $grade_name $check: $pin_name starts at $start, not at $expected_start"
             continue
           }
-        } else {
-          foreach load $capture($name) {
-            lassign [path_slack [list -through [get_pins u_ntd/$name] -to $load -path_delay $delay]] load_slack
-            if {$load_slack eq ""} {
-              set slack ""
-              break
-            }
-            if {$slack eq "" || $load_slack < $slack} {
-              set slack $load_slack
-            }
+          if {abs($arrival - $budget) > 0.005} {
+            fail [format "arrival %s %s %s %s: %s arrives at %.3f ps, not at its budget %.3f ps" \
+                    $orient $corner $grade_name $check $pin_name $arrival $budget]
+            continue
           }
-        }
-        if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} {
-          fail "slack $orient $corner $grade_name $check: u_ntd/$name has no timed path"
-          continue
+          set arrival_at($name,$check) $arrival
         }
         set model [lindex [expr {[dict exists $model_ports($grade_name) $name] ? [dict get $model_ports($grade_name) $name] : {- -}}] $index]
         if {![string is double -strict $model]} {
-          fail "slack $orient $corner $grade_name $check: u_ntd/$name has no model-only slack"
+          fail "slack $orient $corner $grade_name $check: $pin_name has no model-only slack"
           continue
         }
         set model_slack($name) $model
@@ -452,6 +561,9 @@ foreach grade $::env(GRADES) {
         puts $out [join [list $orient $corner $grade_name $check $group $expected 0 none none none none none] \t]
         continue
       }
+      if {$timed != $expected} {
+        fail "slack $orient $corner $grade_name $check: group $group timed on $timed of $expected pins"
+      }
       if {$worst < 0} {
         fail [format "slack %s %s %s %s: %s %.2f ps at %s" $orient $corner $grade_name $check $group $worst $worst_pin]
       }
@@ -462,21 +574,21 @@ foreach grade $::env(GRADES) {
                          [format %.2f $model_slack($worst_pin)] [format %.2f $model_worst] $model_worst_pin] \t]
 
       # Worst path of the group, for the record
-      set worst_pin_object [get_pins u_ntd/$worst_pin]
-      set ends [expr {[lindex $pins 0 2] eq "INPUT" ? [list -to $worst_pin_object] : [list -through $worst_pin_object]}]
-      report_checks {*}$ends -path_delay $delay -format full_clock_expanded -fields {slew cap input_pins} -digits 2
+      report_checks -to [get_pins u_ntd/$worst_pin] -path_delay $delay -format full_clock_expanded \
+        -fields {slew cap input_pins} -digits 2
     }
   }
   set timed_grade $grade_name
 }
 
 # ----------------------------------------------------------------------------
-# Notch buffer of each request input
+# Edge and load at each pin
 # ----------------------------------------------------------------------------
-# The cost of each buffer and its wire on the worst setup path of its input
-# at the last grade, beside the buffer's distance from the block's pin (from
-# the centre of its output pin, in um) and the load that it drives. The cost
-# is the model-only setup slack less the parent's.
+# Each timed pin's setup slack at the last grade beside its model-only
+# slack, with the edge that its buffer and wire give a request pin, and the
+# load that its wire and buffers give a return pin. For a request pin the
+# distance from its buffer's output (Manhattan, between centres, in um) and
+# the arrival at the pin are also given.
 set micron [$block getDbUnitsPerMicron]
 proc centre {iterm} {
   set box [$iterm getBBox]
@@ -484,90 +596,52 @@ proc centre {iterm} {
 }
 
 if {![info exists timed_grade]} {
-  fail "buffer $orient $corner: no grade was timed"
+  fail "pins $orient $corner: no grade was timed"
 }
-puts $out [join {orient corner grade pin buffer distance load buffer_slew buffer_delay wire_delay pin_slew slack model cost} \t]
+puts $out [join {orient corner grade pin direction buffer distance wire load slew arrival slack model difference} \t]
 dict for {group pins} $groups {
   foreach entry $pins {
     lassign $entry name net direction
-    if {$direction ne "INPUT" || $name in $unread || ![info exists launch($name)] || ![info exists timed_grade]} continue
-    set paths [find_timing_paths -to [get_pins u_ntd/$name] -path_delay max -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $paths] != 1} {
-      fail "buffer $orient $corner: no setup path to u_ntd/$name"
+    if {$name in $unread || ![info exists timed_grade] || ![info exists model_slack($name)]} continue
+    set pin [get_pins u_ntd/$name]
+    set path [pin_path $pin max]
+    if {$path eq ""} {
+      fail "pins $orient $corner: no setup path at u_ntd/$name"
       continue
     }
-    set path [lindex $paths 0]
-    # The path starts at the buffer's input, which has the budget, and the
-    # buffer alone drives the pin, so its points are input, output and pin.
-    lassign [lmap point [get_property $path points] { get_property $point arrival }] start driven reached
-    set buffer [get_full_name [get_cells -of_objects $launch($name)]]
-    set odb_buffer [$block findInst $buffer]
-    lassign [centre [$odb_buffer findITerm Y]] buffer_x buffer_y
-    lassign [centre [$macro findITerm $name]] pin_x pin_y
-    set distance [expr {(abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)) / $micron}]
-    set load [expr {[[get_nets $net] capacitance [sta::cmd_scene] max] * 1e15}]
     set slack [get_property $path slack]
-    set model [expr {[dict exists $model_ports($timed_grade) $name] ? [lindex [dict get $model_ports($timed_grade) $name] 0] : "-"}]
-    if {![string is double -strict $model]} {
-      fail "buffer $orient $corner: u_ntd/$name has no model-only setup slack"
-      continue
+    set model [lindex [dict get $model_ports($timed_grade) $name] 0]
+    set load [expr {[[get_nets $net] capacitance [sta::cmd_scene] max] * 1e15}]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set buffer -
+    set distance -
+    set wire -
+    set arrival -
+    if {$direction eq "INPUT"} {
+      set arrival [format %.2f $arrival_at($name,setup)]
+      if {[info exists buffer_driver($name)]} {
+        set buffer [get_full_name [get_cells -of_objects $buffer_driver($name)]]
+        lassign [centre [[$block findInst $buffer] findITerm Y]] buffer_x buffer_y
+        lassign [centre [$macro findITerm $name]] pin_x pin_y
+        set distance [format %.1f [expr {(abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)) / $micron}]]
+      }
+      if {[info exists wire_delay($name)]} {
+        set wire [format %.2f $wire_delay($name)]
+      }
     }
-    set slews {}
-    foreach pin [list $launch($name) [get_pins u_ntd/$name]] {
-      lappend slews [format %.2f [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
-    }
-    set row [list $orient $corner $timed_grade $name $buffer [format %.1f $distance] [format %.2f $load] [lindex $slews 0] \
-               [format %.2f [expr {$driven - $start}]] [format %.2f [expr {$reached - $driven}]] [lindex $slews 1] \
-               [format %.2f $slack] [format %.2f $model] [format %.2f [expr {$model - $slack}]]]
+    set row [list $orient $corner $timed_grade $name [string tolower $direction] $buffer $distance $wire \
+               [format %.2f $load] [format %.2f $slew] $arrival [format %.2f $slack] [format %.2f $model] \
+               [format %.2f [expr {$model - $slack}]]]
     puts $out [join $row \t]
-    puts [format "buffer %s %s %s %-13s %-11s %5.1f um, load %5.2f fF, slew %5.2f ps, delay %5.2f ps, wire %4.2f ps, slew at pin %5.2f ps, slack %7.2f ps, model-only %7.2f ps, cost %5.2f ps" {*}$row]
+    puts [format "pin %s %s %s %-13s %-6s %-11s %5s um, wire %5s ps, load %5.2f fF, slew %5.2f ps, arrival %6s ps, slack %7.2f ps, model-only %7.2f ps, difference %6.2f ps" {*}$row]
   }
 }
 
 # ----------------------------------------------------------------------------
 # Wire delay by port group
 # ----------------------------------------------------------------------------
-# The parent's wire from a notch buffer to a block input, and from a block
-# output to each buffer that it drives, without derates: the worst of the
-# max rise and fall delay of each wire arc, and the worst slew at its load.
 puts $out "orient\tcorner\twire\tgroup\twires\tdelay_min\tdelay_mean\tdelay_max\tslew_min\tslew_mean\tslew_max"
-dict for {group pins} $groups {
-  set delays {}
-  set slews  {}
-  foreach entry $pins {
-    lassign $entry name net direction
-    set pin [get_pins u_ntd/$name]
-    if {$direction eq "INPUT"} {
-      set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
-      if {[llength $driver] != 1} continue
-      set arcs [list $driver $pin]
-    } else {
-      set arcs {}
-      foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
-        lappend arcs $pin $load
-      }
-    }
-    foreach {from to} $arcs {
-      set edges [get_timing_edges -from $from -to $to]
-      if {[llength $edges] != 1} {
-        fail "wire $orient $corner: [get_full_name $from] to [get_full_name $to] has [llength $edges] wire arcs"
-        continue
-      }
-      lappend delays [expr {max([get_property $edges delay_max_rise], [get_property $edges delay_max_fall])}]
-      lappend slews  [expr {max([get_property $to slew_max_rise], [get_property $to slew_max_fall])}]
-    }
-  }
-  if {![llength $delays]} {
-    fail "wire $orient $corner: group $group has no wire"
-    continue
-  }
-  set kind [expr {[lindex $pins 0 2] eq "INPUT" ? "buffer_to_block" : "block_to_buffer"}]
-  set row [list $orient $corner $kind $group [llength $delays]]
-  foreach values [list $delays $slews] {
-    lappend row [format %.2f [tcl::mathfunc::min {*}$values]] \
-      [format %.2f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]] \
-      [format %.2f [tcl::mathfunc::max {*}$values]]
-  }
+foreach row $wire_rows {
   puts $out [join $row \t]
   puts [format "wire %s %s %-15s %-10s %3d wires, delay %5.2f %5.2f %5.2f ps, slew %5.2f %5.2f %5.2f ps" {*}$row]
 }
