@@ -641,6 +641,10 @@ dict for {group pins} $groups {
 # Wire delay by port group
 # ----------------------------------------------------------------------------
 puts $out "orient\tcorner\twire\tgroup\twires\tdelay_min\tdelay_mean\tdelay_max\tslew_min\tslew_mean\tslew_max"
+if {![info exists wire_rows]} {
+  fail "wire $orient $corner: no grade was timed"
+  set wire_rows {}
+}
 foreach row $wire_rows {
   puts $out [join $row \t]
   puts [format "wire %s %s %-15s %-10s %3d wires, delay %5.2f %5.2f %5.2f ps, slew %5.2f %5.2f %5.2f ps" {*}$row]
