@@ -212,18 +212,18 @@ extracted wire and the buffers' pins, and the difference is the model-only
 setup slack less the parent's (a positive figure is slack lost in the
 parent).
 
-======  ======  =================  ==================  ================  ==================
+======  ======  =================  ==================  ================  =================
 Orient  Corner  Request slew (ps)  Request diff. (ps)  Return load (fF)  Return diff. (ps)
-======  ======  =================  ==================  ================  ==================
-R0      SS      15.0 to 48.6       -2.8 to 3.1         2.50 to 7.22     0.6 to 11.0
-MX      SS      15.2 to 47.1       -2.7 to 2.8         2.65 to 7.40     0.9 to 12.0
-MY      SS      15.2 to 69.8       -2.4 to 5.1         2.56 to 7.10     0.7 to 11.6
-R180    SS      14.7 to 58.8       -2.6 to 3.9         2.49 to 7.31     0.6 to 11.6
-R0      FF      7.3 to 22.1        -1.4 to 0.9         2.65 to 7.43     0.4 to 5.3
-MX      FF      7.4 to 21.8        -1.4 to 1.4         2.79 to 7.61     0.5 to 5.8
-MY      FF      7.4 to 32.1        -1.3 to 1.7         2.70 to 7.31     0.5 to 5.6
-R180    FF      7.1 to 29.2        -1.3 to 1.4         2.63 to 7.52     0.4 to 5.7
-======  ======  =================  ==================  ================  ==================
+======  ======  =================  ==================  ================  =================
+R0      SS      15.0 to 48.6       -2.8 to 3.1         2.50 to 7.22      0.6 to 11.0
+MX      SS      15.2 to 47.1       -2.7 to 2.8         2.65 to 7.40      0.9 to 12.0
+MY      SS      15.2 to 69.8       -2.4 to 5.1         2.56 to 7.10      0.7 to 11.6
+R180    SS      14.7 to 58.8       -2.6 to 3.9         2.49 to 7.31      0.6 to 11.6
+R0      FF      7.3 to 22.1        -1.4 to 0.9         2.65 to 7.43      0.4 to 5.3
+MX      FF      7.4 to 21.8        -1.4 to 1.4         2.79 to 7.61      0.5 to 5.8
+MY      FF      7.4 to 32.1        -1.3 to 1.7         2.70 to 7.31      0.5 to 5.6
+R180    FF      7.1 to 29.2        -1.3 to 1.4         2.63 to 7.52      0.4 to 5.7
+======  ======  =================  ==================  ================  =================
 
 In the model-only session a request pin's arrival is the budget plus the
 driving cell's delay at the pin's load, and its edge is that cell's at that
