@@ -349,6 +349,7 @@ check-pins: $(ABSTRACT_LEF) $(PIN_TABLE) scripts/pin_table.py
 # a buffer in the notch for every request and return pin, routed to them,
 # and the parent's Pad straps joined to every M9 strap clear of the notch.
 # PARENT_FAULT=unjoined, notch or short builds a faulty grid, which must fail.
+# Each routed parent is then timed (parent-timing).
 PARENT_DIR ?= $(BUILD)/parent
 
 check-parent: $(ABSTRACT_LEF) scripts/parent_notch.tcl scripts/parent_grid.tcl
@@ -364,6 +365,7 @@ check-parent: $(ABSTRACT_LEF) scripts/parent_notch.tcl scripts/parent_grid.tcl
 	  grep -q "^grid $$orient: [1-9][0-9]* M9 straps, 0 unjoined .*, 0 cut arrays on the other net, 0 grid shapes in the notch or within " \
 	    $(PARENT_DIR)/$$orient.log || status=1; \
 	done; \
+	$(MAKE) --no-print-directory parent-timing || status=1; \
 	exit $$status
 
 # The routed parents of check-parent extracted and timed with the models,

@@ -152,7 +152,6 @@ The abstract allows R0, MX, MY and R180 (``SYMMETRY X Y``). Mirroring keeps
 the M9 straps vertical and every pin on its edge of the L, but it moves the
 notch, and the texture filter unit must move with it. R90 and R270 are not
 allowed, because the straps would then run along M9's non-preferred direction.
-Only R0 was timed.
 
 The block must be placed so that its notch pins fall on the parent's M5
 tracks (pitch 0.048 um, offset 0.012 um with the platform's tracks). At a
@@ -166,6 +165,52 @@ release 1.0, whose obstructions carry no design-rule width, gives no access
 point for the notch pins in any orientation (DRT-0073), because the router
 holds each lane's 0.048 um to the 0.072 um spacing of wide metal (run record
 "Timing models and abstract checked in a parent", section 6).
+
+``make check-parent`` then extracts each orientation's routed parent and
+times it with the func models at SS and FF, at both grades, against the
+budgets of the delivered parent constraints, set at the block's pins. The
+parent's buffers and wires give each request pin its real input edge and each
+return pin its real load, in place of the constraints' driver and 2 fF. Every
+orientation meets setup and hold at both corners and grades. The worst setup
+slack of each group at SS at 625 ps is given in the following table, beside
+the slack of the model alone with the constraints' driver and load
+(picoseconds, run record "Parent timing by orientation").
+
+=============  ===============  ===============  ===============  ===============  ============
+Group          R0               MX               MY               R180             Model alone
+=============  ===============  ===============  ===============  ===============  ============
+``req_valid``  16.4             15.0             19.6             19.5             17.4
+``req_data``   44.4             44.3             44.0             43.8             42.3
+``ret_ready``  44.2             44.0             41.3             41.8             43.8
+``req_ready``  76.1             76.2             76.0             75.6             86.4
+``ret_valid``  91.6             91.1             88.4             88.0             92.2
+``ret_data``   88.5             88.4             95.7             95.5             96.9
+=============  ===============  ===============  ===============  ===============  ============
+
+The real loads of 2.5 to 7.6 fF on the return pins cost up to 12.0 ps against
+the constraints' 2 fF, and the request pins' edges of up to 70 ps at SS move
+their slack by -2.8 to +5.1 ps. The worst hold slack at FF is 12.6 ps
+(``req_data``, R0). Mirroring moves the pins along the notch edge, and the
+wire from each notch buffer to its pin, which the texture filter unit's side
+of the budget pays, takes at most 5.05 ps at SS in any orientation. The
+largest delay of each group is given in the following table (SS, no
+derates).
+
+=============  ===============  ===============  ===============  ===============
+Group          R0               MX               MY               R180
+=============  ===============  ===============  ===============  ===============
+``req_valid``  1.11             1.46             0.33             0.32
+``req_data``   1.92             2.66             3.52             5.05
+``ret_ready``  0.50             0.56             1.84             1.97
+``req_ready``  1.94             2.98             1.84             1.33
+``ret_valid``  0.39             0.48             1.13             0.96
+``ret_data``   3.65             3.61             2.65             2.89
+=============  ===============  ===============  ===============  ===============
+
+The check-parent netlist drives each notch buffer from one of the block's
+return outputs. That round trip within one cycle is not timed, since no
+parent has it, and the input edges of the notch buffers are those of this
+netlist. Only the func mode is timed in the orientations.
 
 3 Pins
 ======
