@@ -783,10 +783,11 @@ which ``scan_in`` has its hold arc against its chain's clock (section 6.2).
 
 The sign-off of run 30 checked the final layout and its GDS at both grades
 (placement, routing, the power grid, DRC, and LVS labels on all 294 ports,
-among others) and gave SIGNOFF PASS at each. Release 1.4 keeps that layout,
-and its release run from a clean checkout is recorded in the run record
-"Release 1.4". ``make handoff`` ran on the same layout, and all four of its
-checks passed, with the following results.
+among others) and gave SIGNOFF PASS at each. Release 1.4 keeps that layout.
+Its release run (run 34, commit 5ce5028) rebuilt it byte for byte from a
+clean checkout and gave SIGNOFF PASS with the release bars at both grades.
+``make handoff`` ran on that build, and all four of its checks passed, with
+the following results.
 
 - The abstract read back against the final DEF with all 294 pins equal, the
   notch free on all 30 layers, and no real shape in an open part of the L

@@ -46,6 +46,7 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 31     7ad2d34     5      sign-off   +8.5      0         +5.7 ps   0          0      11,883      release_1_3.rst
 32     5b1d91f     5      sign-off   +8.5      0         +5.7 ps   0          0      11,883      release_1_3.rst
 33     54324e7     5      parent     +8.5      0         +5.7 ps   0          0      11,883      parent_grid.rst
+34     5ce5028     5      sign-off   +8.5      0         +5.7 ps   0          0      11,883      release_1_4.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -130,6 +131,11 @@ slack and area are those of run 32. Every M9 strap was joined in all four
 orientations, and with the Pad straps fed only at their ends on the block's
 edges the drop rose to 6.74% on ``VSS`` at 1.6 GHz, so the straps need a feed
 point every 100 um, which gives 1.89% at worst.
+Run 34 was ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+commit 5ce5028. It rebuilt the layout of run 30 exactly and gave SIGNOFF PASS
+with the release bars at both grades, and the project's checks, ``make
+handoff`` and ``make check-parent`` passed on its build. Commit 5ce5028 is
+release 1.4.
 Run 30's global route leaves 27 overflowed gcell edges after repair, 21 of
 them one to three tracks over the capacity that the report gives and 6 with
 tracks free, and detailed routing ends with no violation.
