@@ -93,5 +93,7 @@ MX against 17.4 ps for the model alone, and the tightest hold 12.6 ps at FF
 =========
 
 ``make parent-drop`` was not repeated on this build. Its figures come from
-commit 54324e7 on the same final DEF (run 33). CI ran on the commit that
-names this release, as given in the README.
+commit 54324e7 on the same final DEF (run 33). ``.ci/run`` on a clean
+checkout of commit f7dede6, which names this release, with an empty home
+folder and only ``PATH``, ``FLOW_HOME`` and ``PYTHON_EXE`` set, passed 13 of
+13 steps in 918 s.
