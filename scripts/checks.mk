@@ -3,7 +3,7 @@
 # ============================================================================
 .PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim \
         xcheck check-grade worst-paths failing-endpoints clock-paths gate-lead vt-by-kind mutant-proof unit-map \
-        report-scan-enable power-window check-window power-whole-run bank-reset-case
+        report-scan-enable power-window check-window power-whole-run bank-reset-case check-si si-timing
 
 # ----------------------------------------------------------------------------
 # Layout under check and kit views
@@ -52,7 +52,7 @@ BROADCAST_REGISTERS = u_weight_seq.g_arm*
 # Targets
 # ----------------------------------------------------------------------------
 checks: check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim xcheck \
-        check-grade check-window
+        check-grade check-window check-si
 
 # Router violations, slack at both corners and connectivity of the routed
 # layout, as the flow's own reports give them, against signoff/pending
@@ -104,6 +104,61 @@ power-window:
 
 check-window:
 	python3 scripts/power_window.py $(GRADE_CONFIGS) --work $(CHECK_DIR)/power_window --check
+
+# ----------------------------------------------------------------------------
+# Crosstalk
+# ----------------------------------------------------------------------------
+# The layout under check is extracted twice, as sign-off extracts it and
+# with every coupling capacitor kept, and each grade is timed in one
+# session a corner, four side by side, at factor 1 and at the bound. The
+# sign-off runs of the grades give the reference registers and the slack
+# that factor 1 must repeat. SI_LATE and SI_EARLY set the bound's factors.
+SI_DIR      ?= $(CHECK_DIR)/si
+SI_DEF      ?= $(CHECK_DEF)
+SI_SIGNOFF  ?= build/signoff
+SI_GRADES   ?= ntd:680 ntd_1g6:625
+SI_LATE     ?= 2
+SI_EARLY    ?= 0
+
+# What the sessions read, which only a test of the check sets apart from
+# what the check expects
+SI_READ_LATE  ?= $(SI_LATE)
+SI_READ_EARLY ?= $(SI_EARLY)
+SI_MODES      ?= func shift
+si_part     = $(word $(1),$(subst /, ,$(2)))
+SI_SESSIONS = $(foreach grade,$(SI_GRADES),$(foreach corner,SS FF,$(SI_DIR)/$(firstword $(subst :, ,$(grade)))/$(corner)/slack.tsv))
+
+$(SI_DIR)/coupled.spef: $(SI_DEF) scripts/si_extract.tcl
+	@mkdir -p $(@D)
+	DEF=$(SI_DEF) SPEF=$@ $(openroad_run) scripts/si_extract.tcl > $(SI_DIR)/extract_coupled.log 2>&1 || \
+	  { tail -5 $(SI_DIR)/extract_coupled.log; exit 1; }
+
+$(SI_DIR)/coupled_late.spef: $(SI_DIR)/coupled.spef scripts/si_scale_spef.py FORCE
+	python3 scripts/si_scale_spef.py $< $@ --factor $(SI_READ_LATE)
+
+$(SI_DIR)/signoff_rc.spef: $(SI_DEF) scripts/extract_spef.tcl
+	@mkdir -p $(@D)
+	DEF=$(SI_DEF) SPEF=$@ $(openroad_run) scripts/extract_spef.tcl > $(SI_DIR)/extract_signoff_rc.log 2>&1 || \
+	  { tail -5 $(SI_DIR)/extract_signoff_rc.log; exit 1; }
+
+$(SI_DIR)/%/slack.tsv: $(SI_DIR)/coupled.spef $(SI_DIR)/coupled_late.spef $(SI_DIR)/signoff_rc.spef \
+                       scripts/si_timing.tcl scripts/reference_pins.tcl \
+                       $(CONSTRAINTS) FORCE
+	@rm -rf $(@D) && mkdir -p $(@D)
+	DEF=$(SI_DEF) SPEF=$(SI_DIR)/coupled.spef SPEF_LATE=$(SI_DIR)/coupled_late.spef \
+	  SIGNOFF_SPEF=$(SI_DIR)/signoff_rc.spef CORNER=$(call si_part,2,$*) \
+	  CORE_PERIOD_PS=$(lastword $(subst :, ,$(filter $(call si_part,1,$*):%,$(SI_GRADES)))) \
+	  SIGNOFF_DIR=$(SI_SIGNOFF)/$(call si_part,1,$*) OUT=$(@D) SI_EARLY=$(SI_READ_EARLY) \
+	  SI_MODES="$(SI_MODES)" \
+	  openroad -no_splash -threads 2 -exit scripts/si_timing.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
+
+si-timing: $(SI_SESSIONS)
+
+check-si:
+	@$(MAKE) --no-print-directory -j 4 si-timing
+	python3 scripts/check_si.py --spef $(SI_DIR)/coupled.spef --def $(SI_DEF) --pending signoff/pending \
+	  --late $(SI_LATE) --early $(SI_EARLY) --report $(SI_DIR)/check_si.rpt \
+	  $(foreach grade,$(SI_GRADES),--grade $(firstword $(subst :, ,$(grade)))=$(SI_DIR)/$(firstword $(subst :, ,$(grade)))=$(SI_SIGNOFF)/$(firstword $(subst :, ,$(grade)))/report.json)
 
 # ----------------------------------------------------------------------------
 # Records

@@ -1,0 +1,527 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_si.py : crosstalk bound on the final layout, judged
+# ============================================================================
+import argparse
+import json
+import math
+import re
+import statistics
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+MODES = ("func", "shift")
+CORNERS = ("SS", "FF")
+KINDS = ("so", "f1", "xt", "f0")
+
+
+class CheckError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+def read_spef(path):
+    """Ground and coupling capacitance in fF and wire resistance in ohm of
+    every net, with the coupling kept by neighbour."""
+    names = {}
+    nets = {}
+    pin_net = {}
+    section = None
+    net = None
+    c_scale = None
+    pending = []
+    if not Path(path).exists():
+        raise CheckError(f"{path} is missing")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*C_UNIT"):
+                value, unit = line.split()[1:3]
+                c_scale = float(value) * {"PF": 1e3, "FF": 1.0}[unit.upper()]
+                continue
+            if line.startswith("*NAME_MAP"):
+                section = "map"
+                continue
+            if line.startswith("*D_NET"):
+                fields = line.split()
+                net = names.get(fields[1], fields[1])
+                nets[net] = {"ground": 0.0, "coupling": 0.0, "resistance": 0.0,
+                             "neighbours": defaultdict(float)}
+                section = "net"
+                continue
+            if line.startswith("*CONN"):
+                section = "conn"
+                continue
+            if line.startswith("*CAP"):
+                section = "cap"
+                continue
+            if line.startswith("*RES"):
+                section = "res"
+                continue
+            if line.startswith("*END"):
+                section = None
+                continue
+            fields = line.split()
+            if not fields:
+                continue
+            if section == "map":
+                if fields[0].startswith("*") and len(fields) == 2:
+                    names[fields[0]] = fields[1]
+                else:
+                    section = None
+            elif section == "conn":
+                if fields[0] in ("*I", "*P"):
+                    pin_net[fields[1]] = net
+            elif section == "cap":
+                if len(fields) == 3:
+                    nets[net]["ground"] += float(fields[2]) * c_scale
+                elif len(fields) == 4:
+                    value = float(fields[3]) * c_scale
+                    nets[net]["coupling"] += value
+                    pending.append((net, fields[2], value))
+                else:
+                    raise CheckError(f"{path}: unread capacitor line: {line.strip()}")
+            elif section == "res":
+                if len(fields) != 4:
+                    raise CheckError(f"{path}: unread resistor line: {line.strip()}")
+                nets[net]["resistance"] += float(fields[3])
+    if c_scale is None or not nets:
+        raise CheckError(f"{path}: no capacitance unit or no nets")
+
+    # The far node of a coupling capacitor is a node of another net, or a pin
+    # that another net's connections list.
+    for net, node, value in pending:
+        other = names.get(node.split(":")[0])
+        if other is None or other not in nets:
+            other = pin_net.get(node)
+        if other is None:
+            raise CheckError(f"{path}: coupling node {node} of net {net} belongs to no net")
+        nets[net]["neighbours"][other] += value
+    return nets
+
+
+def coupling_ratio(nets, name):
+    net = nets.get(name)
+    if net is None:
+        return float("nan")
+    total = net["ground"] + net["coupling"]
+    return net["coupling"] / total if total > 0 else 0.0
+
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+def read_routing(path, wanted):
+    """Wire length by layer of the wanted nets, and which nets carry a
+    non-default rule, from the DEF."""
+    lengths = {name: defaultdict(float) for name in wanted}
+    rules = set()
+    in_nets = False
+    net = None
+    layer = None
+    previous = None
+    units = 1000.0
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                net = stripped.split()[1].replace("\\", "")
+                layer = None
+                continue
+            if "NONDEFAULTRULE" in stripped and net is not None:
+                rules.add(net)
+            if net not in lengths:
+                continue
+            if not re.search(r"\b(ROUTED|NEW|FIXED)\b", stripped) and layer is None:
+                continue
+            for match in re.finditer(r"\b(?:ROUTED|NEW|FIXED)\s+(\S+)|\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", stripped):
+                if match.group(1):
+                    layer = match.group(1)
+                    previous = None
+                    continue
+                x, y = match.group(2), match.group(3)
+                if previous is not None:
+                    x = previous[0] if x == "*" else float(x)
+                    y = previous[1] if y == "*" else float(y)
+                    lengths[net][layer] += (abs(x - previous[0]) + abs(y - previous[1])) / units
+                else:
+                    x = float(x)
+                    y = float(y)
+                previous = (x, y)
+    return lengths, rules
+
+
+def main_layer(lengths):
+    if not lengths:
+        return "-"
+    return max(lengths.items(), key=lambda item: item[1])[0]
+
+
+# ----------------------------------------------------------------------------
+# Analysis tables
+# ----------------------------------------------------------------------------
+def read_table(path):
+    if not path.exists():
+        raise CheckError(f"{path} is missing")
+    lines = path.read_text().splitlines()
+    if not lines:
+        raise CheckError(f"{path} is empty")
+    header = lines[0].split("\t")
+    rows = []
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise CheckError(f"{path}: unread line: {line}")
+        rows.append(dict(zip(header, fields)))
+    return rows
+
+
+def number(text, where):
+    try:
+        value = float(text)
+    except ValueError:
+        raise CheckError(f"{where}: '{text}' is not a number")
+    if math.isinf(value) or abs(value) > 1e6:
+        raise CheckError(f"{where}: '{text}' is no slack, nothing was timed")
+    return value
+
+
+def read_groups(path):
+    """Worst slack of each path group of a report_checks -format end file."""
+    if not path.exists():
+        raise CheckError(f"{path} is missing")
+    groups = {}
+    kind = None
+    for line in path.read_text().splitlines():
+        match = re.match(r"^(\S+) group (.+)$", line.strip())
+        if match:
+            kind = f"{match.group(1)} {match.group(2)}"
+            continue
+        fields = line.split()
+        if kind and len(fields) >= 4 and fields[-1] in ("(MET)", "(VIOLATED)"):
+            value = float(fields[-2])
+            groups[kind] = min(value, groups.get(kind, value))
+    return groups
+
+
+PIN_LINE = re.compile(r"^\s+((?:-?[\d.]+\s+)+)([\^v]) (\S+) \((\S+)\)$")
+NET_LINE = re.compile(r"^\s+(\S+) \(net\)$")
+
+
+def read_stages(path):
+    """Largest delay of each stage (driver output pin to load pin) over the
+    paths of a report_checks -format full_clock_expanded file with the
+    fields slew, cap and net, and the driving cell and net of each."""
+    if not path.exists():
+        raise CheckError(f"{path} is missing")
+    stages = {}
+    driver = None
+    for block in path.read_text().split("\nStartpoint: "):
+        previous = None
+        for line in block.splitlines():
+            net_match = NET_LINE.match(line)
+            if net_match and previous is not None:
+                driver = (previous[0], previous[1], net_match.group(1), previous[2])
+                continue
+            match = PIN_LINE.match(line)
+            if not match:
+                if "data arrival time" in line or line.strip().startswith("clock "):
+                    driver = None
+                continue
+            numbers = [float(value) for value in match.group(1).split()]
+            delay = numbers[-2]
+            pin, cell = match.group(3), match.group(4)
+            if driver is not None and pin != driver[0]:
+                key = (driver[0], pin)
+                total = driver[3] + delay
+                if key not in stages or total > stages[key][0]:
+                    stages[key] = (total, driver[1], driver[2])
+                driver = None
+            previous = (pin, cell, delay)
+    return stages
+
+
+# ----------------------------------------------------------------------------
+# Judging one grade
+# ----------------------------------------------------------------------------
+def judge_grade(grade, folder, report, nets, coupling, arguments, out, pending):
+    failures = []
+    listed = []
+    if not report.exists():
+        raise CheckError(f"{report} is missing")
+    figures = json.loads(report.read_text()).get("figures", {})
+    out.append(f"Grade {grade}")
+    out.append("")
+
+    # Reproduction and capacitance
+    out.append(f"{'mode':6} {'corner':6} {'check':6} {'sign-off':>9} {'own rc':>9} {'zero thr':>9} {'bound':>9} {'adjusted':>9}")
+    bound_rows = []
+    for corner in CORNERS:
+        base = folder / corner
+        slack = {row["scene"]: row for row in read_table(base / "slack.tsv")}
+        capacitance = {row["scene"]: row for row in read_table(base / "capacitance.tsv")}
+        endpoints = read_table(base / "endpoints.tsv")
+        for mode in MODES:
+            for kind in KINDS:
+                if f"{mode}_{kind}" not in slack or f"{mode}_{kind}" not in capacitance:
+                    raise CheckError(f"{base}: scene {mode}_{kind} is missing")
+            for side in ("setup", "hold"):
+                name = f"{side}_slack_{mode}_{corner}_ns"
+                if name not in figures:
+                    raise CheckError(f"{report} gives no {name}")
+                theirs = figures[name] * 1e3
+                ours = number(slack[f"{mode}_so"][side], f"{base} {mode}_so {side}")
+                zero = number(slack[f"{mode}_f1"][side], f"{base} {mode}_f1 {side}")
+                bound = number(slack[f"{mode}_xt"][side], f"{base} {mode}_xt {side}")
+                delay = "max" if side == "setup" else "min"
+                rows = [row for row in endpoints if row["scene"] == f"{mode}_xt" and row["delay"] == delay]
+                adjusted = min([number(row["adjusted_ps"], base) for row in rows], default=float("inf"))
+                adjusted = min(adjusted, bound) if side == "hold" else adjusted
+                if side == "setup" and not rows:
+                    adjusted = bound
+                out.append(f"{mode:6} {corner:6} {side:6} {theirs:9.2f} {ours:9.2f} {zero:9.2f} {bound:9.2f} {adjusted:9.2f}")
+                if abs(ours - theirs) > arguments.match_ps:
+                    failures.append(f"{grade} {mode} {corner} {side}: factor 1 on sign-off's extraction gives "
+                                    f"{ours:.2f} ps against sign-off's {theirs:.2f} ps, over {arguments.match_ps} ps apart")
+                judged = side == "hold" or corner == "SS"
+                if judged and adjusted < 0:
+                    key = f"crosstalk-{side}-{grade}"
+                    count = sum(1 for row in rows if float(row["adjusted_ps"]) < 0)
+                    message = (f"{key}: {mode} {corner} {side} at the bound: {adjusted:.2f} ps, "
+                               f"{count} endpoints below zero")
+                    (listed if key in pending else failures).append(message)
+                bound_rows.append((mode, corner, side, rows))
+
+            reference = capacitance[f"{mode}_f1"]
+            for kind, late, early in (("xt", arguments.late, arguments.early),
+                                      ("f0", arguments.early, arguments.early)):
+                row = capacitance[f"{mode}_{kind}"]
+                for side, factor in (("late", late), ("early", early)):
+                    shift = number(row[f"{side}_ff"], base) - number(reference[f"{side}_ff"], base)
+                    due = (factor - 1.0) * coupling
+                    if abs(shift - due) > 1e-3 * coupling:
+                        failures.append(f"{grade} {mode} {corner} scene {mode}_{kind} {side} side holds "
+                                        f"{shift:+.1f} fF over factor 1, not the {due:+.1f} fF of factor {factor:g}")
+                    elif mode == "func":
+                        out.append(f"    capacitance {corner} {kind} {side}: {shift:+.1f} fF over factor 1, "
+                                   f"due {due:+.1f} fF")
+    out.append("")
+
+    # Path groups
+    out.append("Worst slack by path group (ps): factor 1 on sign-off's extraction, at the bound")
+    for corner in CORNERS:
+        base = folder / corner
+        for mode in MODES:
+            for delay in ("max", "min"):
+                before = read_groups(base / f"groups_{mode}_so_{delay}.rpt")
+                after = read_groups(base / f"groups_{mode}_xt_{delay}.rpt")
+                for group in sorted(set(before) | set(after)):
+                    out.append(f"    {mode:6} {corner:3} {group:40} {before.get(group, float('nan')):9.2f} "
+                               f"{after.get(group, float('nan')):9.2f}")
+    out.append("")
+
+    # Worst endpoints at the bound
+    out.append("Worst endpoints at the bound (ps): slack with the timer's credit, adjusted, credit taken off")
+    for mode, corner, side, rows in bound_rows:
+        if side == "setup" and corner != "SS":
+            continue
+        ordered = sorted(rows, key=lambda row: float(row["adjusted_ps"]))[:5]
+        for row in ordered:
+            out.append(f"    {mode:6} {corner:3} {side:5} {float(row['slack_ps']):8.2f} {float(row['adjusted_ps']):8.2f} "
+                       f"{float(row['credit_ps']):6.2f} {row['endpoint']} from {row['startpoint']}")
+    out.append("")
+    return failures, listed
+
+
+def victims(folder, nets, def_path, out):
+    """The stages that the bound slows or speeds most on the worst paths."""
+    changes = []
+    for corner, delay, sign in (("SS", "max", 1.0), ("FF", "min", -1.0)):
+        for mode in MODES:
+            before = read_stages(folder / corner / f"paths_{mode}_f1_{delay}.rpt")
+            after = read_stages(folder / corner / f"paths_{mode}_xt_{delay}.rpt")
+            for key, (value, cell, net) in after.items():
+                if key in before:
+                    changes.append((sign * (value - before[key][0]), corner, mode, net, cell, key))
+    wanted = {change[3] for change in changes}
+    lengths, _ = read_routing(def_path, wanted)
+    for title, corner in (("slowed at SS (late side)", "SS"), ("sped up at FF (early side)", "FF")):
+        out.append(f"Victims {title}: change of stage delay (ps), coupling ratio, driver, main layer")
+        best = {}
+        for change in changes:
+            if change[1] != corner:
+                continue
+            if change[3] not in best or change[0] > best[change[3]][0]:
+                best[change[3]] = change
+        for change in sorted(best.values(), key=lambda item: -item[0])[:20]:
+            out.append(f"    {change[0]:7.2f} {coupling_ratio(nets, change[3]):5.2f} {change[4]:26} "
+                       f"{main_layer(lengths.get(change[3], {})):4} {change[3]}")
+        out.append("")
+
+
+def clock_levels(folder, nets, def_path, out):
+    """Coupling and the bound's stage delay change of the clock nets by level."""
+    tree = read_table(folder / "SS" / "clock_nets.tsv")
+    _, rules = read_routing(def_path, set())
+    for corner, side in (("SS", "late"), ("FF", "early")):
+        arrivals = defaultdict(dict)
+        for row in read_table(folder / corner / "clock_pins.tsv"):
+            if row["scene"].startswith("func_"):
+                arrivals[row["pin"]][row["scene"]] = float(row[f"{side}_ps"])
+        loads = defaultdict(list)
+        for row in read_table(folder / corner / "clock_pins.tsv"):
+            if row["scene"] == "func_f1" and row["role"] != "driver":
+                loads[row["net"]].append(row["pin"])
+        levels = defaultdict(list)
+        for row in tree:
+            net = row["net"]
+            if net in rules:
+                level = "trunk"
+            elif row["gated"] == "1":
+                level = "gated"
+            elif int(row["sinks"]) > 0:
+                level = "leaf"
+            else:
+                level = "branch"
+            driver = row["driver"]
+            source = None
+            if "/" in driver:
+                instance = driver.rsplit("/", 1)[0]
+                for pin_name in ("A", "CLK"):
+                    if f"{instance}/{pin_name}" in arrivals:
+                        source = f"{instance}/{pin_name}"
+            change = float("nan")
+            if source and loads[net]:
+                stage = {}
+                for kind in ("f1", "xt"):
+                    scene = f"func_{kind}"
+                    values = [arrivals[pin][scene] for pin in loads[net] if scene in arrivals[pin]]
+                    if values and scene in arrivals[source]:
+                        stage[kind] = (max(values) if side == "late" else min(values)) - arrivals[source][scene]
+                if len(stage) == 2:
+                    change = stage["xt"] - stage["f1"]
+            levels[level].append((coupling_ratio(nets, net), change))
+        out.append(f"Clock nets by level, func mode, {side} side at {corner}: count, coupling ratio mean and "
+                   f"largest, stage delay change at the bound mean and largest (ps)")
+        for level in ("trunk", "branch", "leaf", "gated"):
+            items = levels.get(level, [])
+            ratios = [item[0] for item in items if not math.isnan(item[0])]
+            moves = [item[1] for item in items if not math.isnan(item[1])]
+            if not items:
+                out.append(f"    {level:7} none")
+                continue
+            extreme = max(moves, key=abs) if moves else float("nan")
+            out.append(f"    {level:7} {len(items):5d} {statistics.mean(ratios) if ratios else float('nan'):6.2f} "
+                       f"{max(ratios) if ratios else float('nan'):6.2f} "
+                       f"{statistics.mean(moves) if moves else float('nan'):7.2f} {extreme:7.2f}")
+        out.append("")
+
+
+def clock_figures(grade, folder, out):
+    """Port-register skew about the mean register arrival of each clock, and
+    the largest sink slew, at factor 1 and at the bound."""
+    for corner in CORNERS:
+        base = folder / corner
+        root = {row["net"]: row.get("clock", "-") for row in read_table(base / "clock_nets.tsv")}
+        sinks = defaultdict(dict)
+        clock_of = {}
+        for row in read_table(base / "clock_pins.tsv"):
+            if row["role"] == "sink" and row["pin"].endswith("/CLK") and row["scene"].startswith("func_"):
+                sinks[row["pin"]][row["scene"]] = float(row["late_ps"])
+                clock_of[row["pin"]] = root.get(row["net"], "-")
+        registers = {row["register_clock_pin"] for row in read_table(base / "port_registers.tsv")}
+        slews = defaultdict(float)
+        for row in read_table(base / "clock_slew.tsv"):
+            if row["scene"].startswith("func_"):
+                slews[row["scene"]] = max(slews[row["scene"]], float(row["slew_ps"]))
+        for clock in ("clk_core", "clk_fill"):
+            pins = [pin for pin in sinks if clock_of[pin] == clock]
+            ports = [pin for pin in pins if pin in registers]
+            for kind in ("so", "xt"):
+                scene = f"func_{kind}"
+                late = [sinks[pin][scene] for pin in pins if scene in sinks[pin]]
+                mean = statistics.mean(late) if late else float("nan")
+                spread = max((abs(sinks[pin][scene] - mean) for pin in ports if scene in sinks[pin]),
+                             default=float("nan"))
+                out.append(f"    {grade:8} {corner:3} {clock:9} {kind:3} mean {mean:7.2f} ps, {len(ports):4d} port "
+                           f"registers within {spread:6.2f} ps, largest sink slew {slews.get(scene, float('nan')):6.2f} ps")
+    out.append("")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description="Judges the crosstalk bound of the final layout")
+    parser.add_argument("--spef", required=True, help="extraction with every coupling capacitor kept")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--grade", action="append", required=True,
+                        help="NAME=ANALYSIS_FOLDER=SIGNOFF_REPORT, once for each speed grade")
+    parser.add_argument("--pending", required=True)
+    parser.add_argument("--late", type=float, default=2.0)
+    parser.add_argument("--early", type=float, default=0.0)
+    parser.add_argument("--match-ps", type=float, default=0.5)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    failures = []
+    listed = []
+    out = []
+    try:
+        pending = set()
+        for line in Path(arguments.pending).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                pending.add(line.split()[0])
+        nets = read_spef(arguments.spef)
+        coupling = sum(net["coupling"] for net in nets.values())
+        ground = sum(net["ground"] for net in nets.values())
+        out.append(f"Parasitics: {len(nets)} nets, {coupling / 1e3:.3f} pF of coupling listed over all nets, "
+                   f"{ground / 1e3:.3f} pF to ground")
+        out.append(f"Bound: coupling factor {arguments.late:g} late, {arguments.early:g} early")
+        out.append("")
+        for grade in arguments.grade:
+            parts = grade.split("=")
+            if len(parts) != 3:
+                raise CheckError(f"--grade {grade} is not NAME=FOLDER=REPORT")
+            name, folder, report = parts
+            failed, open_items = judge_grade(name, Path(folder), Path(report), nets, coupling, arguments, out, pending)
+            failures += failed
+            listed += open_items
+        first = Path(arguments.grade[0].split("=")[1])
+        victims(first, nets, arguments.def_path, out)
+        clock_levels(first, nets, arguments.def_path, out)
+        out.append("Clock arrival at the registers (late) and sink slew, func mode")
+        for grade in arguments.grade:
+            clock_figures(grade.split("=")[0], Path(grade.split("=")[1]), out)
+    except CheckError as error:
+        failures.append(str(error))
+
+    # A listed row with nothing failing under it must go.
+    for key in sorted(key for key in pending if key.startswith("crosstalk-")):
+        if not any(item.startswith(f"{key}:") for item in listed):
+            failures.append(f"{key} is listed in {arguments.pending}, but nothing fails under it")
+
+    out += [f"LISTED in signoff/pending: {item}" for item in listed]
+    out += [f"FAIL: {item}" for item in failures]
+    Path(arguments.report).write_text("\n".join(out) + "\n")
+    print("\n".join(out))
+    if failures:
+        print("check-si: FAIL")
+        return 1
+    print("check-si: PASS" + (" with listed items" if listed else ""))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
