@@ -190,45 +190,55 @@ $(BUILD)/final.odb $(BUILD)/final.spef: $(BUILD)/final.def
 # ----------------------------------------------------------------------------
 # Parasitics as sign-off extracts them, then timing models by corner,
 # constraints by grade and mode, netlists without and with supply pins, and
-# the abstract, each written from the final database
-$(VIEWS)/ntd.spef: $(BUILD)/final.def scripts/extract_spef.tcl
+# the abstract, each written from the final database. Like the stages, each
+# view is written again when the content of its inputs changes.
+views_spef_inputs     = $(BUILD)/final.def scripts/extract_spef.tcl
+views_model_inputs    = $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl $(CONSTRAINTS)
+views_parent_inputs   = $(BUILD)/final.def $(VIEWS)/ntd.spef flow/parent_constraints.tcl $(CONSTRAINTS)
+views_netlist_inputs  = $(BUILD)/final.def flow/views.tcl
+views_abstract_inputs = $(BUILD)/final.def scripts/abstract_lef.tcl scripts/rects.tcl scripts/layout_shapes.tcl
+
+$(BUILD)/stamps/views_spef.sum:     $(BUILD)/final.def
+$(BUILD)/stamps/views_model.sum:    $(BUILD)/final.def $(VIEWS)/ntd.spef
+$(BUILD)/stamps/views_parent.sum:   $(BUILD)/final.def $(VIEWS)/ntd.spef
+$(BUILD)/stamps/views_netlist.sum:  $(BUILD)/final.def
+$(BUILD)/stamps/views_abstract.sum: $(BUILD)/final.def
+
+$(VIEWS)/ntd.spef: $(BUILD)/stamps/views_spef.sum
 	@mkdir -p $(VIEWS)
-	$(call timed,extract,DEF=$< SPEF=$@ $(openroad_run) scripts/extract_spef.tcl > $(BUILD)/logs/extract.log 2>&1)
+	$(call timed,extract,DEF=$(BUILD)/final.def SPEF=$@ $(openroad_run) scripts/extract_spef.tcl > $(BUILD)/logs/extract.log 2>&1)
 
 # The models hold no arc that depends on the core period, so one set
 # serves both grades. They are written at the 1.47 GHz period.
-$(MODEL_VIEWS): $(VIEWS)/ntd_%.lib: $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl $(CONSTRAINTS)
+$(MODEL_VIEWS): $(VIEWS)/ntd_%.lib: $(BUILD)/stamps/views_model.sum
 	$(call timed,views_$*,VIEW=$* CORE_PERIOD_PS=$(GRADE_PERIOD_ntd) \
 	  $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
 
 # Parent constraints of both grades and modes, one session for each corner
-PARENT_SDC_INPUTS = $(BUILD)/final.def $(VIEWS)/ntd.spef flow/parent_constraints.tcl $(CONSTRAINTS)
-PARENT_SDC_ENV    = CORE_PERIOD_PS=$(GRADE_PERIOD_ntd) PERIOD_ntd=$(GRADE_PERIOD_ntd) PERIOD_ntd_1g6=$(GRADE_PERIOD_ntd_1g6)
+PARENT_SDC_ENV = CORE_PERIOD_PS=$(GRADE_PERIOD_ntd) PERIOD_ntd=$(GRADE_PERIOD_ntd) PERIOD_ntd_1g6=$(GRADE_PERIOD_ntd_1g6)
 
-$(call parent_sdc,slow) &: $(PARENT_SDC_INPUTS)
+$(call parent_sdc,slow) &: $(BUILD)/stamps/views_parent.sum
 	@mkdir -p $(VIEWS)
 	$(call timed,parent_slow,CORNER=slow $(PARENT_SDC_ENV) \
 	  $(openroad_run) flow/parent_constraints.tcl > $(BUILD)/logs/parent_slow.log 2>&1)
 
-$(call parent_sdc,fast) &: $(PARENT_SDC_INPUTS)
+$(call parent_sdc,fast) &: $(BUILD)/stamps/views_parent.sum
 	@mkdir -p $(VIEWS)
 	$(call timed,parent_fast,CORNER=fast $(PARENT_SDC_ENV) \
 	  $(openroad_run) flow/parent_constraints.tcl > $(BUILD)/logs/parent_fast.log 2>&1)
 
-$(VIEWS)/ntd_func.sdc $(VIEWS)/ntd_shift.sdc: $(VIEWS)/ntd_%.sdc: $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl \
-                                              $(CONSTRAINTS)
+$(VIEWS)/ntd_func.sdc $(VIEWS)/ntd_shift.sdc: $(VIEWS)/ntd_%.sdc: $(BUILD)/stamps/views_model.sum
 	$(call timed,views_$*,VIEW=$* SDC_OUT=$@ CORE_PERIOD_PS=$(GRADE_PERIOD_ntd) \
 	  $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
 
-$(VIEWS)/ntd_1g6_func.sdc $(VIEWS)/ntd_1g6_shift.sdc: $(VIEWS)/ntd_1g6_%.sdc: $(BUILD)/final.def $(VIEWS)/ntd.spef \
-                                                      flow/views.tcl $(CONSTRAINTS)
+$(VIEWS)/ntd_1g6_func.sdc $(VIEWS)/ntd_1g6_shift.sdc: $(VIEWS)/ntd_1g6_%.sdc: $(BUILD)/stamps/views_model.sum
 	$(call timed,views_1g6_$*,VIEW=$* SDC_OUT=$@ CORE_PERIOD_PS=$(GRADE_PERIOD_ntd_1g6) \
 	  $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_1g6_$*.log))
 
-$(VIEWS)/ntd.v $(VIEWS)/ntd_pg.v &: $(BUILD)/final.def flow/views.tcl
+$(VIEWS)/ntd.v $(VIEWS)/ntd_pg.v &: $(BUILD)/stamps/views_netlist.sum
 	$(call timed,views_netlist,VIEW=netlist $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_netlist.log))
 
-$(VIEWS)/ntd.lef: $(BUILD)/final.def scripts/abstract_lef.tcl scripts/rects.tcl scripts/layout_shapes.tcl
+$(VIEWS)/ntd.lef: $(BUILD)/stamps/views_abstract.sum
 	$(call timed,abstract,ABSTRACT_LEF=$@ $(call lay_out,scripts/abstract_lef.tcl,$(BUILD)/logs/abstract.log))
 
 # The abstract read back into a fresh database against the final DEF. Name
