@@ -522,3 +522,27 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
 doc/layout.png: $(BUILD)/final.def scripts/layout_image.tcl
 	DEF=$< PNG=$@ WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -threads $(THREADS) -exit scripts/layout_image.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Crosstalk ECO
+# ----------------------------------------------------------------------------
+# Hold and setup repair of the release layout at the crosstalk bound, at the
+# 1.6 GHz grade's period, in a folder of its own. The release database is
+# only read, so the flow above rebuilds it unchanged.
+SI_ECO        = $(BUILD)/si_eco
+si_eco_inputs = $(BUILD)/final.odb eco/crosstalk.tcl scripts/si_extract.tcl $(SETTINGS) $(CONSTRAINTS)
+
+.PHONY: si-eco
+si-eco: $(SI_ECO)/final.def $(SI_ECO)/final.gds
+
+$(BUILD)/stamps/si_eco.sum: $(BUILD)/final.odb
+
+$(SI_ECO)/final.def: $(BUILD)/stamps/si_eco.sum
+	$(call timed,si_eco,START_DB=$(BUILD)/final.odb ECO_DIR=$(SI_ECO) CORE_PERIOD_PS=$(GRADE_PERIOD_ntd_1g6) \
+	  $(call lay_out,eco/crosstalk.tcl,$(BUILD)/logs/si_eco.log))
+
+$(SI_ECO)/eco.odb $(SI_ECO)/final.spef $(SI_ECO)/changed_cells.tsv: $(SI_ECO)/final.def
+
+$(SI_ECO)/final.gds: $(SI_ECO)/final.def scripts/merge_gds.py
+	$(call timed,si_eco_gds,$(PYTHON_EXE) scripts/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEFS) --cells $(KIT_GDS) --empty 'fakeram.*' --top ntd --out $@ > $(BUILD)/logs/si_eco_gds.log 2>&1)
