@@ -138,9 +138,10 @@ def read_routing(path, wanted):
             if stripped.startswith("- "):
                 net = stripped.split()[1].replace("\\", "")
                 layer = None
-                continue
             if "NONDEFAULTRULE" in stripped and net is not None:
                 rules.add(net)
+            if stripped.startswith("- "):
+                continue
             if net not in lengths:
                 continue
             if not re.search(r"\b(ROUTED|NEW|FIXED)\b", stripped) and layer is None:
@@ -296,7 +297,7 @@ def judge_grade(grade, folder, report, nets, coupling, arguments, out, pending):
                                     f"{ours:.2f} ps against sign-off's {theirs:.2f} ps, over {arguments.match_ps} ps apart")
                 judged = side == "hold" or corner == "SS"
                 if judged and adjusted < 0:
-                    key = f"crosstalk-{side}-{grade}"
+                    key = f"crosstalk-{side}-{grade}-{mode}-{corner}"
                     count = sum(1 for row in rows if float(row["adjusted_ps"]) < 0)
                     message = (f"{key}: {mode} {corner} {side} at the bound: {adjusted:.2f} ps, "
                                f"{count} endpoints below zero")
@@ -332,14 +333,15 @@ def judge_grade(grade, folder, report, nets, coupling, arguments, out, pending):
     out.append("")
 
     # Worst endpoints at the bound
-    out.append("Worst endpoints at the bound (ps): slack with the timer's credit, adjusted, credit taken off")
+    out.append("Worst endpoints at the bound (ps): slack with the timer's credit, adjusted, credit taken off at setup")
     for mode, corner, side, rows in bound_rows:
         if side == "setup" and corner != "SS":
             continue
         ordered = sorted(rows, key=lambda row: float(row["adjusted_ps"]))[:5]
         for row in ordered:
+            credit = f"{float(row['credit_ps']):6.2f}" if side == "setup" else "     -"
             out.append(f"    {mode:6} {corner:3} {side:5} {float(row['slack_ps']):8.2f} {float(row['adjusted_ps']):8.2f} "
-                       f"{float(row['credit_ps']):6.2f} {row['endpoint']} from {row['startpoint']}")
+                       f"{credit} {row['endpoint']} from {row['startpoint']}")
     out.append("")
     return failures, listed
 
@@ -459,6 +461,31 @@ def clock_figures(grade, folder, out):
     out.append("")
 
 
+def port_shifts(grade, folder, rows, out):
+    """What the bound takes from each port's worst setup and hold slack, by
+    mode and corner, for the parent constraints to carry."""
+    largest = {}
+    for corner in CORNERS:
+        for row in read_table(folder / corner / "ports.tsv"):
+            if row["direction"] not in ("input", "output"):
+                continue
+            shifts = {}
+            for check in ("setup", "hold"):
+                before, after = row[f"so_{check}"], row[f"xt_{check}"]
+                if before == "-" or after == "-":
+                    shifts[check] = 0.0
+                    continue
+                shifts[check] = max(0.0, float(before) - float(after))
+                key = (row["mode"], corner, check)
+                if key not in largest or shifts[check] > largest[key][0]:
+                    largest[key] = (shifts[check], row["port"])
+            rows.append((grade, row["mode"], corner, row["port"], row["direction"], shifts["setup"], shifts["hold"]))
+    out.append(f"Largest port shift at the bound, {grade} (ps)")
+    for (mode, corner, check), (value, port) in sorted(largest.items()):
+        out.append(f"    {mode:6} {corner:3} {check:5} {value:7.2f} {port}")
+    out.append("")
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -473,6 +500,7 @@ def main():
     parser.add_argument("--early", type=float, default=0.0)
     parser.add_argument("--match-ps", type=float, default=0.5)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--shifts", required=True, help="table of each port's shift at the bound, written")
     arguments = parser.parse_args()
 
     failures = []
@@ -501,6 +529,13 @@ def main():
         first = Path(arguments.grade[0].split("=")[1])
         victims(first, nets, arguments.def_path, out)
         clock_levels(first, nets, arguments.def_path, out)
+        shifts = []
+        for grade in arguments.grade:
+            port_shifts(grade.split("=")[0], Path(grade.split("=")[1]), shifts, out)
+        with open(arguments.shifts, "w") as handle:
+            handle.write("grade\tmode\tcorner\tport\tdirection\tsetup_ps\thold_ps\n")
+            for row in shifts:
+                handle.write("\t".join(row[:5]) + f"\t{row[5]:.2f}\t{row[6]:.2f}\n")
         out.append("Clock arrival at the registers (late) and sink slew, func mode")
         for grade in arguments.grade:
             clock_figures(grade.split("=")[0], Path(grade.split("=")[1]), out)

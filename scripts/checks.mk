@@ -125,6 +125,13 @@ SI_EARLY    ?= 0
 SI_READ_LATE  ?= $(SI_LATE)
 SI_READ_EARLY ?= $(SI_EARLY)
 SI_MODES      ?= func shift
+SI_SCALE_NET  ?=
+SI_PENDING    ?= signoff/pending
+
+# A file of nets held at factor 1 on both sides, for the most that a
+# refinement of those nets can give; the check's bars stay as they are
+SI_KEEP       ?=
+
 si_part     = $(word $(1),$(subst /, ,$(2)))
 SI_SESSIONS = $(foreach grade,$(SI_GRADES),$(foreach corner,SS FF,$(SI_DIR)/$(firstword $(subst :, ,$(grade)))/$(corner)/slack.tsv))
 
@@ -134,18 +141,24 @@ $(SI_DIR)/coupled.spef: $(SI_DEF) scripts/si_extract.tcl
 	  { tail -5 $(SI_DIR)/extract_coupled.log; exit 1; }
 
 $(SI_DIR)/coupled_late.spef: $(SI_DIR)/coupled.spef scripts/si_scale_spef.py FORCE
-	python3 scripts/si_scale_spef.py $< $@ --factor $(SI_READ_LATE)
+	python3 scripts/si_scale_spef.py $< $@ --factor $(SI_READ_LATE) $(if $(SI_SCALE_NET),--net '$(SI_SCALE_NET)') \
+	  $(if $(SI_KEEP),--keep $(SI_KEEP))
+
+$(SI_DIR)/coupled_early.spef: $(SI_DIR)/coupled.spef scripts/si_scale_spef.py FORCE
+	python3 scripts/si_scale_spef.py $< $@ --factor $(SI_READ_EARLY) --keep $(SI_KEEP)
 
 $(SI_DIR)/signoff_rc.spef: $(SI_DEF) scripts/extract_spef.tcl
 	@mkdir -p $(@D)
 	DEF=$(SI_DEF) SPEF=$@ $(openroad_run) scripts/extract_spef.tcl > $(SI_DIR)/extract_signoff_rc.log 2>&1 || \
 	  { tail -5 $(SI_DIR)/extract_signoff_rc.log; exit 1; }
 
-$(SI_DIR)/%/slack.tsv: $(SI_DIR)/coupled.spef $(SI_DIR)/coupled_late.spef $(SI_DIR)/signoff_rc.spef \
+$(SI_DIR)/%/slack.tsv: $(SI_DIR)/coupled.spef $(SI_DIR)/coupled_late.spef $(if $(SI_KEEP),$(SI_DIR)/coupled_early.spef) \
+                       $(SI_DIR)/signoff_rc.spef \
                        scripts/si_timing.tcl scripts/reference_pins.tcl \
                        $(CONSTRAINTS) FORCE
 	@rm -rf $(@D) && mkdir -p $(@D)
 	DEF=$(SI_DEF) SPEF=$(SI_DIR)/coupled.spef SPEF_LATE=$(SI_DIR)/coupled_late.spef \
+	  $(if $(SI_KEEP),SPEF_EARLY=$(SI_DIR)/coupled_early.spef) \
 	  SIGNOFF_SPEF=$(SI_DIR)/signoff_rc.spef CORNER=$(call si_part,2,$*) \
 	  CORE_PERIOD_PS=$(lastword $(subst :, ,$(filter $(call si_part,1,$*):%,$(SI_GRADES)))) \
 	  SIGNOFF_DIR=$(SI_SIGNOFF)/$(call si_part,1,$*) OUT=$(@D) SI_EARLY=$(SI_READ_EARLY) \
@@ -156,8 +169,8 @@ si-timing: $(SI_SESSIONS)
 
 check-si:
 	@$(MAKE) --no-print-directory -j 4 si-timing
-	python3 scripts/check_si.py --spef $(SI_DIR)/coupled.spef --def $(SI_DEF) --pending signoff/pending \
-	  --late $(SI_LATE) --early $(SI_EARLY) --report $(SI_DIR)/check_si.rpt \
+	python3 scripts/check_si.py --spef $(SI_DIR)/coupled.spef --def $(SI_DEF) --pending $(SI_PENDING) \
+	  --late $(SI_LATE) --early $(SI_EARLY) --report $(SI_DIR)/check_si.rpt --shifts $(SI_DIR)/port_shifts.tsv \
 	  $(foreach grade,$(SI_GRADES),--grade $(firstword $(subst :, ,$(grade)))=$(SI_DIR)/$(firstword $(subst :, ,$(grade)))=$(SI_SIGNOFF)/$(firstword $(subst :, ,$(grade)))/report.json)
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,8 @@
 # factor), SIGNOFF_SPEF (extracted as sign-off extracts), CORNER (SS or FF),
 # CORE_PERIOD_PS, SIGNOFF_DIR (sign-off's run of the grade, for its reference
 # registers), OUT (folder), and optionally SI_EARLY, the early factor (0),
-# and SI_MODES (func shift). Writes the tables that check_si.py judges.
+# SPEF_EARLY (a scaled copy for the early side, read in its place), and
+# SI_MODES (func shift). Writes the tables that check_si.py judges.
 source flow/settings.tcl
 source scripts/reference_pins.tcl
 
@@ -54,7 +55,11 @@ read_def $::env(DEF)
 read_spef -name signoff_rc $::env(SIGNOFF_SPEF)
 read_spef -name factor_1 $::env(SPEF)
 read_spef -name factor_late $::env(SPEF_LATE)
-read_spef -name factor_early -coupling_reduction_factor $early $::env(SPEF)
+if {[info exists ::env(SPEF_EARLY)] && $::env(SPEF_EARLY) ne ""} {
+  read_spef -name factor_early $::env(SPEF_EARLY)
+} else {
+  read_spef -name factor_early -coupling_reduction_factor $early $::env(SPEF)
+}
 
 # ----------------------------------------------------------------------------
 # Modes and scenes
@@ -371,6 +376,55 @@ foreach port [get_ports *] {
       if {$register eq ""} continue
     }
     puts $file "$name\t$register"
+  }
+}
+close $file
+
+# ----------------------------------------------------------------------------
+# Port slack
+# ----------------------------------------------------------------------------
+# The worst setup and hold slack of the paths from each input and to each
+# output, on sign-off's extraction and at the bound, whose difference the
+# parent constraints carry. The paths that the timer keeps at the port's pin
+# give them once every required time is known.
+sta::find_requireds
+proc port_slacks {pin} {
+  set found {}
+  foreach vertex [$pin vertices] {
+    if {$vertex eq "NULL"} continue
+    foreach delay {max min} {
+      foreach edge {rise fall} {
+        set iterator [$vertex path_iterator $edge $delay]
+        while {[$iterator has_next]} {
+          set path [$iterator next]
+          set slack [expr {[$path slack] * 1e12}]
+          if {abs($slack) > 1e6} continue
+          set key [lindex [$path tag] 1],$delay
+          if {![dict exists $found $key] || $slack < [dict get $found $key]} {
+            dict set found $key $slack
+          }
+        }
+        $iterator finish
+      }
+    }
+  }
+  return $found
+}
+
+set file [open $out/ports.tsv w]
+puts $file "mode\tport\tdirection\tso_setup\tso_hold\txt_setup\txt_hold"
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in {clk_core clk_fill}} continue
+  set slacks [port_slacks [sta::get_port_pin_error pin $port]]
+  foreach mode $modes {
+    set row [list $mode $name [get_property $port direction]]
+    foreach scene [list ${mode}_so ${mode}_xt] {
+      foreach delay {max min} {
+        lappend row [expr {[dict exists $slacks $scene,$delay] ? [format %.3f [dict get $slacks $scene,$delay]] : "-"}]
+      }
+    }
+    puts $file [join $row \t]
   }
 }
 close $file
