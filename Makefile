@@ -54,6 +54,9 @@ PARENT_SDC  = $(call parent_sdc,slow) $(call parent_sdc,fast)
 VIEW_FILES  = $(MODEL_VIEWS) $(SDC_VIEWS) $(PARENT_SDC) \
               $(VIEWS)/ntd.v $(VIEWS)/ntd_pg.v $(VIEWS)/ntd.lef
 
+# Port shifts at the crosstalk bound, which the parent constraints carry
+SI_SHIFTS = $(CHECK_DIR)/si/port_shifts.tsv
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
@@ -86,7 +89,8 @@ early: $(BUILD)/place.def
 # other, then the project's own checks on it. All three run, and any one
 # failing fails the target. SIGNOFF_ARGS=--release adds the release bars,
 # which the 1.6 GHz grade gets only while GRADE_RELEASE is yes. Every other
-# argument, such as --record, goes to both runs.
+# argument, such as --record, goes to both runs. The parent constraints
+# wait for the crosstalk check, whose port shifts they carry.
 SIGNOFF_ARGS  ?=
 GRADE_RELEASE ?= yes
 
@@ -95,7 +99,7 @@ $(error GRADE_RELEASE is '$(GRADE_RELEASE)', not yes or no)
 endif
 grade_signoff_args = $(if $(filter yes,$(GRADE_RELEASE)),$(SIGNOFF_ARGS),$(filter-out --release,$(SIGNOFF_ARGS)))
 
-signoff: gds views
+signoff: gds $(filter-out $(PARENT_SDC),$(VIEW_FILES))
 	@status=0; \
 	signoff run signoff/ntd.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/ntd_1g6.toml -j $(THREADS) $(grade_signoff_args) || status=1; \
@@ -194,13 +198,13 @@ $(BUILD)/final.odb $(BUILD)/final.spef: $(BUILD)/final.def
 # view is written again when the content of its inputs changes.
 views_spef_inputs     = $(BUILD)/final.def scripts/extract_spef.tcl
 views_model_inputs    = $(BUILD)/final.def $(VIEWS)/ntd.spef flow/views.tcl $(CONSTRAINTS)
-views_parent_inputs   = $(BUILD)/final.def $(VIEWS)/ntd.spef flow/parent_constraints.tcl $(CONSTRAINTS)
+views_parent_inputs   = $(BUILD)/final.def $(VIEWS)/ntd.spef flow/parent_constraints.tcl $(CONSTRAINTS) $(SI_SHIFTS)
 views_netlist_inputs  = $(BUILD)/final.def flow/views.tcl
 views_abstract_inputs = $(BUILD)/final.def scripts/abstract_lef.tcl scripts/rects.tcl scripts/layout_shapes.tcl
 
 $(BUILD)/stamps/views_spef.sum:     $(BUILD)/final.def
 $(BUILD)/stamps/views_model.sum:    $(BUILD)/final.def $(VIEWS)/ntd.spef
-$(BUILD)/stamps/views_parent.sum:   $(BUILD)/final.def $(VIEWS)/ntd.spef
+$(BUILD)/stamps/views_parent.sum:   $(BUILD)/final.def $(VIEWS)/ntd.spef $(SI_SHIFTS)
 $(BUILD)/stamps/views_netlist.sum:  $(BUILD)/final.def
 $(BUILD)/stamps/views_abstract.sum: $(BUILD)/final.def
 
@@ -214,17 +218,21 @@ $(MODEL_VIEWS): $(VIEWS)/ntd_%.lib: $(BUILD)/stamps/views_model.sum
 	$(call timed,views_$*,VIEW=$* CORE_PERIOD_PS=$(GRADE_PERIOD_ntd) \
 	  $(call lay_out,flow/views.tcl,$(BUILD)/logs/views_$*.log))
 
-# Parent constraints of both grades and modes, one session for each corner
+# Parent constraints of both grades and modes, one session for each corner,
+# with the port shifts at the crosstalk bound that make check-si writes
+$(SI_SHIFTS):
+	$(MAKE) --no-print-directory check-si CHECK_DEF=$(BUILD)/final.def
+
 PARENT_SDC_ENV = CORE_PERIOD_PS=$(GRADE_PERIOD_ntd) PERIOD_ntd=$(GRADE_PERIOD_ntd) PERIOD_ntd_1g6=$(GRADE_PERIOD_ntd_1g6)
 
 $(call parent_sdc,slow) &: $(BUILD)/stamps/views_parent.sum
 	@mkdir -p $(VIEWS)
-	$(call timed,parent_slow,CORNER=slow $(PARENT_SDC_ENV) \
+	$(call timed,parent_slow,CORNER=slow SHIFTS=$(SI_SHIFTS) $(PARENT_SDC_ENV) \
 	  $(openroad_run) flow/parent_constraints.tcl > $(BUILD)/logs/parent_slow.log 2>&1)
 
 $(call parent_sdc,fast) &: $(BUILD)/stamps/views_parent.sum
 	@mkdir -p $(VIEWS)
-	$(call timed,parent_fast,CORNER=fast $(PARENT_SDC_ENV) \
+	$(call timed,parent_fast,CORNER=fast SHIFTS=$(SI_SHIFTS) $(PARENT_SDC_ENV) \
 	  $(openroad_run) flow/parent_constraints.tcl > $(BUILD)/logs/parent_fast.log 2>&1)
 
 $(VIEWS)/ntd_func.sdc $(VIEWS)/ntd_shift.sdc: $(VIEWS)/ntd_%.sdc: $(BUILD)/stamps/views_model.sum
@@ -325,7 +333,7 @@ $(MODEL_CHECKS): check-models-%: $(MODEL_VIEWS) $(PARENT_SDC) $(VIEWS)/ntd.lef $
 	  || { tail -5 $(MODEL_CONTEXT)/$*/parent.log; exit 1; }
 	python3 scripts/model_context.py --work $(MODEL_CONTEXT)/$* --signoff $(GRADE_RUN_$*) --grade $* \
 	  --parent-sdc $(foreach scene,$(MODEL_SCENES),$(scene)=$(VIEWS)/$*_parent_$(scene).sdc) \
-	  --plan doc/plan.rst --setup-bound $(SETUP_BOUND) --hold-bound $(HOLD_BOUND)
+	  --plan doc/plan.rst --setup-bound $(SETUP_BOUND) --hold-bound $(HOLD_BOUND) --shifts $(SI_SHIFTS)
 
 # Static drop of the final layout with the parent's Pad straps and cuts of
 # check-parent in the path, beside that with ideal M9 straps, on the power
@@ -546,3 +554,24 @@ $(SI_ECO)/eco.odb $(SI_ECO)/final.spef $(SI_ECO)/changed_cells.tsv: $(SI_ECO)/fi
 $(SI_ECO)/final.gds: $(SI_ECO)/final.def scripts/merge_gds.py
 	$(call timed,si_eco_gds,$(PYTHON_EXE) scripts/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(GDS_LEFS) --cells $(KIT_GDS) --empty 'fakeram.*' --top ntd --out $@ > $(BUILD)/logs/si_eco_gds.log 2>&1)
+
+# ----------------------------------------------------------------------------
+# Clock spacing trial
+# ----------------------------------------------------------------------------
+# The clock nets without a rule of their own get double spacing and are
+# routed again on the release layout, with every cell locked, in a folder
+# of their own. The release database is only read. make si-timing with
+# SI_DEF=$(SI_SPACING)/final.def times the result at the crosstalk bound.
+SI_SPACING        = $(BUILD)/si_spacing
+si_spacing_inputs = $(BUILD)/final.odb eco/clock_spacing.tcl $(SETTINGS) $(CONSTRAINTS)
+
+.PHONY: si-spacing
+si-spacing: $(SI_SPACING)/final.def
+
+$(BUILD)/stamps/si_spacing.sum: $(BUILD)/final.odb
+
+$(SI_SPACING)/final.def: $(BUILD)/stamps/si_spacing.sum
+	$(call timed,si_spacing,START_DB=$(BUILD)/final.odb SPACING_DIR=$(SI_SPACING) \
+	  $(call lay_out,eco/clock_spacing.tcl,$(BUILD)/logs/si_spacing.log))
+
+$(SI_SPACING)/final.odb $(SI_SPACING)/clock_spacing.rpt: $(SI_SPACING)/final.def

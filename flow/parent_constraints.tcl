@@ -4,6 +4,8 @@
 # CORNER (slow or fast) names the session. It writes, for each speed grade
 # and mode, the constraints that a parent reads with that corner's model,
 # every budget counted from the clock edge at the parent's clock port.
+# SHIFTS, where given, is the crosstalk analysis's table of what the bound
+# takes from each port's setup and hold slack.
 source flow/settings.tcl
 
 set build  $::env(BUILD_DIR)
@@ -77,10 +79,54 @@ foreach port $reset_ports {
 }
 
 # ----------------------------------------------------------------------------
+# Crosstalk shifts
+# ----------------------------------------------------------------------------
+# The models keep one clock-to-output delay per corner, so a port's setup
+# and hold shift at the crosstalk bound go into its budget instead.
+set shifts {}
+if {[info exists ::env(SHIFTS)] && $::env(SHIFTS) ne ""} {
+  set handle [open $::env(SHIFTS)]
+  gets $handle header
+  if {$header ne "grade\tmode\tcorner\tport\tdirection\tsetup_ps\thold_ps"} {
+    error "parent_constraints: $::env(SHIFTS) is not a table of port shifts"
+  }
+  while {[gets $handle line] >= 0} {
+    lassign [split $line \t] grade mode row_corner port direction setup hold
+    if {$row_corner eq $pvt && ($setup > 0.0 || $hold > 0.0)} {
+      dict set shifts $grade,$mode,$port [list $setup $hold]
+    }
+  }
+  close $handle
+  if {![dict size $shifts]} {
+    error "parent_constraints: $::env(SHIFTS) gives no shift at $pvt"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 proc ps {value} {
   format %.1f $value
+}
+
+# Ports of a list that carry a shift in the grade and mode being written,
+# each with its setup and hold shift, and the rest
+proc split_shifted {patterns} {
+  global shifts grade mode
+  set shifted {}
+  set plain {}
+  foreach port [get_ports $patterns] {
+    set name [get_full_name $port]
+    if {[dict exists $shifts $grade,$mode,$name]} {
+      lappend shifted $name {*}[dict get $shifts $grade,$mode,$name]
+    } else {
+      lappend plain $name
+    }
+  }
+  if {$shifted eq ""} {
+    set plain $patterns
+  }
+  list $shifted $plain
 }
 
 proc clock_lines {file core_period fill_period} {
@@ -103,27 +149,55 @@ proc clock_lines {file core_period fill_period} {
 
 # Sign-off counts every setup budget from the late arrival at the reference
 # register and every hold budget from the early one.
-proc budget_lines {file clock ports_in ports_out max_in max_out} {
+# A port with a crosstalk shift gets budgets of its own, tighter by the
+# setup shift on the late side and by the hold shift on the early side.
+proc budget_lines {file clock ports_in ports_out max_in max_out {add ""}} {
   global early late reference
   puts $file "# $clock budgets, reference $reference($clock) at [ps $early($clock)] to [ps $late($clock)] ps"
   if {$ports_in ne ""} {
-    puts $file "set_input_delay  -clock $clock -max [ps [expr {$max_in + $late($clock)}]] \[get_ports {$ports_in}\]"
-    puts $file "set_input_delay  -clock $clock -min [ps $early($clock)] \[get_ports {$ports_in}\]"
+    lassign [split_shifted $ports_in] shifted plain
+    if {$plain ne ""} {
+      puts $file "set_input_delay  -clock $clock -max [ps [expr {$max_in + $late($clock)}]]$add \[get_ports {$plain}\]"
+      puts $file "set_input_delay  -clock $clock -min [ps $early($clock)]$add \[get_ports {$plain}\]"
+    }
+    foreach {port setup hold} $shifted {
+      puts $file "# crosstalk shift $port: setup $setup, hold $hold ps"
+      puts $file "set_input_delay  -clock $clock -max [ps [expr {$max_in + $late($clock) + $setup}]]$add \[get_ports {$port}\]"
+      puts $file "set_input_delay  -clock $clock -min [ps [expr {$early($clock) - $hold}]]$add \[get_ports {$port}\]"
+    }
   }
   if {$ports_out ne ""} {
-    puts $file "set_output_delay -clock $clock -max [ps [expr {$max_out - $late($clock)}]] \[get_ports {$ports_out}\]"
-    puts $file "set_output_delay -clock $clock -min [ps [expr {-$early($clock)}]] \[get_ports {$ports_out}\]"
+    lassign [split_shifted $ports_out] shifted plain
+    if {$plain ne ""} {
+      puts $file "set_output_delay -clock $clock -max [ps [expr {$max_out - $late($clock)}]] \[get_ports {$plain}\]"
+      puts $file "set_output_delay -clock $clock -min [ps [expr {-$early($clock)}]] \[get_ports {$plain}\]"
+    }
+    foreach {port setup hold} $shifted {
+      puts $file "# crosstalk shift $port: setup $setup, hold $hold ps"
+      puts $file "set_output_delay -clock $clock -max [ps [expr {$max_out - $late($clock) + $setup}]] \[get_ports {$port}\]"
+      puts $file "set_output_delay -clock $clock -min [ps [expr {-$early($clock) - $hold}]] \[get_ports {$port}\]"
+    }
   }
 }
 
+# A reset with a crosstalk shift has its bound cut by the setup shift too.
 proc reset_lines {file core_period} {
-  global reset_ports reset_arrival
+  global reset_ports reset_arrival shifts grade mode
   puts $file "# Resets, one core period to each synchronizer less its early clock arrival"
   foreach port $reset_ports {
+    set shift 0.0
+    if {[dict exists $shifts $grade,$mode,$port]} {
+      set shift [lindex [dict get $shifts $grade,$mode,$port] 0]
+    }
     foreach clock {clk_core clk_fill} {
       set arrival $reset_arrival($port,$clock)
-      set bound [expr {$core_period - [ps $arrival]}]
-      puts $file "# bound $port $clock: $core_period - [ps $arrival]"
+      if {$shift > 0.0} {
+        set bound [expr {$core_period - [ps $arrival] - [ps $shift]}]
+        puts $file "# bound $port $clock: $core_period - [ps $arrival] - [ps $shift]"
+      } else {
+        set bound [expr {$core_period - [ps $arrival]}]
+        puts $file "# bound $port $clock: $core_period - [ps $arrival]"
+      }
       puts $file "set_max_delay -ignore_clock_latency -from \[get_ports $port\] -to \[get_clocks $clock\] [ps $bound]"
     }
   }
@@ -139,6 +213,7 @@ set core_scan_out {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] s
 
 foreach {grade core_period} $grades {
   # Func mode
+  set mode func
   set name $views/${grade}_parent_func_$corner.sdc
   set file [open $name w]
   puts $file "# ntd parent constraints, func mode, $pvt corner, core period $core_period ps"
@@ -165,18 +240,16 @@ foreach {grade core_period} $grades {
   puts "written $name"
 
   # Shift mode
+  set mode shift
   set name $views/${grade}_parent_shift_$corner.sdc
   set file [open $name w]
   puts $file "# ntd parent constraints, shift mode, $pvt corner, core period $core_period ps"
   clock_lines $file 5000 5000
   puts $file ""
-  budget_lines $file clk_core $core_scan_in $core_scan_out 2000 2000
-  puts $file "set_input_delay  -clock clk_core -max [ps [expr {2000 + $late(clk_core)}]] \[get_ports scan_en\]"
-  puts $file "set_input_delay  -clock clk_core -min [ps $early(clk_core)] \[get_ports scan_en\]"
+  budget_lines $file clk_core [concat $core_scan_in scan_en] $core_scan_out 2000 2000
   puts $file ""
   budget_lines $file clk_fill {scan_in[7]} {scan_out[7]} 2000 2000
-  puts $file "set_input_delay  -clock clk_fill -max [ps [expr {2000 + $late(clk_fill)}]] -add_delay \[get_ports scan_en\]"
-  puts $file "set_input_delay  -clock clk_fill -min [ps $early(clk_fill)] -add_delay \[get_ports scan_en\]"
+  budget_lines $file clk_fill scan_en {} 2000 2000 " -add_delay"
   puts $file ""
   reset_lines $file $core_period
   puts $file ""

@@ -147,9 +147,10 @@ def check_parent_sdc(path, mode, period, model):
     derivations = {}
     crossings = derived = 0
     for number, statement in sdc_statements(text):
-        match = re.fullmatch(r'#\s*bound\s+(\S+)\s+(\S+):\s*([\d.]+)\s*-\s*([\d.]+)', statement)
+        match = re.fullmatch(r'#\s*bound\s+(\S+)\s+(\S+):\s*([\d.]+)\s*-\s*([\d.]+)(?:\s*-\s*([\d.]+))?', statement)
         if match:
-            derivations[(match.group(1), match.group(2))] = (float(match.group(3)), float(match.group(4)))
+            derivations[(match.group(1), match.group(2))] = (float(match.group(3)), float(match.group(4)),
+                                                             float(match.group(5) or 0.0))
             continue
         if not statement.startswith('set_max_delay'):
             continue
@@ -168,12 +169,13 @@ def check_parent_sdc(path, mode, period, model):
         if key not in derivations:
             problems.append(f'line {number}: bound from {key[0]} without its derivation')
             continue
-        stated_period, arrival = derivations[key]
+        stated_period, arrival, shift = derivations[key]
         latest = latest_insertion(model, key[1]) + DRIVER_ALLOWANCE if key[1] else 0.0
         if abs(stated_period - period) > 0.001:
             problems.append(f'line {number}: {key[0]} derived from {stated_period:g} ps, not {period:g}')
-        elif abs(float(value) - (stated_period - arrival)) > 0.051:
-            problems.append(f'line {number}: {key[0]} bound {float(value):g} ps, not {stated_period:g} - {arrival:g}')
+        elif abs(float(value) - (stated_period - arrival - shift)) > 0.051:
+            problems.append(f'line {number}: {key[0]} bound {float(value):g} ps, not {stated_period:g} - {arrival:g}'
+                            + (f' - {shift:g}' if shift else ''))
         elif not 0.0 < arrival <= latest:
             problems.append(f'line {number}: {key[0]} arrival {arrival:g} ps outside 0 to {latest:.1f} ps '
                             f'(latest insertion of {key[1]} and the port driver)')

@@ -152,6 +152,8 @@ def main():
     parser.add_argument('--setup-bound', type=float, default=5.0)
     parser.add_argument('--hold-bound', type=float, default=1.0)
     parser.add_argument('--all', action='store_true', help='print every port')
+    parser.add_argument('--shifts', help="crosstalk analysis's table of each port's shift at the bound, which the "
+                        'block slack is compared at')
     options = parser.parse_args()
 
     failed = 0
@@ -165,6 +167,18 @@ def main():
     failed += len(warnings)
 
     exemptions = plan_exemptions(options.plan, options.marker)
+
+    # The block's port slack at the crosstalk bound is sign-off's less the
+    # shift, which the parent constraints carry.
+    shifts = {}
+    if options.shifts:
+        with open(options.shifts, newline='') as handle:
+            for row in csv.DictReader(handle, delimiter='\t'):
+                if row['grade'] == options.grade:
+                    shifts[(row['mode'], row['corner'], row['port'])] = {'setup': float(row['setup_ps']),
+                                                                         'hold': float(row['hold_ps'])}
+        if not shifts:
+            sys.exit(f'model context: {options.shifts} holds no shift of {options.grade}')
     parent_sdc = dict(item.split('=', 1) for item in options.parent_sdc)
     bounds = {'setup': options.setup_bound, 'hold': options.hold_bound}
 
@@ -195,6 +209,9 @@ def main():
                 if reference is None and port in flat[check]:
                     reference = flat[check][port]
                     source = 'flat'
+                shift = shifts.get((mode, PVT[corner], port), {}).get(check, 0.0)
+                if reference is not None:
+                    reference -= shift
                 reason = exempt(exemptions, mode, check, port)
                 if reason:
                     left_out[check] += 1
