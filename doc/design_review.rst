@@ -301,3 +301,81 @@ began. Its findings HO-1 to HO-3 are given in the following table.
      - The hold bound is 1 ps. The models were within it at every port
        without a margin, so none is written into them.
      - ``make check-models``
+
+5 Review of the crosstalk plan of release 1.5
+=============================================
+
+The plan to bound crosstalk was read against the timing tool's use of
+coupling, the mode changes, the port models and the bars of release 1.4
+before the work began. Its findings SI-1 to SI-5 are given in the following
+table. Two more faults were found while the analysis was built, and are
+listed after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 38 32 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SI-1
+     - high
+     - The extractor's default threshold of 0.1 fF turns every smaller
+       coupling capacitor into a ground capacitor, so short side runs never
+       appear as coupling and a victim made of them keeps factor 1 on both
+       sides.
+     - The analysis extracts with sign-off's rules and a threshold of zero,
+       and repeats sign-off at factor 1 on an extraction of its own with
+       sign-off's settings. The default also keeps each dropped capacitor on
+       one of its two nets only, 2.36 pF of 84.28 pF, which the zero
+       threshold restores.
+     - ``make check-si``, its factor-1 columns (record "Crosstalk bound and
+       glitch screen", section 2)
+   * - SI-2
+     - high
+     - A bound read with factor 1 where 2 is due gives sign-off's own slack,
+       which is positive, so the check would pass and its bad-input test
+       could never fail.
+     - Every scene's summed net capacitance on each side must differ from
+       factor 1's by the listed coupling times the factor less one. This
+       caught the timer's reader, which reads a factor of 2 back as 1, so
+       the late side now comes from a doubled copy of the extraction.
+     - ``make check-si SI_READ_LATE=1`` fails (record, section 8)
+   * - SI-3
+     - high
+     - A clock runs in both modes, so a screen that judges each net only in
+       the mode in which it stays still would screen no clock net, while a
+       data net that switches inside the high phase can couple a dip into an
+       unshielded leaf, which a flip-flop takes as an extra edge.
+     - Every clock net is screened in both modes at the level it holds
+       between edges, and a gated branch while its gate is off.
+     - the glitch screen of ``make check-si`` (record, section 6)
+   * - SI-4
+     - medium
+     - A model keeps one clock-to-output delay per corner, taken from the
+       late arrival, and the parent times hold on it with the early derate,
+       so a model built from the bound would be optimistic on hold by most
+       of the bound's late shift and fail the 1 ps bound.
+     - The models stay at factor 1, and the parent constraints carry each
+       port's setup and hold shift at the bound, which ``make check-si``
+       writes. ``make check-models`` compares the models with those
+       constraints against the block's slack at the bound.
+     - ``make check-models`` (record, section 7)
+   * - SI-5
+     - medium
+     - The spare cells are RVT x1 and x2 gates, weaker than the SLVT x4 to
+       x24 drivers of the clock nets, and using one fails the spare-cell
+       check that ``make checks`` runs.
+     - The repair at the bound adds and resizes cells and keeps every spare
+       locked as it is.
+     - ``make si-eco``, its count of changed spares (record, section 5)
+
+The timer's multi-mode sessions leave a mode's scenes without constraints
+where its SDC is read after a later ``set_mode``, so the analysis reads each
+mode's SDC right after that mode's scenes exist and fails on a scene with no
+timed path. The setup credit also needs the paths behind an endpoint's worst
+one, since the worst path with the timer's credit is not always the worst
+after the credit is taken off, so each endpoint's other paths are searched
+while one of them could be worse.

@@ -680,6 +680,37 @@ clocks as asynchronous at the block's pins. A fill beat is acted on within 32
 ``clk_core`` cycles of its transfer with the decoder idle (interface
 specification, section Crossing bound).
 
+6.5 Crosstalk
+-------------
+
+Sign-off times every coupling capacitor as if its neighbour were quiet. The
+block's own analysis (``make check-si``) bounds the coupling inside the
+block: it extracts the block's layout with every coupling capacitor kept and
+times both modes at SS and FF at both grades with each coupling capacitor
+counted twice on the late side and not at all on the early side. At that
+bound the block misses setup and hold (section 8), and the misses are listed
+in ``signoff/pending``.
+
+The parent constraints carry what the bound takes from each port's slack.
+For each grade, mode and corner the analysis writes the change of every
+port's worst setup and hold slack from factor 1 to the bound, and each parent
+file tightens the port's budget by it: an input's ``-max`` delay grows by
+the setup shift and its ``-min`` delay shrinks by the hold shift, an output's
+``-max`` delay grows by the setup shift and its ``-min`` delay shrinks by the
+hold shift, and a reset bound is cut by the setup shift. Each such port has
+its own lines under a comment that gives both shifts. The models stay at
+factor 1, because a model keeps one clock-to-output delay per corner and
+cannot hold both sides. The largest shifts are 151 ps setup and 127 ps hold
+at the request inputs in the func mode at SS, and 341 ps setup at
+``scan_en`` in the shift mode.
+
+The block's analysis sees only the block's own wires and their neighbours
+inside the block. The parent must cover the coupling of its own wires beside
+the block's pins and in the notch, where its buffers sit beside the block's
+edge, the nets of those notch buffers, and any parent routing over the block
+on M8 and above, which couples to the block's M7 wires and supply straps and
+is not in the block's extraction.
+
 7 Test
 ======
 
@@ -815,6 +846,14 @@ and R180 with 140 nets, no unrouted net and no router violation, joined all
 orientation (section 2.3).
 
 The following are estimates, or were not checked, or stay open:
+
+- At the crosstalk bound of ``make check-si`` (section 6.5) the block misses
+  setup at SS by 209.8 ps at 680 ps and 264.8 ps at 625 ps, and hold by
+  39.5 ps at SS and 27.9 ps at FF, and ``signoff/pending`` lists the misses.
+  The bound counts every coupling capacitor twice on the late side at once
+  and takes no setup credit for coupling on the shared clock path, so it is
+  far from a typical case, but no switching windows were used to narrow it.
+  A neighbour faster than its victim is not covered.
 
 - Two mutants of the sign-off draw survive at each grade (28 of 30 caught).
   The ReLU select of lane 4's activation (``rtl/ntd_activate.sv`` line 26) was

@@ -47,6 +47,10 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 32     5b1d91f     5      sign-off   +8.5      0         +5.7 ps   0          0      11,883      release_1_3.rst
 33     54324e7     5      parent     +8.5      0         +5.7 ps   0          0      11,883      parent_grid.rst
 34     5ce5028     5      sign-off   +8.5      0         +5.7 ps   0          0      11,883      release_1_4.rst
+35     9580ca1     5      crosstalk  +8.5      0         +5.7 ps   0          0      11,883      crosstalk.rst
+36     a3ed0ee     5      eco trial  +18.5     0         +7.0 ps   0          0      not kept    crosstalk.rst
+37     3854f11     5      spacing    +4.3      0         +6.1 ps   0          0      not kept    crosstalk.rst
+38     9580ca1     5      crosstalk  +8.5      0         +5.7 ps   0          0      11,883      crosstalk.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -136,6 +140,12 @@ commit 5ce5028. It rebuilt the layout of run 30 exactly and gave SIGNOFF PASS
 with the release bars at both grades, and the project's checks, ``make
 handoff`` and ``make check-parent`` passed on its build. Commit 5ce5028 is
 release 1.4.
+Runs 35 to 38 time layouts at the crosstalk bound with the project's own
+analysis, whose figures the record gives. Their WNS and hold columns are
+factor 1 on sign-off's extraction at 625 ps. Run 35 is release 1.4's layout,
+run 36 the repair at the bound (5,470 cells added, 66.75% utilization), run
+37 the clock nets with double spacing, and run 38 release 1.4's layout with
+every clock net held at factor 1.
 Run 30's global route leaves 27 overflowed gcell edges after repair, 21 of
 them one to three tracks over the capacity that the report gives and 6 with
 tracks free, and detailed routing ends with no violation.
