@@ -3,7 +3,7 @@
 # ============================================================================
 .PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim \
         xcheck check-grade worst-paths failing-endpoints clock-paths gate-lead vt-by-kind mutant-proof unit-map \
-        report-scan-enable power-window check-window power-whole-run bank-reset-case check-si si-timing
+        report-scan-enable power-window check-window power-whole-run bank-reset-case check-si si-timing check-glitch
 
 # ----------------------------------------------------------------------------
 # Layout under check and kit views
@@ -52,7 +52,7 @@ BROADCAST_REGISTERS = u_weight_seq.g_arm*
 # Targets
 # ----------------------------------------------------------------------------
 checks: check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim xcheck \
-        check-grade check-window check-si
+        check-grade check-window check-si check-glitch
 
 # Router violations, slack at both corners and connectivity of the routed
 # layout, as the flow's own reports give them, against signoff/pending
@@ -172,6 +172,35 @@ check-si:
 	python3 scripts/check_si.py --spef $(SI_DIR)/coupled.spef --def $(SI_DEF) --pending $(SI_PENDING) \
 	  --late $(SI_LATE) --early $(SI_EARLY) --report $(SI_DIR)/check_si.rpt --shifts $(SI_DIR)/port_shifts.tsv \
 	  $(foreach grade,$(SI_GRADES),--grade $(firstword $(subst :, ,$(grade)))=$(SI_DIR)/$(firstword $(subst :, ,$(grade)))=$(SI_SIGNOFF)/$(firstword $(subst :, ,$(grade)))/report.json)
+
+# Coupled-noise screen of the clock, reset and scan-enable nets on the same
+# extraction: victims and aggressor slews at FF, receiver noise margins from
+# SPICE of the kit's cells at each corner, then the bound against them.
+# SI_GLITCH_SCALE=NET=FACTOR scales one net's coupling to see it fail.
+GLITCH_DIR  = $(SI_DIR)/glitch
+PDK_ROOT   ?= /opt/pdk
+export PDK_ROOT
+glitch_libs = $(foreach vt,RVT LVT SLVT, \
+                $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+$(GLITCH_DIR)/nets.tsv: $(SI_DIR)/coupled.spef scripts/si_nets.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	CORE_PERIOD_PS=680 DEF=$(SI_DEF) SPEF=$(SI_DIR)/coupled.spef OUT=$@ \
+	  $(openroad_run) scripts/si_nets.tcl > $(GLITCH_DIR)/nets.log 2>&1 || { tail -5 $(GLITCH_DIR)/nets.log; exit 1; }
+
+$(GLITCH_DIR)/limits.tsv: $(GLITCH_DIR)/nets.tsv scripts/noise_limit.py
+	python3 scripts/noise_limit.py --nets $< --work $(GLITCH_DIR)/spice --out $@ --jobs 4 \
+	  > $(GLITCH_DIR)/limits.log 2>&1 || { tail -8 $(GLITCH_DIR)/limits.log; exit 1; }
+
+check-glitch: $(GLITCH_DIR)/nets.tsv $(GLITCH_DIR)/limits.tsv scripts/si_glitch.py
+	python3 scripts/si_glitch.py --nets $(GLITCH_DIR)/nets.tsv --spef $(SI_DIR)/coupled.spef \
+	  --limits $(GLITCH_DIR)/limits.tsv --liberty-slow $(call glitch_libs,SS) $(foreach macro,$(KIT_MACROS),$(KIT_LIB)/$(macro).lib) \
+	  --liberty-other $(call glitch_libs,FF) $(call glitch_libs,TT) --pending $(SI_PENDING) \
+	  --report $(GLITCH_DIR)/glitch.rpt --summary $(GLITCH_DIR)/glitch.tsv
 
 # ----------------------------------------------------------------------------
 # Records

@@ -1,0 +1,710 @@
+#!/usr/bin/env python3
+# ============================================================================
+# si_glitch.py : coupled-noise bound against receiver noise margins
+# ============================================================================
+import argparse
+import gzip
+import math
+import os
+import re
+import sys
+
+CLASSES = ('clock', 'gated', 'reset', 'scan_en')
+WORST_COUNT = 20
+
+# Full-swing time of the aggressor's steepest part, from its 10-90% slew.
+# A single-pole edge, 1 - exp(-t/tau), spans ln 9 time constants from 10%
+# to 90%, and its slope never exceeds swing / tau.
+SLOPE_TIME = 1.0 / math.log(9.0)
+
+
+class Failure(Exception):
+    pass
+
+
+def unescape(name):
+    return re.sub(r'\\(.)', r'\1', name)
+
+
+# ----------------------------------------------------------------------------
+# Liberty
+# ----------------------------------------------------------------------------
+# Attributes may end at a line end as well as at a semicolon, as in the
+# kit's INVBUF files.
+TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|/\*.*?\*/|\\\n|\n|[{}();:,]|[^\s{}();:,"]+', re.S)
+
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attributes = {}
+        self.groups = []
+
+    def find(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def unquote(token):
+    return token[1:-1] if token.startswith('"') else token
+
+
+def parse_group(text, source):
+    tokens = [token for token in TOKEN.findall(text) if not token.startswith('/*') and token != '\\\n']
+    root = Group('root', [])
+    stack = [root]
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token in ('\n', ';'):
+            index += 1
+            continue
+        if token == '}':
+            stack.pop()
+            if not stack:
+                raise Failure(f'{source}: unbalanced braces')
+            index += 1
+            continue
+        following = tokens[index + 1] if index + 1 < len(tokens) else ''
+        if following == ':':
+            end = index + 2
+            while end < len(tokens) and tokens[end] not in (';', '\n', '}'):
+                end += 1
+            stack[-1].attributes[token] = ' '.join(unquote(word) for word in tokens[index + 2:end])
+            index = end
+        elif following == '(':
+            close = tokens.index(')', index)
+            args = [unquote(word) for word in tokens[index + 2:close] if word not in (',', '\n')]
+            after = close + 1
+            while after < len(tokens) and tokens[after] == '\n':
+                after += 1
+            if after < len(tokens) and tokens[after] == '{':
+                group = Group(token, args)
+                stack[-1].groups.append(group)
+                stack.append(group)
+                index = after + 1
+            else:
+                stack[-1].attributes.setdefault(token, []).append(args)
+                index = close + 1
+        else:
+            raise Failure(f'{source}: cannot read Liberty at {token!r} {following!r}')
+    return root
+
+
+def numbers(text):
+    return [float(value) for value in text.replace(',', ' ').split()]
+
+
+class LibertyFile:
+    """One Liberty file: its units and templates, and cells parsed on
+    demand."""
+
+    CELL = re.compile(r'^\s*cell\s*\(\s*"?([^"\s)]+)"?\s*\)\s*\{', re.M)
+
+    def __init__(self, path):
+        self.path = path
+        opener = gzip.open if path.endswith('.gz') else open
+        with opener(path, 'rt') as handle:
+            self.text = handle.read()
+        self.positions = {match.group(1): match.start() for match in self.CELL.finditer(self.text)}
+        if not self.positions:
+            raise Failure(f'{path}: no cells')
+        header = self.text[:min(self.positions.values())]
+        self.time_ps = self.unit(header, 'time_unit', {'1ps': 1.0, '1ns': 1000.0})
+        match = re.search(r'capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*"?(\w+)"?\s*\)', header)
+        if not match or match.group(2).lower() not in ('ff', 'pf'):
+            raise Failure(f'{path}: no capacitive_load_unit')
+        self.cap_ff = float(match.group(1)) * (1.0 if match.group(2).lower() == 'ff' else 1000.0)
+        match = re.search(r'nom_voltage\s*:\s*([0-9.]+)', header)
+        if not match:
+            raise Failure(f'{path}: no nom_voltage')
+        self.voltage = float(match.group(1))
+        self.templates = {}
+        for match in re.finditer(r'lu_table_template\s*\(\s*"?(\w+)"?\s*\)\s*\{([^}]*)\}', header):
+            variables = dict(re.findall(r'(variable_\d)\s*:\s*(\w+)', match.group(2)))
+            self.templates[match.group(1)] = variables
+        self.cells = {}
+
+    @staticmethod
+    def unit(header, name, table):
+        match = re.search(name + r'\s*:\s*"?(\w+)"?', header)
+        if not match or match.group(1).lower() not in table:
+            raise Failure(f'no {name} that the screen reads')
+        return table[match.group(1).lower()]
+
+    def cell(self, name):
+        if name not in self.cells:
+            start = self.positions[name]
+            depth = 0
+            index = self.text.index('{', start)
+            while True:
+                brace = self.text.find('{', index + 1)
+                close = self.text.find('}', index + 1)
+                if close < 0:
+                    raise Failure(f'{self.path}: cell {name} does not end')
+                if 0 <= brace < close:
+                    depth += 1
+                    index = brace
+                elif depth == 0:
+                    break
+                else:
+                    depth -= 1
+                    index = close
+            root = parse_group(self.text[start:close + 1], f'{self.path} cell {name}')
+            self.cells[name] = root.groups[0]
+        return self.cells[name]
+
+
+class Liberty:
+    def __init__(self, slow_paths, other_paths):
+        self.slow = [LibertyFile(path) for path in slow_paths]
+        self.other = [LibertyFile(path) for path in other_paths]
+        self.voltage = max(library.voltage for library in self.slow + self.other)
+
+    def cell_groups(self, cell, slow_only=False):
+        libraries = self.slow if slow_only else self.slow + self.other
+        found = [(library, library.cell(cell)) for library in libraries if cell in library.positions]
+        if not found:
+            raise Failure(f'cell {cell} is in no Liberty file given')
+        return found
+
+    def pin_group(self, cell, pin, slow_only=False):
+        groups = []
+        for library, group in self.cell_groups(cell, slow_only):
+            pins = [entry for entry in group.find('pin') if entry.args and entry.args[0] == pin]
+            if not pins:
+                raise Failure(f'{library.path}: cell {cell} has no pin {pin}')
+            groups.append((library, group, pins[0]))
+        return groups
+
+    def pin_capacitance(self, cell, pin):
+        """The smallest input capacitance over the corners, ranges included."""
+        smallest = None
+        for library, _, group in self.pin_group(cell, pin):
+            values = []
+            for name in ('capacitance', 'rise_capacitance', 'fall_capacitance'):
+                if name in group.attributes:
+                    values.append(float(group.attributes[name]))
+            for name in ('rise_capacitance_range', 'fall_capacitance_range'):
+                for args in group.attributes.get(name, []):
+                    values.append(min(float(value) for value in args))
+            if not values:
+                raise Failure(f'{library.path}: {cell}/{pin} has no capacitance')
+            value = min(values) * library.cap_ff
+            smallest = value if smallest is None else min(smallest, value)
+        return smallest
+
+    def drive_resistance(self, cell, pin):
+        """The largest slope of delay over load at the fastest input,
+        divided by ln 2, in kohm, over every delay table of the slow corner
+        into the pin."""
+        largest = 0.0
+        for library, _, group in self.pin_group(cell, pin, slow_only=True):
+            for timing in group.find('timing'):
+                for table_name in ('cell_rise', 'cell_fall'):
+                    for table in timing.find(table_name):
+                        largest = max(largest, table_slope(library, table, f'{cell}/{pin}'))
+        if largest <= 0.0:
+            raise Failure(f'{cell}/{pin}: no delay table in the slow Liberty')
+        return largest / math.log(2.0)
+
+    def attribute(self, cell, name):
+        values = {group.attributes.get(name) for _, group in self.cell_groups(cell)}
+        values.discard(None)
+        return values
+
+    def async_roles(self, cell):
+        """Asynchronous pins of a register or latch and whether each is
+        active low, from the clear and preset functions."""
+        roles = {}
+        for library, group in self.cell_groups(cell):
+            for storage in group.find('ff') + group.find('latch'):
+                for name in ('clear', 'preset'):
+                    expression = storage.attributes.get(name)
+                    if not expression:
+                        continue
+                    match = re.fullmatch(r'\(?\s*(!?)\s*(\w+)\s*\)?', expression)
+                    if not match:
+                        raise Failure(f'{library.path}: {cell} {name} "{expression}" is not one pin')
+                    roles[match.group(2)] = match.group(1) == '!'
+        return roles
+
+    def pin_function(self, cell, pin):
+        values = {entry.attributes.get('function') for _, _, entry in self.pin_group(cell, pin)}
+        return values
+
+
+def table_slope(library, table, label):
+    template = library.templates.get(table.args[0] if table.args else '', {})
+    variables = [template.get('variable_1'), template.get('variable_2')]
+    if 'total_output_net_capacitance' not in variables:
+        raise Failure(f'{library.path}: {label} table {table.args} has no load axis')
+    load_axis = variables.index('total_output_net_capacitance')
+    indices = {}
+    for number in (1, 2):
+        attribute = table.attributes.get(f'index_{number}')
+        if not attribute:
+            raise Failure(f'{library.path}: {label} table has no index_{number}')
+        indices[number] = numbers(' '.join(attribute[0]))
+    rows = [numbers(row) for row in table.attributes['values'][0]]
+    if load_axis == 0:
+        rows = [list(column) for column in zip(*rows)]
+    loads = indices[load_axis + 1]
+    slews = indices[2 - load_axis]
+
+    # The row of the fastest input, because a holding driver's input is at
+    # its rail. Slower rows add the time that the input takes to turn the
+    # stage on, which grows with the load.
+    row = rows[slews.index(min(slews))]
+    if len(row) != len(loads):
+        raise Failure(f'{library.path}: {label} table rows do not match the load index')
+    slope = 0.0
+    for index in range(len(loads) - 1):
+        step = (row[index + 1] - row[index]) * library.time_ps
+        slope = max(slope, step / ((loads[index + 1] - loads[index]) * library.cap_ff))
+    return slope
+
+
+# ----------------------------------------------------------------------------
+# Screen input
+# ----------------------------------------------------------------------------
+def read_nets(path):
+    victims = []
+    slews = {}
+    section = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip('\n').split('\t')
+            if fields[0] == 'record':
+                section = fields
+                continue
+            if fields[0] == 'victim' and len(fields) == 9:
+                receivers = []
+                for receiver in fields[8].split(','):
+                    pin_path, cell = receiver.rsplit('=', 1)
+                    receivers.append((pin_path, cell, pin_path.rsplit('/', 1)[1]))
+                victims.append({'net': unescape(fields[1]), 'class': fields[2], 'mode': fields[3],
+                                'level': fields[4], 'driver': fields[5], 'driver_cell': fields[6],
+                                'driver_pin': fields[7], 'receivers': receivers})
+            elif fields[0] == 'slew' and section and len(fields) == len(section):
+                modes = [name[:-len('_slew_ps')] for name in section[3:]]
+                slews[unescape(fields[1])] = {'driver': fields[2], **dict(zip(modes, fields[3:]))}
+            else:
+                raise Failure(f'{path}:{number}: cannot read the line')
+    if not victims or not slews:
+        raise Failure(f'{path}: no victims or no slews')
+    return victims, slews
+
+
+def read_limits(path):
+    margins = {}
+    holding = {}
+    no_view = set()
+    with open(path) as handle:
+        header = handle.readline().rstrip('\n').split('\t')
+        if header[:3] != ['record', 'cell', 'pin']:
+            raise Failure(f'{path}: not a noise limit table')
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip('\n').split('\t')
+            if len(fields) != len(header):
+                raise Failure(f'{path}:{number}: cannot read the line')
+            record, cell, pin, level, corner = fields[:5]
+            if record == 'margin_mv':
+                margins.setdefault((cell, pin, level), {})[corner] = float(fields[6])
+            elif record == 'holding_kohm':
+                holding.setdefault((cell, pin), {})[level] = float(fields[6])
+            elif record == 'no_view':
+                no_view.add((cell, pin, level))
+            else:
+                raise Failure(f'{path}:{number}: unknown record {record}')
+    return margins, holding, no_view
+
+
+# ----------------------------------------------------------------------------
+# SPEF
+# ----------------------------------------------------------------------------
+UNITS = {'FF': 1e-3, 'PF': 1.0, 'NF': 1e3, 'OHM': 1.0, 'KOHM': 1e3}
+
+
+def read_spef(path, victim_names):
+    """Ground capacitance, coupling capacitors and wire resistance of the
+    victims, in fF and kohm. Coupling nodes are resolved to their nets
+    after the whole file is read."""
+    names = {}
+    pin_nets = {}
+    port_nets = {}
+    nets = {}
+    cap_scale = res_scale = None
+    section = 'header'
+    current = None
+    record = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith('//'):
+                continue
+            keyword = words[0]
+            if keyword == '*C_UNIT':
+                cap_scale = float(words[1]) * UNITS[words[2].upper()] * 1000.0
+                continue
+            if keyword == '*R_UNIT':
+                res_scale = float(words[1]) * UNITS[words[2].upper()] / 1000.0
+                continue
+            if keyword == '*NAME_MAP':
+                section = 'names'
+                continue
+            if keyword == '*PORTS':
+                section = 'ports'
+                continue
+            if keyword == '*D_NET':
+                if cap_scale is None or res_scale is None:
+                    raise Failure(f'{path}:{number}: net before the units')
+                current = unescape(names.get(words[1], words[1]))
+                section = 'net'
+                record = None
+                if current in victim_names:
+                    record = {'ground': 0.0, 'couplings': [], 'resistance': 0.0,
+                              'total': float(words[2]) * cap_scale, 'index': words[1]}
+                    nets[current] = record
+                continue
+            if keyword in ('*CONN', '*CAP', '*RES'):
+                if section not in ('net', 'conn', 'cap', 'res'):
+                    raise Failure(f'{path}:{number}: {keyword} outside a net')
+                section = keyword[1:].lower()
+                continue
+            if keyword == '*END':
+                section = 'between'
+                current = None
+                continue
+            if section == 'header' and keyword.startswith('*'):
+                continue
+            if section == 'names' and len(words) == 2 and keyword.startswith('*'):
+                names[keyword] = words[1]
+                continue
+            if section == 'ports' and len(words) >= 2:
+                continue
+            if section == 'conn' and keyword in ('*I', '*P') and len(words) >= 3:
+                if keyword == '*I':
+                    pin_nets[words[1]] = current
+                else:
+                    port_nets[words[1]] = current
+                continue
+            if section == 'conn' and keyword == '*D' and len(words) == 2:
+                continue
+            if section == 'cap' and len(words) == 3:
+                if record is not None:
+                    record['ground'] += float(words[2]) * cap_scale
+                continue
+            if section == 'cap' and len(words) == 4:
+                if record is not None:
+                    record['couplings'].append((words[1], words[2], float(words[3]) * cap_scale))
+                continue
+            if section == 'res' and len(words) == 4:
+                if record is not None:
+                    record['resistance'] += float(words[3]) * res_scale
+                continue
+            raise Failure(f'{path}:{number}: cannot read the line: {line.strip()}')
+
+    net_of_index = {index: unescape(name) for index, name in names.items()}
+
+    def net_of(node):
+        if node in pin_nets:
+            return pin_nets[node]
+        if node in port_nets:
+            return port_nets[node]
+        match = re.fullmatch(r'(\*\d+):\w+', node)
+        if match and match.group(1) in net_of_index:
+            return net_of_index[match.group(1)]
+        raise Failure(f'{path}: coupling node {node} belongs to no net')
+
+    for name, record in nets.items():
+        coupled = {}
+        for first, second, value in record['couplings']:
+            owners = (net_of(first), net_of(second))
+            if owners == (name, name):
+                record['ground'] += value
+                continue
+            if name not in owners:
+                raise Failure(f'{path}: net {name} lists a capacitor between {first} and {second}')
+            other = owners[1] if owners[0] == name else owners[0]
+            coupled[other] = coupled.get(other, 0.0) + value
+        record['coupled'] = coupled
+        summed = record['ground'] + sum(coupled.values())
+        if abs(summed - record['total']) > max(1e-3, 1e-3 * record['total']):
+            raise Failure(f'{path}: net {name} sums to {summed:.4f} fF, its total is {record["total"]:.4f} fF')
+        del record['couplings']
+    return nets
+
+
+# ----------------------------------------------------------------------------
+# Screen
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description='Coupled-noise screen of clock, reset and scan-enable nets')
+    parser.add_argument('--nets', required=True, help='screen input written by si_nets.tcl')
+    parser.add_argument('--spef', required=True, help='parasitics with every coupling capacitor')
+    parser.add_argument('--limits', required=True, help='noise margins written by noise_limit.py')
+    parser.add_argument('--liberty-slow', nargs='+', required=True, help='Liberty of the slow corner and the macros')
+    parser.add_argument('--liberty-other', nargs='*', default=[], help='Liberty of the other corners')
+    parser.add_argument('--report', required=True)
+    parser.add_argument('--summary', required=True)
+    parser.add_argument('--pending', help='pending list whose crosstalk-glitch-CLASS rows list a class that misses')
+    arguments = parser.parse_args()
+
+    try:
+        return screen(arguments)
+    except Failure as error:
+        print(f'FAIL si_glitch: {error}')
+        return 1
+
+
+def screen(arguments):
+    for path in [arguments.nets, arguments.spef, arguments.limits] + arguments.liberty_slow + arguments.liberty_other:
+        if not os.path.exists(path):
+            raise Failure(f'{path} is missing')
+
+    # A named net's coupling is scaled to show that the screen fails.
+    scaled_net = None
+    scale = 1.0
+    if os.environ.get('SI_GLITCH_SCALE'):
+        scaled_net, factor = os.environ['SI_GLITCH_SCALE'].rsplit('=', 1)
+        scale = float(factor)
+
+    victims, slews = read_nets(arguments.nets)
+    margins, holding, no_view = read_limits(arguments.limits)
+    liberty = Liberty(arguments.liberty_slow, arguments.liberty_other)
+    vdd = liberty.voltage
+    spef = read_spef(arguments.spef, {victim['net'] for victim in victims})
+    if scaled_net is not None:
+        if scaled_net not in spef:
+            raise Failure(f'SI_GLITCH_SCALE names {scaled_net}, which is not a victim')
+        spef[scaled_net]['coupled'] = {net: value * scale for net, value in spef[scaled_net]['coupled'].items()}
+
+    # Receiver limits: the smallest margin over the corners, and for a
+    # macro, which has no transistor view, the smallest of any cell.
+    smallest = {}
+    for (cell, pin, level), corners in margins.items():
+        value = min(corners.values())
+        smallest[level] = min(smallest.get(level, value), value)
+
+    def receiver_limit(cell, pin, level):
+        if (cell, pin, level) in margins:
+            return min(margins[(cell, pin, level)].values())
+        if (cell, pin, level) in no_view:
+            if level not in smallest:
+                raise Failure(f'no standard-cell margin at {level} for {cell}/{pin}')
+            return smallest[level]
+        raise Failure(f'no noise margin for {cell}/{pin} held {level}')
+
+    resistance_cache = {}
+
+    def hold_resistance(cell, pin):
+        if (cell, pin) not in resistance_cache:
+            measured = max(holding.get((cell, pin), {}).values(), default=None)
+            try:
+                table = liberty.drive_resistance(cell, pin)
+            except Failure:
+                if measured is None:
+                    raise
+                table = None
+            values = [value for value in (table, measured) if value is not None]
+            resistance_cache[(cell, pin)] = (max(values), table, measured)
+        return resistance_cache[(cell, pin)]
+
+    capacitance_cache = {}
+
+    def pin_capacitance(cell, pin):
+        if (cell, pin) not in capacitance_cache:
+            capacitance_cache[(cell, pin)] = liberty.pin_capacitance(cell, pin)
+        return capacitance_cache[(cell, pin)]
+
+    # ------------------------------------------------------------------------
+    # Held levels against the Liberty
+    # ------------------------------------------------------------------------
+    for victim in victims:
+        cell = victim['driver_cell']
+        if victim['class'] == 'gated' and not victim['driver'].startswith('port:'):
+            gating = liberty.attribute(cell, 'clock_gating_integrated_cell')
+            if gating:
+                if not all(value.startswith('latch_posedge') for value in gating) or victim['level'] != 'low':
+                    raise Failure(f'{victim["net"]}: gate {cell} ({gating}) is not held low while off')
+            elif not liberty.pin_function(cell, victim['driver_pin']) & {'A', '!A', '(!A)'}:
+                raise Failure(f'{victim["net"]}: gated branch driven by {cell}, neither a gate nor a repeater')
+        for _, receiver_cell, pin in victim['receivers']:
+            if victim['class'] == 'reset':
+                roles = liberty.async_roles(receiver_cell)
+                if pin in roles:
+                    inactive = 'high' if roles[pin] else 'low'
+                    if victim['level'] != inactive:
+                        raise Failure(f'{victim["net"]}: {receiver_cell}/{pin} is inactive {inactive}, '
+                                      f'screened {victim["level"]}')
+            if victim['class'] == 'scan_en' and pin == 'SE':
+                expected = 'low' if victim['mode'] == 'func' else 'high'
+                if victim['level'] != expected:
+                    raise Failure(f'{victim["net"]}: SE screened {victim["level"]} in {victim["mode"]}')
+
+    # ------------------------------------------------------------------------
+    # Bound and limit of every net, mode and level
+    # ------------------------------------------------------------------------
+    rows = []
+    for victim in victims:
+        net = victim['net']
+        if net not in spef:
+            raise Failure(f'victim {net} has no SPEF net')
+        record = spef[net]
+        mode = victim['mode']
+
+        ground = record['ground']
+        coupling = 0.0
+        current = 0.0
+        fastest = None
+        for other, value in record['coupled'].items():
+            if other not in slews:
+                raise Failure(f'{net}: aggressor {other} has no slew line')
+            slew = slews[other].get(mode)
+            if slew is None or slew == 'none':
+                raise Failure(f'{net}: aggressor {other} has no driver')
+            if slew == 'constant':
+                ground += value
+                continue
+            slew = float(slew)
+            coupling += value
+            fastest = slew if fastest is None else min(fastest, slew)
+            current = math.inf if slew <= 0.0 else current + value / (slew * SLOPE_TIME)
+        pins = sum(pin_capacitance(cell, pin) for _, cell, pin in victim['receivers'])
+        ground += pins
+        total = ground + coupling
+
+        resistance, _, _ = hold_resistance(victim['driver_cell'], victim['driver_pin'])
+        wire = record['resistance']
+        sharing = vdd * coupling / total if total > 0 else 0.0
+        draining = (resistance + wire) * vdd * current
+        bound = min(sharing, draining)
+
+        # Not a bound: the peak of one lumped RC, every aggressor a linear
+        # ramp of 1.25 times its slew, all aligned. It shows how far the
+        # bound lies above a plain estimate.
+        estimate = 0.0
+        constant = (resistance + wire) * total
+        for other, value in record['coupled'].items():
+            slew = slews[other][mode]
+            if slew == 'constant':
+                continue
+            ramp = float(slew) / 0.8
+            if ramp <= 0.0 or constant <= 0.0:
+                estimate += vdd * value / total
+            else:
+                estimate += vdd * value / total * constant / ramp * (1.0 - math.exp(-ramp / constant))
+
+        limit = min(receiver_limit(cell, pin, victim['level']) for _, cell, pin in victim['receivers'])
+        rows.append({
+            'net': net, 'class': victim['class'], 'mode': mode, 'level': victim['level'],
+            'coupling': coupling, 'total': total, 'ratio': coupling / total if total > 0 else 0.0,
+            'driver': victim['driver_cell'], 'hold': resistance, 'wire': wire,
+            'slew': fastest, 'bound': 1000 * bound, 'by': 'sharing' if sharing <= draining else 'holding',
+            'limit': limit, 'margin': limit - 1000 * bound, 'estimate': 1000 * estimate,
+            'sharing': 1000 * sharing, 'draining': 1000 * draining,
+        })
+
+    write_outputs(arguments, rows, vdd, scaled_net, scale)
+    over = sorted((row for row in rows if row['margin'] < 0), key=lambda row: row['margin'])
+    shown = over[:10] + [row for row in over[10:] if row['net'] == scaled_net]
+    for row in shown:
+        print(f'FAIL si_glitch: {row["net"]} ({row["class"]}, {row["mode"]}, {row["level"]}) '
+              f'bound {row["bound"]:.1f} mV over the limit {row["limit"]:.1f} mV')
+    if scaled_net is not None:
+        worst = min((row for row in rows if row['net'] == scaled_net), key=lambda row: row['margin'])
+        print(f'si_glitch: {scaled_net} coupling scaled by {scale:g}, bound {worst["bound"]:.1f} mV, '
+              f'limit {worst["limit"]:.1f} mV, margin {worst["margin"]:.1f} mV')
+    print(f'si_glitch: {len({row["net"] for row in rows})} nets, {len(rows)} screens, '
+          f'{len({row["net"] for row in over})} nets and {len(over)} screens over the limit, '
+          f'report {arguments.report}')
+
+    # A class over the limit passes only where the pending list names it,
+    # and a listed class with no net over the limit fails.
+    # Each row gives the count of nets that it lists first, as 'N nets'.
+    listed = {}
+    if arguments.pending:
+        with open(arguments.pending) as handle:
+            for line in handle:
+                fields = line.split(None, 1)
+                if not fields or line.startswith('#') or not fields[0].startswith('crosstalk-glitch-'):
+                    continue
+                match = re.match(r'\s*(\d+) nets?\b', fields[1] if len(fields) > 1 else '')
+                if not match:
+                    raise Failure(f'{arguments.pending}: {fields[0]} does not begin with its count of nets')
+                listed[fields[0]] = int(match.group(1))
+    failed = 0
+    for name in CLASSES:
+        key = f'crosstalk-glitch-{name}'
+        count = len({row['net'] for row in over if row['class'] == name})
+        if count and key in listed and count <= listed[key]:
+            print(f'OPEN si_glitch: {count} {name} nets over the limit, listed as {key}')
+        elif count and key in listed:
+            print(f'FAIL si_glitch: {count} {name} nets over the limit, {listed[key]} listed as {key}')
+            failed += 1
+        elif count:
+            failed += 1
+        elif key in listed:
+            print(f'FAIL si_glitch: {key} is listed, but no {name} net is over the limit')
+            failed += 1
+    return 1 if failed else 0
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+COLUMNS = [
+    ('net', '{}'), ('class', '{}'), ('mode', '{}'), ('level', '{}'),
+    ('coupling_ff', '{:.3f}'), ('total_ff', '{:.3f}'), ('ratio', '{:.3f}'),
+    ('holding_cell', '{}'), ('holding_kohm', '{:.3f}'), ('wire_kohm', '{:.3f}'),
+    ('fastest_slew_ps', '{}'), ('sharing_mv', '{:.1f}'), ('holding_mv', '{:.1f}'),
+    ('bound_mv', '{:.1f}'), ('bound_by', '{}'),
+    ('limit_mv', '{:.1f}'), ('margin_mv', '{:.1f}'), ('estimate_mv', '{:.1f}'),
+]
+
+
+def row_values(row):
+    values = [row['net'], row['class'], row['mode'], row['level'], row['coupling'], row['total'],
+              row['ratio'], row['driver'], row['hold'], row['wire'],
+              '-' if row['slew'] is None else f'{row["slew"]:.2f}', row['sharing'], row['draining'],
+              row['bound'], row['by'],
+              row['limit'], row['margin'], row['estimate']]
+    return [form.format(value) for (_, form), value in zip(COLUMNS, values)]
+
+
+def write_outputs(arguments, rows, vdd, scaled_net, scale):
+    with open(arguments.summary, 'w') as handle:
+        handle.write('\t'.join(name for name, _ in COLUMNS) + '\n')
+        for row in sorted(rows, key=lambda row: (row['class'], row['margin'])):
+            handle.write('\t'.join(row_values(row)) + '\n')
+
+    lines = ['Coupled-noise screen', '',
+             f'Aggressor swing {1000 * vdd:.0f} mV. Full-swing time {SLOPE_TIME:.3f} of the 10-90% slew.',
+             'Each net is listed at its worst mode and level. The estimate is a lumped RC, not a bound.']
+    if scaled_net is not None:
+        lines.append(f'Coupling of {scaled_net} scaled by {scale:g}.')
+    lines.append('')
+    for name in CLASSES:
+        selected = [row for row in rows if row['class'] == name]
+        worst_by_net = {}
+        for row in selected:
+            if row['net'] not in worst_by_net or row['margin'] < worst_by_net[row['net']]['margin']:
+                worst_by_net[row['net']] = row
+        worst = sorted(worst_by_net.values(), key=lambda row: row['margin'])
+        over = sum(row['margin'] < 0 for row in worst)
+        lines.append(f'{name}: {len(worst)} nets, {len(selected)} screens, nets over the limit: {over}')
+        if not worst:
+            lines.append('')
+            continue
+        table = [[name for name, _ in COLUMNS]] + [row_values(row) for row in worst[:WORST_COUNT]]
+        widths = [max(len(line[index]) for line in table) for index in range(len(COLUMNS))]
+        for line in table:
+            lines.append('  '.join(value.ljust(width) for value, width in zip(line, widths)).rstrip())
+        lines.append('')
+    with open(arguments.report, 'w') as handle:
+        handle.write('\n'.join(lines))
+
+
+if __name__ == '__main__':
+    sys.exit(main())
