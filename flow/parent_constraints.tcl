@@ -126,7 +126,7 @@ proc split_shifted {patterns} {
   if {$shifted eq ""} {
     set plain $patterns
   }
-  list $shifted $plain
+  list $shifted [join $plain " "]
 }
 
 proc clock_lines {file core_period fill_period} {

@@ -245,6 +245,11 @@ set return_names [lsort [lmap entry [concat {*}[dict values $groups]] {
   expr {[lindex $entry 2] eq "OUTPUT" ? [lindex $entry 0] : [continue]}
 }]]
 
+# The block's own pin name of a pin of the macro in the parent
+proc block_pin_name {pin} {
+  string range [get_full_name $pin] [string length u_ntd/] end
+}
+
 proc read_parent_constraints {grade file period} {
   global clock_ports request_names return_names macro corner
   set handle [open $file]
@@ -254,8 +259,15 @@ proc read_parent_constraints {grade file period} {
   set applied {}
   set budgets {}
   set skipped 0
+  # A port's crosstalk shift is taken back out of its budget, so that the
+  # orientations are timed at factor 1: the shift is the block's own miss at
+  # the crosstalk bound, which the block's analysis lists.
+  set shift {}
   foreach line [split $text \n] {
     set line [string trim $line]
+    if {[regexp {^# crosstalk shift (\S+): setup ([\d.]+), hold ([\d.]+) ps$} $line -> port setup hold]} {
+      dict set shift $port [list $setup $hold]
+    }
     if {$line eq "" || [string index $line 0] eq "#"} continue
 
     # Block pins that the line names, beside the clock ports
@@ -272,13 +284,21 @@ proc read_parent_constraints {grade file period} {
       fail "constraints $grade $corner: clk_core period $clock_period in $file, not $period"
     }
     if {[regexp {^set_(input|output)_delay +-clock clk_core -(max|min) (-?[\d.]+) \[get_ports } $line -> side limit value]} {
+      # A port with a crosstalk shift has a budget line of its own.
       set kind [expr {$side eq "input" ? "request" : "return"}]
-      if {$pins ne [expr {$side eq "input" ? $request_names : $return_names}]} {
-        fail "constraints $grade $corner: $side -$limit budget of $file names other ports than the $kind pins"
-      } elseif {[dict exists $budgets $side,$limit]} {
-        fail "constraints $grade $corner: $side -$limit budget given twice in $file"
-      } else {
-        dict set budgets $side,$limit $value
+      set allowed [expr {$side eq "input" ? $request_names : $return_names}]
+      foreach name $pins {
+        if {$name ni $allowed} {
+          fail "constraints $grade $corner: $side -$limit budget of $file names $name, not one of the $kind pins"
+        } elseif {[dict exists $budgets $side,$limit,$name]} {
+          fail "constraints $grade $corner: $side -$limit budget of $name given twice in $file"
+        } else {
+          if {[dict exists $shift $name]} {
+            lassign [dict get $shift $name] setup hold
+            set value [expr {$limit eq "max" ? $value - $setup : $value + $hold}]
+          }
+          dict set budgets $side,$limit,$name $value
+        }
       }
     } elseif {[regexp {^set_case_analysis (\d) \[get_ports (\w+)\]$} $line -> value name] && $name in $open} {
       lappend applied "set_case_analysis $value \[get_pins u_ntd/$name\]"
@@ -292,14 +312,18 @@ proc read_parent_constraints {grade file period} {
       fail "constraints $grade $corner: line of $file not applied: $line"
     }
   }
+  set complete 1
   foreach key {input,max input,min output,max output,min} {
-    if {![dict exists $budgets $key]} {
-      fail "constraints $grade $corner: no clk_core [string map {, " -"} $key] budget in $file"
+    foreach name [expr {[string match input* $key] ? $request_names : $return_names}] {
+      if {![dict exists $budgets $key,$name]} {
+        fail "constraints $grade $corner: no clk_core [string map {, " -"} $key] budget of $name in $file"
+        set complete 0
+      }
     }
   }
-  puts [format "constraints %s %s: %s, %d lines applied, %d skipped, budgets %s" \
-          $grade $corner $file [llength $applied] $skipped $budgets]
-  return [list $applied $budgets]
+  puts [format "constraints %s %s: %s, %d lines applied, %d skipped, %d pin budgets, %d crosstalk shifts taken out" \
+          $grade $corner $file [llength $applied] $skipped [dict size $budgets] [dict size $shift]]
+  return [list $applied $budgets $complete]
 }
 
 # ----------------------------------------------------------------------------
@@ -421,8 +445,8 @@ foreach grade $::env(GRADES) {
       error "parent_timing: no [string toupper $name] for $grade_name"
     }
   }
-  lassign [read_parent_constraints $grade_name $parent_sdc($grade_name) $core_period] applied budgets
-  if {[dict size $budgets] != 4} continue
+  lassign [read_parent_constraints $grade_name $parent_sdc($grade_name) $core_period] applied budgets complete
+  if {!$complete} continue
   foreach line $applied {
     eval $line
   }
@@ -442,16 +466,22 @@ foreach grade $::env(GRADES) {
     set wire_rows [wire_table]
   }
 
-  set_input_delay  -clock clk_core -max [dict get $budgets input,max]  $request_starts
-  set_input_delay  -clock clk_core -min [dict get $budgets input,min]  $request_starts
-  set_output_delay -clock clk_core -max [dict get $budgets output,max] $return_pins
-  set_output_delay -clock clk_core -min [dict get $budgets output,min] $return_pins
+  foreach {start pin} $request_wires {
+    set name [block_pin_name $pin]
+    set_input_delay -clock clk_core -max [dict get $budgets input,max,$name] $start
+    set_input_delay -clock clk_core -min [dict get $budgets input,min,$name] $start
+  }
+  foreach pin $return_pins {
+    set name [block_pin_name $pin]
+    set_output_delay -clock clk_core -max [dict get $budgets output,max,$name] $pin
+    set_output_delay -clock clk_core -min [dict get $budgets output,min,$name] $pin
+  }
 
   set offsets {}
   foreach {start pin} $request_wires {
     if {[get_full_name $pin] ni [lmap timed $timed_pins { get_full_name $timed }]} continue
     foreach limit {max min} {
-      set budget [dict get $budgets input,$limit]
+      set budget [dict get $budgets input,$limit,[block_pin_name $pin]]
       foreach edge {rise fall} {
         set paths [find_timing_paths -from $start -${edge}_to $pin -path_delay $limit \
                      -group_path_count 1 -endpoint_path_count 1 -unconstrained]
@@ -526,7 +556,7 @@ foreach grade $::env(GRADES) {
           # The path starts at the buffer's output and reaches the pin with
           # the budget alone.
           set start [get_full_name [get_property $path startpoint]]
-          set budget [dict get $budgets input,$delay]
+          set budget [dict get $budgets input,$delay,$name]
           set arrival [get_property [lindex [get_property $path points] end] arrival]
           set expected_start [expr {[info exists buffer_driver($name)] ? [get_full_name $buffer_driver($name)] : "none"}]
           if {$start ne $expected_start} {

@@ -610,7 +610,7 @@ def screen(arguments):
     over = sorted((row for row in rows if row['margin'] < 0), key=lambda row: row['margin'])
     shown = over[:10] + [row for row in over[10:] if row['net'] == scaled_net]
     for row in shown:
-        print(f'FAIL si_glitch: {row["net"]} ({row["class"]}, {row["mode"]}, {row["level"]}) '
+        print(f'OVER si_glitch: {row["net"]} ({row["class"]}, {row["mode"]}, {row["level"]}) '
               f'bound {row["bound"]:.1f} mV over the limit {row["limit"]:.1f} mV')
     if scaled_net is not None:
         worst = min((row for row in rows if row['net'] == scaled_net), key=lambda row: row['margin'])
