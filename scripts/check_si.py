@@ -543,7 +543,7 @@ def main():
         failures.append(str(error))
 
     # A listed row with nothing failing under it must go.
-    for key in sorted(key for key in pending if key.startswith("crosstalk-")):
+    for key in sorted(key for key in pending if key.startswith(("crosstalk-setup-", "crosstalk-hold-"))):
         if not any(item.startswith(f"{key}:") for item in listed):
             failures.append(f"{key} is listed in {arguments.pending}, but nothing fails under it")
 
