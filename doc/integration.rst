@@ -816,7 +816,10 @@ The sign-off of run 30 checked the final layout and its GDS at both grades
 (placement, routing, the power grid, DRC, and LVS labels on all 294 ports,
 among others) and gave SIGNOFF PASS at each. Release 1.4 keeps that layout.
 Its release run (run 34, commit 5ce5028) rebuilt it byte for byte from a
-clean checkout and gave SIGNOFF PASS with the release bars at both grades.
+clean checkout and gave SIGNOFF PASS with the release bars at both grades, as
+did release 1.5's (run 40, commit ad382b8, with the crosstalk check of
+commit 5500ac1), which also ran the crosstalk analysis and the glitch screen
+(section 6.5).
 ``make handoff`` ran on that build, and all four of its checks passed, with
 the following results.
 

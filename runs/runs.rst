@@ -51,6 +51,8 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 36     a3ed0ee     5      eco trial  +18.5     0         +7.0 ps   0          0      not kept    crosstalk.rst
 37     3854f11     5      spacing    +4.3      0         +6.1 ps   0          0      not kept    crosstalk.rst
 38     9580ca1     5      crosstalk  +8.5      0         +5.7 ps   0          0      11,883      crosstalk.rst
+39     b83179f     5      sign-off   +8.5      0         +5.7 ps   0          0      11,883      release_1_5.rst
+40     ad382b8     5      sign-off   +8.5      0         +5.7 ps   0          0      11,883      release_1_5.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -146,6 +148,11 @@ factor 1 on sign-off's extraction at 625 ps. Run 35 is release 1.4's layout,
 run 36 the repair at the bound (5,470 cells added, 66.75% utilization), run
 37 the clock nets with double spacing, and run 38 release 1.4's layout with
 every clock net held at factor 1.
+Runs 39 and 40 were ``make signoff SIGNOFF_ARGS=--release`` from clean
+checkouts of commits b83179f and ad382b8, which rebuilt the layout of run 30
+exactly. Run 40's crosstalk check failed on its own rule for the glitch
+screen's pending rows, which commit 5500ac1 mends, and that check passed
+again on run 40's build. Commit 5500ac1 is release 1.5.
 Run 30's global route leaves 27 overflowed gcell edges after repair, 21 of
 them one to three tracks over the capacity that the report gives and 6 with
 tracks free, and detailed routing ends with no violation.
