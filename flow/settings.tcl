@@ -224,6 +224,19 @@ set recover_tolerance    0.5
 set recover_slack_steps  {80 50 30 20}
 set recover_chunk        500
 
+# Electrical repair at every stage: the margins kept under the slew and
+# capacitance limits, and the longest wire that one driver may take, so that
+# no weak cell drives a long, coupled wire
+set repair_slew_margin   20
+set repair_cap_margin    20
+set repair_wire_length   80
+
+proc repair_electrical {} {
+  global repair_slew_margin repair_cap_margin repair_wire_length
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+                -max_wire_length $repair_wire_length
+}
+
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
