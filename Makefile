@@ -27,7 +27,7 @@ pdn_inputs       = $(BUILD)/floorplan.odb flow/pdn.tcl $(SETTINGS)
 scan_inputs      = $(BUILD)/pdn.odb flow/scan_swap.tcl $(SETTINGS)
 place_inputs     = $(BUILD)/scan.odb $(BUILD)/outline.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
                    $(SETTINGS) $(CONSTRAINTS)
-place_inputs    += flow/port_buffers.tcl flow/vt_plan.tcl
+place_inputs    += flow/port_buffers.tcl flow/vt_plan.tcl flow/scan_enable_tree.tcl
 cts_inputs       = $(BUILD)/place.odb flow/cts.tcl flow/vt_plan.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
 route_inputs     = $(BUILD)/cts.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)
 eco_inputs       = $(BUILD)/route.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)

@@ -22,6 +22,11 @@ set_timing_derate -late  1.10 -cell_delay -cell_check [get_lib_cells */fakeram*]
 set_max_transition -clock_path 60 [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Data slew
+# ----------------------------------------------------------------------------
+set_max_transition 100 [current_design]
+
+# ----------------------------------------------------------------------------
 # Ports by interface
 # ----------------------------------------------------------------------------
 set request_inputs [get_ports {req_valid req_data[*] ret_ready}]

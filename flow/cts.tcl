@@ -105,8 +105,8 @@ proc driven_by_gate {net} {
   return 0
 }
 
-set trunk_rule [concat {*}[lmap layer $trunk_rule_layers {list $layer $trunk_scale}]]
-create_ndr -name clock_trunk -width $trunk_rule -spacing $trunk_rule
+set trunk_rule [concat {*}[lmap layer $trunk_rule_layers {list $layer $trunk_spacing}]]
+create_ndr -name clock_trunk -spacing $trunk_rule
 set trunk_nets [lmap net [clock_trunk_nets] {
   if {[driven_by_gate $net]} continue
   set net
@@ -135,7 +135,7 @@ report_clock_skew > $build/reports/cts_tree_skew.rpt
 source flow/vt_plan.tcl
 set slvt_registers [slvt_on_late_paths $cts_slvt_slack]
 
-repair_design
+repair_electrical
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 

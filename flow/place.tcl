@@ -76,12 +76,13 @@ source flow/scan_stitch.tcl
 source flow/port_buffers.tcl
 
 source flow/spares.tcl
+source flow/scan_enable_tree.tcl
 
 # ----------------------------------------------------------------------------
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design
+repair_electrical
 set design_slack [sta::worst_slack -max]
 set design_tns   [sta::total_negative_slack -max]
 file mkdir $build/reports

@@ -40,7 +40,7 @@ set global_slack [list [sta::worst_slack -max -scene slow] [sta::total_negative_
 # Repair on global routes
 # ----------------------------------------------------------------------------
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup
 repair_timing -hold -hold_margin $global_hold_margin
 detailed_placement

@@ -139,6 +139,16 @@ set port_buffer      BUFx2_ASAP7_75t_SL
 set port_load_max    1.44
 set port_distance    5.0
 
+# Buffer tree of scan_en by level from the sinks: largest cluster, largest
+# half perimeter in um and the driving cell. The leaves keep each SE branch
+# short behind a strong driver, because in func the net is held against the
+# switching data around it.
+set scan_enable_levels {
+  {16  20 BUFx4_ASAP7_75t_R}
+  { 8  60 BUFx8_ASAP7_75t_R}
+  { 8 120 BUFx12f_ASAP7_75t_R}
+}
+
 # Depth below the notch edge of the req_ready register in global placement
 set register_depth   2.0
 
@@ -200,12 +210,14 @@ set cts_root_buffer      BUFx12_ASAP7_75t_SL
 set cts_leaf_slew        36
 set cts_buffer_distance  40
 
-# Trunk wires: estimated on M6 and M5, routed at double width and spacing
-# on M5 and M7 only. M6 is the one horizontal clock layer, and a trunk there
-# under the rule took three tracks of each gcell edge that it crossed.
+# Trunk wires: estimated on M6 and M5, routed at double spacing on M5 and
+# M7 only. M6 is the one horizontal clock layer, and a trunk there under a
+# wide rule took three tracks of each gcell edge that it crossed. The width
+# tables of M5 and M7 admit no width between the default and five times it,
+# and the router drew a double-width rule at the default width everywhere.
 set clock_wire_layers    {M6 M5}
 set trunk_rule_layers    {M5 M7}
-set trunk_scale          *2
+set trunk_spacing        *2
 
 # Hold margins of the stages on placement, global routes and extracted
 # wires. On global routes hold is mended only where it fails: a margin just
