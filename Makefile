@@ -62,7 +62,7 @@ SI_SHIFTS = $(CHECK_DIR)/si/port_shifts.tsv
 # ----------------------------------------------------------------------------
 .PHONY: synth floorplan pdn scan place cts route eco recover final views gds picture flow handoff check-abstract \
         check-views check-pins check-models check-parent parent-timing parent-drop port-timing early signoff model ci \
-        clean FORCE
+        test-liberty clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth.v
@@ -110,6 +110,13 @@ signoff: gds $(filter-out $(PARENT_SDC),$(VIEW_FILES))
 # Reference model self-test
 model:
 	python3 model/test_ntd_model.py
+
+# The project's Liberty reader on every kit file that the flow reads, at
+# each corner
+LIBERTY_FILES = $(sort $(foreach pvt,SS FF TT,$(call corner_libs,$(pvt))))
+
+test-liberty:
+	python3 tests/test_liberty.py $(LIBERTY_FILES)
 
 # Every landing: model, function checks, the flow as far as it goes, and
 # the checks of the placed design

@@ -31,6 +31,7 @@ step() {
 
 # Function, and the 1.6 GHz grade's bench at its own period
 step model        make model
+step liberty      make test-liberty
 step function     signoff run signoff/ntd.toml --only lock,design,bench,coverage,mutants \
                     -j "$THREADS" --out build/signoff/ci_function
 step function_1g6 signoff run signoff/ntd_1g6.toml --only lock,design,bench \

@@ -1,10 +1,12 @@
 # ============================================================================
-# liberty.py : Liberty reader for the block's timing models
+# liberty.py : Liberty reader for kit cells and block models
 # ============================================================================
 import gzip
 import re
 
-TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|/\*.*?\*/|\\\n|[{}();:,]|[^\s{}();:,"]+', re.S)
+# A simple attribute ends at its semicolon or at the end of its line, since
+# the kit's INVBUF files leave the semicolon off every area line.
+TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|/\*.*?\*/|\\\n|\n|[{}();:,]|[^\s{}();:,"]+', re.S)
 
 
 class Group:
@@ -23,13 +25,23 @@ class Group:
 
 def tokens(text):
     for token in TOKEN.findall(text):
-        if token.startswith('/*') or token == '\\\n':
+        if token.startswith('/*'):
+            if '\n' in token:
+                yield '\n'
+            continue
+        if token == '\\\n':
             continue
         yield token
 
 
 def unquote(token):
     return token[1:-1] if token.startswith('"') else token
+
+
+def skip_lines(stream, index):
+    while index < len(stream) and stream[index] == '\n':
+        index += 1
+    return index
 
 
 def read(path):
@@ -41,34 +53,45 @@ def read(path):
     index = 0
     while index < len(stream):
         token = stream[index]
-        if token == '}':
-            stack.pop()
+        if token in (';', '\n'):
             index += 1
             continue
-        if token == ';':
+        if token == '}':
+            if len(stack) == 1:
+                raise ValueError(f'{path}: unbalanced brace at token {index}')
+            stack.pop()
             index += 1
             continue
         following = stream[index + 1] if index + 1 < len(stream) else ''
         if following == ':':
-            end = index + 2
-            while stream[end] not in (';', '}'):
+            start = skip_lines(stream, index + 2)
+            end = start
+            while end < len(stream) and stream[end] not in (';', '}', '\n'):
                 end += 1
-            stack[-1].attributes[token] = ' '.join(unquote(word) for word in stream[index + 2:end])
+            if end == start:
+                raise ValueError(f'{path}: attribute {token} has no value at token {index}')
+            stack[-1].attributes[token] = ' '.join(unquote(word) for word in stream[start:end])
             index = end
             continue
         if following == '(':
-            close = stream.index(')', index)
-            args = [unquote(word) for word in stream[index + 2:close] if word != ',']
-            if close + 1 < len(stream) and stream[close + 1] == '{':
+            try:
+                close = stream.index(')', index)
+            except ValueError:
+                raise ValueError(f'{path}: {token} ( is never closed') from None
+            args = [unquote(word) for word in stream[index + 2:close] if word not in (',', '\n')]
+            after = skip_lines(stream, close + 1)
+            if after < len(stream) and stream[after] == '{':
                 group = Group(token, args)
                 stack[-1].groups.append(group)
                 stack.append(group)
-                index = close + 2
+                index = after + 1
             else:
                 stack[-1].attributes.setdefault(token, []).append(args)
                 index = close + 1
             continue
         raise ValueError(f'{path}: cannot read Liberty at token {index}: {token!r} {following!r}')
+    if len(stack) != 1:
+        raise ValueError(f'{path}: {len(stack) - 1} groups are not closed')
     return root
 
 
