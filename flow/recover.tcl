@@ -6,9 +6,11 @@
 # a cell share its footprint and pins, so the wires stay as routed. A slower
 # cell only adds hold slack, and the clock network is left alone.
 source flow/settings.tcl
+source flow/scene_check.tcl
 
 set build $::env(BUILD_DIR)
 file mkdir $build/reports
+file delete $build/reports/recover.rpt
 
 proc cell_libraries {pvt} {
   global lib_dir thresholds
@@ -32,25 +34,26 @@ read_db $build/eco.odb
 # ----------------------------------------------------------------------------
 # Scenes and parasitics
 # ----------------------------------------------------------------------------
+# The wires are the ECO stage's, on the extraction with sign-off's rules that
+# it wrote. Each mode's SDC is read right after its own scenes and their
+# parasitics exist, since its port budgets take the mean clock arrival of
+# those scenes. Read after every scene existed, the func mode's SDC was left
+# unapplied in openroad.
 set ::clock_tree_built 1
 set modes  {func shift}
 set scenes {}
-set_mode func
-set_mode shift
 foreach mode $modes {
+  set_mode $mode
   dict for {corner pvt} $corner_files {
     define_scene ${mode}_$corner -mode $mode -liberty [concat [cell_libraries $pvt] $macro_libraries]
+    read_spef -corner ${mode}_$corner $build/eco.spef
     lappend scenes ${mode}_$corner
   }
-}
-foreach scene $scenes {
-  read_spef -corner $scene $build/eco.spef
-}
-foreach mode $modes {
   read_sdc -mode $mode constraints/ntd_$mode.sdc
-  set_mode $mode
   set_propagated_clock [all_clocks]
 }
+
+check_scene_endpoints $scenes $build/reports/recover.rpt
 
 proc worst_setup {} {
   global scenes
@@ -280,7 +283,7 @@ write_db  $build/recover.odb
 write_def $build/recover.def
 
 set flavour_after [flavour_counts]
-set report [open $build/reports/recover.rpt w]
+set report [open $build/reports/recover.rpt a]
 puts $report [format "Threshold recovery on extracted wires, floor %.1f ps" $floor]
 puts $report [format "%-26s %10s %10s" figure before after]
 puts $report [format "%-26s %10.1f %10.1f" "setup WNS ps" $setup_before $setup_after]
