@@ -30,8 +30,9 @@ place_inputs     = $(BUILD)/scan.odb $(BUILD)/outline.tcl flow/place.tcl flow/sc
 place_inputs    += flow/port_buffers.tcl flow/vt_plan.tcl
 cts_inputs       = $(BUILD)/place.odb flow/cts.tcl flow/vt_plan.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
 route_inputs     = $(BUILD)/cts.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)
-eco_inputs       = $(BUILD)/route.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)
-recover_inputs   = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/recover.tcl $(SETTINGS) $(CONSTRAINTS)
+eco_inputs       = $(BUILD)/route.odb flow/eco.tcl flow/scene_check.tcl scripts/extract_spef.tcl \
+                   scripts/spef_capacitance.py $(SETTINGS) $(CONSTRAINTS)
+recover_inputs   = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/recover.tcl flow/scene_check.tcl $(SETTINGS) $(CONSTRAINTS)
 final_inputs     = $(BUILD)/recover.odb flow/final.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
 
 # Speed grades of the one layout: each grade's sign-off configuration and

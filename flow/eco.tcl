@@ -2,16 +2,15 @@
 # eco.tcl : repair on extracted wires of the routed layout
 # ============================================================================
 source flow/settings.tcl
+source flow/scene_check.tcl
 
 set build $::env(BUILD_DIR)
-file mkdir $build/reports
-file delete $build/reports/eco_drc.rpt
+file mkdir $build/reports $build/logs
+file delete $build/reports/eco_drc.rpt $build/reports/eco.rpt
 
 # ----------------------------------------------------------------------------
-# Libraries, modes and scenes
+# Libraries and layout
 # ----------------------------------------------------------------------------
-# Every mode is timed at SS and FF in one session, so that a repair for one
-# scene is judged against the other three before it is kept.
 proc cell_libraries {pvt} {
   global lib_dir thresholds
   set files {}
@@ -32,42 +31,77 @@ foreach file [concat [cell_libraries SS] $macro_libraries [cell_libraries FF]] {
 read_db $build/route.odb
 set ::clock_tree_built 1
 
-set modes  {func shift}
-set scenes {}
-set_mode func
-set_mode shift
-foreach mode $modes {
-  dict for {corner pvt} $corner_files {
-    define_scene ${mode}_$corner -mode $mode -liberty [concat [cell_libraries $pvt] $macro_libraries]
-    lappend scenes ${mode}_$corner
-  }
-}
-
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
 # ----------------------------------------------------------------------------
-# Parasitics and constraints
+# Extraction
 # ----------------------------------------------------------------------------
-# The SDC places its port budgets at the mean clock arrival of every scene
-# that exists when it is read, so the scenes and their parasitics come first.
+# Repair and its figures rest on sign-off's extraction, which openroad makes
+# from the written layout with the kit's rules. The router's own extraction
+# lists less coupling with the same rules, and a repair closed on it missed
+# on sign-off's.
 set spef $build/eco.spef
-proc extract_and_read {} {
-  global platform spef scenes
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+set extractions 0
+
+proc extract_signoff {} {
+  global build spef extractions
+  incr extractions
+  set def $build/eco_extract.def
+  set log $build/logs/eco_extract_$extractions.log
+  write_def $def
+  file delete $spef
+  set ::env(DEF)  $def
+  set ::env(SPEF) $spef
+  if {[catch {exec openroad -no_splash -threads 1 -exit scripts/extract_spef.tcl >& $log}] || ![file exists $spef]} {
+    utl::error FLW 71 "Extraction of the ECO layout wrote no SPEF, see $log."
+  }
+  file delete $def
+  return $spef
+}
+
+proc read_parasitics {file} {
+  global scenes
   foreach scene $scenes {
-    read_spef -corner $scene $spef
+    read_spef -corner $scene $file
   }
 }
-extract_and_read
 
+# Nets, ground and coupling capacitance in fF of each SPEF
+proc capacitance_totals {args} {
+  set totals {}
+  foreach line [split [string trim [exec python3 scripts/spef_capacitance.py {*}$args]] \n] {
+    lassign $line file nets ground coupling
+    dict set totals $file [list $nets $ground $coupling]
+  }
+  return $totals
+}
+
+# ----------------------------------------------------------------------------
+# Modes and scenes
+# ----------------------------------------------------------------------------
+# Every mode is timed at SS and FF in one session, so that a repair for one
+# scene is judged against the other three before it is kept. Each mode's
+# SDC is read right after its own scenes and their parasitics exist, since
+# its port budgets take the mean clock arrival of those scenes. Read after
+# every scene existed, the func mode's SDC was left unapplied in openroad.
+extract_signoff
+
+set modes  {func shift}
+set scenes {}
 foreach mode $modes {
-  read_sdc -mode $mode constraints/ntd_$mode.sdc
   set_mode $mode
+  dict for {corner pvt} $corner_files {
+    define_scene ${mode}_$corner -mode $mode -liberty [concat [cell_libraries $pvt] $macro_libraries]
+    read_spef -corner ${mode}_$corner $spef
+    lappend scenes ${mode}_$corner
+  }
+  read_sdc -mode $mode constraints/ntd_$mode.sdc
   set_propagated_clock [all_clocks]
 }
+
+check_scene_endpoints $scenes $build/reports/eco.rpt
 
 # ----------------------------------------------------------------------------
 # Figures
@@ -92,6 +126,17 @@ proc worst {found kind} {
   tcl::mathfunc::min {*}[dict values [dict get $found $kind]]
 }
 
+# Repairs that the figures call for, at a hold margin
+proc needed_repairs {found hold_margin} {
+  set setup_miss [expr {[worst $found setup_wns] < 0.0}]
+  set hold_miss  [expr {[worst $found hold_wns] < $hold_margin}]
+  set limit_miss [expr {[dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout] > 0}]
+  lmap {name miss} [list design $limit_miss setup $setup_miss hold $hold_miss] {
+    if {!$miss} continue
+    set name
+  }
+}
+
 # Master and location of every cell, to tell what a repair changed
 proc cell_states {} {
   set states {}
@@ -104,13 +149,16 @@ proc cell_states {} {
 set before [figures]
 set original_cells [cell_states]
 
-set setup_miss [expr {[worst $before setup_wns] < 0.0}]
-set hold_miss  [expr {[worst $before hold_wns] < $routed_hold_margin}]
-set limit_miss [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
-set repairs    [lmap {name miss} [list design $limit_miss setup $setup_miss hold $hold_miss] {
-                  if {!$miss} continue
-                  set name
-                }]
+# The router's own extraction of the same layout, timed on the same scenes
+# for comparison only
+set router_spef $build/eco_router.spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $router_spef
+read_parasitics $router_spef
+set router_before [figures]
+read_parasitics $spef
+set capacitance [capacitance_totals $router_spef $spef]
+file delete $router_spef
 
 # ----------------------------------------------------------------------------
 # Repair and incremental route
@@ -118,14 +166,13 @@ set repairs    [lmap {name miss} [list design $limit_miss setup $setup_miss hold
 # Only new, resized and moved cells may move again. Every other placed cell
 # is locked around legalization, because a cell that moves takes its wires
 # with it.
-proc legalize_changed {} {
-  global original_cells
+proc legalize_changed {reference} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {![dict exists $original_cells $name]} continue
-    if {[dict get $original_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    if {![dict exists $reference $name]} continue
+    if {[dict get $reference $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -164,31 +211,56 @@ proc route_in_detail {} {
   {*}$route
 }
 
-if {[llength $repairs]} {
+# One round repairs on the current extraction, routes the changed cells and
+# extracts again. A second round runs only where a miss is left on the new
+# wires, and mends failing hold ends only: at a margin of zero or more the
+# repair also pads ends that already meet it.
+set max_rounds 2
+set rounds     {}
+set current    $before
+set all_repairs {}
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set margin  [expr {$round == 1 ? $routed_hold_margin : -0.01}]
+  set repairs [needed_repairs $current [expr {$round == 1 ? $routed_hold_margin : 0.0}]]
+  if {![llength $repairs]} break
+  set reference [cell_states]
+
   remove_fillers
   global_route -start_incremental
   if {"design" in $repairs} {
-    repair_design
+    repair_electrical
   }
   if {"setup" in $repairs} {
     repair_timing -setup
   }
   if {"hold" in $repairs} {
-    repair_timing -hold -hold_margin $routed_hold_margin
+    repair_timing -hold -hold_margin $margin
   }
-  legalize_changed
+  legalize_changed $reference
   global_route -end_incremental
   route_in_detail
 
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
+
+  read_parasitics [extract_signoff]
+  set current [figures]
+  lappend rounds [list $round $repairs $current]
+  foreach name $repairs {
+    if {$name ni $all_repairs} {
+      lappend all_repairs $name
+    }
+  }
+  puts [format "eco: round %d (%s), setup WNS %.1f ps, hold WNS %.1f ps" \
+          $round [join $repairs ", "] [worst $current setup_wns] [worst $current hold_wns]]
 }
+set after $current
 
 set antenna_count [check_antennas -report_file $build/reports/eco_antenna.rpt]
 
 # Without a new route the wires are those of the route stage.
-set drc_name  [expr {[llength $repairs] ? "eco_drc.rpt" : "route_drc.rpt"}]
+set drc_name  [expr {[llength $rounds] ? "eco_drc.rpt" : "route_drc.rpt"}]
 set drc_file  [open $build/reports/$drc_name]
 set drc_count [regexp -all -line {^violation type} [read $drc_file]]
 close $drc_file
@@ -196,17 +268,14 @@ close $drc_file
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
+# eco.spef is sign-off's extraction of exactly this layout, which threshold
+# recovery reads.
 write_db  $build/eco.odb
 write_def $build/eco.def
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-if {[llength $repairs]} {
-  extract_and_read
-}
-set after [figures]
-
 set added   0
 set resized 0
 set moved   0
@@ -229,7 +298,7 @@ dict for {name state} $original_cells {
   }
 }
 
-set report [open $build/reports/eco.rpt w]
+set report [open $build/reports/eco.rpt a]
 puts $report "Timing and limits on extracted wires"
 puts $report [format "%-30s %12s %12s" figure before after]
 foreach mode $modes {
@@ -237,22 +306,53 @@ foreach mode $modes {
     puts $report [format "%-30s %12.1f %12.1f" "$label SS $mode ps" \
                     [dict get $before $kind ${mode}_slow] [dict get $after $kind ${mode}_slow]]
   }
+  puts $report [format "%-30s %12.1f %12.1f" "setup WNS FF $mode ps" \
+                  [dict get $before setup_wns ${mode}_fast] [dict get $after setup_wns ${mode}_fast]]
   foreach corner {slow fast} pvt {SS FF} {
     puts $report [format "%-30s %12.1f %12.1f" "hold WNS $pvt $mode ps" \
                     [dict get $before hold_wns ${mode}_$corner] [dict get $after hold_wns ${mode}_$corner]]
+    puts $report [format "%-30s %12.1f %12.1f" "hold TNS $pvt $mode ps" \
+                    [dict get $before hold_tns ${mode}_$corner] [dict get $after hold_tns ${mode}_$corner]]
   }
 }
 foreach {kind label} {slew "slew violators" capacitance "capacitance violators" fanout "fanout violators"} {
   puts $report [format "%-30s %12d %12d" $label [dict get $before $kind] [dict get $after $kind]]
 }
 puts $report ""
+
+# The routed layout as each extraction gives it, before repair. Each
+# coupling capacitor counts once on each of its two nets.
+lassign [dict get $capacitance $router_spef] router_nets router_ground router_coupling
+lassign [dict get $capacitance $spef]        signoff_nets signoff_ground signoff_coupling
+puts $report "Extractions of the routed layout"
+puts $report [format "%-30s %12s %12s" figure router sign-off]
+puts $report [format "%-30s %12d %12d" "nets" $router_nets $signoff_nets]
+puts $report [format "%-30s %12.1f %12.1f" "ground capacitance fF" $router_ground $signoff_ground]
+puts $report [format "%-30s %12.1f %12.1f" "coupling capacitance fF" $router_coupling $signoff_coupling]
+puts $report [format "%-30s %12.1f %12.1f" "coupling share %" \
+                [expr {100.0 * $router_coupling / ($router_ground + $router_coupling)}] \
+                [expr {100.0 * $signoff_coupling / ($signoff_ground + $signoff_coupling)}]]
+foreach scene $scenes {
+  puts $report [format "%-30s %12.1f %12.1f" "setup WNS $scene ps" \
+                  [dict get $router_before setup_wns $scene] [dict get $before setup_wns $scene]]
+  puts $report [format "%-30s %12.1f %12.1f" "hold WNS $scene ps" \
+                  [dict get $router_before hold_wns $scene] [dict get $before hold_wns $scene]]
+}
+puts $report ""
+
 puts $report "Changes"
-if {[llength $repairs]} {
-  puts $report [format "%-30s %s" "repairs run" [join $repairs ", "]]
+if {[llength $rounds]} {
+  puts $report [format "%-30s %s" "repairs run" [join $all_repairs ", "]]
 } else {
   puts $report [format "%-30s %s" "repairs run" \
                   "none, setup, limits and hold at $routed_hold_margin ps were met as routed"]
 }
+foreach entry $rounds {
+  lassign $entry round repairs found
+  puts $report [format "%-30s %12.1f %12.1f" "round $round setup, hold WNS ps" \
+                  [worst $found setup_wns] [worst $found hold_wns]]
+}
+puts $report [format "%-30s %12d" "sign-off extractions" $extractions]
 puts $report [format "%-30s %12d" "cells added" $added]
 puts $report [format "%-30s %12d" "cells resized" $resized]
 puts $report [format "%-30s %12d" "cells moved" $moved]
