@@ -33,7 +33,8 @@ route_inputs     = $(BUILD)/cts.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)
 eco_inputs       = $(BUILD)/route.odb flow/eco.tcl flow/scene_check.tcl scripts/extract_spef.tcl \
                    scripts/spef_capacitance.py $(SETTINGS) $(CONSTRAINTS)
 recover_inputs   = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/recover.tcl flow/scene_check.tcl $(SETTINGS) $(CONSTRAINTS)
-final_inputs     = $(BUILD)/recover.odb flow/final.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
+final_inputs     = $(BUILD)/recover.odb flow/final.tcl flow/clock_report.tcl scripts/extract_spef.tcl $(SETTINGS) \
+                   $(CONSTRAINTS)
 
 # Speed grades of the one layout: each grade's sign-off configuration and
 # the core period in ps that its modes set

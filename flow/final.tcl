@@ -63,11 +63,17 @@ foreach inst [$block getInsts] {
 # Extraction
 # ----------------------------------------------------------------------------
 # The kit has one set of extraction rules, so both corners share a SPEF.
-# This one serves the flow's own report. The views get their own extraction,
-# made as sign-off makes it.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef  $build/final.spef
+# The report is timed on sign-off's extraction of the written layout, as the
+# ECO and recovery stages are. The router's own extraction of the same
+# layout gave 20.4 ps less setup slack at SS than sign-off's.
+set ::env(DEF)  $build/final.def
+set ::env(SPEF) $build/final.spef
+file delete $build/final.spef
+if {[catch {exec openroad -no_splash -threads 1 -exit scripts/extract_spef.tcl >& $build/logs/final_extract.log}] ||
+    ![file exists $build/final.spef]} {
+  utl::error FLW 72 "Extraction of the final layout wrote no SPEF, see $build/logs/final_extract.log."
+}
+read_spef $build/final.spef
 
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
