@@ -66,7 +66,7 @@ def problems(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description='Reads each Liberty file with liberty.py and checks what it read.')
     parser.add_argument('files', nargs='+', help='Liberty files that the flow reads')
     arguments = parser.parse_args()
 
