@@ -30,9 +30,11 @@ place_inputs     = $(BUILD)/scan.odb $(BUILD)/outline.tcl flow/place.tcl flow/sc
 place_inputs    += flow/port_buffers.tcl flow/vt_plan.tcl flow/scan_enable_tree.tcl
 cts_inputs       = $(BUILD)/place.odb flow/cts.tcl flow/vt_plan.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
 route_inputs     = $(BUILD)/cts.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)
-eco_inputs       = $(BUILD)/route.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)
-recover_inputs   = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/recover.tcl $(SETTINGS) $(CONSTRAINTS)
-final_inputs     = $(BUILD)/recover.odb flow/final.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
+eco_inputs       = $(BUILD)/route.odb flow/eco.tcl flow/scene_check.tcl scripts/extract_spef.tcl \
+                   scripts/spef_capacitance.py $(SETTINGS) $(CONSTRAINTS)
+recover_inputs   = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/recover.tcl flow/scene_check.tcl $(SETTINGS) $(CONSTRAINTS)
+final_inputs     = $(BUILD)/recover.odb flow/final.tcl flow/clock_report.tcl scripts/extract_spef.tcl $(SETTINGS) \
+                   $(CONSTRAINTS)
 
 # Speed grades of the one layout: each grade's sign-off configuration and
 # the core period in ps that its modes set
@@ -62,7 +64,7 @@ SI_SHIFTS = $(CHECK_DIR)/si/port_shifts.tsv
 # ----------------------------------------------------------------------------
 .PHONY: synth floorplan pdn scan place cts route eco recover final views gds picture flow handoff check-abstract \
         check-views check-pins check-models check-parent parent-timing parent-drop port-timing early signoff model ci \
-        clean FORCE
+        test-liberty clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth.v
@@ -110,6 +112,13 @@ signoff: gds $(filter-out $(PARENT_SDC),$(VIEW_FILES))
 # Reference model self-test
 model:
 	python3 model/test_ntd_model.py
+
+# The project's Liberty reader on every kit file that the flow reads, at
+# each corner
+LIBERTY_FILES = $(sort $(foreach pvt,SS FF TT,$(call corner_libs,$(pvt))))
+
+test-liberty:
+	python3 tests/test_liberty.py $(LIBERTY_FILES)
 
 # Every landing: model, function checks, the flow as far as it goes, and
 # the checks of the placed design
