@@ -3,7 +3,8 @@
 # ============================================================================
 .PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim \
         xcheck check-grade worst-paths failing-endpoints clock-paths gate-lead vt-by-kind mutant-proof unit-map \
-        report-scan-enable power-window check-window power-whole-run bank-reset-case check-si si-timing check-glitch
+        report-scan-enable power-window check-window power-whole-run bank-reset-case check-si si-timing check-glitch \
+        si-causes
 
 # ----------------------------------------------------------------------------
 # Layout under check and kit views
@@ -210,6 +211,25 @@ check-glitch: $(GLITCH_DIR)/nets.tsv $(GLITCH_DIR)/limits.tsv scripts/si_glitch.
 power-whole-run:
 	signoff run signoff/ntd_whole_run.toml --only power -j $(THREADS) --out $(SIGNOFF_RUN)_whole_run
 	signoff run signoff/ntd_1g6_whole_run.toml --only power -j $(THREADS) --out $(SIGNOFF_RUN_1G6)_whole_run
+
+# Endpoints that fail a check-si run at the bound, by cause, with the
+# slowed stages beside their factor-1 figures. One session a grade and
+# corner times the failing endpoints' paths in both scenes again.
+CAUSES_DIR ?= $(SI_DIR)/causes
+CAUSES_SESSIONS = $(foreach grade,$(SI_GRADES),$(foreach corner,SS FF,$(CAUSES_DIR)/$(firstword $(subst :, ,$(grade)))/$(corner)/stages.tsv))
+
+$(CAUSES_DIR)/%/stages.tsv: $(SI_DIR)/%/endpoints.tsv scripts/si_stages.tcl
+	@rm -rf $(@D) && mkdir -p $(@D)
+	DEF=$(SI_DEF) SPEF=$(SI_DIR)/coupled.spef SPEF_LATE=$(SI_DIR)/coupled_late.spef ENDPOINTS=$< \
+	  CORNER=$(call si_part,2,$*) \
+	  CORE_PERIOD_PS=$(lastword $(subst :, ,$(filter $(call si_part,1,$*):%,$(SI_GRADES)))) \
+	  SIGNOFF_DIR=$(SI_SIGNOFF)/$(call si_part,1,$*) OUT=$(@D) SI_EARLY=$(SI_EARLY) SI_MODES="$(SI_MODES)" \
+	  $(openroad_run) scripts/si_stages.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
+
+si-causes:
+	@$(MAKE) --no-print-directory -j 2 $(CAUSES_SESSIONS)
+	python3 scripts/si_causes.py --si-dir $(SI_DIR) --causes-dir $(CAUSES_DIR) --def $(SI_DEF) \
+	  --grades $(SI_GRADES) --report $(CAUSES_DIR)/causes.rpt --table $(CAUSES_DIR)/causes.tsv
 
 # Worst paths of the final layout by group, setup at SS and hold at FF, in
 # one session a corner on the extracted SPEF
