@@ -47,6 +47,7 @@ def read_paths(path):
                   "slack": None, "endpoint": None, "end_cell": "-", "group": "-", "arrival": None}
         section = "launch"
         stage = None
+        last_pin = None
         for line in lines:
             if line.startswith("Path Group: "):
                 record["group"] = line[len("Path Group: "):].strip()
@@ -74,13 +75,14 @@ def read_paths(path):
                     if pin.startswith(start + "/") and not has_cap:
                         record["launch"] = time
                         section = "data"
+                        last_pin = pin
                         continue
                     if pin != start:
                         continue
                     section = "data"
                 if section == "data":
                     if has_cap:
-                        stage = {"pin": pin, "edge": match.group(2), "cell": cell, "net": None,
+                        stage = {"pin": pin, "from": last_pin, "edge": match.group(2), "cell": cell, "net": None,
                                  "cap": numbers[0], "slew": slew, "cell_delay": delay, "wire_delay": 0.0,
                                  "load": None, "load_slew": slew}
                         record["stages"].append(stage)
@@ -91,6 +93,7 @@ def read_paths(path):
                             stage["load_slew"] = slew
                         record["endpoint"] = pin
                         record["end_cell"] = cell
+                    last_pin = pin
                 elif section == "capture" and not has_cap:
                     record["capture"] = time
                 continue
@@ -151,11 +154,11 @@ def stage_changes(path_f1, path_xt):
     the change of the slew at the driver's input. The driver's arc carries
     its own load and the slew that the wire before it hands on, so the
     changes of a path add up to its arrival change."""
-    before = {(stage["pin"], stage["edge"], stage["load"]): stage for stage in path_f1["stages"]}
+    before = {(stage["from"], stage["pin"], stage["edge"], stage["load"]): stage for stage in path_f1["stages"]}
     changes = []
     previous = None
     for index, stage in enumerate(path_xt["stages"]):
-        other = before.get((stage["pin"], stage["edge"], stage["load"]))
+        other = before.get((stage["from"], stage["pin"], stage["edge"], stage["load"]))
         if other is not None and stage["net"] is not None:
             change = (stage["cell_delay"] + stage["wire_delay"]) - (other["cell_delay"] + other["wire_delay"])
             slew_in = 0.0 if previous is None else previous[1]["load_slew"] - previous[0]["load_slew"]
@@ -333,7 +336,7 @@ def collect_stages(work, nets, lengths, arguments):
             continue
         for item in stage_changes(path_f1, path_xt):
             change, before, after = item["change"], item["before"], item["after"]
-            key = (after["pin"], after["edge"], after["load"])
+            key = (after["from"], after["pin"], after["edge"], after["load"])
             if key in stages and stages[key]["change"] >= change:
                 continue
             net = nets.get(after["net"])
@@ -354,6 +357,24 @@ def collect_stages(work, nets, lengths, arguments):
     if not stages:
         raise CheckError("no stage of a failing setup path was found at both factors")
     return list(stages.values())
+
+
+def usable_stages(stages):
+    return [stage for stage in stages if stage["slew_f1"] > 0 and stage["length"] > 0
+            and math.isfinite(stage["strength"]) and stage["strength"] > 0]
+
+
+def fit_stages(stages):
+    """Change of each stage on its own coupling, through the driver and the
+    wire, and on the change of the slew that reaches its input"""
+    usable = usable_stages(stages)
+    driver = [stage["coupling"] / stage["strength"] for stage in usable]
+    wire = [stage["resistance"] / 1e3 * stage["coupling"] for stage in usable]
+    slew_in = [stage["slew_in"] for stage in usable]
+    coefficients = least_squares([driver, wire, slew_in], [stage["change"] for stage in usable])
+    for stage in stages:
+        stage["own"] = stage["change"] - coefficients[2] * stage["slew_in"]
+    return coefficients
 
 
 def drive_kind(stage, arguments):
@@ -393,10 +414,16 @@ def report_stages(stages, arguments, out):
         else:
             out.append(f"    {label:>10} um {0:5d} {0:5d}")
     out.append("")
-    out.append("Worst 15 slowed stages: change ps, driver, drive, slew at driver f1 bound, slew at load f1 bound,")
-    out.append("load fF f1 bound, wire um, layer, coupling ratio f1 bound, net")
-    for stage in sorted(slowed, key=lambda item: -item["change"])[:15]:
-        out.append(f"    {stage['change']:7.2f} {stage['cell']:22} {stage['strength']:5g} {stage['slew_f1']:7.1f} "
+    out.append("Worst 15 stages by own change (the input slew's part taken off): own and whole change ps,")
+    out.append("driver, drive, slew at driver f1 bound, slew at load f1 bound, load fF f1 bound, wire um, layer,")
+    out.append("coupling ratio f1 bound, net")
+    worst = {}
+    for stage in slowed:
+        if stage["net"] not in worst or stage["own"] > worst[stage["net"]]["own"]:
+            worst[stage["net"]] = stage
+    for stage in sorted(worst.values(), key=lambda item: -item["own"])[:15]:
+        out.append(f"    {stage['own']:7.2f} {stage['change']:7.2f} {stage['cell']:22} {stage['strength']:5g} "
+                   f"{stage['slew_f1']:7.1f} "
                    f"{stage['slew_xt']:7.1f} {stage['load_slew_f1']:7.1f} {stage['load_slew_xt']:7.1f} "
                    f"{stage['cap_f1']:6.2f} {stage['cap_xt']:6.2f} {stage['length']:7.1f} {stage['layer']:4} "
                    f"{stage['ratio_f1']:5.2f} {stage['ratio_xt']:5.2f} {stage['net']}")
@@ -408,15 +435,14 @@ def report_derivation(stages, grades, arguments, out):
     inside the budget"""
     period = min(period for _, period in grades)
     budget = arguments.stage_budget / 100.0 * period
-    usable = [stage for stage in stages if stage["slew_f1"] > 0 and stage["length"] > 0
-              and math.isfinite(stage["strength"]) and stage["strength"] > 0]
+    usable = usable_stages(stages)
     change = [stage["change"] for stage in usable]
 
     # Own coupling and the slew handed on from the stage before
     driver = [stage["coupling"] / stage["strength"] for stage in usable]
     wire = [stage["resistance"] / 1e3 * stage["coupling"] for stage in usable]
     slew_in = [stage["slew_in"] for stage in usable]
-    per_drive, per_wire, per_slew = least_squares([driver, wire, slew_in], change)
+    per_drive, per_wire, per_slew = fit_stages(stages)
     fitted = [per_drive * a + per_wire * b + per_slew * c for a, b, c in zip(driver, wire, slew_in)]
     out.append(f"Change per stage, {len(usable)} stages on the failing setup paths:")
     out.append(f"    change = {per_drive:.2f} ps/fF x coupling / drive + {per_wire:.3f} x wire kohm x coupling fF "
@@ -606,6 +632,7 @@ def main():
 
         # Stages of the setup misses
         stages = collect_stages(work, nets, lengths, arguments)
+        fit_stages(stages)
         report_stages(stages, arguments, out)
         report_derivation(stages, grades, arguments, out)
         report_hold(results, arguments, out)
