@@ -44,6 +44,7 @@ def read_paths(path):
         lines = block.splitlines()
         start = lines[0].split()[0]
         record = {"startpoint": start, "stages": [], "launch": None, "capture": None, "crpr": 0.0,
+                  "launch_pin": None, "capture_pin": None,
                   "slack": None, "endpoint": None, "end_cell": "-", "group": "-", "arrival": None}
         section = "launch"
         stage = None
@@ -72,6 +73,8 @@ def read_paths(path):
                 has_cap = len(numbers) == 4
                 slew, delay, time = numbers[-3], numbers[-2], numbers[-1]
                 if section == "launch":
+                    if not has_cap:
+                        record["launch_pin"] = pin
                     if pin.startswith(start + "/") and not has_cap:
                         record["launch"] = time
                         section = "data"
@@ -96,6 +99,7 @@ def read_paths(path):
                     last_pin = pin
                 elif section == "capture" and not has_cap:
                     record["capture"] = time
+                    record["capture_pin"] = pin
                 continue
             value = VALUE.match(line)
             if value:
@@ -148,17 +152,27 @@ def endpoint_group(endpoint, startpoint, end_cell):
 # ----------------------------------------------------------------------------
 # Stages of one path at factor 1 and at the bound
 # ----------------------------------------------------------------------------
-def stage_changes(path_f1, path_xt):
+def arc_table(paths):
+    """Each arc and wire of a set of paths by its input pin, output pin, edge
+    and load pin"""
+    table = {}
+    for path in paths.values():
+        for stage in path["stages"]:
+            table.setdefault((stage["from"], stage["pin"], stage["edge"], stage["load"]), stage)
+    return table
+
+
+def stage_changes(arcs_f1, path_xt):
     """Change of each stage (driver cell and its wire to the path's load)
-    from factor 1 to the bound, for the stages that both paths share, with
-    the change of the slew at the driver's input. The driver's arc carries
-    its own load and the slew that the wire before it hands on, so the
-    changes of a path add up to its arrival change."""
-    before = {(stage["from"], stage["pin"], stage["edge"], stage["load"]): stage for stage in path_f1["stages"]}
+    from factor 1 to the bound, with the change of the slew at the driver's
+    input. The worst path to an endpoint can differ between the factors, so
+    each arc is looked up among every factor-1 path. The driver's arc
+    carries its own load and the slew that the wire before it hands on, so
+    the changes of a path add up to its arrival change."""
     changes = []
     previous = None
     for index, stage in enumerate(path_xt["stages"]):
-        other = before.get((stage["from"], stage["pin"], stage["edge"], stage["load"]))
+        other = arcs_f1.get((stage["from"], stage["pin"], stage["edge"], stage["load"]))
         if other is not None and stage["net"] is not None:
             change = (stage["cell_delay"] + stage["wire_delay"]) - (other["cell_delay"] + other["wire_delay"])
             slew_in = 0.0 if previous is None else previous[1]["load_slew"] - previous[0]["load_slew"]
@@ -170,30 +184,45 @@ def stage_changes(path_f1, path_xt):
     return changes
 
 
-def clock_change(path_f1, path_xt, check):
+def read_clock_pins(path):
+    """Late and early rising arrival of every clock tree pin by scene"""
+    arrivals = defaultdict(dict)
+    for row in read_table(path):
+        arrivals[row["pin"]][row["scene"]] = (float(row["late_ps"]), float(row["early_ps"]))
+    return arrivals
+
+
+def clock_change(arrivals, path_xt, common, mode, check):
     """What the clock paths take from the slack between factor 1 and the
-    bound, before the setup adjustment"""
-    for path in (path_f1, path_xt):
-        if path["launch"] is None or path["capture"] is None:
-            return None
-    launch = path_xt["launch"] - path_f1["launch"]
-    capture = path_xt["capture"] - path_f1["capture"]
-    credit = path_xt["crpr"] - path_f1["crpr"]
+    bound: the launch and capture arrivals of the path at the bound, and the
+    reconvergence credit at their common pin, each at both factors"""
+    def shift(pin, side):
+        if pin is None:
+            return 0.0
+        scenes = arrivals.get(pin, {})
+        if f"{mode}_f1" not in scenes or f"{mode}_xt" not in scenes:
+            raise CheckError(f"no clock arrival at {pin} in {mode}_f1 and {mode}_xt")
+        return scenes[f"{mode}_xt"][side] - scenes[f"{mode}_f1"][side]
+    if path_xt["launch_pin"] is None and path_xt["capture_pin"] is None:
+        return None
+    credit = 0.0
+    if common not in ("", "-"):
+        credit = shift(common, 0) - shift(common, 1)
     if check == "max":
-        return capture + credit - launch
-    return launch - capture - credit
+        return shift(path_xt["capture_pin"], 1) - shift(path_xt["launch_pin"], 0) + credit
+    return shift(path_xt["launch_pin"], 1) - shift(path_xt["capture_pin"], 0) + credit
 
 
 # ----------------------------------------------------------------------------
 # Failing endpoints by cause
 # ----------------------------------------------------------------------------
-def classify(row, path_f1, path_xt, check, mode, lengths, arguments):
+def classify(row, path_f1, path_xt, arcs_f1, arrivals, check, mode, lengths, arguments):
     """Cause of one endpoint's miss, by the first rule that holds"""
     adjusted = float(row["adjusted_ps"])
     credit = float(row["credit_ps"]) if check == "max" else 0.0
     sign = 1.0 if check == "max" else -1.0
-    clock = clock_change(path_f1, path_xt, check)
-    changes = stage_changes(path_f1, path_xt)
+    clock = clock_change(arrivals, path_xt, row["common_pin"], mode, check)
+    changes = stage_changes(arcs_f1, path_xt)
     by_index = {item["index"]: item["change"] for item in changes}
     counted = set()
     for item in changes:
@@ -202,7 +231,15 @@ def classify(row, path_f1, path_xt, check, mode, lengths, arguments):
                 sum(lengths.get(stage["net"], {}).values()) >= arguments.long_wire:
             counted.update((item["index"], item["index"] + 1))
     weak = sum(sign * by_index.get(index, 0.0) for index in counted)
-    found = {"adjusted": adjusted, "f1": path_f1["slack"], "xt": path_xt["slack"],
+    same = None
+    if clock is not None and path_f1["startpoint"] == path_xt["startpoint"] and \
+            [(stage["pin"], stage["edge"]) for stage in path_f1["stages"]] == \
+            [(stage["pin"], stage["edge"]) for stage in path_xt["stages"]] and \
+            None not in (path_f1["launch"], path_f1["capture"], path_xt["launch"], path_xt["capture"]):
+        timer = (path_xt["launch"] - path_f1["launch"]) - (path_xt["capture"] - path_f1["capture"]) \
+            - (path_xt["crpr"] - path_f1["crpr"])
+        same = clock - (-timer if check == "max" else timer)
+    found = {"adjusted": adjusted, "f1": path_f1["slack"], "xt": path_xt["slack"], "same": same,
              "clock": float("nan") if clock is None else clock - credit, "weak": weak}
     endpoint, startpoint = row["endpoint"], row["startpoint"]
     pin = endpoint.rsplit("/", 1)[-1]
@@ -315,6 +352,22 @@ def report_classes(results, grades, arguments, out):
                      and item["corner"] == corner and item["mode"] == mode]
             line += f"{len(items):>12d} {min((item['adjusted'] for item in items), default=float('nan')):9.2f}"
         out.append(line)
+        out.append(f"    medians by class at setup SS and hold FF, func mode: endpoints, adjusted slack, factor-1 slack,")
+        out.append(f"    clock part, weak stages' part, rest of the data path (ps)")
+        for check, corner in (("max", "SS"), ("min", "FF")):
+            for cause, _ in CLASSES:
+                items = [item for item in results if item["grade"] == grade and item["cause"] == cause
+                         and item["check"] == check and item["corner"] == corner and item["mode"] == "func"]
+                if not items:
+                    continue
+                rest = [item["adjusted"] - item["f1"] - item["clock"] + item["weak"] for item in items
+                        if math.isfinite(item["clock"])]
+                out.append(f"      {'setup' if check == 'max' else 'hold':5} {corner} {cause:6} {len(items):5d} "
+                           f"{statistics.median(i['adjusted'] for i in items):8.1f} "
+                           f"{statistics.median(i['f1'] for i in items):8.1f} "
+                           f"{statistics.median(i['clock'] for i in items if math.isfinite(i['clock'])) if rest else float('nan'):8.1f} "
+                           f"{statistics.median(-i['weak'] for i in items):8.1f} "
+                           f"{statistics.median(rest) if rest else float('nan'):8.1f}")
         for label, test in (("weak too", lambda item: item["cause"] != "weak" and item["weak"] >= -item["adjusted"]),
                             ("other, met by clock and weak together",
                              lambda item: item["cause"] == "other" and item["both"])):
@@ -327,14 +380,14 @@ def report_classes(results, grades, arguments, out):
         out.append("")
 
 
-def collect_stages(work, nets, lengths, arguments):
+def collect_stages(work, arcs, nets, lengths, arguments):
     """Each stage on a failing setup path at SS, once, with its figures at
     factor 1 and at the bound"""
     stages = {}
     for grade, period, corner, mode, check, row, path_f1, path_xt in work:
         if check != "max":
             continue
-        for item in stage_changes(path_f1, path_xt):
+        for item in stage_changes(arcs[corner, mode, check], path_xt):
             change, before, after = item["change"], item["before"], item["after"]
             key = (after["from"], after["pin"], after["edge"], after["load"])
             if key in stages and stages[key]["change"] >= change:
@@ -592,9 +645,12 @@ def main():
 
         # Paths of every failing endpoint
         work = []
+        arcs = defaultdict(dict)
+        arrivals = {}
         for grade, period in grades:
             for corner in ("SS", "FF"):
                 folder = causes_dir / grade / corner
+                arrivals[grade, corner] = read_clock_pins(si_dir / grade / corner / "clock_pins.tsv")
                 sessions = {(row["mode"], row["delay"]): row for row in read_table(folder / "stages.tsv")}
                 rows = failing_rows(si_dir / grade / corner, corner)
                 for mode in MODES:
@@ -609,6 +665,8 @@ def main():
                                              f"{len({row['endpoint'] for row in wanted})} failing endpoints")
                         paths_f1 = read_paths(folder / session["report_f1"])
                         paths_xt = read_paths(folder / session["report_xt"])
+                        for key, stage in arc_table(paths_f1).items():
+                            arcs[corner, mode, check].setdefault(key, stage)
                         for row in wanted:
                             for paths, kind in ((paths_f1, "f1"), (paths_xt, "xt")):
                                 if row["endpoint"] not in paths:
@@ -623,19 +681,32 @@ def main():
         # Classes
         results = []
         for grade, period, corner, mode, check, row, path_f1, path_xt in work:
-            found = classify(row, path_f1, path_xt, check, mode, lengths, arguments)
+            found = classify(row, path_f1, path_xt, arcs[corner, mode, check], arrivals[grade, corner],
+                             check, mode, lengths, arguments)
             found.update(grade=grade, corner=corner, mode=mode, check=check, endpoint=row["endpoint"],
                          startpoint=row["startpoint"],
                          group=endpoint_group(row["endpoint"], row["startpoint"], path_xt["end_cell"]))
             results.append(found)
         report_classes(results, grades, arguments, out)
+        checked = [abs(item["same"]) for item in results if item["same"] is not None]
+        out.append(f"Clock part from the clock arrivals against the report's own launch, capture and credit, where")
+        out.append(f"both factors take the same path: {sum(1 for value in checked if value < 0.01)} of {len(checked)} "
+                   f"within 0.01 ps, largest difference {max(checked, default=float('nan')):.2f} ps")
+        out.append("")
 
         # Stages of the setup misses
-        stages = collect_stages(work, nets, lengths, arguments)
+        stages = collect_stages(work, arcs, nets, lengths, arguments)
         fit_stages(stages)
         report_stages(stages, arguments, out)
-        report_derivation(stages, grades, arguments, out)
+        derived = report_derivation(stages, grades, arguments, out)
         report_hold(results, arguments, out)
+        clock_nets = {row["net"] for row in read_table(si_dir / grades[0][0] / "SS" / "clock_nets.tsv")}
+        every, _ = read_routing(arguments.def_path, set(nets) - clock_nets)
+        totals = [sum(layers.values()) for layers in every.values()]
+        out.append(f"Signal nets by routed length: {len(totals)} in all, "
+                   + ", ".join(f"{sum(1 for value in totals if value > limit)} over {limit:g} um"
+                               for limit in (derived["wire_limit"], 50.0, 80.0)))
+        out.append("")
 
         with open(arguments.table, "w") as handle:
             handle.write("grade\tcorner\tmode\tcheck\tendpoint\tstartpoint\tgroup\tcause\tslack_f1_ps\t"
