@@ -20,20 +20,23 @@ run 35.
 
 One session a grade and corner (``scripts/si_stages.tcl``, one thread, two
 side by side) times every failing endpoint's worst path again at factor 1
-and at the bound, stage by stage with input pins, slews and loads. The two
-SS sessions took 2 min 43 s and the two FF sessions 2 min 38 s, and
-``scripts/si_causes.py`` took 18 s. A stage is a driving cell's arc and its
-wire to the path's next pin. Its change is the difference of that arc and
-wire delay between the two factors, taken only where both paths run through
-the same arc, so that the changes of a path add up to its arrival change.
-Because the worst path to an endpoint can take other arcs at factor 1 than
-at the bound (at 43% of the setup endpoints at 625 ps), each arc of a path
-at the bound is looked up among every factor-1 path of that corner, mode
-and check. The clock part of a miss is read from ``make check-si``'s clock
-arrivals at the launch, capture and common pins of the path at the bound,
-which repeats the timer's figure within 0.01 ps at 7,353 of the 7,356
-failing endpoints (setup and hold, both grades) where both factors take the
-same path. The other three differ by up to 13.4 ps.
+and at the bound, stage by stage with input pins, slews and loads. The four
+sessions took 7 min 24 s in all, and ``scripts/si_causes.py`` 20 s. Every
+figure below comes from its report (``causes.rpt``) and endpoint table
+(``causes.tsv``).
+
+A stage is a driving cell's arc and its wire to the path's next pin. Its
+change is the difference of that arc and wire delay between the two
+factors, so that the changes of a path add up to its arrival change. The
+worst path to an endpoint can take other arcs at factor 1 than at the bound
+(at 43% of the setup endpoints at 625 ps), so the sessions keep four
+factor-1 paths an endpoint, and each arc of a path at the bound is looked up
+among every factor-1 path of that corner, mode and check. The clock part of
+a miss is read from the clock arrivals that ``make check-si`` writes, at the
+launch, capture and common pins of the path at the bound. It repeats the
+timer's figure within 0.01 ps at 7,353 of the 7,356 failing endpoints
+(setup and hold, both grades) where both factors take the same path, and the
+other three differ by up to 13.4 ps.
 
 2 Classes
 =========
@@ -72,14 +75,14 @@ the same at both grades.
    scan        1  -264.78          1  -209.78           2  -3.43      0              32 -14.48      0
    gate       85  -185.46         47  -130.46           0             0               0             0
    clock    3630   -56.90       1069   -60.17          16 -17.94     18 -17.94     590 -23.09    622 -23.09
-   weak      191  -131.19        152  -120.91           0             0               1  -5.74      1  -5.74
-   other    1626  -212.34        226  -157.34           0             0               1  -8.97      1  -8.97
+   weak      204  -131.19        186  -157.34           0             0               1  -5.74      1  -5.74
+   other    1613  -212.34        192  -117.53           0             0               1  -8.97      1  -8.97
    all      5544  -264.78       1498  -209.78          79 -39.53    139 -24.03     692 -27.87    784 -23.09
 
 No setup endpoint fails in the shift mode. Of the endpoints in classes other
-than weak, 602 setup endpoints at 625 ps (654 at 680 ps) and 41, 27, 190 and
-206 hold endpoints would also meet with the weak stages' change alone given
-back, and 646 of the 1,626 other setup endpoints at 625 ps (151 of 226 at
+than weak, 652 setup endpoints at 625 ps (721 at 680 ps) and 41, 27, 193 and
+209 hold endpoints would also meet with the weak stages' change alone given
+back, and 737 of the 1,613 other setup endpoints at 625 ps (139 of 192 at
 680 ps) meet once both the clock's change and the weak stages' change are
 given back.
 
@@ -94,25 +97,26 @@ weak drivers on long wires.
    check     class  endpoints  adjusted  factor 1  clock part  weak stages  rest of data
    setup SS  port          11     -43.3      70.7       -44.9        -56.8         -10.8
    setup SS  scan           1    -264.8       9.3       -66.6       -197.5         -10.0
-   setup SS  gate          85     -73.9      63.8       -42.3        -67.9         -25.0
-   setup SS  clock       3630     -28.5      45.2       -46.9          0.0         -15.4
-   setup SS  weak         191     -61.7      77.6       -44.4        -79.1         -15.2
-   setup SS  other       1626     -74.8      34.1       -45.6        -23.8         -38.1
+   setup SS  gate          85     -73.9      63.8       -42.3        -71.6         -20.2
+   setup SS  clock       3630     -28.5      45.2       -46.9          0.0         -14.9
+   setup SS  weak         204     -61.9      77.2       -44.3        -79.8         -14.4
+   setup SS  other       1613     -75.0      33.8       -45.7        -27.9         -35.3
    hold FF   port          68     -21.3      26.5       -28.3        -18.8          -1.2
-   hold FF   clock        590      -4.4      19.3       -19.8          0.0          -2.3
+   hold FF   clock        590      -4.4      19.3       -19.8          0.0          -2.2
    hold FF   scan          32      -3.1      16.3       -16.4          0.0          -2.5
 
 The one scan endpoint is run 35's worst path (``u_cb_fetch.direct[4]`` to
 the SI pin of ``direct[2]``), whose six x1 and x2 stages change by 197.5 ps.
 The port misses at hold count from the reference register of ``clk_core``
-(``g_lane[3].u_lane.u_interp.landing_word_q[120]``), whose clock path shares
-only the root with the request registers' clock, so its early shift and
-their late shift both count in full.
+(``g_lane[3].u_lane.u_interp.landing_word_q[120]``), whose clock path leaves
+that of the request registers three buffers below the root. A path from a
+port earns no reconvergence credit, so the reference register's early shift
+and the capture register's late shift both count in full.
 
 3 Slowed stages
 ===============
 
-Of the 19,824 stages on the failing setup paths at SS, 3,078 change by
+Of the 21,020 stages on the failing setup paths at SS, 3,334 change by
 10 ps or more. They are given by driver in the following table, with
 medians at factor 1 and at the bound (slew in ps, wire in um, load in fF).
 
@@ -120,22 +124,22 @@ medians at factor 1 and at the bound (slew in ps, wire in um, load in fF).
 
    driver               count  change  slew at driver  slew at load    wire  coupling ratio  load
                                        f1      bound   f1      bound         f1     bound    f1     bound
-   x1, x2 INV or BUF      819    24.1  106.8   147.6   109.4   150.6   44.5  0.59   0.74     12.77  17.73
-   x1, x2 other cell     1149    17.7   88.0   116.8    88.0   117.0   24.5  0.61   0.76      5.62   8.13
-   x3 and up             1110    16.9  103.1   137.0   108.0   139.5   72.5  0.62   0.77     25.77  34.56
+   x1, x2 INV or BUF      882    23.4  107.5   147.2   109.8   150.0   44.6  0.59   0.74     12.81  17.74
+   x1, x2 other cell     1278    17.6   88.5   116.9    88.4   117.7   24.1  0.61   0.75      5.60   8.06
+   x3 and up             1174    16.8  103.0   137.0   107.6   138.9   72.5  0.62   0.77     25.44  34.40
 
 The slowed stages by wire length are given in the following table.
 
 .. code-block:: text
 
    wire (um)   stages  of which x1, x2  median change (ps)  largest (ps)
-   0-10           296              296                12.1          42.0
-   10-20          268              268                14.4          50.4
-   20-40          855              688                19.5          60.5
-   40-60          580              365                19.4          79.2
-   60-80          453              221                21.8          61.2
-   80-120         421              130                30.3          71.2
-   120 and up     205                0                36.3          69.1
+   0-10           325              325                12.2          42.0
+   10-20          301              301                14.4          50.4
+   20-40          933              760                19.5          60.5
+   40-60          627              401                18.9          79.2
+   60-80          495              236                21.9          61.2
+   80-120         438              137                29.9          71.2
+   120 and up     215                0                35.6          69.1
 
 The fifteen worst stages, one a net, are given in the following table,
 ranked by their own change (the part that the slew at their input hands on
@@ -145,21 +149,21 @@ taken off, section 4). Slews are in ps, loads in fF and wires in um.
 
    own    whole  driver               slew driver   slew load     load          wire   layer  ratio       net
                                       f1     bound  f1     bound  f1     bound               f1    bound
-   72.72  79.17  INVx1_ASAP7_75t_R    263.3  409.0  199.7  310.4  16.48  25.78   51.2  M5     0.81  0.90  net6116
-   69.13  69.13  BUFx3_ASAP7_75t_R    232.8  337.4  227.7  325.2  41.47  60.56  194.1  M5     0.61  0.76  net7498
-   68.60  68.60  BUFx3_ASAP7_75t_R    244.7  363.4  235.6  346.6  43.43  65.05  194.7  M5     0.65  0.79  net7497
-   66.37  66.37  BUFx4_ASAP7_75t_R    194.1  295.3  179.1  273.0  44.87  69.66  192.2  M7     0.71  0.83  net5894
-   63.45  75.42  INVx1_ASAP7_75t_R    163.3  275.8  163.9  276.7   9.55  16.70   42.8  M4     0.79  0.88  net7114
-   61.20  61.20  AND4x1_ASAP7_75t_L   172.6  287.2  173.7  289.1  13.38  22.68   68.5  M6     0.72  0.84  _018042_
-   61.10  68.20  BUFx4f_ASAP7_75t_R   269.0  372.6  293.1  401.7  63.88  88.90  234.8  M6     0.64  0.78  net6149
-   58.33  72.82  NOR2x1_ASAP7_75t_R   154.6  255.4  154.9  256.0  12.40  20.40   53.1  M4     0.72  0.84  _018096_
-   57.45  64.66  BUFx5_ASAP7_75t_R    238.2  321.4  265.2  371.7  69.31  94.27  223.0  M6     0.64  0.78  net8052
-   57.29  72.40  INVx1_ASAP7_75t_R    154.6  253.6  155.0  254.2   8.75  14.68   41.7  M6     0.72  0.84  net7112
-   56.54  61.36  BUFx5_ASAP7_75t_R    227.7  326.2  202.7  294.8  66.51  96.30  220.5  M6     0.72  0.84  net8157
+   72.74  79.17  INVx1_ASAP7_75t_R    263.3  409.0  199.7  310.4  16.48  25.78   51.2  M5     0.81  0.90  net6116
+   64.25  68.60  BUFx3_ASAP7_75t_R    244.7  363.4  235.6  346.6  43.43  65.05  194.7  M5     0.65  0.79  net7497
+   63.48  75.42  INVx1_ASAP7_75t_R    163.3  275.8  163.9  276.7   9.55  16.70   42.8  M4     0.79  0.88  net7114
+   63.42  72.13  OA332x1_ASAP7_75t_R  199.2  336.3  200.4  338.5  12.50  21.41   48.7  M7     0.80  0.89  _062410_
+   62.37  71.08  OA332x1_ASAP7_75t_R  207.4  339.9  209.5  343.1  13.03  21.66   50.6  M5     0.80  0.89  _062398_
+   61.11  68.20  BUFx4f_ASAP7_75t_R   269.0  372.6  293.1  401.7  63.88  88.90  234.8  M6     0.64  0.78  net6149
+   58.35  72.82  NOR2x1_ASAP7_75t_R   154.6  255.4  154.9  256.0  12.40  20.40   53.1  M4     0.72  0.84  _018096_
+   57.46  64.66  BUFx5_ASAP7_75t_R    238.2  321.4  265.2  371.7  69.31  94.27  223.0  M6     0.64  0.78  net8052
+   57.32  72.40  INVx1_ASAP7_75t_R    154.6  253.6  155.0  254.2   8.75  14.68   41.7  M6     0.72  0.84  net7112
+   57.32  69.13  BUFx3_ASAP7_75t_R    232.8  337.4  227.7  325.2  41.47  60.56  194.1  M5     0.61  0.76  net7498
+   56.55  61.36  BUFx5_ASAP7_75t_R    227.7  326.2  202.7  294.8  66.51  96.30  220.5  M6     0.72  0.84  net8157
+   56.48  66.37  BUFx4_ASAP7_75t_R    194.1  295.3  179.1  273.0  44.87  69.66  192.2  M7     0.71  0.83  net5894
    56.19  56.55  INVx4_ASAP7_75t_R    193.2  277.7  250.8  359.4  45.55  66.27  219.3  M5     0.58  0.74  net3231
    55.24  55.44  AND3x2_ASAP7_75t_R   157.3  268.1  169.6  290.1  18.41  32.30   85.5  M4     0.77  0.87  _018014_
-   54.39  62.91  INVx1_ASAP7_75t_R    149.6  250.0  150.2  251.1   9.23  15.62   45.7  M4     0.73  0.85  net5314
-   54.37  60.25  BUFx3_ASAP7_75t_R    246.1  348.6  214.2  307.5  44.58  63.39  173.8  M5     0.64  0.78  net6766
+   54.41  62.91  INVx1_ASAP7_75t_R    149.6  250.0  150.2  251.1   9.23  15.62   45.7  M4     0.73  0.85  net5314
 
 The list is led by x1 and x2 cells on 40 to 90 um of wire and by x3 to x5
 buffers and inverters on 170 to 235 um, every one with a slew of 150 to
@@ -169,46 +173,46 @@ slew tables (320 ps).
 4 Change per stage
 ==================
 
-A least-squares fit over the 19,814 stages with a routed wire gives the
+A least-squares fit over the 21,010 stages with a routed wire gives the
 stage change as a driver term, a wire term and the slew handed on from the
 stage before (correlation 0.97).
 
 .. code-block:: text
 
-   change = 7.06 ps/fF x coupling / drive + 0.023 x wire kohm x coupling fF + 0.190 x input slew change
+   change = 7.02 ps/fF x coupling / drive + 0.021 x wire kohm x coupling fF + 0.189 x input slew change
 
 With the input term taken off, a stage's own change follows its slew at
 factor 1 and its coupling ratio (correlation 0.85).
 
 .. code-block:: text
 
-   own change = 0.231 x slew at the driver at factor 1 x coupling ratio
+   own change = 0.229 x slew at the driver at factor 1 x coupling ratio
 
 The change against slew at factor 1 is given in the following table, in ps.
 
 .. code-block:: text
 
    slew (ps)   stages   mean    90%   largest
-   0-25          5906    1.1    3.3      13.9
-   25-50         6061    2.2    6.5      20.9
-   50-75         3819    3.6   11.6      35.1
-   75-100        2165    8.5   22.1      49.0
-   100-150       1533   22.7   42.6      71.2
-   150-200        241   34.8   50.2      75.4
-   200 and up      89   48.4   61.4      79.2
+   0-25          6167    1.1    3.4      23.4
+   25-50         6391    2.2    6.5      20.9
+   50-75         4067    3.8   11.7      35.1
+   75-100        2357    8.5   22.1      49.0
+   100-150       1679   22.4   42.3      71.2
+   150-200        259   34.5   50.4      75.4
+   200 and up      90   48.6   61.4      79.2
 
 The change against wire length is given in the following table, in ps.
 
 .. code-block:: text
 
    wire (um)    x1, x2: stages  mean   90%  largest    x3 up: stages  mean   90%  largest
-   0-10                 15921    1.6   4.5     42.0               22   1.8   4.7      4.7
-   10-20                  703    9.8  18.0     50.4               26   2.7   4.9      9.1
-   20-40                  826   20.3  36.3     60.5              292  10.0  15.4     20.2
-   40-60                  403   26.4  43.9     79.2              373  11.2  16.9     27.9
-   60-80                  233   29.9  47.7     61.2              298  15.9  29.3     37.8
-   80-120                 134   35.0  49.8     71.2              371  24.9  46.4     62.4
-   120 and up               0                                    212  33.6  55.0     69.1
+   0-10                 16726    1.6   4.7     42.0               22   1.8   4.7      4.7
+   10-20                  806    9.8  18.0     50.4               31   2.5   4.0      9.1
+   20-40                  917   20.2  35.7     60.5              315   9.8  15.3     20.2
+   40-60                  440   26.2  43.8     79.2              409  11.0  16.9     27.9
+   60-80                  248   29.7  47.7     61.2              340  15.8  28.3     37.8
+   80-120                 141   35.1  49.6     71.2              393  24.2  46.4     62.4
+   120 and up               0                                    222  32.9  53.9     69.1
 
 5 Data slew limit and repair settings
 =====================================
@@ -221,25 +225,29 @@ percentile of the stages' figures, and the ranges of the kit's tables at
 the 99th.
 
 The slew that the repair aims at is the one at which a stage of the 90%
-coupling ratio (0.65) changes by the budget, 12.5 / (0.231 x 0.65) = 84 ps.
+coupling ratio (0.65) changes by the budget, 12.5 / (0.229 x 0.65) = 84 ps.
 The limit in the constraints keeps every slew at the bound inside the range
 over which the kit's cells are characterized (5 to 320 ps). At the bound the
 slew at a stage's load is 1.60 times that at factor 1 (99%). A faster
 neighbour can act as a factor of 3.9 (plan, section 10.4), which extends
 that growth in proportion to 2.74, so the limit is 320 / 2.74 = 115 ps. The
-repair's slew margin takes it to the aim, 1 - 84 / 115 = 27%, rounded up to
-30%. The bound adds the coupling once more to a net's load, 44% of the load
+repair's slew margin takes it to the aim, 1 - 84.5 / 115 = 27%, rounded up
+to 30%. The bound adds the coupling once more to a net's load, 44% of the load
 at the 99% coupling ratio of 0.78 (0.78 / 1.78), so a capacitance margin of
 45% keeps the load at the bound inside each cell's maximum capacitance, which
 in the kit is the top of its load table.
 
 The driver's slew does not show the coupling that sits behind the wire's
 own resistance. That term, 0.5 *r c* *L*\ :sup:`2`, is 0.00491 ps/um\ :sup:`2`
-at the 90% coupling and resistance of wires of 20 um or more (0.144 fF and
-68.5 ohm a um), and takes half the budget at 35 um. At the repair's aim of
-81 to 84 ps an x1 repeater drives at most 4.6 fF (18.3 ps/fF) and an x2
-10.6 fF (7.9 ps/fF), and at 90% coupling their own term reaches the budget
-at 12 and 25 um. No x1 or x2 cell is then left on a long, coupled wire.
+at the 90% coupling and resistance of wires of 20 um or more (0.143 fF and
+68.5 ohm a um), and takes half the budget at 35 um. At the slew aim an x1
+repeater drives at most 4.7 fF (18.1 ps a fF at factor 1) and an x2
+10.8 fF (7.8 ps a fF). By the driver term of the fit, their own change at
+90% coupling reaches the budget at 12 and 25 um of wire. The slew aim keeps
+an x1 off any long wire. An x2 can still reach the wire limit, where the
+driver term gives 7.02 x 0.143 x 35 / 2 = 18 ps at 90% coupling, against
+the 12.5 ps that the slew fit allows it, so the two fits bound the x2 case
+only within about 40%.
 
 The derived settings are given in the following table beside the flow's
 present ones.
@@ -304,32 +312,34 @@ the classes they act on.
 =================================================  ======================================================
 Fix                                                Causes removed
 =================================================  ======================================================
-Data slew limit, repair margins and wire length    weak, the scan endpoint (five x1 and x2 stages), most
+Data slew limit, repair margins and wire length    weak, the scan endpoint (six x1 and x2 stages), most
 (section 5)                                        of the rest of the data change in other and gate, and
                                                    the data part of the port and SRAM hold shifts
 Clock trunk rule built as planned, and the         clock (setup credit taken off, 44 ps on the worst
 branches and gated nets sized for coupling         path, and 590 of 692 func hold misses at FF), the
                                                    clock part of every other class
-Reference registers of the port budgets near the   port hold misses, whose reference register shares
-request registers' clock branch                    only the root with their capture clock
+Reference registers of the port budgets on the     port hold misses, which earn no reconvergence
+request registers' clock branch                    credit for the clock path that they share
 Hold margins by group (section 6)                  what remains of the port, SRAM and lane hold shifts
 =================================================  ======================================================
 
 8 Not covered
 =============
 
-The classes rest on each endpoint's worst path at the bound. 21% of its
-stages at 625 ps take an arc that no failing endpoint's worst path takes at
-factor 1, and they are left out of the weak stages' sum and of the stage
-tables, so the weak class is a lower figure and other an upper one. The
-factor-1 slack of the make-up table is the endpoint's, whichever path sets
-it. The fit of
-section 4 is over the stages of failing paths only. The growth of the slew
-for a faster neighbour is extrapolated from factor 2, not simulated. The
-hold margins are the largest shifts over the failing endpoints, so an
-endpoint that met with little slack to spare is not in them.
+The classes rest on each endpoint's worst path at the bound. 15% of its
+stages at 625 ps (17% at 680 ps) take an arc that none of the four factor-1
+paths kept for any failing endpoint takes. They are left out of the weak
+stages' sum and of the stage tables, so the weak class is a lower figure
+and other an upper one. The factor-1 slack of the make-up table is the
+endpoint's, whichever path sets it. The fit of section 4 is over the stages
+of failing paths only. The growth of the slew for a faster neighbour is
+extrapolated from factor 2, not simulated. The hold margins are the largest
+shifts over the failing endpoints, so an endpoint that met with little
+slack to spare is not in them.
 
-The check fails where it cannot run. With one path taken out of a session's
-report, ``make si-causes`` stopped on "no f1 path to
-u_sched.slot_net_q[1]$_DFF_P_/D", and an endpoint table that names a pin
-the layout lacks stops the session.
+The sorting fails where it cannot run. With the one factor-1 path to
+``u_sched.slot_net_q[1]$_DFF_P_/D`` taken out of a copy of the FF session's
+report, ``scripts/si_causes.py`` stopped on "no f1 path to
+u_sched.slot_net_q[1]$_DFF_P_/D" with exit status 1, and
+``scripts/si_stages.tcl`` stopped on "endpoint no_such_cell/D is not in the
+layout" for an endpoint table that names a pin the layout lacks.

@@ -32,7 +32,7 @@ NET = re.compile(r"^\s+(\S+) \(net\)$")
 VALUE = re.compile(r"^\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(.+)$")
 
 
-def read_paths(path):
+def read_paths(path, arcs=None):
     """Each path of a report_checks -format full_clock_expanded file with the
     fields slew, cap, input_pins and net, by endpoint pin: slack, launch and
     capture clock arrival at the register pins, the reconvergence line and
@@ -110,7 +110,11 @@ def read_paths(path):
                     record["crpr"] = float(value.group(1))
         if record["endpoint"] is None or record["slack"] is None or record["arrival"] is None:
             raise CheckError(f"{path}: path from {start} has no endpoint, arrival or slack")
-        # An endpoint can head one path in each path group, and the worst stands.
+        if arcs is not None:
+            for stage in record["stages"]:
+                arcs.setdefault((stage["from"], stage["pin"], stage["edge"], stage["load"]), stage)
+
+        # An endpoint can head several paths, one in each path group, and the worst stands.
         known = paths.get(record["endpoint"])
         if known is None or record["slack"] < known["slack"]:
             paths[record["endpoint"]] = record
@@ -152,16 +156,6 @@ def endpoint_group(endpoint, startpoint, end_cell):
 # ----------------------------------------------------------------------------
 # Stages of one path at factor 1 and at the bound
 # ----------------------------------------------------------------------------
-def arc_table(paths):
-    """Each arc and wire of a set of paths by its input pin, output pin, edge
-    and load pin"""
-    table = {}
-    for path in paths.values():
-        for stage in path["stages"]:
-            table.setdefault((stage["from"], stage["pin"], stage["edge"], stage["load"]), stage)
-    return table
-
-
 def stage_changes(arcs_f1, path_xt):
     """Change of each stage (driver cell and its wire to the path's load)
     from factor 1 to the bound, with the change of the slew at the driver's
@@ -483,7 +477,7 @@ def report_stages(stages, arguments, out):
     out.append("")
 
 
-def report_derivation(stages, grades, arguments, out):
+def report_derivation(stages, grades, depth, arguments, out):
     """Change per stage against slew and wire, and the limits that keep it
     inside the budget"""
     period = min(period for _, period in grades)
@@ -546,7 +540,8 @@ def report_derivation(stages, grades, arguments, out):
                                  (1.0 + (arguments.late - 1.0) * ratio_hard) / 5.0)
     elmore = 0.5 * resistance_um / 1e3 * coupling_um
     wire_limit = 5.0 * math.floor(math.sqrt(budget / 2.0 / elmore) / 5.0)
-    out.append(f"Derived at {period:g} ps, stage budget {arguments.stage_budget:g}% = {budget:.1f} ps")
+    out.append(f"Derived at {period:g} ps, stage budget {arguments.stage_budget:g}% = {budget:.1f} ps; "
+               f"the failing setup paths hold a median of {depth:g} data stages")
     out.append(f"    coupling ratio 90%: {ratio_soft:.2f}, 99%: {ratio_hard:.2f}; slew at the load, bound over "
                f"factor 1, 99%: {growth:.2f}, at a faster neighbour's factor {arguments.fast_factor:g}: "
                f"{fast_growth:.2f}")
@@ -564,9 +559,9 @@ def report_derivation(stages, grades, arguments, out):
         if drivers:
             per_ff = statistics.median(stage["slew_f1"] / stage["cap_f1"] for stage in drivers)
             reach = budget * strength / (per_drive * coupling_um)
-            out.append(f"    x{strength:g} repeater: {per_ff:.1f} ps/fF, so {slew_target * (1 - slew_margin / 100) / 1:.0f}"
-                       f"-{slew_target:.0f} ps of slew at {slew_target / per_ff:.1f} fF; its own term reaches the "
-                       f"budget at {reach:.1f} um of 90% coupling")
+            out.append(f"    x{strength:g} repeater: {per_ff:.1f} ps of slew a fF of load at factor 1, so the slew aim "
+                       f"allows {slew_target / per_ff:.1f} fF; its own term reaches the budget at {reach:.1f} um of "
+                       f"90% coupling")
     out.append("")
     return {"budget": budget, "slew_limit": slew_limit, "slew_margin": slew_margin,
             "cap_margin": cap_margin, "wire_limit": wire_limit}
@@ -663,10 +658,8 @@ def main():
                             raise CheckError(f"{folder}: {mode} {check} timed "
                                              f"{session['found'] if session else 'no'} of "
                                              f"{len({row['endpoint'] for row in wanted})} failing endpoints")
-                        paths_f1 = read_paths(folder / session["report_f1"])
+                        paths_f1 = read_paths(folder / session["report_f1"], arcs[corner, mode, check])
                         paths_xt = read_paths(folder / session["report_xt"])
-                        for key, stage in arc_table(paths_f1).items():
-                            arcs[corner, mode, check].setdefault(key, stage)
                         for row in wanted:
                             for paths, kind in ((paths_f1, "f1"), (paths_xt, "xt")):
                                 if row["endpoint"] not in paths:
@@ -698,7 +691,8 @@ def main():
         stages = collect_stages(work, arcs, nets, lengths, arguments)
         fit_stages(stages)
         report_stages(stages, arguments, out)
-        derived = report_derivation(stages, grades, arguments, out)
+        depth = statistics.median(len(item[7]["stages"]) for item in work if item[4] == "max")
+        derived = report_derivation(stages, grades, depth, arguments, out)
         report_hold(results, arguments, out)
         clock_nets = {row["net"] for row in read_table(si_dir / grades[0][0] / "SS" / "clock_nets.tsv")}
         every, _ = read_routing(arguments.def_path, set(nets) - clock_nets)

@@ -83,7 +83,10 @@ foreach mode $modes {
 # Worst path of each failing endpoint, in full
 # ----------------------------------------------------------------------------
 # The same endpoints in both scenes, so that each stage of a path at the
-# bound can be set beside its delay at factor 1.
+# bound can be set beside its delay at factor 1. The worst path at factor 1
+# often takes other arcs, so factor 1 keeps a few paths an endpoint.
+set count(f1) 4
+set count(xt) 1
 set file [open $out/stages.tsv w]
 puts $file "mode\tdelay\tendpoints\tfound\treport_f1\treport_xt"
 foreach mode $modes {
@@ -105,8 +108,8 @@ foreach mode $modes {
       set report $out/stages_${mode}_${kind}_$delay.rpt
       if {[llength $targets]} {
         report_checks -path_delay $delay -scenes ${mode}_$kind -to $targets \
-          -group_path_count [expr {[llength $targets] + 1}] -endpoint_path_count 1 \
-          -format full_clock_expanded -fields {slew cap input_pins net} -digits 3 > $report
+          -group_path_count [expr {$count($kind) * [llength $targets] + 1}] -endpoint_path_count $count($kind) \
+          -unique_paths_to_endpoint -format full_clock_expanded -fields {slew cap input_pins net} -digits 3 > $report
       } else {
         close [open $report w]
       }
