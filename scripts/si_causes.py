@@ -14,14 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_si import CheckError, read_routing, read_spef, read_table  # noqa: E402
 
 MODES = ("func", "shift")
-CLASSES = (
-    ("port", "port budget and its reference register"),
-    ("scan", "scan input timed in the func mode"),
-    ("gate", "clock-gate enable"),
-    ("clock", "coupling on the clock paths alone"),
-    ("weak", "weak driver on a long wire"),
-    ("other", "other"),
-)
+CLASSES = ("port", "scan", "gate", "clock", "weak", "other")
 
 
 # ----------------------------------------------------------------------------
@@ -321,7 +314,7 @@ def column_name(column):
 def report_classes(results, grades, arguments, out):
     out.append("Rules, first that holds: port = a port starts or ends the path; scan = an SI or SE pin in the")
     out.append("func mode; gate = a clock-gate pin; clock = the endpoint meets once the clock paths' change")
-    out.append(f"from factor 1 (and at setup the shared clock path's credit) is given back; weak = the stages")
+    out.append("from factor 1 (and at setup the shared clock path's credit) is given back; weak = the stages")
     out.append(f"driven by cells of x{arguments.weak_drive:g} or less on {arguments.long_wire:g} um of wire or more, "
                f"with the stages that they feed,")
     out.append("change by at least the miss; other = the rest. Rows below the table count again, in the columns'")
@@ -332,7 +325,7 @@ def report_classes(results, grades, arguments, out):
         out.append(f"Failing endpoints by cause, {grade} at {period:g} ps (count, worst adjusted slack ps)")
         header = f"    {'cause':7}" + "".join(f"{column_name(column):>22}" for column in COLUMNS)
         out.append(header)
-        for cause, _ in CLASSES:
+        for cause in CLASSES:
             line = f"    {cause:7}"
             for check, corner, mode in COLUMNS:
                 items = [item for item in results if item["grade"] == grade and item["cause"] == cause
@@ -346,10 +339,10 @@ def report_classes(results, grades, arguments, out):
                      and item["corner"] == corner and item["mode"] == mode]
             line += f"{len(items):>12d} {min((item['adjusted'] for item in items), default=float('nan')):9.2f}"
         out.append(line)
-        out.append(f"    medians by class at setup SS and hold FF, func mode: endpoints, adjusted slack, factor-1 slack,")
-        out.append(f"    clock part, weak stages' part, rest of the data path (ps)")
+        out.append("    medians by class at setup SS and hold FF, func mode: endpoints, adjusted slack, factor-1 slack,")
+        out.append("    clock part, weak stages' part, rest of the data path (ps)")
         for check, corner in (("max", "SS"), ("min", "FF")):
-            for cause, _ in CLASSES:
+            for cause in CLASSES:
                 items = [item for item in results if item["grade"] == grade and item["cause"] == cause
                          and item["check"] == check and item["corner"] == corner and item["mode"] == "func"]
                 if not items:
@@ -682,7 +675,7 @@ def main():
             results.append(found)
         report_classes(results, grades, arguments, out)
         checked = [abs(item["same"]) for item in results if item["same"] is not None]
-        out.append(f"Clock part from the clock arrivals against the report's own launch, capture and credit, where")
+        out.append("Clock part from the clock arrivals against the report's own launch, capture and credit, where")
         out.append(f"both factors take the same path: {sum(1 for value in checked if value < 0.01)} of {len(checked)} "
                    f"within 0.01 ps, largest difference {max(checked, default=float('nan')):.2f} ps")
         out.append("")
