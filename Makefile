@@ -28,12 +28,12 @@ scan_inputs      = $(BUILD)/pdn.odb flow/scan_swap.tcl $(SETTINGS)
 place_inputs     = $(BUILD)/scan.odb $(BUILD)/outline.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
                    $(SETTINGS) $(CONSTRAINTS)
 place_inputs    += flow/port_buffers.tcl flow/vt_plan.tcl flow/scan_enable_tree.tcl
-cts_inputs       = $(BUILD)/place.odb flow/cts.tcl flow/vt_plan.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
-route_inputs     = $(BUILD)/cts.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)
+cts_inputs       = $(BUILD)/place.odb flow/cts.tcl flow/scene_check.tcl flow/vt_plan.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
+route_inputs     = $(BUILD)/cts.odb flow/route.tcl flow/scene_check.tcl $(SETTINGS) $(CONSTRAINTS)
 eco_inputs       = $(BUILD)/route.odb flow/eco.tcl flow/scene_check.tcl scripts/extract_spef.tcl \
                    scripts/spef_capacitance.py $(SETTINGS) $(CONSTRAINTS)
 recover_inputs   = $(BUILD)/eco.odb $(BUILD)/eco.spef flow/recover.tcl flow/scene_check.tcl $(SETTINGS) $(CONSTRAINTS)
-final_inputs     = $(BUILD)/recover.odb flow/final.tcl flow/clock_report.tcl scripts/extract_spef.tcl $(SETTINGS) \
+final_inputs     = $(BUILD)/recover.odb flow/final.tcl flow/scene_check.tcl flow/clock_report.tcl scripts/extract_spef.tcl $(SETTINGS) \
                    $(CONSTRAINTS)
 
 # Speed grades of the one layout: each grade's sign-off configuration and

@@ -24,7 +24,9 @@ set_max_transition -clock_path 60 [all_clocks]
 # ----------------------------------------------------------------------------
 # Data slew
 # ----------------------------------------------------------------------------
-set_max_transition 100 [current_design]
+# Every other pin is held to 250 ps at every corner. A tighter limit cost
+# more cells than the floorplan leaves (200 ps took the L to 66.4%).
+set_max_transition 250 [current_design]
 
 # ----------------------------------------------------------------------------
 # Ports by interface

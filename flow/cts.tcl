@@ -2,6 +2,7 @@
 # cts.tcl : clock trees, port budgets, setup and hold repair
 # ============================================================================
 source flow/settings.tcl
+source flow/scene_check.tcl
 
 set build $::env(BUILD_DIR)
 
@@ -161,6 +162,7 @@ puts $report [format "%-22s %6d" "SLVT late registers" $slvt_registers]
 puts $report ""
 slvt_register_share $report
 close $report
+check_scene_endpoints {slow fast} $build/reports/cts.rpt
 
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $build/reports/cts_paths.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $build/reports/cts_hold_paths.rpt

@@ -2,6 +2,7 @@
 # final.tcl : final layout, extraction and timing
 # ============================================================================
 source flow/settings.tcl
+source flow/scene_check.tcl
 
 set build $::env(BUILD_DIR)
 set views $build/views
@@ -93,6 +94,7 @@ puts $report [format "spare cells %d" $spare_cells]
 puts $report ""
 clock_report $report
 close $report
+check_scene_endpoints {slow fast} $build/reports/final.rpt
 
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $build/reports/final_paths.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $build/reports/final_hold_paths.rpt

@@ -2,6 +2,7 @@
 # route.tcl : global route, repair, detailed route and fill
 # ============================================================================
 source flow/settings.tcl
+source flow/scene_check.tcl
 
 set build $::env(BUILD_DIR)
 
@@ -98,7 +99,9 @@ puts $report [format "%-22s %10.1f %10.1f %12.1f %12.1f" "repaired, global" {*}$
 puts $report [format "%-22s %10d %10d" "congested edges" $edges_first $edges_repaired]
 puts $report [format "%-22s %10d" "router violations" $drc_count]
 puts $report [format "%-22s %10d" "antenna violations" $antenna_count]
+puts $report ""
 close $report
+check_scene_endpoints {slow fast} $build/reports/route.rpt
 
 write_db  $build/route.odb
 write_def $build/route.def

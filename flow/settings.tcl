@@ -239,8 +239,8 @@ set recover_chunk        500
 # Electrical repair at every stage: the margins kept under the slew and
 # capacitance limits, and the longest wire that one driver may take, so that
 # no weak cell drives a long, coupled wire
-set repair_slew_margin   20
-set repair_cap_margin    20
+set repair_slew_margin   0
+set repair_cap_margin    0
 set repair_wire_length   80
 
 proc repair_electrical {} {

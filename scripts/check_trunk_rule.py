@@ -5,8 +5,10 @@
 """Reads the routed DEF and measures, for every net that carries the given
 non-default rule, the length of its wires on the rule's layers and the part
 of it that the router drew under the rule (not as TAPER). Fails when a net
-falls under the share given, when no net carries the rule, or when a wire
-line cannot be read."""
+with at least the given length on those layers falls under the share, when
+the whole falls under it, when no net carries the rule, or when a wire line
+cannot be read. Shorter nets, such as the stubs at the clock pins, where the
+router narrows the rule to reach the pin, count in the whole only."""
 
 import argparse
 import re
@@ -80,6 +82,7 @@ def main():
     parser.add_argument("--rule", default="clock_trunk")
     parser.add_argument("--layers", nargs="+", required=True)
     parser.add_argument("--min-share", type=float, required=True)
+    parser.add_argument("--min-length", type=float, default=5.0)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -104,8 +107,11 @@ def main():
             lines.append(f"{name:40s} {total:14.2f} {ruled:14.2f} {'-':>7s}")
             continue
         share = ruled / total
-        verdict = "" if share >= args.min_share else "  FAIL"
-        failed += bool(verdict)
+        if total < args.min_length:
+            verdict = "  short"
+        else:
+            verdict = "" if share >= args.min_share else "  FAIL"
+        failed += verdict == "  FAIL"
         lines.append(f"{name:40s} {total:14.2f} {ruled:14.2f} {100 * share:6.1f}%{verdict}")
     share_all = ruled_all / total_all if total_all else 0.0
     lines.append(f"{'all':40s} {total_all:14.2f} {ruled_all:14.2f} {100 * share_all:6.1f}%")
@@ -114,12 +120,13 @@ def main():
 
     print(f"trunk rule {args.rule} on {' '.join(args.layers)}: {len(nets)} nets, "
           f"{ruled_all:.1f} of {total_all:.1f} um under the rule ({100 * share_all:.1f}%), "
-          f"{failed} nets under {100 * args.min_share:.0f}%")
+          f"{failed} nets of {args.min_length:g} um or more under {100 * args.min_share:.0f}%")
     if total_all == 0:
         print("FAIL trunk rule: no wire on the rule's layers")
         return 1
-    if failed:
-        print(f"FAIL trunk rule: {failed} nets under the share")
+    if failed or share_all < args.min_share:
+        print(f"FAIL trunk rule: {failed} nets of {args.min_length:g} um or more under the share, "
+              f"whole {100 * share_all:.1f}%")
         return 1
     print("PASS trunk rule")
     return 0

@@ -4,7 +4,7 @@
 .PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim \
         xcheck check-grade worst-paths failing-endpoints clock-paths gate-lead vt-by-kind mutant-proof unit-map \
         report-scan-enable power-window check-window power-whole-run bank-reset-case check-si si-timing check-glitch \
-        si-causes
+        si-causes check-trunk-rule
 
 # ----------------------------------------------------------------------------
 # Layout under check and kit views
@@ -53,7 +53,7 @@ BROADCAST_REGISTERS = u_weight_seq.g_arm*
 # Targets
 # ----------------------------------------------------------------------------
 checks: check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim xcheck \
-        check-grade check-window check-si check-glitch
+        check-grade check-window check-si check-glitch check-trunk-rule
 
 # Router violations, slack at both corners and connectivity of the routed
 # layout, as the flow's own reports give them, against signoff/pending
@@ -98,6 +98,15 @@ check-grade:
 	  --limits signoff/ntd_1g6.limits.toml
 
 # Power window of each grade's configuration against the workload run
+# Share of each trunk net's wiring on the rule's layers that the router drew
+# under the rule, on the routed layout
+TRUNK_LAYERS := $(shell sed -n 's/^set trunk_rule_layers *{\(.*\)}/\1/p' flow/settings.tcl)
+
+check-trunk-rule:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/check_trunk_rule.py --def $(CHECK_DEF) --layers $(TRUNK_LAYERS) --min-share 0.9 \
+	  --report $(CHECK_DIR)/trunk_rule.rpt
+
 GRADE_CONFIGS = signoff/ntd.toml signoff/ntd_1g6.toml
 
 power-window:
