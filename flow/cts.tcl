@@ -125,6 +125,7 @@ free_scan_enable
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+apply_hold_group_margins [hold_group_margin_pins]
 
 file mkdir $build/reports
 report_clock_skew > $build/reports/cts_tree_skew.rpt

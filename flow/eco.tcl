@@ -100,6 +100,12 @@ foreach mode $modes {
   read_sdc -mode $mode constraints/ntd_$mode.sdc
   set_propagated_clock [all_clocks]
 }
+set_mode func
+set group_pins [hold_group_margin_pins]
+foreach mode $modes {
+  set_mode $mode
+  apply_hold_group_margins $group_pins
+}
 
 check_scene_endpoints $scenes $build/reports/eco.rpt
 

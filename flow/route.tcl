@@ -16,6 +16,7 @@ set_propagated_clock [all_clocks]
 # Scan paths stay timed, as in the clock tree stage, so that their hold
 # is repaired along with the functional paths.
 unset_case_analysis [get_ports scan_en]
+apply_hold_group_margins [hold_group_margin_pins]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use

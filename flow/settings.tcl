@@ -227,6 +227,60 @@ set hold_margin          7
 set global_hold_margin   -0.01
 set routed_hold_margin   2
 
+# Hold margins by capture group above the stage's own, from the early shift
+# of the crosstalk bound: the registers that capture the request inputs,
+# whose budget counts from a reference register that the bound moves early,
+# and the SRAMs. Each is set as hold uncertainty at the group's clock pins.
+set hold_group_margins {
+  request 60
+  sram    25
+}
+
+proc hold_group_pins {group} {
+  set found {}
+  switch $group {
+    request {
+      set inputs [get_ports {req_valid req_data[*] ret_ready}]
+      foreach path_end [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 \
+                          -endpoint_path_count 1] {
+        set inst [get_cells -of_objects [get_property $path_end endpoint]]
+        foreach pin [get_pins -of_objects $inst -filter "is_clock==1"] {
+          dict set found [get_full_name $pin] 1
+        }
+      }
+    }
+    sram {
+      foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] \
+                     -filter "is_clock==1"] {
+        dict set found [get_full_name $pin] 1
+      }
+    }
+  }
+  if {[dict size $found] == 0} {
+    utl::error FLW 62 "Hold group $group has no clock pin."
+  }
+  get_pins [dict keys $found]
+}
+
+# Pins of every group, found once in the func mode, then the margins in
+# each mode given
+proc hold_group_margin_pins {} {
+  global hold_group_margins
+  set pins {}
+  foreach {group margin} $hold_group_margins {
+    dict set pins $group [hold_group_pins $group]
+  }
+  return $pins
+}
+
+proc apply_hold_group_margins {pins} {
+  global hold_group_margins
+  foreach {group margin} $hold_group_margins {
+    set_clock_uncertainty -hold $margin [dict get $pins $group]
+    puts [format "hold margin %-8s %5.1f ps at %d clock pins" $group $margin [llength [dict get $pins $group]]]
+  }
+}
+
 # Threshold recovery on the routed layout: the setup slack at SS that every
 # path keeps, the most that a round may leave it under that, the slack
 # steps above it at which cells go up one threshold, and the cells taken
