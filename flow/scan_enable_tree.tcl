@@ -120,9 +120,8 @@ while {1} {
   set next {}
   set index 0
   foreach cluster $clusters {
-    set name   scan_enable_${level}_$index
-    set buffer [odb::dbInst_create $block $master $name]
-    set net    [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $master scan_enable_${level}_$index]
+    set net    [odb::dbNet_create $block scan_enable_net_${level}_$index]
     set x [expr {round([tcl::mathop::+ {*}[lmap point $cluster {lindex $point 0}]] / double([llength $cluster]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap point $cluster {lindex $point 1}]] / double([llength $cluster]))}]
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
