@@ -228,12 +228,14 @@ set global_hold_margin   -0.01
 set routed_hold_margin   2
 
 # Hold margins by capture group above the stage's own, from the early shift
-# of the crosstalk bound: the registers that capture the request inputs,
-# whose budget counts from a reference register that the bound moves early,
-# and the SRAMs. Each is set as hold uncertainty at the group's clock pins.
+# of the crosstalk bound: the registers that capture the request inputs and
+# the scan inputs, whose budgets count from a reference register that the
+# bound moves early, and the SRAMs. Each is set as hold uncertainty at the
+# group's clock pins.
 set hold_group_margins {
   request 60
-  sram    25
+  scan    40
+  sram    50
 }
 
 proc hold_group_pins {group} {
@@ -246,6 +248,35 @@ proc hold_group_pins {group} {
         set inst [get_cells -of_objects [get_property $path_end endpoint]]
         foreach pin [get_pins -of_objects $inst -filter "is_clock==1"] {
           dict set found [get_full_name $pin] 1
+        }
+      }
+    }
+    scan {
+      # The first flip-flop of each chain, behind the buffers of its scan_in,
+      # found by connection because func holds no timing there
+      set nets {}
+      foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match {scan_in\[*} [$bterm getName]]} {
+          lappend nets [$bterm getNet]
+        }
+      }
+      while {[llength $nets] > 0} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach sink [$net getITerms] {
+          if {![$sink isInputSignal]} continue
+          set inst [$sink getInst]
+          if {[regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+              }
+            }
+            continue
+          }
+          foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+            dict set found [get_full_name $pin] 1
+          }
         }
       }
     }
