@@ -230,12 +230,13 @@ set routed_hold_margin   2
 # Hold margins by capture group above the stage's own, from the early shift
 # of the crosstalk bound: the registers that capture the request inputs and
 # the scan inputs, whose budgets count from a reference register that the
-# bound moves early, and the SRAMs. Each is set as hold uncertainty at the
-# group's clock pins.
+# bound moves early, and the weight SRAM, whose write data comes across the
+# die from the configuration registers. Each is set as hold uncertainty at
+# the group's clock pins.
 set hold_group_margins {
-  request 60
-  scan    40
-  sram    50
+  request     60
+  scan        40
+  weight_sram 50
 }
 
 proc hold_group_pins {group} {
@@ -280,9 +281,8 @@ proc hold_group_pins {group} {
         }
       }
     }
-    sram {
-      foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] \
-                     -filter "is_clock==1"] {
+    weight_sram {
+      foreach pin [get_pins -of_objects [get_cells u_weight_seq.u_weight_sram.u_macro] -filter "is_clock==1"] {
         dict set found [get_full_name $pin] 1
       }
     }
@@ -308,7 +308,7 @@ proc apply_hold_group_margins {pins} {
   global hold_group_margins
   foreach {group margin} $hold_group_margins {
     set_clock_uncertainty -hold $margin [dict get $pins $group]
-    puts [format "hold margin %-8s %5.1f ps at %d clock pins" $group $margin [llength [dict get $pins $group]]]
+    puts [format "hold margin %-12s %5.1f ps at %d clock pins" $group $margin [llength [dict get $pins $group]]]
   }
 }
 
