@@ -4,6 +4,8 @@
 # Sourced by place.tcl after global placement, with the port buffers and the
 # spares in place. The tree is built here so that its drivers and branch
 # lengths are chosen for noise, which the electrical repair does not weigh.
+# Its cells and nets are kept from repair, which sized the drivers down to
+# the smallest that met the slew limit.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -126,6 +128,8 @@ while {1} {
     set y [expr {round([tcl::mathop::+ {*}[lmap point $cluster {lindex $point 1}]] / double([llength $cluster]))}]
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
     [$buffer findITerm Y] connect $net
     foreach point $cluster {
       set iterm [lindex $point 2]
