@@ -111,6 +111,7 @@ foreach sink $sinks {
 # buffer.
 set level 0
 set points $sinks
+set tree   {}
 while {1} {
   set settings [lindex $scan_enable_levels [expr {min($level, [llength $scan_enable_levels] - 1)}]]
   lassign $settings max_sinks span cell
@@ -128,8 +129,7 @@ while {1} {
     set y [expr {round([tcl::mathop::+ {*}[lmap point $cluster {lindex $point 1}]] / double([llength $cluster]))}]
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
-    $net setDoNotTouch 1
+    lappend tree $buffer $net
     [$buffer findITerm Y] connect $net
     foreach point $cluster {
       set iterm [lindex $point 2]
@@ -144,5 +144,8 @@ while {1} {
   if {[llength $points] == 1} break
 }
 [lindex $points 0 2] connect $enable_net
+foreach object $tree {
+  $object setDoNotTouch 1
+}
 
 puts [format "scan_en tree: %d sinks, %d levels, %d placement buffers taken out" [llength $sinks] $level [llength $removed]]
