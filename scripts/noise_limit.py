@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
 # ============================================================================
-# noise_limit.py : receiver noise margins and tie holding from SPICE
+# noise_limit.py : receiver noise margins, immunity and holding from SPICE
 # ============================================================================
 import argparse
 import concurrent.futures
+import hashlib
+import inspect
 import itertools
+import json
 import os
 import re
 import struct
 import subprocess
 import sys
 
-CORNERS = ('TT', 'FF', 'SS')
+CORNERS = ('FF', 'SS')
 SUPPLY_PINS = ('VDD', 'VSS')
 
 # Stimulus timing, in ns. The other inputs start at 0, take their first
@@ -357,7 +360,7 @@ def case_margin(cell, pin, level, corner, voltage, temperature, pdk, work, numbe
             state = ' '.join(f'{port}={a}>{b}' for port, a, b in zip(others, first, last))
             if sum(a != b for a, b in zip(first, last)) > 1:
                 state += ' in the order ' + ', '.join(order)
-            worst = {'threshold_v': threshold, 'margin_mv': 1000 * margin,
+            worst = {'threshold_v': threshold, 'margin_mv': 1000 * margin, 'case': number,
                      'state': state or '-', 'node': vector, 'shortened': shortened}
     if worst is None and shortened:
         raise Failure(f'{name}: no unity gain before the step collapsed')
@@ -367,22 +370,36 @@ def case_margin(cell, pin, level, corner, voltage, temperature, pdk, work, numbe
 # ----------------------------------------------------------------------------
 # Holding resistance
 # ----------------------------------------------------------------------------
+# Chord resistances are read up to these fractions of the supply.
+HALF_SWING = 0.5
+FULL_SWING = 0.98
+LEAKAGE_A = 2e-6
+
+
+def input_settings(cell):
+    """Every setting of the cell's inputs, as (input, value) pairs."""
+    return [list(zip(cell.inputs, values))
+            for values in itertools.product((0, 1), repeat=len(cell.inputs))]
+
+
 def holding_resistance(cell, pin, level, corner, voltage, temperature, pdk, work):
-    """The chord resistance of the output stage that holds the pin at its
-    level, with the pin pulled towards mid-supply. With one input the cell
-    is tried with it at 0 and at 1, and the instance that holds the level
-    without a pull is the one kept."""
-    if len(cell.inputs) > 1 or pin not in cell.outputs:
-        raise Failure(f'{cell.name}/{pin}: holding is measured for ties and one-input cells only')
+    """Chord resistance of the stage that holds the output at its level,
+    with the output pulled slowly to the other rail. Every input setting is
+    tried, and the weakest of those that hold the level without a pull is
+    kept. A clock input takes its setting last, so that a clock gate's
+    latch holds the enable that was set before."""
+    if pin not in cell.outputs:
+        raise Failure(f'{cell.name}/{pin}: not an output')
     held = 0.0 if level == 'low' else voltage
-    middle = voltage / 2
+    other = voltage - held
     stop = SETTLE + RAMP
     name = f'holding_{cell.name}_{pin}_{level}_{corner}'
     lines = deck_header(f'holding {cell.name} {pin} at {level}, {corner}',
                         corner, voltage, temperature, pdk, cell)
-    settings = [None] if not cell.inputs else [0, 1]
+    settings = input_settings(cell)
     saved = []
     for number, setting in enumerate(settings):
+        values = dict(setting)
         nodes = []
         for port in cell.ports:
             if port.upper() == 'VDD':
@@ -391,48 +408,191 @@ def holding_resistance(cell, pin, level, corner, voltage, temperature, pdk, work
                 nodes.append('0')
             elif port == pin:
                 nodes.append(f'h{number}')
-            elif port in cell.inputs:
-                nodes.append(f'i{number}')
+            elif port in values:
+                nodes.append(f'i{number}_{port.lower()}')
             else:
                 nodes.append(f'o{number}_{port.lower()}')
         lines.append(f'X{number} {" ".join(nodes)} {cell.name}')
-        if setting is not None:
-            lines.append(f'VI{number} i{number} 0 PWL({from_zero(voltage * setting)})')
-        lines.append(f'VH{number} h{number} 0 PWL({from_zero(held)} {SETTLE:g}n {held:g} {stop:g}n {middle:g})')
+        for port, value in setting:
+            change = 0.6 if port.upper() == 'CLK' else 0.3
+            lines.append(f'VI{number}_{port.lower()} i{number}_{port.lower()} 0 '
+                         f'PWL(0 0 {change:g}n 0 {change + EDGE:g}n {voltage * value:g})')
+        lines.append(f'VH{number} h{number} 0 PWL({from_zero(held)} {SETTLE:g}n {held:g} {stop:g}n {other:g})')
         saved.append(f'i(vh{number})')
     lines.append('.save v(h0) ' + ' '.join(saved))
     lines.append(f'.tran {STEP_MAX / 4:g}n {stop:g}n 0 {STEP_MAX:g}n uic')
     waves = simulate(work, name, lines)
     time = waves['time']
-    start = min(range(len(time)), key=lambda index: abs(time[index] - SETTLE * 1e-9))
-    best = None
-    for number in range(len(settings)):
-        current = waves[f'i(vh{number})']
-        if best is None or abs(current[start]) < abs(waves[f'i(vh{best})'][start]):
-            best = number
-    current = waves[f'i(vh{best})']
     pulled = waves['v(h0)']
-    resistance = 0.0
-    for index, value in enumerate(time):
-        if value < SETTLE * 1e-9:
+    start = min(range(len(time)), key=lambda index: abs(time[index] - SETTLE * 1e-9))
+    result = None
+    for number, setting in enumerate(settings):
+        current = waves[f'i(vh{number})']
+        if abs(current[start]) > LEAKAGE_A:
             continue
-        displacement = abs(pulled[index] - held)
-        if displacement < 0.05 * voltage:
-            continue
-        if abs(current[index]) <= 0:
-            raise Failure(f'{name}: no current at {displacement:.3f} V')
-        resistance = max(resistance, displacement / abs(current[index]))
-    if resistance == 0.0:
-        raise Failure(f'{name}: the pull did not reach the output')
-    return {'resistance_kohm': resistance / 1000.0, 'pull_v': middle}
+        half = full = 0.0
+        for index in range(start, len(time)):
+            displacement = abs(pulled[index] - held)
+            if displacement < 0.05 * voltage or displacement > FULL_SWING * voltage:
+                continue
+            if abs(current[index]) <= 0:
+                raise Failure(f'{name}: no current at {displacement:.3f} V')
+            chord = displacement / abs(current[index])
+            full = max(full, chord)
+            if displacement <= HALF_SWING * voltage:
+                half = max(half, chord)
+        if half == 0.0:
+            raise Failure(f'{name}: the pull did not reach the output')
+        state = ' '.join(f'{port}={value}' for port, value in setting) or '-'
+        if result is None or full > result['full_kohm'] * 1000:
+            result = {'half_kohm': half / 1000, 'full_kohm': full / 1000, 'state': state}
+        else:
+            result['half_kohm'] = max(result['half_kohm'], half / 1000)
+    if result is None:
+        raise Failure(f'{name}: no input setting holds the output {level}')
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Noise immunity
+# ----------------------------------------------------------------------------
+# Glitches are trapezoids of these equivalent widths (area over peak) that
+# rise in EDGE_PS and fall in half their width. A net's glitch falls no
+# faster than that. The immunity at a width is the largest peak below
+# which no node that drives a gate, nor an output, moves by more than the
+# peak does from one step of the peak to the next (unity gain, as the DC
+# margin takes it), and no node ends in another state.
+WIDTHS_PS = (5, 10, 20, 40, 80, 160)
+EDGE_PS = 2.0
+PEAKS = 12
+AFTER_NS = 0.5
+
+
+def immunity_deck(cell, pin, level, corner, voltage, temperature, pdk, case, width_ps, peaks):
+    """One instance per peak, each with its own glitch on the pin, after
+    the state that gives the pin's smallest DC margin."""
+    others, _ = margin_cases(cell, pin)
+    first, last, order = case
+    held = 0.0 if level == 'low' else voltage
+    sign = 1.0 if level == 'low' else -1.0
+    start = FIRST_CHANGE + CHANGE_STEP * len(others) + SETTLE
+    rise = min(EDGE_PS, width_ps / 4) * 1e-3
+    fall = width_ps / 2 * 1e-3
+    top = width_ps * 1e-3 - (rise + fall) / 2
+    stop = start + width_ps * 1e-3 + AFTER_NS
+    lines = deck_header(f'noise immunity {cell.name} {pin} held {level} at {corner}, {width_ps:g} ps',
+                        corner, voltage, temperature, pdk, cell)
+    vectors = []
+    for number, peak in enumerate(peaks):
+        value = held + sign * peak
+        lines.append(f'VX{number} x{number} 0 PWL({from_zero(held)} {start:g}n {held:g} '
+                     f'{start + rise:g}n {value:g} {start + rise + top:g}n {value:g} '
+                     f'{start + rise + top + fall:g}n {held:g})')
+        nodes = []
+        for port in cell.ports:
+            if port.upper() == 'VDD':
+                nodes.append('vdd')
+            elif port.upper() == 'VSS':
+                nodes.append('0')
+            elif port == pin:
+                nodes.append(f'x{number}')
+            elif port in cell.outputs:
+                nodes.append(f'o{number}_{port.lower()}')
+            else:
+                nodes.append(port.lower())
+        lines.append(f'X{number} {" ".join(nodes)} {cell.name}')
+        vectors.append([f'v(o{number}_{port.lower()})' for port in cell.outputs] +
+                       [f'v(x{number}.{node.lower()})' for node in cell.observed])
+    for index, port in enumerate(others):
+        begin = voltage * first[index]
+        end = voltage * last[index]
+        change = FIRST_CHANGE + CHANGE_STEP * order.index(port)
+        lines.append(f'V{port.lower()} {port.lower()} 0 PWL(0 0 {FIRST_SETTING:g}n 0 '
+                     f'{FIRST_SETTING + EDGE:g}n {begin:g} {change:g}n {begin:g} '
+                     f'{change + EDGE:g}n {end:g})')
+    lines.append('.save ' + ' '.join(vector for group in vectors for vector in group))
+
+    # The step is left to the simulator, which breaks at every corner of the
+    # glitches and follows their edges within its error bound.
+    lines.append(f'.tran {STEP_MAX / 4:g}n {stop:g}n 0 {STEP_MAX:g}n uic')
+    return lines, vectors, start
+
+
+def excursions(waves, group, start, voltage):
+    """Each node's largest move towards the other rail after start, in V,
+    and whether every node ends where it began."""
+    time = waves['time']
+    before = max(index for index, value in enumerate(time) if value <= start)
+    moves = []
+    kept = True
+    for vector in group:
+        if vector not in waves:
+            raise Failure(f'{vector} is missing from the results')
+        wave = waves[vector]
+        initial = wave[before]
+        after = wave[before:]
+        moves.append(max(initial - value for value in after) if initial > voltage / 2 else
+                     max(value - initial for value in after))
+        kept = kept and abs(after[-1] - initial) < voltage / 4
+    return moves, kept
+
+
+def glitch_trials(cell, pin, level, corner, voltage, temperature, pdk, work, case, width_ps, peaks, label):
+    lines, vectors, start = immunity_deck(cell, pin, level, corner, voltage, temperature, pdk, case,
+                                          width_ps, peaks)
+    waves = simulate(work, label, lines)
+    return [excursions(waves, group, start * 1e-9, voltage) for group in vectors]
+
+
+def first_failure(peaks, trials, previous):
+    """Index of the first peak that changes a state or whose step from the
+    one before moves a node by as much as the peak moved."""
+    last_peak, last_moves = previous
+    for index, (peak, (moves, kept)) in enumerate(zip(peaks, trials)):
+        if not kept:
+            return index
+        step = peak - last_peak
+        if any(move - before >= step for move, before in zip(moves, last_moves)):
+            return index
+        last_peak, last_moves = peak, moves
+    return None
+
+
+def immunity_peak(cell, pin, level, corner, voltage, temperature, pdk, work, case, margin_v, width_ps):
+    """The immunity at one width, in V, on a coarse grid from half the DC
+    margin to the supply and then a fine one. A step's gain is the mean of
+    the node's gain over the step, which can pass 1 inside the step before,
+    so the fine grid spans both, and the answer is taken one fine step
+    below the first failing one's start."""
+    name = f'immunity_{cell.name}_{pin}_{level}_{corner}_{width_ps:g}'
+    low = 0.5 * margin_v
+    coarse = [low + (voltage - low) * index / PEAKS for index in range(PEAKS + 1)]
+    trials = glitch_trials(cell, pin, level, corner, voltage, temperature, pdk, work, case, width_ps,
+                           coarse, name + '_coarse')
+    failing = first_failure(coarse, trials, (0.0, [0.0] * len(trials[0][0])))
+    if failing is None:
+        return {'peak_v': voltage, 'limited': 'supply'}
+    zero = (0.0, [0.0] * len(trials[0][0]))
+    below = (coarse[failing - 2], trials[failing - 2][0]) if failing >= 2 else zero
+    count = 2 * PEAKS
+    fine = [below[0] + (coarse[failing] - below[0]) * (index + 1) / count for index in range(count)]
+    trials = glitch_trials(cell, pin, level, corner, voltage, temperature, pdk, work, case, width_ps,
+                           fine, name + '_fine')
+    # The fine runs can pass at the coarse grid's failing peak by the
+    # simulator's tolerance, and then the step below it is taken.
+    failing = first_failure(fine, trials, below)
+    if failing is None:
+        failing = count - 1
+    points = [below[0]] + fine
+    return {'peak_v': points[max(failing - 1, 0)], 'limited': 'gain'}
 
 
 # ----------------------------------------------------------------------------
 # Work list
 # ----------------------------------------------------------------------------
 def screen_needs(path):
-    """Receiver pins and held levels, and the holding drivers that have one
-    input or none, from the screen input."""
+    """Receiver pins and held levels, and the holding drivers, from the
+    screen input. An input port's driver is the SDC's driving cell."""
     receivers = set()
     drivers = set()
     with open(path) as handle:
@@ -441,18 +601,74 @@ def screen_needs(path):
             if fields[0] != 'victim':
                 continue
             level = fields[4]
-            if not fields[5].startswith('port:'):
-                drivers.add((fields[6], fields[7], level))
+            drivers.add((fields[6], fields[7], level))
             for receiver in fields[8].split(','):
                 pin_path, cell = receiver.rsplit('=', 1)
                 receivers.add((cell, pin_path.rsplit('/', 1)[1], level))
     return sorted(receivers), sorted(drivers)
 
 
+# ----------------------------------------------------------------------------
+# Cache
+# ----------------------------------------------------------------------------
+# Results depend only on the kit, this script and the job, so they are kept
+# across runs under a key of all three.
+def file_digest(paths):
+    digest = hashlib.sha256()
+    for path in paths:
+        digest.update(path.encode())
+        with open(path, 'rb') as handle:
+            digest.update(handle.read())
+    return digest.hexdigest()
+
+
+class Cache:
+    def __init__(self, folder, kit_digest):
+        self.folder = folder
+        self.kit_digest = kit_digest
+        if folder:
+            os.makedirs(folder, exist_ok=True)
+
+    def path(self, key):
+        text = json.dumps([self.kit_digest, key], sort_keys=True)
+        return os.path.join(self.folder, hashlib.sha256(text.encode()).hexdigest() + '.json')
+
+    def get(self, key):
+        if not self.folder or not os.path.exists(self.path(key)):
+            return None
+        with open(self.path(key)) as handle:
+            return json.load(handle)
+
+    def put(self, key, value):
+        if self.folder:
+            partial = self.path(key) + f'.{os.getpid()}.part'
+            with open(partial, 'w') as handle:
+                json.dump(value, handle)
+            os.replace(partial, self.path(key))
+
+
+def source_digest(*objects):
+    digest = hashlib.sha256()
+    for item in objects:
+        digest.update((inspect.getsource(item) if callable(item) else repr(item)).encode())
+    return digest.hexdigest()
+
+
+COMMON_SOURCE = (deck_header, from_zero, read_raw, simulate, run_deck, INTEGRATION, SUPPLY_RAMP, STEP_MAX)
+MARGIN_SOURCE = source_digest(*COMMON_SOURCE, margin_cases, margin_deck, unity_gain_level, case_margin,
+                              EDGE, FIRST_SETTING, FIRST_CHANGE, CHANGE_STEP, SETTLE, RAMP, GRID, SPAN)
+HOLDING_SOURCE = source_digest(*COMMON_SOURCE, input_settings, holding_resistance, HALF_SWING, FULL_SWING,
+                               LEAKAGE_A, EDGE, SETTLE, RAMP)
+IMMUNITY_SOURCE = source_digest(*COMMON_SOURCE, margin_cases, immunity_deck, excursions, glitch_trials,
+                                first_failure, immunity_peak, WIDTHS_PS, EDGE_PS, PEAKS, AFTER_NS,
+                                EDGE, FIRST_SETTING, FIRST_CHANGE, CHANGE_STEP, SETTLE)
+
+
 def main():
-    parser = argparse.ArgumentParser(description='Noise margins of receivers and holding of tie cells')
+    parser = argparse.ArgumentParser(description='Noise margins and immunity of receivers, holding of drivers')
     parser.add_argument('--nets', required=True, help='screen input written by si_nets.tcl')
     parser.add_argument('--work', required=True, help='folder for the decks and results')
+    parser.add_argument('--cache', help='folder of results kept across runs')
     parser.add_argument('--out', required=True, help='TSV written')
     parser.add_argument('--jobs', type=int, default=4)
     arguments = parser.parse_args()
@@ -461,6 +677,21 @@ def main():
     except Failure as error:
         print(f'FAIL noise_limit: {error}')
         return 1
+
+
+def run_pool(tasks, worker, jobs):
+    """Results by task, and the failures as text."""
+    results = {}
+    failures = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = {pool.submit(worker, task): task for task in tasks}
+        for future in concurrent.futures.as_completed(futures):
+            task = futures[future]
+            try:
+                results[task] = future.result()
+            except Failure as error:
+                failures.append(str(error))
+    return results, failures
 
 
 def characterize(arguments):
@@ -477,104 +708,115 @@ def characterize(arguments):
         handle.write('set num_threads=1\n')
 
     supplies = {corner: corner_supply(platform, corner) for corner in CORNERS}
+    kit_files = [osdi]
+    kit_files += [os.path.join(pdk, 'asap7', 'models', 'ngspice', f'7nm_{corner}.pm') for corner in CORNERS]
+    kit_files += [os.path.join(pdk, 'asap7', 'netlist', f'asap7sc7p5t_28_{name}.cdl') for name in ('R', 'L', 'SL')]
+    cache = Cache(arguments.cache, [file_digest(kit_files), supplies])
     receivers, drivers = screen_needs(arguments.nets)
     netlists = Netlists(pdk)
 
     # Macros have no transistor view in the kit.
-    jobs = []
     skipped = []
-    for cell, pin, level in receivers:
-        try:
-            flavour(cell)
-        except Failure:
-            skipped.append((cell, pin, level))
-            continue
-        for corner in CORNERS:
-            jobs.append(('margin', cell, pin, level, corner))
-    for cell, pin, level in drivers:
-        try:
-            circuit = netlists.cell(cell)
-        except Failure:
-            continue
-        if len(circuit.inputs) <= 1:
-            jobs.append(('holding', cell, pin, level, 'SS'))
-
     cells = {}
-    for job in jobs:
-        if job[1] not in cells:
-            cells[job[1]] = netlists.cell(job[1])
+    for cell, pin, level in receivers + drivers:
+        try:
+            cells[cell] = netlists.cell(cell)
+        except Failure:
+            if (cell, pin, level) in receivers:
+                skipped.append((cell, pin, level))
+            else:
+                raise
+    receivers = [entry for entry in receivers if entry not in skipped]
 
-    # One simulation a state, so that no instance's events slow the others
-    tasks = []
-    for job in jobs:
-        kind, cell, pin, level, corner = job
-        if kind == 'margin':
-            _, cases = margin_cases(cells[cell], cells[cell].pin(pin))
-            tasks.extend((job, number) for number in range(len(cases)))
-        else:
-            tasks.append((job, None))
+    def cached(key, compute):
+        stored = cache.get(key)
+        if stored is None:
+            stored = {'value': compute()}
+            cache.put(key, stored)
+        return stored['value']
 
-    def run(task):
-        (kind, cell, pin, level, corner), number = task
+    # DC margins, one simulation a state, so that no instance's events slow
+    # the others
+    margin_tasks = []
+    for cell, pin, level in receivers:
+        _, cases = margin_cases(cells[cell], cells[cell].pin(pin))
+        for corner in CORNERS:
+            margin_tasks.extend((cell, pin, level, corner, number) for number in range(len(cases)))
+
+    def margin_worker(task):
+        cell, pin, level, corner, number = task
         voltage, temperature = supplies[corner]
-        pin = cells[cell].pin(pin)
-        if kind == 'margin':
-            return task, case_margin(cells[cell], pin, level, corner, voltage, temperature, pdk,
-                                     arguments.work, number)
-        return task, holding_resistance(cells[cell], pin, level, corner, voltage, temperature,
-                                        pdk, arguments.work)
+        return cached(['margin', MARGIN_SOURCE, task], lambda: case_margin(
+            cells[cell], cells[cell].pin(pin), level, corner, voltage, temperature, pdk,
+            arguments.work, number))
 
-    found = {}
-    failures = []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = {pool.submit(run, task): task for task in tasks}
-        for future in concurrent.futures.as_completed(futures):
-            job, number = futures[future]
-            entry = found.setdefault(job, {'states': 0, 'failed': 0, 'shortened': 0, 'result': None})
-            try:
-                _, result = future.result()
-            except Failure as error:
-                failures.append(str(error))
-                entry['failed'] += 1
-                continue
-            entry['states'] += 1
-            if result is None:
-                continue
-            entry['shortened'] += int(result.get('shortened', False))
-            if job[0] == 'holding' or entry['result'] is None or \
-                    result['margin_mv'] < entry['result']['margin_mv']:
-                entry['result'] = result
+    def holding_worker(task):
+        cell, pin, level, corner = task
+        voltage, temperature = supplies[corner]
+        return cached(['holding', HOLDING_SOURCE, task], lambda: holding_resistance(
+            cells[cell], cells[cell].pin(pin), level, corner, voltage, temperature, pdk, arguments.work))
 
-    # A pin gets a result only where every state ran.
-    results = []
-    for job in jobs:
-        entry = found.get(job)
-        label = f'{job[1]}/{job[2]} {job[3]} at {job[4]}'
-        if entry is None or entry['failed'] or entry['result'] is None:
-            failures.append(f'{label}: no result, {entry["failed"] if entry else "all"} states failed')
-            continue
-        results.append((job, dict(entry['result'], cases=entry['states'], shortened=entry['shortened'])))
+    holding_tasks = [(cell, pin, level, corner) for cell, pin, level in drivers for corner in CORNERS]
+    found, failures = run_pool(margin_tasks, margin_worker, arguments.jobs)
+    holdings, holding_failures = run_pool(holding_tasks, holding_worker, arguments.jobs)
+    failures += holding_failures
+
+    # A pin gets a margin only where every state ran, and at least one
+    # reached unity gain.
+    margins = {}
+    for cell, pin, level in receivers:
+        _, cases = margin_cases(cells[cell], cells[cell].pin(pin))
+        for corner in CORNERS:
+            label = f'{cell}/{pin} {level} at {corner}'
+            states = [found.get((cell, pin, level, corner, number)) for number in range(len(cases))]
+            missing = sum(1 for number in range(len(cases)) if (cell, pin, level, corner, number) not in found)
+            reached = [state for state in states if state]
+            if missing or not reached:
+                failures.append(f'{label}: no margin, {missing} of {len(cases)} states failed')
+                continue
+            worst = min(reached, key=lambda state: state['margin_mv'])
+            margins[(cell, pin, level, corner)] = dict(
+                worst, cases=len(cases), shortened=sum(state['shortened'] for state in reached))
+
+    # Immunity curves in each pin's worst state
+    immunity_tasks = [key + (width,) for key in margins for width in WIDTHS_PS]
+
+    def immunity_worker(task):
+        cell, pin, level, corner, width = task
+        voltage, temperature = supplies[corner]
+        margin = margins[(cell, pin, level, corner)]
+        _, cases = margin_cases(cells[cell], cells[cell].pin(pin))
+        return cached(['immunity', IMMUNITY_SOURCE, task, margin], lambda: immunity_peak(
+            cells[cell], cells[cell].pin(pin), level, corner, voltage, temperature, pdk, arguments.work,
+            cases[margin['case']], margin['margin_mv'] / 1000, width))
+
+    curves, immunity_failures = run_pool(immunity_tasks, immunity_worker, arguments.jobs)
+    failures += immunity_failures
 
     with open(arguments.out, 'w') as handle:
-        handle.write('record\tcell\tpin\tlevel\tcorner\tvdd_v\tvalue\tdetail\n')
-        for (kind, cell, pin, level, corner), result in sorted(results):
-            voltage = supplies[corner][0]
-            if kind == 'margin':
-                detail = (f'input {result["threshold_v"]:.4f} V at {result["node"]}, '
-                          f'{result["cases"]} states ({result["shortened"]} cut short), '
-                          f'worst {result["state"]}')
-                handle.write(f'margin_mv\t{cell}\t{pin}\t{level}\t{corner}\t{voltage:g}\t'
-                             f'{result["margin_mv"]:.1f}\t{detail}\n')
-            else:
-                handle.write(f'holding_kohm\t{cell}\t{pin}\t{level}\t{corner}\t{voltage:g}\t'
-                             f'{result["resistance_kohm"]:.4f}\tchord to {result["pull_v"]:.3f} V\n')
+        handle.write('record\tcell\tpin\tlevel\tcorner\tvdd_v\twidth_ps\tvalue\tdetail\n')
+        for (cell, pin, level, corner), result in sorted(margins.items()):
+            detail = (f'input {result["threshold_v"]:.4f} V at {result["node"]}, '
+                      f'{result["cases"]} states ({result["shortened"]} cut short), '
+                      f'worst {result["state"]}')
+            handle.write(f'margin_mv\t{cell}\t{pin}\t{level}\t{corner}\t{supplies[corner][0]:g}\tdc\t'
+                         f'{result["margin_mv"]:.1f}\t{detail}\n')
+        for (cell, pin, level, corner, width), result in sorted(curves.items()):
+            handle.write(f'immunity_mv\t{cell}\t{pin}\t{level}\t{corner}\t{supplies[corner][0]:g}\t{width}\t'
+                         f'{1000 * result["peak_v"]:.1f}\tlimited by {result["limited"]}\n')
+        for (cell, pin, level, corner), result in sorted(holdings.items()):
+            for record, value in (('holding_half_kohm', result['half_kohm']),
+                                  ('holding_full_kohm', result['full_kohm'])):
+                handle.write(f'{record}\t{cell}\t{pin}\t{level}\t{corner}\t{supplies[corner][0]:g}\t-\t'
+                             f'{value:.4f}\tweakest holding state {result["state"]}\n')
         for cell, pin, level in skipped:
-            handle.write(f'no_view\t{cell}\t{pin}\t{level}\t-\t-\t-\tno transistor view in the kit\n')
+            handle.write(f'no_view\t{cell}\t{pin}\t{level}\t-\t-\t-\t-\tno transistor view in the kit\n')
 
-    for failure in failures:
+    for failure in sorted(failures):
         print(f'FAIL noise_limit: {failure}')
-    print(f'noise_limit: {len(results)} results, {len(failures)} failures, '
-          f'{len(skipped)} receivers without a transistor view, written to {arguments.out}')
+    print(f'noise_limit: {len(margins)} margins, {len(curves)} immunity points, {len(holdings)} holding '
+          f'results, {len(failures)} failures, {len(skipped)} receivers without a transistor view, '
+          f'written to {arguments.out}')
     return 1 if failures else 0
 
 
