@@ -173,11 +173,18 @@ check-si:
 	  --late $(SI_LATE) --early $(SI_EARLY) --report $(SI_DIR)/check_si.rpt --shifts $(SI_DIR)/port_shifts.tsv \
 	  $(foreach grade,$(SI_GRADES),--grade $(firstword $(subst :, ,$(grade)))=$(SI_DIR)/$(firstword $(subst :, ,$(grade)))=$(SI_SIGNOFF)/$(firstword $(subst :, ,$(grade)))/report.json)
 
-# Coupled-noise screen of the clock, reset and scan-enable nets on the same
-# extraction: victims and aggressor slews at FF, receiver noise margins from
-# SPICE of the kit's cells at each corner, then the bound against them.
-# SI_GLITCH_SCALE=NET=FACTOR scales one net's coupling to see it fail.
+# Coupled-noise check of the clock, reset and scan-enable nets on the same
+# extraction: victims and aggressor slews at FF, receiver margins, immunity
+# curves and driver holding from SPICE of the kit's cells at SS and FF, an
+# RC simulation of every net, then the refined figure against the immunity.
+# Kit results are kept in GLITCH_KIT across clean runs of GLITCH_DIR.
+# GLITCH_JOBS sets the parallel simulator runs. Tests of the check:
+# SI_GLITCH_SCALE=NET=FACTOR scales one net's coupling, SI_GLITCH_STALL=NET
+# makes one net's simulation fail to converge, SI_GLITCH_DROP_IMMUNITY=CELL/PIN
+# takes one receiver's immunity table away.
 GLITCH_DIR  = $(SI_DIR)/glitch
+GLITCH_KIT  = $(SI_DIR)/noise_kit
+GLITCH_JOBS ?= 8
 PDK_ROOT   ?= /opt/pdk
 export PDK_ROOT
 glitch_libs = $(foreach vt,RVT LVT SLVT, \
@@ -186,6 +193,11 @@ glitch_libs = $(foreach vt,RVT LVT SLVT, \
                 $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
                 $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
                 $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+glitch_macro_libs = $(foreach macro,$(KIT_MACROS),$(KIT_LIB)/$(macro).lib)
+
+SI_GLITCH_SCALE         ?=
+SI_GLITCH_STALL         ?=
+SI_GLITCH_DROP_IMMUNITY ?=
 
 $(GLITCH_DIR)/nets.tsv: $(SI_DIR)/coupled.spef scripts/si_nets.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
@@ -193,13 +205,37 @@ $(GLITCH_DIR)/nets.tsv: $(SI_DIR)/coupled.spef scripts/si_nets.tcl $(CONSTRAINTS
 	  $(openroad_run) scripts/si_nets.tcl > $(GLITCH_DIR)/nets.log 2>&1 || { tail -5 $(GLITCH_DIR)/nets.log; exit 1; }
 
 $(GLITCH_DIR)/limits.tsv: $(GLITCH_DIR)/nets.tsv scripts/noise_limit.py
-	python3 scripts/noise_limit.py --nets $< --work $(GLITCH_DIR)/spice --out $@ --jobs 4 \
-	  > $(GLITCH_DIR)/limits.log 2>&1 || { tail -8 $(GLITCH_DIR)/limits.log; exit 1; }
+	python3 scripts/noise_limit.py --nets $< --work $(GLITCH_DIR)/spice --cache $(GLITCH_KIT) --out $@ \
+	  --jobs $(GLITCH_JOBS) > $(GLITCH_DIR)/limits.log 2>&1 || { tail -8 $(GLITCH_DIR)/limits.log; exit 1; }
 
-check-glitch: $(GLITCH_DIR)/nets.tsv $(GLITCH_DIR)/limits.tsv scripts/si_glitch.py
-	python3 scripts/si_glitch.py --nets $(GLITCH_DIR)/nets.tsv --spef $(SI_DIR)/coupled.spef \
-	  --limits $(GLITCH_DIR)/limits.tsv --liberty-slow $(call glitch_libs,SS) $(foreach macro,$(KIT_MACROS),$(KIT_LIB)/$(macro).lib) \
+# A test of the check simulates into a file of its own, so that the
+# layout's simulation stands.
+glitch_test       = $(strip $(SI_GLITCH_SCALE)$(SI_GLITCH_STALL))
+GLITCH_SIMULATION = $(GLITCH_DIR)/simulation$(if $(glitch_test),_test).tsv
+
+glitch_simulate = SI_GLITCH_SCALE='$(SI_GLITCH_SCALE)' SI_GLITCH_STALL='$(SI_GLITCH_STALL)' \
+	  python3 scripts/glitch_sim.py --nets $(GLITCH_DIR)/nets.tsv --spef $(SI_DIR)/coupled.spef \
+	  --limits $(GLITCH_DIR)/limits.tsv --liberty $(call glitch_libs,SS) $(call glitch_libs,FF) $(glitch_macro_libs) \
+	  --work $(GLITCH_DIR)/sim$(if $(glitch_test),_test) --out $@.part --jobs $(GLITCH_JOBS) \
+	  > $(basename $@).log 2>&1 || { tail -8 $(basename $@).log; exit 1; }; \
+	  mv $@.part $@; tail -1 $(basename $@).log
+
+$(GLITCH_DIR)/simulation.tsv: $(GLITCH_DIR)/nets.tsv $(GLITCH_DIR)/limits.tsv $(SI_DIR)/coupled.spef \
+                              scripts/glitch_sim.py scripts/si_glitch.py scripts/noise_limit.py
+	@rm -f $@
+	$(glitch_simulate)
+
+$(GLITCH_DIR)/simulation_test.tsv: $(GLITCH_DIR)/nets.tsv $(GLITCH_DIR)/limits.tsv FORCE
+	@rm -f $@
+	$(glitch_simulate)
+
+check-glitch: $(GLITCH_DIR)/nets.tsv $(GLITCH_DIR)/limits.tsv $(GLITCH_SIMULATION) scripts/si_glitch.py
+	SI_GLITCH_SCALE='$(SI_GLITCH_SCALE)' SI_GLITCH_DROP_IMMUNITY='$(SI_GLITCH_DROP_IMMUNITY)' \
+	  python3 scripts/si_glitch.py --nets $(GLITCH_DIR)/nets.tsv --spef $(SI_DIR)/coupled.spef \
+	  --limits $(GLITCH_DIR)/limits.tsv --simulation $(GLITCH_SIMULATION) \
+	  --liberty-slow $(call glitch_libs,SS) $(glitch_macro_libs) \
 	  --liberty-other $(call glitch_libs,FF) $(call glitch_libs,TT) --pending $(SI_PENDING) \
+	  --no-view $(foreach macro,$(KIT_MACROS),$(macro)/clk) \
 	  --report $(GLITCH_DIR)/glitch.rpt --summary $(GLITCH_DIR)/glitch.tsv
 
 # ----------------------------------------------------------------------------

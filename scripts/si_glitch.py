@@ -297,27 +297,52 @@ def read_nets(path):
 
 
 def read_limits(path):
+    """DC margins by corner, immunity curves by corner and width, holding
+    chords, and receivers without a transistor view."""
     margins = {}
+    curves = {}
     holding = {}
     no_view = set()
     with open(path) as handle:
         header = handle.readline().rstrip('\n').split('\t')
-        if header[:3] != ['record', 'cell', 'pin']:
+        if header[:3] != ['record', 'cell', 'pin'] or 'width_ps' not in header:
             raise Failure(f'{path}: not a noise limit table')
         for number, line in enumerate(handle, 2):
-            fields = line.rstrip('\n').split('\t')
-            if len(fields) != len(header):
+            values = line.rstrip('\n').split('\t')
+            if len(values) != len(header):
                 raise Failure(f'{path}:{number}: cannot read the line')
-            record, cell, pin, level, corner = fields[:5]
+            fields = dict(zip(header, values))
+            key = (fields['cell'], fields['pin'], fields['level'])
+            record = fields['record']
             if record == 'margin_mv':
-                margins.setdefault((cell, pin, level), {})[corner] = float(fields[6])
-            elif record == 'holding_kohm':
-                holding.setdefault((cell, pin), {})[level] = float(fields[6])
+                margins.setdefault(key, {})[fields['corner']] = float(fields['value'])
+            elif record == 'immunity_mv':
+                curves.setdefault(key + (fields['corner'],), {})[float(fields['width_ps'])] = float(fields['value'])
+            elif record in ('holding_half_kohm', 'holding_full_kohm'):
+                holding.setdefault((fields['cell'], fields['pin']), {})[
+                    (fields['level'], fields['corner'], record.split('_')[1])] = float(fields['value'])
             elif record == 'no_view':
-                no_view.add((cell, pin, level))
+                no_view.add(key)
             else:
                 raise Failure(f'{path}:{number}: unknown record {record}')
-    return margins, holding, no_view
+    return margins, curves, holding, no_view
+
+
+def read_simulation(path):
+    """Peak and width at every receiver by net, mode, level and corner,
+    from glitch_sim.py."""
+    rows = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip('\n').split('\t')
+        if header[:3] != ['net', 'mode', 'level']:
+            raise Failure(f'{path}: not a noise simulation table')
+        for number, line in enumerate(handle, 2):
+            values = line.rstrip('\n').split('\t')
+            if len(values) != len(header):
+                raise Failure(f'{path}:{number}: cannot read the line')
+            fields = dict(zip(header, values))
+            rows.setdefault((fields['net'], fields['mode'], fields['level']), []).append(fields)
+    return rows
 
 
 # ----------------------------------------------------------------------------
@@ -444,8 +469,10 @@ def main():
     parser.add_argument('--nets', required=True, help='screen input written by si_nets.tcl')
     parser.add_argument('--spef', required=True, help='parasitics with every coupling capacitor')
     parser.add_argument('--limits', required=True, help='noise margins written by noise_limit.py')
+    parser.add_argument('--simulation', required=True, help='peaks at the receivers written by glitch_sim.py')
     parser.add_argument('--liberty-slow', nargs='+', required=True, help='Liberty of the slow corner and the macros')
     parser.add_argument('--liberty-other', nargs='*', default=[], help='Liberty of the other corners')
+    parser.add_argument('--no-view', nargs='*', default=[], help='CELL/PIN of macro pins without a transistor view')
     parser.add_argument('--report', required=True)
     parser.add_argument('--summary', required=True)
     parser.add_argument('--pending', help='pending list whose crosstalk-glitch-CLASS rows list a class that misses')
@@ -459,7 +486,8 @@ def main():
 
 
 def screen(arguments):
-    for path in [arguments.nets, arguments.spef, arguments.limits] + arguments.liberty_slow + arguments.liberty_other:
+    for path in [arguments.nets, arguments.spef, arguments.limits, arguments.simulation] + \
+            arguments.liberty_slow + arguments.liberty_other:
         if not os.path.exists(path):
             raise Failure(f'{path} is missing')
 
@@ -471,7 +499,18 @@ def screen(arguments):
         scale = float(factor)
 
     victims, slews = read_nets(arguments.nets)
-    margins, holding, no_view = read_limits(arguments.limits)
+    margins, curves, holding, no_view = read_limits(arguments.limits)
+    simulated = read_simulation(arguments.simulation)
+
+    # A test of the check takes one receiver's immunity table away.
+    dropped = os.environ.get('SI_GLITCH_DROP_IMMUNITY')
+    if dropped:
+        cell, pin = dropped.split('/')
+        removed = [key for key in curves if key[:2] == (cell, pin)]
+        if not removed:
+            raise Failure(f'SI_GLITCH_DROP_IMMUNITY names {dropped}, which has no immunity table')
+        for key in removed:
+            del curves[key]
     liberty = Liberty(arguments.liberty_slow, arguments.liberty_other)
     vdd = liberty.voltage
     spef = read_spef(arguments.spef, {victim['net'] for victim in victims})
@@ -480,27 +519,54 @@ def screen(arguments):
             raise Failure(f'SI_GLITCH_SCALE names {scaled_net}, which is not a victim')
         spef[scaled_net]['coupled'] = {net: value * scale for net, value in spef[scaled_net]['coupled'].items()}
 
-    # Receiver limits: the smallest margin over the corners, and for a
-    # macro, which has no transistor view, the smallest of any cell.
+    # DC limits: the smallest margin over the corners, and for a macro
+    # clock pin, which has no transistor view, the smallest of any cell.
     smallest = {}
     for (cell, pin, level), corners in margins.items():
-        value = min(corners.values())
-        smallest[level] = min(smallest.get(level, value), value)
+        for corner, value in corners.items():
+            smallest[(level, corner)] = min(smallest.get((level, corner), value), value)
 
-    def receiver_limit(cell, pin, level):
+    # Only the pins named as having no transistor view go without one.
+    named = set(arguments.no_view)
+
+    def viewless(cell, pin, level):
+        return (cell, pin, level) in no_view and f'{cell}/{pin}' in named
+
+    def receiver_limit(cell, pin, level, corner=None):
         if (cell, pin, level) in margins:
-            return min(margins[(cell, pin, level)].values())
-        if (cell, pin, level) in no_view:
-            if level not in smallest:
+            corners = margins[(cell, pin, level)]
+            return min(corners.values()) if corner is None else corners[corner]
+        if viewless(cell, pin, level):
+            values = [value for (held, at), value in smallest.items()
+                      if held == level and corner in (None, at)]
+            if not values:
                 raise Failure(f'no standard-cell margin at {level} for {cell}/{pin}')
-            return smallest[level]
+            return min(values)
         raise Failure(f'no noise margin for {cell}/{pin} held {level}')
+
+    def immunity_limit(cell, pin, level, corner, width):
+        """The lowest point of the curve at or above the glitch's width, and
+        past the last point the lower of that point and the DC margin. A
+        macro clock pin takes its DC limit with no width credit."""
+        if viewless(cell, pin, level):
+            return receiver_limit(cell, pin, level, corner), 'dc, estimate'
+        curve = curves.get((cell, pin, level, corner))
+        if not curve:
+            raise Failure(f'{cell}/{pin} held {level} has no noise immunity table at {corner}')
+        wider = [point for point in sorted(curve) if point >= width]
+        if wider:
+            return min(curve[point] for point in wider), f'{wider[0]:g} ps'
+        last = max(curve)
+        return min(curve[last], receiver_limit(cell, pin, level, corner)), 'dc'
 
     resistance_cache = {}
 
     def hold_resistance(cell, pin):
+        """The table resistance of the slow corner, never below any chord
+        to half the supply that SPICE gave."""
         if (cell, pin) not in resistance_cache:
-            measured = max(holding.get((cell, pin), {}).values(), default=None)
+            chords = holding.get((cell, pin), {})
+            measured = max((value for key, value in chords.items() if key[2] == 'half'), default=None)
             try:
                 table = liberty.drive_resistance(cell, pin)
             except Failure:
@@ -581,41 +647,77 @@ def screen(arguments):
         draining = (resistance + wire) * vdd * current
         bound = min(sharing, draining)
 
-        # Not a bound: the peak of one lumped RC, every aggressor a linear
-        # ramp of 1.25 times its slew, all aligned. It shows how far the
-        # bound lies above a plain estimate.
-        estimate = 0.0
-        constant = (resistance + wire) * total
-        for other, value in record['coupled'].items():
-            slew = slews[other][mode]
-            if slew == 'constant':
-                continue
-            ramp = float(slew) / 0.8
-            if ramp <= 0.0 or constant <= 0.0:
-                estimate += vdd * value / total
-            else:
-                estimate += vdd * value / total * constant / ramp * (1.0 - math.exp(-ramp / constant))
-
         limit = min(receiver_limit(cell, pin, victim['level']) for _, cell, pin in victim['receivers'])
-        rows.append({
+        row = {
             'net': net, 'class': victim['class'], 'mode': mode, 'level': victim['level'],
             'coupling': coupling, 'total': total, 'ratio': coupling / total if total > 0 else 0.0,
             'driver': victim['driver_cell'], 'hold': resistance, 'wire': wire,
             'slew': fastest, 'bound': 1000 * bound, 'by': 'sharing' if sharing <= draining else 'holding',
-            'limit': limit, 'margin': limit - 1000 * bound, 'estimate': 1000 * estimate,
+            'limit': limit, 'dc_margin': limit - 1000 * bound,
             'sharing': 1000 * sharing, 'draining': 1000 * draining,
-        })
+        }
+
+        # Refined figure: the simulated peak at each receiver and corner
+        # against the immunity at its width. A net passes unsimulated only
+        # on the holding-drain bound.
+        results = simulated.get((net, mode, victim['level']))
+        if not results:
+            raise Failure(f'{net} ({mode}, {victim["level"]}): no simulated noise')
+        receivers = {pin_path: (cell, pin) for pin_path, cell, pin in victim['receivers']}
+        seen = set()
+        worst = None
+        for result in results:
+            if result['receiver'] not in receivers:
+                raise Failure(f'{net}: simulated receiver {result["receiver"]} is not in the screen input')
+            seen.add(result['receiver'])
+            cell, pin = receivers[result['receiver']]
+            peak = float(result['peak_mv'])
+            width = float(result['width_ps'])
+            allowed, basis = immunity_limit(cell, pin, victim['level'], result['corner'], width)
+            dc_limit = receiver_limit(cell, pin, victim['level'], result['corner'])
+            if worst is None or allowed - peak < worst['refined_margin']:
+                worst = {'corner': result['corner'], 'receiver': result['receiver'], 'receiver_cell': cell,
+                         'peak': peak, 'width': width, 'immunity': allowed, 'basis': basis,
+                         'dc_at_receiver': dc_limit, 'refined_margin': allowed - peak,
+                         'chord': result['holding_chord'],
+                         'estimate': 'estimate' if basis.endswith('estimate') else ''}
+        if seen != set(receivers):
+            raise Failure(f'{net}: {len(set(receivers) - seen)} receivers were not simulated')
+        row.update(worst)
+        drained = 1000 * draining < limit
+        if drained:
+            row['freed'] = 'holding drain' if row['dc_margin'] < 0 else 'holding drain, lumped'
+            row['margin'] = limit - 1000 * draining
+        else:
+            row['margin'] = row['refined_margin']
+            if row['margin'] < 0:
+                row['freed'] = '-'
+            elif row['dc_margin'] >= 0:
+                row['freed'] = 'lumped, simulated'
+            elif worst['peak'] <= worst['dc_at_receiver']:
+                row['freed'] = 'RC simulation'
+            else:
+                row['freed'] = 'width credit'
+        rows.append(row)
 
     write_outputs(arguments, rows, vdd, scaled_net, scale)
     over = sorted((row for row in rows if row['margin'] < 0), key=lambda row: row['margin'])
     shown = over[:10] + [row for row in over[10:] if row['net'] == scaled_net]
     for row in shown:
         print(f'OVER si_glitch: {row["net"]} ({row["class"]}, {row["mode"]}, {row["level"]}) '
-              f'bound {row["bound"]:.1f} mV over the limit {row["limit"]:.1f} mV')
+              f'{row["peak"]:.1f} mV at {row["receiver"]} ({row["corner"]}, {row["width"]:.1f} ps) over '
+              f'the limit {row["immunity"]:.1f} mV; lumped {row["bound"]:.1f} mV, DC limit {row["limit"]:.1f} mV')
     if scaled_net is not None:
         worst = min((row for row in rows if row['net'] == scaled_net), key=lambda row: row['margin'])
-        print(f'si_glitch: {scaled_net} coupling scaled by {scale:g}, bound {worst["bound"]:.1f} mV, '
-              f'limit {worst["limit"]:.1f} mV, margin {worst["margin"]:.1f} mV')
+        print(f'si_glitch: {scaled_net} coupling scaled by {scale:g}, refined {worst["peak"]:.1f} mV '
+              f'against {worst["immunity"]:.1f} mV, margin {worst["margin"]:.1f} mV, '
+              f'lumped {worst["bound"]:.1f} mV')
+    for name in CLASSES:
+        lumped = {row['net'] for row in rows if row['class'] == name and row['dc_margin'] < 0}
+        refined = {row['net'] for row in over if row['class'] == name}
+        total = {row['net'] for row in rows if row['class'] == name}
+        print(f'si_glitch: {name}: {len(total)} nets, over the limit {len(lumped)} lumped, '
+              f'{len(refined)} refined')
     print(f'si_glitch: {len({row["net"] for row in rows})} nets, {len(rows)} screens, '
           f'{len({row["net"] for row in over})} nets and {len(over)} screens over the limit, '
           f'report {arguments.report}')
@@ -655,33 +757,56 @@ def screen(arguments):
 # Report
 # ----------------------------------------------------------------------------
 COLUMNS = [
-    ('net', '{}'), ('class', '{}'), ('mode', '{}'), ('level', '{}'),
-    ('coupling_ff', '{:.3f}'), ('total_ff', '{:.3f}'), ('ratio', '{:.3f}'),
-    ('holding_cell', '{}'), ('holding_kohm', '{:.3f}'), ('wire_kohm', '{:.3f}'),
-    ('fastest_slew_ps', '{}'), ('sharing_mv', '{:.1f}'), ('holding_mv', '{:.1f}'),
-    ('bound_mv', '{:.1f}'), ('bound_by', '{}'),
-    ('limit_mv', '{:.1f}'), ('margin_mv', '{:.1f}'), ('estimate_mv', '{:.1f}'),
+    ('net', 'net', '{}'), ('class', 'class', '{}'), ('mode', 'mode', '{}'), ('level', 'level', '{}'),
+    ('coupling_ff', 'coupling', '{:.3f}'), ('total_ff', 'total', '{:.3f}'), ('ratio', 'ratio', '{:.3f}'),
+    ('holding_cell', 'driver', '{}'), ('holding_kohm', 'hold', '{:.3f}'), ('wire_kohm', 'wire', '{:.3f}'),
+    ('fastest_slew_ps', 'slew', '{}'), ('sharing_mv', 'sharing', '{:.1f}'), ('drain_mv', 'draining', '{:.1f}'),
+    ('lumped_mv', 'bound', '{:.1f}'), ('dc_limit_mv', 'limit', '{:.1f}'), ('dc_margin_mv', 'dc_margin', '{:.1f}'),
+    ('corner', 'corner', '{}'), ('receiver', 'receiver', '{}'), ('receiver_cell', 'receiver_cell', '{}'),
+    ('peak_mv', 'peak', '{:.1f}'), ('width_ps', 'width', '{:.1f}'), ('immunity_mv', 'immunity', '{:.1f}'),
+    ('immunity_at', 'basis', '{}'), ('refined_margin_mv', 'refined_margin', '{:.1f}'),
+    ('holding_chord', 'chord', '{}'), ('freed_by', 'freed', '{}'), ('margin_mv', 'margin', '{:.1f}'),
 ]
+
+# Columns of the report's tables
+SHOWN = ['net', 'mode', 'level', 'holding_cell', 'wire_kohm', 'lumped_mv', 'dc_limit_mv', 'dc_margin_mv',
+         'corner', 'receiver_cell', 'peak_mv', 'width_ps', 'immunity_mv', 'refined_margin_mv', 'freed_by']
 
 
 def row_values(row):
-    values = [row['net'], row['class'], row['mode'], row['level'], row['coupling'], row['total'],
-              row['ratio'], row['driver'], row['hold'], row['wire'],
-              '-' if row['slew'] is None else f'{row["slew"]:.2f}', row['sharing'], row['draining'],
-              row['bound'], row['by'],
-              row['limit'], row['margin'], row['estimate']]
-    return [form.format(value) for (_, form), value in zip(COLUMNS, values)]
+    values = []
+    for _, key, form in COLUMNS:
+        value = row[key]
+        if key == 'slew':
+            value = '-' if value is None else f'{value:.2f}'
+        elif key == 'receiver_cell' and row['estimate']:
+            value = f'{value} (estimate)'
+        values.append(form.format(value))
+    return values
+
+
+def table_lines(rows, names):
+    indices = [index for index, (name, _, _) in enumerate(COLUMNS) if name in names]
+    table = [[COLUMNS[index][0] for index in indices]]
+    for row in rows:
+        values = row_values(row)
+        table.append([values[index] for index in indices])
+    widths = [max(len(line[index]) for line in table) for index in range(len(indices))]
+    return ['  '.join(value.ljust(width) for value, width in zip(line, widths)).rstrip() for line in table]
 
 
 def write_outputs(arguments, rows, vdd, scaled_net, scale):
     with open(arguments.summary, 'w') as handle:
-        handle.write('\t'.join(name for name, _ in COLUMNS) + '\n')
+        handle.write('\t'.join(name for name, _, _ in COLUMNS) + '\n')
         for row in sorted(rows, key=lambda row: (row['class'], row['margin'])):
             handle.write('\t'.join(row_values(row)) + '\n')
 
     lines = ['Coupled-noise screen', '',
-             f'Aggressor swing {1000 * vdd:.0f} mV. Full-swing time {SLOPE_TIME:.3f} of the 10-90% slew.',
-             'Each net is listed at its worst mode and level. The estimate is a lumped RC, not a bound.']
+             f'Lumped bound at {1000 * vdd:.0f} mV swing, full-swing time {SLOPE_TIME:.3f} of the 10-90% slew.',
+             'Refined: RC simulation of each net at FF and SS, every switching neighbour aligned for the',
+             'largest peak at each receiver, against the receiver immunity at the glitch width (area over peak).',
+             'A net passes unsimulated only on the holding-drain bound. Figures at macro clock pins are',
+             'estimates against the DC limit with no width credit.']
     if scaled_net is not None:
         lines.append(f'Coupling of {scaled_net} scaled by {scale:g}.')
     lines.append('')
@@ -692,18 +817,26 @@ def write_outputs(arguments, rows, vdd, scaled_net, scale):
             if row['net'] not in worst_by_net or row['margin'] < worst_by_net[row['net']]['margin']:
                 worst_by_net[row['net']] = row
         worst = sorted(worst_by_net.values(), key=lambda row: row['margin'])
+        lumped = len({row['net'] for row in selected if row['dc_margin'] < 0})
         over = sum(row['margin'] < 0 for row in worst)
-        lines.append(f'{name}: {len(worst)} nets, {len(selected)} screens, nets over the limit: {over}')
+        freed = {}
+        for row in worst:
+            freed[row['freed']] = freed.get(row['freed'], 0) + 1
+        lines.append(f'{name}: {len(worst)} nets, {len(selected)} screens, nets over the limit: '
+                     f'{lumped} lumped, {over} refined')
+        lines.append('  nets by what passes them: ' +
+                     ', '.join(f'{label} {count}' for label, count in sorted(freed.items())))
         if not worst:
             lines.append('')
             continue
-        table = [[name for name, _ in COLUMNS]] + [row_values(row) for row in worst[:WORST_COUNT]]
-        widths = [max(len(line[index]) for line in table) for index in range(len(COLUMNS))]
-        for line in table:
-            lines.append('  '.join(value.ljust(width) for value, width in zip(line, widths)).rstrip())
+        lines.append('  worst on the refined figure')
+        lines.extend('  ' + line for line in table_lines(worst[:WORST_COUNT], SHOWN))
+        lumped_worst = sorted(worst_by_net.values(), key=lambda row: row['dc_margin'])[:WORST_COUNT]
+        lines.append('  worst on the lumped bound')
+        lines.extend('  ' + line for line in table_lines(lumped_worst, SHOWN))
         lines.append('')
     with open(arguments.report, 'w') as handle:
-        handle.write('\n'.join(lines))
+        handle.write('\n'.join(lines) + '\n')
 
 
 if __name__ == '__main__':
