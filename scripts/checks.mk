@@ -208,8 +208,8 @@ $(GLITCH_DIR)/limits.tsv: $(GLITCH_DIR)/nets.tsv scripts/noise_limit.py
 	python3 scripts/noise_limit.py --nets $< --work $(GLITCH_DIR)/spice --cache $(GLITCH_KIT) --out $@ \
 	  --jobs $(GLITCH_JOBS) > $(GLITCH_DIR)/limits.log 2>&1 || { tail -8 $(GLITCH_DIR)/limits.log; exit 1; }
 
-# A test of the check simulates into a file of its own, so that the
-# layout's simulation stands.
+# A test of the check simulates the net that it names into a file of its
+# own, with the layout's simulation for every other net, which stands.
 glitch_test       = $(strip $(SI_GLITCH_SCALE)$(SI_GLITCH_STALL))
 GLITCH_SIMULATION = $(GLITCH_DIR)/simulation$(if $(glitch_test),_test).tsv
 
@@ -217,6 +217,7 @@ glitch_simulate = SI_GLITCH_SCALE='$(SI_GLITCH_SCALE)' SI_GLITCH_STALL='$(SI_GLI
 	  python3 scripts/glitch_sim.py --nets $(GLITCH_DIR)/nets.tsv --spef $(SI_DIR)/coupled.spef \
 	  --limits $(GLITCH_DIR)/limits.tsv --liberty $(call glitch_libs,SS) $(call glitch_libs,FF) $(glitch_macro_libs) \
 	  --work $(GLITCH_DIR)/sim$(if $(glitch_test),_test) --out $@.part --jobs $(GLITCH_JOBS) \
+	  $(if $(glitch_test),--reuse $(GLITCH_DIR)/simulation.tsv) \
 	  > $(basename $@).log 2>&1 || { tail -8 $(basename $@).log; exit 1; }; \
 	  mv $@.part $@; tail -1 $(basename $@).log
 
@@ -225,7 +226,7 @@ $(GLITCH_DIR)/simulation.tsv: $(GLITCH_DIR)/nets.tsv $(GLITCH_DIR)/limits.tsv $(
 	@rm -f $@
 	$(glitch_simulate)
 
-$(GLITCH_DIR)/simulation_test.tsv: $(GLITCH_DIR)/nets.tsv $(GLITCH_DIR)/limits.tsv FORCE
+$(GLITCH_DIR)/simulation_test.tsv: $(GLITCH_DIR)/simulation.tsv FORCE
 	@rm -f $@
 	$(glitch_simulate)
 

@@ -336,6 +336,8 @@ def main():
     parser.add_argument('--out', required=True, help='TSV of peaks and widths at every receiver')
     parser.add_argument('--jobs', type=int, default=8)
     parser.add_argument('--only', help='pattern of the nets simulated, for a look at a few')
+    parser.add_argument('--reuse', help="the layout's simulation, whose rows a test of the check takes for "
+                                        'every net but the one that it names')
     arguments = parser.parse_args()
     try:
         return simulate_all(arguments)
@@ -362,6 +364,7 @@ def simulate_all(arguments):
         raise Failure(f'SI_GLITCH_STALL names {stall_net}, which is not a victim')
 
     # A named net's coupling is scaled to show that the check fails.
+    scaled_net = None
     if os.environ.get('SI_GLITCH_SCALE'):
         scaled_net, factor = os.environ['SI_GLITCH_SCALE'].rsplit('=', 1)
         if scaled_net not in networks:
@@ -373,6 +376,17 @@ def simulate_all(arguments):
     by_net = {}
     if arguments.only:
         victims = [victim for victim in victims if re.search(arguments.only, victim['net'])]
+    reused = []
+    if arguments.reuse:
+        tested = {stall_net, scaled_net} - {None}
+        if not tested:
+            raise Failure('--reuse is for a test of the check, which names no net')
+        if not os.path.exists(arguments.reuse):
+            raise Failure(f'{arguments.reuse} is missing')
+        with open(arguments.reuse) as handle:
+            handle.readline()
+            reused = [line for line in handle if line.split('\t', 1)[0] not in tested]
+        victims = [victim for victim in victims if victim['net'] in tested]
     for victim in victims:
         if victim['net'] not in networks:
             raise Failure(f'victim {victim["net"]} has no SPEF net')
@@ -493,6 +507,7 @@ def simulate_all(arguments):
         handle.write('\t'.join(['net', 'mode', 'level', 'corner', 'receiver', 'receiver_cell',
                                 'peak_mv', 'width_ps', 'driver_peak_mv', 'holding_kohm', 'holding_chord',
                                 'aggressors', 'shared', 'tau_ps']) + '\n')
+        handle.writelines(reused)
         for net, plan in sorted(plans.items()):
             peaks, swing, tau_ps, _ = results.get(net, ({}, {}, 0.0, 0.0))
             for mode, level in sorted(plan['entry']['screens']):

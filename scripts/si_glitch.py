@@ -686,14 +686,14 @@ def screen(arguments):
         row.update(worst)
         drained = 1000 * draining < limit
         if drained:
-            row['freed'] = 'holding drain' if row['dc_margin'] < 0 else 'holding drain, lumped'
+            row['freed'] = 'holding drain'
             row['margin'] = limit - 1000 * draining
         else:
             row['margin'] = row['refined_margin']
             if row['margin'] < 0:
-                row['freed'] = '-'
+                row['freed'] = 'over'
             elif row['dc_margin'] >= 0:
-                row['freed'] = 'lumped, simulated'
+                row['freed'] = 'simulated, lumped passes'
             elif worst['peak'] <= worst['dc_at_receiver']:
                 row['freed'] = 'RC simulation'
             else:
