@@ -213,22 +213,23 @@ $(GLITCH_DIR)/limits.tsv: $(GLITCH_DIR)/nets.tsv scripts/noise_limit.py
 glitch_test       = $(strip $(SI_GLITCH_SCALE)$(SI_GLITCH_STALL))
 GLITCH_SIMULATION = $(GLITCH_DIR)/simulation$(if $(glitch_test),_test).tsv
 
-glitch_simulate = SI_GLITCH_SCALE='$(SI_GLITCH_SCALE)' SI_GLITCH_STALL='$(SI_GLITCH_STALL)' \
+# $(call glitch_simulate,test) for a test of the check, empty for the layout
+glitch_simulate = $(if $(1),SI_GLITCH_SCALE='$(SI_GLITCH_SCALE)' SI_GLITCH_STALL='$(SI_GLITCH_STALL)') \
 	  python3 scripts/glitch_sim.py --nets $(GLITCH_DIR)/nets.tsv --spef $(SI_DIR)/coupled.spef \
 	  --limits $(GLITCH_DIR)/limits.tsv --liberty $(call glitch_libs,SS) $(call glitch_libs,FF) $(glitch_macro_libs) \
-	  --work $(GLITCH_DIR)/sim$(if $(glitch_test),_test) --out $@.part --jobs $(GLITCH_JOBS) \
-	  $(if $(glitch_test),--reuse $(GLITCH_DIR)/simulation.tsv) \
+	  --work $(GLITCH_DIR)/sim$(if $(1),_test) --out $@.part --jobs $(GLITCH_JOBS) \
+	  $(if $(1),--reuse $(GLITCH_DIR)/simulation.tsv) \
 	  > $(basename $@).log 2>&1 || { tail -8 $(basename $@).log; exit 1; }; \
 	  mv $@.part $@; tail -1 $(basename $@).log
 
 $(GLITCH_DIR)/simulation.tsv: $(GLITCH_DIR)/nets.tsv $(GLITCH_DIR)/limits.tsv $(SI_DIR)/coupled.spef \
                               scripts/glitch_sim.py scripts/si_glitch.py scripts/noise_limit.py
 	@rm -f $@
-	$(glitch_simulate)
+	$(call glitch_simulate,)
 
 $(GLITCH_DIR)/simulation_test.tsv: $(GLITCH_DIR)/simulation.tsv FORCE
 	@rm -f $@
-	$(glitch_simulate)
+	$(call glitch_simulate,test)
 
 check-glitch: $(GLITCH_DIR)/nets.tsv $(GLITCH_DIR)/limits.tsv $(GLITCH_SIMULATION) scripts/si_glitch.py
 	SI_GLITCH_SCALE='$(SI_GLITCH_SCALE)' SI_GLITCH_DROP_IMMUNITY='$(SI_GLITCH_DROP_IMMUNITY)' \

@@ -231,11 +231,10 @@ def build_deck(net, record, copies, sources, pin_caps, stop_ps, step_ps, stall):
         saved.append(f'v(n{node(record["driver"])}{suffix})')
         saved.extend(f'v(n{node(pin_node)}{suffix})' for pin_node in record['receivers'].values())
     if stall:
-        # A test of the check: a diode far steeper than any device, whose
-        # current the solver cannot follow
-        lines.append('.model stall d(is=1e-30 n=0.002)')
-        lines.append(f'DSTALL n{node(record["driver"])}_0 0 stall')
-        lines.append(f'ISTALL 0 n{node(record["driver"])}_0 PWL(0 0 {START_PS:g}p 0 {START_PS + 1:g}p 1)')
+        # A test of the check: a current that reverses at 10 mV, which no
+        # step can follow
+        driver = f'n{node(record["driver"])}_0'
+        lines.append(f'BSTALL {driver} 0 I = (V({driver}) > 0.01) ? 1e6 : -1e6')
     lines.append('.save ' + ' '.join(saved))
     lines.append(f'.tran {step_ps / 10:g}p {stop_ps:g}p 0 {step_ps:g}p')
     lines.append('.end')
