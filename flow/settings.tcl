@@ -144,7 +144,7 @@ set port_distance    5.0
 # short behind a strong driver, because in func the net is held against the
 # switching data around it.
 set scan_enable_levels {
-  {24  24 BUFx3_ASAP7_75t_R}
+  {32  30 BUFx3_ASAP7_75t_R}
   { 8  60 BUFx4_ASAP7_75t_R}
   { 8 120 BUFx8_ASAP7_75t_R}
 }
