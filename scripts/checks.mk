@@ -3,7 +3,8 @@
 # ============================================================================
 .PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim \
         xcheck check-grade worst-paths failing-endpoints clock-paths gate-lead vt-by-kind mutant-proof unit-map \
-        report-scan-enable power-window check-window power-whole-run bank-reset-case check-si si-timing check-glitch
+        report-scan-enable power-window check-window power-whole-run bank-reset-case check-si si-refine si-timing si-judge si-pair-sim \
+        check-glitch
 
 # ----------------------------------------------------------------------------
 # Layout under check and kit views
@@ -110,9 +111,10 @@ check-window:
 # ----------------------------------------------------------------------------
 # The layout under check is extracted twice, as sign-off extracts it and
 # with every coupling capacitor kept, and each grade is timed in one
-# session a corner, four side by side, at factor 1 and at the bound. The
-# sign-off runs of the grades give the reference registers and the slack
-# that factor 1 must repeat. SI_LATE and SI_EARLY set the bound's factors.
+# session a corner, four side by side, at factor 1, at the bound with the
+# faster neighbours' shifts and refined by switching windows. The sign-off
+# runs of the grades give the reference registers and the slack that
+# factor 1 must repeat. SI_LATE and SI_EARLY set the bound's factors.
 SI_DIR      ?= $(CHECK_DIR)/si
 SI_DEF      ?= $(CHECK_DEF)
 SI_SIGNOFF  ?= build/signoff
@@ -132,8 +134,22 @@ SI_PENDING    ?= signoff/pending
 # refinement of those nets can give; the check's bars stay as they are
 SI_KEEP       ?=
 
+# Passes of the faster neighbours' shifts, and two tests of the check that
+# si-judge alone can take: a net whose latest transition is cut in the
+# windows file (NET:PS), and a neighbour made faster than its victim
+# (VICTIM:NEIGHBOUR:PS)
+SI_PASSES     ?= 6
+SI_CUT_WINDOW ?=
+SI_FAST_PAIR  ?=
+
 si_part     = $(word $(1),$(subst /, ,$(2)))
+si_period   = $(lastword $(subst :, ,$(filter $(1):%,$(SI_GRADES))))
 SI_SESSIONS = $(foreach grade,$(SI_GRADES),$(foreach corner,SS FF,$(SI_DIR)/$(firstword $(subst :, ,$(grade)))/$(corner)/slack.tsv))
+SI_REFINES  = $(foreach session,$(SI_SESSIONS),$(foreach mode,$(SI_MODES),$(patsubst %/slack.tsv,%_refine,$(session))/$(mode)/shifts_rf.tsv))
+
+# Sessions side by side: the refining ones take a thread, the timing ones two
+SI_REFINE_JOBS ?= 8
+SI_JOBS        ?= 4
 
 $(SI_DIR)/coupled.spef: $(SI_DEF) scripts/si_extract.tcl
 	@mkdir -p $(@D)
@@ -152,26 +168,62 @@ $(SI_DIR)/signoff_rc.spef: $(SI_DEF) scripts/extract_spef.tcl
 	DEF=$(SI_DEF) SPEF=$@ $(openroad_run) scripts/extract_spef.tcl > $(SI_DIR)/extract_signoff_rc.log 2>&1 || \
 	  { tail -5 $(SI_DIR)/extract_signoff_rc.log; exit 1; }
 
+# Faster neighbours and windows, one session a grade, corner and mode
+$(SI_DIR)/%/shifts_rf.tsv: $(SI_DIR)/coupled.spef $(SI_DIR)/coupled_late.spef scripts/si_refine.tcl \
+                           scripts/si_windows.tcl scripts/si_windows.py scripts/reference_pins.tcl $(CONSTRAINTS) FORCE
+	@rm -rf $(@D) && mkdir -p $(@D)
+	DEF=$(SI_DEF) SPEF=$(SI_DIR)/coupled.spef SPEF_LATE=$(SI_DIR)/coupled_late.spef \
+	  CORNER=$(subst _refine,,$(call si_part,2,$*)) CORE_PERIOD_PS=$(call si_period,$(call si_part,1,$*)) \
+	  GRADE=$(call si_part,1,$*) MODE=$(call si_part,3,$*) SIGNOFF_DIR=$(SI_SIGNOFF)/$(call si_part,1,$*) OUT=$(@D) \
+	  SI_EARLY=$(SI_READ_EARLY) SI_PASSES=$(SI_PASSES) \
+	  openroad -no_splash -threads 1 -exit scripts/si_refine.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
+
+si-refine: $(SI_REFINES)
+
 $(SI_DIR)/%/slack.tsv: $(SI_DIR)/coupled.spef $(SI_DIR)/coupled_late.spef $(if $(SI_KEEP),$(SI_DIR)/coupled_early.spef) \
                        $(SI_DIR)/signoff_rc.spef \
-                       scripts/si_timing.tcl scripts/reference_pins.tcl \
+                       scripts/si_timing.tcl scripts/si_windows.tcl scripts/reference_pins.tcl \
                        $(CONSTRAINTS) FORCE
 	@rm -rf $(@D) && mkdir -p $(@D)
 	DEF=$(SI_DEF) SPEF=$(SI_DIR)/coupled.spef SPEF_LATE=$(SI_DIR)/coupled_late.spef \
 	  $(if $(SI_KEEP),SPEF_EARLY=$(SI_DIR)/coupled_early.spef) \
 	  SIGNOFF_SPEF=$(SI_DIR)/signoff_rc.spef CORNER=$(call si_part,2,$*) \
-	  CORE_PERIOD_PS=$(lastword $(subst :, ,$(filter $(call si_part,1,$*):%,$(SI_GRADES)))) \
+	  CORE_PERIOD_PS=$(call si_period,$(call si_part,1,$*)) \
 	  SIGNOFF_DIR=$(SI_SIGNOFF)/$(call si_part,1,$*) OUT=$(@D) SI_EARLY=$(SI_READ_EARLY) \
-	  SI_MODES="$(SI_MODES)" \
+	  SI_MODES="$(SI_MODES)" REFINED_DIR=$(@D)_refine \
 	  openroad -no_splash -threads 2 -exit scripts/si_timing.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
 
 si-timing: $(SI_SESSIONS)
 
+# The windows of every grade, mode and corner go into one file for other
+# checks to read.
+si_windows = $(foreach refine,$(SI_REFINES),$(dir $(refine))windows.tsv)
+
 check-si:
-	@$(MAKE) --no-print-directory -j 4 si-timing
+	@$(MAKE) --no-print-directory -j $(SI_REFINE_JOBS) si-refine
+	@$(MAKE) --no-print-directory -j $(SI_JOBS) si-timing
+	@$(MAKE) --no-print-directory si-judge
+
+# The judgement alone, on the sessions' last tables
+si-judge:
+	printf 'grade\tmode\tcorner\tnet\tclock\tstart_ps\tend_ps\n' > $(SI_DIR)/windows.tsv
+	cat $(si_windows) >> $(SI_DIR)/windows.tsv
+	$(if $(SI_CUT_WINDOW),python3 scripts/si_windows.py cut $(SI_DIR)/windows.tsv $(SI_CUT_WINDOW))
 	python3 scripts/check_si.py --spef $(SI_DIR)/coupled.spef --def $(SI_DEF) --pending $(SI_PENDING) \
 	  --late $(SI_LATE) --early $(SI_EARLY) --report $(SI_DIR)/check_si.rpt --shifts $(SI_DIR)/port_shifts.tsv \
+	  --windows $(SI_DIR)/windows.tsv $(if $(SI_FAST_PAIR),--fast-pair $(SI_FAST_PAIR)) \
 	  $(foreach grade,$(SI_GRADES),--grade $(firstword $(subst :, ,$(grade)))=$(SI_DIR)/$(firstword $(subst :, ,$(grade)))=$(SI_SIGNOFF)/$(firstword $(subst :, ,$(grade)))/report.json)
+
+# The faster-neighbour shift model against simulation of a kit driver, a
+# wire and a neighbour at SS and FF (plan, section 10.4). SI_PAIR_TEST=1
+# takes the ramp out of the model to see the check fail.
+SI_PAIR_TEST ?=
+SI_PAIR_JOBS ?= 2
+
+si-pair-sim:
+	@mkdir -p $(SI_DIR)/pair_sim
+	python3 scripts/si_pair_sim.py --work $(SI_DIR)/pair_sim --out $(SI_DIR)/pair_sim.tsv --jobs $(SI_PAIR_JOBS) \
+	  $(if $(SI_PAIR_TEST),--tail-only)
 
 # Coupled-noise screen of the clock, reset and scan-enable nets on the same
 # extraction: victims and aggressor slews at FF, receiver noise margins from

@@ -4,14 +4,16 @@
 # Arguments by environment: DEF, SPEF (every coupling capacitor kept),
 # SPEF_LATE (the same with each coupling capacitor scaled by the late
 # factor), SIGNOFF_SPEF (extracted as sign-off extracts), CORNER (SS or FF),
-# CORE_PERIOD_PS, SIGNOFF_DIR (sign-off's run of the grade, for its reference
-# registers), OUT (folder), and optionally SI_EARLY, the early factor (0),
-# SPEF_EARLY (a scaled copy for the early side, read in its place), and
-# SI_MODES (func shift). Writes the tables that check_si.py judges.
+# CORE_PERIOD_PS, SIGNOFF_DIR (sign-off's run of the grade, for its
+# reference registers), OUT (folder), REFINED_DIR (si_refine.tcl's folders,
+# one a mode), and optionally SI_EARLY, the early factor (0), SPEF_EARLY (a
+# scaled copy for the early side, read in its place) and SI_MODES (func
+# shift). Writes the tables that check_si.py judges.
 source flow/settings.tcl
 source scripts/reference_pins.tcl
+source scripts/si_windows.tcl
 
-foreach name {DEF SPEF SPEF_LATE SIGNOFF_SPEF CORNER CORE_PERIOD_PS SIGNOFF_DIR OUT} {
+foreach name {DEF SPEF SPEF_LATE SIGNOFF_SPEF CORNER CORE_PERIOD_PS SIGNOFF_DIR OUT REFINED_DIR} {
   if {![info exists ::env($name)]} {
     error "si_timing: $name is not set"
   }
@@ -29,17 +31,7 @@ file mkdir $out
 # full adders and exclusive-or gates carry arcs that the slow ones lack.
 suppress_message STA 1212
 read_lefs
-set libraries {}
-foreach vt $thresholds {
-  lappend libraries $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                    $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
-                    $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
-                    $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro $macros {
-  lappend libraries $lib_dir/$macro.lib
-}
+set libraries [corner_libraries $corner]
 foreach library $libraries {
   read_liberty $library
 }
@@ -61,15 +53,24 @@ if {[info exists ::env(SPEF_EARLY)] && $::env(SPEF_EARLY) ne ""} {
   read_spef -name factor_early -coupling_reduction_factor $early $::env(SPEF)
 }
 
+# The refined copies of each mode come from a session of its own
+# (si_refine.tcl), with the faster neighbours' shifts.
+set modes [expr {[info exists ::env(SI_MODES)] ? $::env(SI_MODES) : {func shift}}]
+foreach mode $modes {
+  read_spef -name refined_${mode}_late $::env(REFINED_DIR)/$mode/refined_late.spef
+  read_spef -name refined_${mode}_early $::env(REFINED_DIR)/$mode/refined_early.spef
+}
+
 # ----------------------------------------------------------------------------
 # Modes and scenes
 # ----------------------------------------------------------------------------
 # Scene MODE_so repeats sign-off on its own extraction, MODE_f1 takes every
 # coupling capacitor at factor 1, MODE_xt is the bound, and MODE_f0 has the
 # early factor on both sides, which gives the common-path credit that a
-# setup check keeps (plan, section 11). Each mode's constraints are read
+# setup check keeps (plan, section 10.4.4). MODE_rf is the bound refined by
+# switching windows, and MODE_r0 its early side on both sides. Every scene
+# exists before any delay is annotated, and each mode's constraints are read
 # right after its scenes exist, with sign-off's reference registers.
-set modes [expr {[info exists ::env(SI_MODES)] ? $::env(SI_MODES) : {func shift}}]
 set scenes {}
 set ::clock_tree_built 1
 foreach mode $modes {
@@ -78,10 +79,52 @@ foreach mode $modes {
   define_scene ${mode}_f1 -mode $mode -liberty $libraries -spef factor_1
   define_scene ${mode}_xt -mode $mode -liberty $libraries -spef_min factor_early -spef_max factor_late
   define_scene ${mode}_f0 -mode $mode -liberty $libraries -spef factor_early
-  lappend scenes ${mode}_so ${mode}_f1 ${mode}_xt ${mode}_f0
+  define_scene ${mode}_rf -mode $mode -liberty $libraries -spef_min refined_${mode}_early -spef_max refined_${mode}_late
+  define_scene ${mode}_r0 -mode $mode -liberty $libraries -spef refined_${mode}_early
+  lappend scenes ${mode}_so ${mode}_f1 ${mode}_xt ${mode}_f0 ${mode}_rf ${mode}_r0
   read_reference_pins $::env(SIGNOFF_DIR)/timing/$mode/$corner/effective.sdc
   read_sdc -mode $mode constraints/ntd_$mode.sdc
   set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Faster neighbours
+# ----------------------------------------------------------------------------
+# The bound's worst slack and endpoints with factors 2 and 0 alone, before
+# the faster neighbours' shifts, for the record of what each step adds or
+# frees
+set file [open $out/slack_factors.tsv w]
+puts $file "scene\tsetup\thold"
+foreach mode $modes {
+  puts $file [format "%s\t%.4f\t%.4f" ${mode}_xt [sta::worst_slack -max -scene ${mode}_xt] [sta::worst_slack -min -scene ${mode}_xt]]
+}
+close $file
+proc worst_endpoints {file_name kind} {
+  global modes
+  set file [open $file_name w]
+  puts $file "scene\tdelay\tendpoint\tslack_ps"
+  foreach mode $modes {
+    foreach delay {max min} {
+      foreach path_end [find_timing_paths -path_delay $delay -scenes ${mode}_$kind -group_path_count 500 \
+                          -endpoint_path_count 1] {
+        puts $file [format "%s\t%s\t%s\t%.4f" ${mode}_$kind $delay [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+      }
+    }
+  }
+  close $file
+}
+worst_endpoints $out/endpoints_factors.tsv xt
+
+# The bound takes the faster neighbours' shifts of the refining session's
+# last pass, and the refined bound those of the neighbours that can still
+# switch with their victims. Each scene is timed first, so that the shifts
+# go onto the timer's own delays.
+collect_nets
+foreach mode $modes {
+  foreach kind {xt rf} {
+    sta::worst_slack -max -scene ${mode}_$kind
+    annotate_shifts ${mode}_$kind $::env(REFINED_DIR)/$mode/shifts_$kind.tsv
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -242,18 +285,19 @@ close $pins_file
 # all. Each endpoint's paths are searched until the rest cannot be worse.
 set coupling_credit {}
 proc coupling_credit {pin mode} {
-  global coupling_credit
+  global coupling_credit bound_kind zero_kind
   set name [get_full_name $pin]
-  if {![dict exists $coupling_credit $name,$mode]} {
+  set key $name,$mode,$bound_kind
+  if {![dict exists $coupling_credit $key]} {
     set arrivals [pin_arrivals $pin {rise fall}]
-    foreach scene [list ${mode}_xt ${mode}_f0] {
+    foreach scene [list ${mode}_$bound_kind ${mode}_$zero_kind] {
       if {![dict exists $arrivals $scene,max]} {
         error "si_timing: no clock arrival at $name in $scene"
       }
     }
-    dict set coupling_credit $name,$mode [expr {([dict get $arrivals ${mode}_xt,max] - [dict get $arrivals ${mode}_f0,max]) * 1e12}]
+    dict set coupling_credit $key [expr {([dict get $arrivals ${mode}_$bound_kind,max] - [dict get $arrivals ${mode}_$zero_kind,max]) * 1e12}]
   }
-  dict get $coupling_credit $name,$mode
+  dict get $coupling_credit $key
 }
 
 proc path_pins {path} {
@@ -276,74 +320,77 @@ proc common_pin {path_end} {
   return $common
 }
 
+# The bound and the refined bound are read alike, each with its own credit.
 # The window of endpoints read is the largest credit that any sink's clock
 # path can lose, so that no endpoint beyond it can fail after adjustment.
-set window 0.0
-foreach pin $sink_pins {
-  foreach mode $modes {
-    set window [expr {max($window, [coupling_credit $pin $mode])}]
-  }
-}
-set window [expr {ceil($window) + 5.0}]
 set search 20
 set exact 100
 set file [open $out/endpoints.tsv w]
 puts $file "scene\tdelay\tendpoint\tslack_ps\tadjusted_ps\tcommon_pin\tcredit_ps\tcapture_pin\tcapture_credit_ps\tpaths\tstartpoint\tcheck\tclock"
-foreach mode $modes {
-  foreach delay {max min} {
-    # A search frees the paths of the one before, so each is read out first.
-    set records {}
-    foreach path_end [find_timing_paths -path_delay $delay -scenes ${mode}_xt -slack_max $window \
-                        -group_path_count 1000000 -endpoint_path_count 1] {
-      set target [$path_end target_clk_path]
-      set capture_pin [expr {$target eq "NULL" ? "" : [$target pin]}]
-      set common [common_pin $path_end]
-      set credit [expr {$common eq "" ? 0.0 : [coupling_credit $common $mode]}]
-      set slack [expr {[$path_end slack] * 1e12}]
-      set bound 0.0
-      if {$delay eq "max" && $capture_pin ne "" && ![$path_end is_output_delay] && ![$path_end is_path_delay]} {
-        set bound [coupling_credit $capture_pin $mode]
-      }
-      lappend records [list [$path_end pin] $slack $capture_pin $common $credit $bound \
-                         [get_full_name [get_property $path_end startpoint]] [$path_end check_role] \
-                         [expr {[$path_end target_clk] eq "NULL" ? "-" : [get_name [$path_end target_clk]]}] \
-                         [expr {$slack - $bound}]]
+foreach {bound_kind zero_kind} {xt f0 rf r0} {
+  set window 0.0
+  foreach pin $sink_pins {
+    foreach mode $modes {
+      set window [expr {max($window, [coupling_credit $pin $mode])}]
     }
-
-    # Other paths to an endpoint are searched where one of them could be
-    # worse: for the endpoints that could be worst, and where the worst path
-    # meets but another could fail.
-    set rank 0
-    foreach record [lsort -real -index 9 $records] {
-      lassign $record pin slack capture_pin common credit bound startpoint check clock floor
-      set adjusted [expr {$delay eq "max" ? $slack - $credit : $slack}]
-      set count 1
-      incr rank
-      if {$delay eq "max" && $floor < $adjusted && ($rank <= $exact || ($adjusted >= 0.0 && $floor < 0.0))} {
-        set paths [find_timing_paths -path_delay max -scenes ${mode}_xt -to $pin \
-                     -group_path_count $search -endpoint_path_count $search -unique_paths_to_endpoint]
-        set count [llength $paths]
-        set last_slack $slack
-        foreach other $paths {
-          set other_common [common_pin $other]
-          set other_credit [expr {$other_common eq "" ? 0.0 : [coupling_credit $other_common $mode]}]
-          set other_slack [expr {[$other slack] * 1e12}]
-          set last_slack $other_slack
-          if {$other_slack - $other_credit < $adjusted} {
-            set adjusted [expr {$other_slack - $other_credit}]
-            set common $other_common
-            set credit $other_credit
-          }
+  }
+  set window [expr {ceil($window) + 5.0}]
+  foreach mode $modes {
+    foreach delay {max min} {
+      # A search frees the paths of the one before, so each is read out first.
+      set records {}
+      foreach path_end [find_timing_paths -path_delay $delay -scenes ${mode}_$bound_kind -slack_max $window \
+                          -group_path_count 1000000 -endpoint_path_count 1] {
+        set target [$path_end target_clk_path]
+        set capture_pin [expr {$target eq "NULL" ? "" : [$target pin]}]
+        set common [common_pin $path_end]
+        set credit [expr {$common eq "" ? 0.0 : [coupling_credit $common $mode]}]
+        set slack [expr {[$path_end slack] * 1e12}]
+        set bound 0.0
+        if {$delay eq "max" && $capture_pin ne "" && ![$path_end is_output_delay] && ![$path_end is_path_delay]} {
+          set bound [coupling_credit $capture_pin $mode]
         }
-        if {$count == $search} {
-          set adjusted [expr {min($adjusted, $last_slack - $bound)}]
-        }
-      } elseif {$delay eq "max" && $floor < $adjusted && $adjusted >= 0.0} {
-        set adjusted $floor
+        lappend records [list [$path_end pin] $slack $capture_pin $common $credit $bound \
+                           [get_full_name [get_property $path_end startpoint]] [$path_end check_role] \
+                           [expr {[$path_end target_clk] eq "NULL" ? "-" : [get_name [$path_end target_clk]]}] \
+                           [expr {$slack - $bound}]]
       }
-      puts $file [format "%s\t%s\t%s\t%.4f\t%.4f\t%s\t%.3f\t%s\t%.3f\t%d\t%s\t%s\t%s" ${mode}_xt $delay \
-                    [get_full_name $pin] $slack $adjusted [expr {$common eq "" ? "-" : [get_full_name $common]}] $credit \
-                    [expr {$capture_pin eq "" ? "-" : [get_full_name $capture_pin]}] $bound $count $startpoint $check $clock]
+
+      # Other paths to an endpoint are searched where one of them could be
+      # worse: for the endpoints that could be worst, and where the worst path
+      # meets but another could fail.
+      set rank 0
+      foreach record [lsort -real -index 9 $records] {
+        lassign $record pin slack capture_pin common credit bound startpoint check clock floor
+        set adjusted [expr {$delay eq "max" ? $slack - $credit : $slack}]
+        set count 1
+        incr rank
+        if {$delay eq "max" && $floor < $adjusted && ($rank <= $exact || ($adjusted >= 0.0 && $floor < 0.0))} {
+          set paths [find_timing_paths -path_delay max -scenes ${mode}_$bound_kind -to $pin \
+                       -group_path_count $search -endpoint_path_count $search -unique_paths_to_endpoint]
+          set count [llength $paths]
+          set last_slack $slack
+          foreach other $paths {
+            set other_common [common_pin $other]
+            set other_credit [expr {$other_common eq "" ? 0.0 : [coupling_credit $other_common $mode]}]
+            set other_slack [expr {[$other slack] * 1e12}]
+            set last_slack $other_slack
+            if {$other_slack - $other_credit < $adjusted} {
+              set adjusted [expr {$other_slack - $other_credit}]
+              set common $other_common
+              set credit $other_credit
+            }
+          }
+          if {$count == $search} {
+            set adjusted [expr {min($adjusted, $last_slack - $bound)}]
+          }
+        } elseif {$delay eq "max" && $floor < $adjusted && $adjusted >= 0.0} {
+          set adjusted $floor
+        }
+        puts $file [format "%s\t%s\t%s\t%.4f\t%.4f\t%s\t%.3f\t%s\t%.3f\t%d\t%s\t%s\t%s" ${mode}_$bound_kind $delay \
+                      [get_full_name $pin] $slack $adjusted [expr {$common eq "" ? "-" : [get_full_name $common]}] $credit \
+                      [expr {$capture_pin eq "" ? "-" : [get_full_name $capture_pin]}] $bound $count $startpoint $check $clock]
+      }
     }
   }
 }
@@ -412,14 +459,14 @@ proc port_slacks {pin} {
 }
 
 set file [open $out/ports.tsv w]
-puts $file "mode\tport\tdirection\tso_setup\tso_hold\txt_setup\txt_hold"
+puts $file "mode\tport\tdirection\tso_setup\tso_hold\txt_setup\txt_hold\trf_setup\trf_hold"
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name in {clk_core clk_fill}} continue
   set slacks [port_slacks [sta::get_port_pin_error pin $port]]
   foreach mode $modes {
     set row [list $mode $name [get_property $port direction]]
-    foreach scene [list ${mode}_so ${mode}_xt] {
+    foreach scene [list ${mode}_so ${mode}_xt ${mode}_rf] {
       foreach delay {max min} {
         lappend row [expr {[dict exists $slacks $scene,$delay] ? [format %.3f [dict get $slacks $scene,$delay]] : "-"}]
       }
@@ -454,7 +501,7 @@ close $file
 # victims table.
 foreach mode $modes {
   foreach delay {max min} {
-    foreach kind {f1 xt} {
+    foreach kind {f1 xt rf} {
       report_checks -path_delay $delay -scenes ${mode}_$kind -group_path_count 200 -endpoint_path_count 1 \
         -format full_clock_expanded -fields {slew cap net} -digits 3 > $out/paths_${mode}_${kind}_$delay.rpt
     }
