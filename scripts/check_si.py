@@ -11,9 +11,11 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+import si_windows
+
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
-KINDS = ("so", "f1", "xt", "f0")
+KINDS = ("so", "f1", "xt", "f0", "rf", "r0")
 
 
 class CheckError(Exception):
@@ -266,17 +268,30 @@ def judge_grade(grade, folder, report, nets, coupling, arguments, out, pending):
     out.append("")
 
     # Reproduction and capacitance
-    out.append(f"{'mode':6} {'corner':6} {'check':6} {'sign-off':>9} {'own rc':>9} {'zero thr':>9} {'bound':>9} {'adjusted':>9}")
+    out.append("Worst slack (ps): factor 1 on sign-off's extraction and on the zero threshold, factors 2 and 0")
+    out.append("alone, the bound with the faster neighbours' shifts, and the bound refined by switching windows,")
+    out.append("both adjusted for the setup credit")
+    out.append(f"{'mode':6} {'corner':6} {'check':6} {'sign-off':>9} {'own rc':>9} {'zero thr':>9} {'factors':>9} "
+               f"{'bound':>9} {'refined':>9}")
     bound_rows = []
+    refined_rows = []
     for corner in CORNERS:
         base = folder / corner
         slack = {row["scene"]: row for row in read_table(base / "slack.tsv")}
+        factors_only = {row["scene"]: row for row in read_table(base / "slack_factors.tsv")}
         capacitance = {row["scene"]: row for row in read_table(base / "capacitance.tsv")}
         endpoints = read_table(base / "endpoints.tsv")
+        for mode in MODES:
+            for row in read_table(folder / f"{corner}_refine" / mode / "passes.tsv"):
+                if row["settled"] != "1":
+                    failures.append(f"{grade} {mode} {corner}: the faster neighbours' shifts still grew after "
+                                    f"{row['passes']} passes, so the bound rests on windows that they moved")
         for mode in MODES:
             for kind in KINDS:
                 if f"{mode}_{kind}" not in slack or f"{mode}_{kind}" not in capacitance:
                     raise CheckError(f"{base}: scene {mode}_{kind} is missing")
+            if f"{mode}_xt" not in factors_only:
+                raise CheckError(f"{base}: no slack of factors 2 and 0 alone in {mode}")
             for side in ("setup", "hold"):
                 name = f"{side}_slack_{mode}_{corner}_ns"
                 if name not in figures:
@@ -284,66 +299,110 @@ def judge_grade(grade, folder, report, nets, coupling, arguments, out, pending):
                 theirs = figures[name] * 1e3
                 ours = number(slack[f"{mode}_so"][side], f"{base} {mode}_so {side}")
                 zero = number(slack[f"{mode}_f1"][side], f"{base} {mode}_f1 {side}")
-                bound = number(slack[f"{mode}_xt"][side], f"{base} {mode}_xt {side}")
+                plain = number(factors_only[f"{mode}_xt"][side], f"{base} factors {mode} {side}")
                 delay = "max" if side == "setup" else "min"
-                rows = [row for row in endpoints if row["scene"] == f"{mode}_xt" and row["delay"] == delay]
-                adjusted = min([number(row["adjusted_ps"], base) for row in rows], default=float("inf"))
-                adjusted = min(adjusted, bound) if side == "hold" else adjusted
-                if side == "setup" and not rows:
-                    adjusted = bound
-                out.append(f"{mode:6} {corner:6} {side:6} {theirs:9.2f} {ours:9.2f} {zero:9.2f} {bound:9.2f} {adjusted:9.2f}")
+                figures_by_kind = {}
+                for kind in ("xt", "rf"):
+                    timed = number(slack[f"{mode}_{kind}"][side], f"{base} {mode}_{kind} {side}")
+                    rows = [row for row in endpoints if row["scene"] == f"{mode}_{kind}" and row["delay"] == delay]
+                    adjusted = min([number(row["adjusted_ps"], base) for row in rows], default=float("inf"))
+                    adjusted = min(adjusted, timed) if side == "hold" else adjusted
+                    if side == "setup" and not rows:
+                        adjusted = timed
+                    figures_by_kind[kind] = (adjusted, rows)
+                bound, rows = figures_by_kind["xt"]
+                refined, refined_endpoints = figures_by_kind["rf"]
+                out.append(f"{mode:6} {corner:6} {side:6} {theirs:9.2f} {ours:9.2f} {zero:9.2f} {plain:9.2f} "
+                           f"{bound:9.2f} {refined:9.2f}")
                 if abs(ours - theirs) > arguments.match_ps:
                     failures.append(f"{grade} {mode} {corner} {side}: factor 1 on sign-off's extraction gives "
                                     f"{ours:.2f} ps against sign-off's {theirs:.2f} ps, over {arguments.match_ps} ps apart")
                 judged = side == "hold" or corner == "SS"
-                if judged and adjusted < 0:
+                if judged and refined < 0:
                     key = f"crosstalk-{side}-{grade}-{mode}-{corner}"
-                    count = sum(1 for row in rows if float(row["adjusted_ps"]) < 0)
-                    message = (f"{key}: {mode} {corner} {side} at the bound: {adjusted:.2f} ps, "
-                               f"{count} endpoints below zero")
+                    count = sum(1 for row in refined_endpoints if float(row["adjusted_ps"]) < 0)
+                    message = (f"{key}: {mode} {corner} {side} refined: {refined:.2f} ps, "
+                               f"{count} endpoints below zero (bound {bound:.2f} ps)")
                     (listed if key in pending else failures).append(message)
                 bound_rows.append((mode, corner, side, rows))
+                refined_rows.append((mode, corner, side, refined_endpoints))
 
+            # The refined copies' sums come from the script that wrote them.
+            summary = read_table(folder / f"{corner}_refine" / mode / "refined.tsv")
+            if len(summary) != 1:
+                raise CheckError(f"{folder}/{corner}_refine/{mode}/refined.tsv holds no summary")
+            refined_late = number(summary[0]["late_ff"], base)
+            refined_early = number(summary[0]["early_ff"], base)
             reference = capacitance[f"{mode}_f1"]
-            for kind, late, early in (("xt", arguments.late, arguments.early),
-                                      ("f0", arguments.early, arguments.early)):
+            for kind, late_due, early_due, label in (
+                    ("xt", (arguments.late - 1.0) * coupling, (arguments.early - 1.0) * coupling, "the bound's factors"),
+                    ("f0", (arguments.early - 1.0) * coupling, (arguments.early - 1.0) * coupling, "the bound's factors"),
+                    ("rf", refined_late, refined_early, "the refined factors"),
+                    ("r0", refined_early, refined_early, "the refined factors")):
                 row = capacitance[f"{mode}_{kind}"]
-                for side, factor in (("late", late), ("early", early)):
+                for side, due in (("late", late_due), ("early", early_due)):
                     shift = number(row[f"{side}_ff"], base) - number(reference[f"{side}_ff"], base)
-                    due = (factor - 1.0) * coupling
                     if abs(shift - due) > 1e-3 * coupling:
                         failures.append(f"{grade} {mode} {corner} scene {mode}_{kind} {side} side holds "
-                                        f"{shift:+.1f} fF over factor 1, not the {due:+.1f} fF of factor {factor:g}")
+                                        f"{shift:+.1f} fF over factor 1, not the {due:+.1f} fF of {label}")
                     elif mode == "func":
                         out.append(f"    capacitance {corner} {kind} {side}: {shift:+.1f} fF over factor 1, "
                                    f"due {due:+.1f} fF")
     out.append("")
 
     # Path groups
-    out.append("Worst slack by path group (ps): factor 1 on sign-off's extraction, at the bound")
+    out.append("Worst slack by path group (ps), with the timer's credit: factor 1 on sign-off's extraction, the bound,")
+    out.append("the refined bound")
     for corner in CORNERS:
         base = folder / corner
         for mode in MODES:
             for delay in ("max", "min"):
-                before = read_groups(base / f"groups_{mode}_so_{delay}.rpt")
-                after = read_groups(base / f"groups_{mode}_xt_{delay}.rpt")
-                for group in sorted(set(before) | set(after)):
-                    out.append(f"    {mode:6} {corner:3} {group:40} {before.get(group, float('nan')):9.2f} "
-                               f"{after.get(group, float('nan')):9.2f}")
+                groups = [read_groups(base / f"groups_{mode}_{kind}_{delay}.rpt") for kind in ("so", "xt", "rf")]
+                names = set()
+                for found in groups:
+                    names |= set(found)
+                for group in sorted(names):
+                    values = " ".join(f"{found.get(group, float('nan')):9.2f}" for found in groups)
+                    out.append(f"    {mode:6} {corner:3} {group:40} {values}")
     out.append("")
 
-    # Worst endpoints at the bound
-    out.append("Worst endpoints at the bound (ps): slack with the timer's credit, adjusted, credit taken off at setup")
+    # Worst endpoints, and what each step gave them
+    for title, found in (("at the bound", bound_rows), ("refined", refined_rows)):
+        out.append(f"Worst endpoints {title} (ps): slack with the timer's credit, adjusted, credit taken off at setup")
+        for mode, corner, side, rows in found:
+            if side == "setup" and corner != "SS":
+                continue
+            ordered = sorted(rows, key=lambda row: float(row["adjusted_ps"]))[:5]
+            for row in ordered:
+                credit = f"{float(row['credit_ps']):6.2f}" if side == "setup" else "     -"
+                out.append(f"    {mode:6} {corner:3} {side:5} {float(row['slack_ps']):8.2f} "
+                           f"{float(row['adjusted_ps']):8.2f} {credit} {row['endpoint']} from {row['startpoint']}")
+        out.append("")
+    steps(grade, folder, bound_rows, refined_rows, out)
+    return failures, listed
+
+
+def steps(grade, folder, bound_rows, refined_rows, out):
+    """Slack of the bound's ten worst endpoints with factors 2 and 0 alone,
+    with the faster neighbours' shifts, and refined by windows"""
+    out.append(f"Worst endpoints of the bound by step, {grade} (ps, timer's credit kept): factors 2 and 0 alone, "
+               f"with the faster neighbours' shifts, refined")
+    refined = {}
+    for mode, corner, side, rows in refined_rows:
+        for row in rows:
+            refined[(mode, corner, side, row["endpoint"])] = float(row["slack_ps"])
     for mode, corner, side, rows in bound_rows:
         if side == "setup" and corner != "SS":
             continue
-        ordered = sorted(rows, key=lambda row: float(row["adjusted_ps"]))[:5]
-        for row in ordered:
-            credit = f"{float(row['credit_ps']):6.2f}" if side == "setup" else "     -"
-            out.append(f"    {mode:6} {corner:3} {side:5} {float(row['slack_ps']):8.2f} {float(row['adjusted_ps']):8.2f} "
-                       f"{credit} {row['endpoint']} from {row['startpoint']}")
+        plain = {row["endpoint"]: float(row["slack_ps"])
+                 for row in read_table(folder / corner / "endpoints_factors.tsv")
+                 if row["scene"] == f"{mode}_xt" and row["delay"] == ("max" if side == "setup" else "min")}
+        for row in sorted(rows, key=lambda row: float(row["slack_ps"]))[:10]:
+            before = plain.get(row["endpoint"], float("nan"))
+            after = refined.get((mode, corner, side, row["endpoint"]), float("nan"))
+            out.append(f"    {mode:6} {corner:3} {side:5} {before:9.2f} {float(row['slack_ps']):9.2f} {after:9.2f} "
+                       f"{row['endpoint']}")
     out.append("")
-    return failures, listed
 
 
 def victims(folder, nets, def_path, out):
@@ -462,8 +521,8 @@ def clock_figures(grade, folder, out):
 
 
 def port_shifts(grade, folder, rows, out):
-    """What the bound takes from each port's worst setup and hold slack, by
-    mode and corner, for the parent constraints to carry."""
+    """What the refined bound takes from each port's worst setup and hold
+    slack, by mode and corner, for the parent constraints to carry."""
     largest = {}
     for corner in CORNERS:
         for row in read_table(folder / corner / "ports.tsv"):
@@ -471,7 +530,7 @@ def port_shifts(grade, folder, rows, out):
                 continue
             shifts = {}
             for check in ("setup", "hold"):
-                before, after = row[f"so_{check}"], row[f"xt_{check}"]
+                before, after = row[f"so_{check}"], row[f"rf_{check}"]
                 if before == "-" or after == "-":
                     shifts[check] = 0.0
                     continue
@@ -480,10 +539,139 @@ def port_shifts(grade, folder, rows, out):
                 if key not in largest or shifts[check] > largest[key][0]:
                     largest[key] = (shifts[check], row["port"])
             rows.append((grade, row["mode"], corner, row["port"], row["direction"], shifts["setup"], shifts["hold"]))
-    out.append(f"Largest port shift at the bound, {grade} (ps)")
+    out.append(f"Largest port shift at the refined bound, {grade} (ps)")
     for (mode, corner, check), (value, port) in sorted(largest.items()):
         out.append(f"    {mode:6} {corner:3} {check:5} {value:7.2f} {port}")
     out.append("")
+
+
+# ----------------------------------------------------------------------------
+# Windows and faster neighbours
+# ----------------------------------------------------------------------------
+def read_windows(path):
+    """Folded windows by grade, mode and corner, then net and clock"""
+    rows = read_table(Path(path))
+    found = defaultdict(lambda: defaultdict(list))
+    for row in rows:
+        key = (row["grade"], row["mode"], row["corner"])
+        found[key][row["net"]].append((row["clock"], number(row["start_ps"], path), number(row["end_ps"], path)))
+    return found
+
+
+def as_windows(rows, periods):
+    """A net's rows of the windows file in the form that the refinement uses"""
+    clocks = {clock for clock, _, _ in rows}
+    if "quiet" in clocks:
+        return "quiet"
+    if "all" in clocks:
+        return "all"
+    found = {}
+    for clock, start, end in rows:
+        if clock not in periods:
+            return "all"
+        if found.get(clock) == "all":
+            continue
+        if start <= 0.0 and end >= periods[clock]:
+            found[clock] = "all"
+        else:
+            found.setdefault(clock, []).append((start, end))
+    return found
+
+
+def inside(interval, intervals):
+    low, high = interval
+    return any(start - 1e-3 <= low and high <= end + 1e-3 for start, end in intervals)
+
+
+def check_windows(grade, folder, windows, pairs, fast_override, out):
+    """Every net's window in the file must contain the timer's at the bound,
+    the refined copies must hold exactly the coupling that the file leaves
+    switching, and every victim must carry the shift of each faster
+    neighbour that the file lets switch with it."""
+    failures = []
+    total, neighbours = pairs
+    for corner in CORNERS:
+        for mode in MODES:
+            base = folder / f"{corner}_refine" / mode
+            periods = {row["clock"]: number(row["period_ps"], base) for row in read_table(base / "clocks.tsv")}
+            if (grade, mode, corner) not in windows:
+                raise CheckError(f"the windows file has no rows of {grade} {mode} {corner}")
+            filed = windows[(grade, mode, corner)]
+            nets = si_windows.read_nets(base / "nets_xt.tsv")
+            cut = []
+            for name, net in nets.items():
+                if name not in filed:
+                    cut.append(f"{name} has no window")
+                    continue
+                given = as_windows(filed[name], periods)
+                timed = si_windows.windows_of(net, periods)
+                if given == "all" or timed == "quiet":
+                    continue
+                if given == "quiet" or timed == "all":
+                    cut.append(f"{name} switches but is filed as {given if given == 'quiet' else 'windowed'}")
+                    continue
+                for clock, intervals in timed.items():
+                    if clock not in given:
+                        cut.append(f"{name} has no window of {clock}")
+                    elif given[clock] == "all":
+                        continue
+                    elif intervals == "all":
+                        cut.append(f"{name} switches all through the {clock} period, filed shorter")
+                    else:
+                        for interval in intervals:
+                            if not inside(interval, given[clock]):
+                                cut.append(f"{name} switches over {interval[0]:.1f} to {interval[1]:.1f} ps of {clock}, "
+                                           f"outside its filed window")
+            for item in cut[:5]:
+                failures.append(f"{grade} {mode} {corner}: {item}")
+            if len(cut) > 5:
+                failures.append(f"{grade} {mode} {corner}: {len(cut) - 5} more nets whose timed window the file cuts")
+
+            # The coupling that keeps the bound's factors
+            filed_windows = {name: as_windows(filed.get(name, [("all", 0.0, 0.0)]), periods) for name in nets}
+            applied = si_windows.read_shifts(base / "shifts_rf.tsv")
+            switching = 0.0
+            for name, others in neighbours.items():
+                victim = nets[name]
+                for other, coupling in others.items():
+                    if not si_windows.overlap(filed_windows[name], filed_windows[other]):
+                        continue
+                    faster = (not victim["constant"] and not nets[other]["constant"]
+                              and nets[other]["fast_slew"] < victim["late_slew"] and name in applied)
+                    if not faster:
+                        switching += coupling
+            summary = read_table(base / "refined.tsv")[0]
+            late = number(summary["late_ff"], base)
+            if abs(late - switching) > 1e-3 * max(switching, 1.0):
+                failures.append(f"{grade} {mode} {corner}: the windows file leaves {switching:.1f} fF switching at "
+                                f"the bound's factors, the refined copies {late:.1f} fF")
+
+            # Shifts of the faster neighbours
+            override = {pair: slew for pair, slew in fast_override.items()}
+            required = si_windows.shifts(nets, total, neighbours, periods, filed_windows, override)
+            short = []
+            for name, row in required.items():
+                cap = si_windows.period_of(nets[name], periods)
+                late_needed = cap if row[0] is None else row[0]
+                early_needed = cap if row[1] is None else row[1]
+                late_given, early_given = applied.get(name, (0.0, 0.0))[:2]
+                if late_needed > late_given + 0.01 or early_needed > early_given + 0.01:
+                    short.append(f"victim {name} with {row[5]} faster neighbours needs {late_needed:.2f} ps late and "
+                                 f"{early_needed:.2f} ps early past factor 1, and carries {late_given:.2f} and "
+                                 f"{early_given:.2f} ps")
+            for item in short[:5]:
+                failures.append(f"{grade} {mode} {corner}: {item}")
+            if len(short) > 5:
+                failures.append(f"{grade} {mode} {corner}: {len(short) - 5} more victims short of their shift")
+            if mode == "func":
+                kinds = defaultdict(int)
+                for row in applied.values():
+                    kinds[row[3]] += 1
+                largest = max(applied.items(), key=lambda item: item[1][0], default=None)
+                out.append(f"    {grade} {corner} {mode}: {len(nets)} nets, {len(applied)} victims with a faster "
+                           f"neighbour that can switch with them, late shift by kind {dict(sorted(kinds.items()))}, "
+                           f"largest {largest[1][0]:.1f} ps on {largest[0]}" if largest else "")
+    return failures
 
 
 # ----------------------------------------------------------------------------
@@ -501,6 +689,9 @@ def main():
     parser.add_argument("--match-ps", type=float, default=0.5)
     parser.add_argument("--report", required=True)
     parser.add_argument("--shifts", required=True, help="table of each port's shift at the bound, written")
+    parser.add_argument("--windows", required=True, help="switching windows of every grade, mode and corner")
+    parser.add_argument("--fast-pair", action="append", default=[],
+                        help="VICTIM:NEIGHBOUR:PS, a neighbour's fastest edge taken as given, for a test")
     arguments = parser.parse_args()
 
     failures = []
@@ -526,6 +717,22 @@ def main():
             failed, open_items = judge_grade(name, Path(folder), Path(report), nets, coupling, arguments, out, pending)
             failures += failed
             listed += open_items
+        # Windows and faster neighbours
+        fast_override = {}
+        for item in arguments.fast_pair:
+            victim, neighbour, slew = item.rsplit(":", 2)
+            fast_override[(victim, neighbour)] = float(slew)
+        windows = read_windows(arguments.windows)
+        pairs = si_windows.load_pairs(arguments.spef, str(Path(arguments.windows).with_name("pairs.pickle")))
+        for victim, neighbour in fast_override:
+            if neighbour not in pairs[1].get(victim, {}):
+                raise CheckError(f"--fast-pair: {neighbour} is no neighbour of {victim}")
+        out.append("Faster neighbours, func mode")
+        for grade in arguments.grade:
+            name, folder = grade.split("=")[:2]
+            failures += check_windows(name, Path(folder), windows, pairs, fast_override, out)
+        out.append("")
+
         first = Path(arguments.grade[0].split("=")[1])
         victims(first, nets, arguments.def_path, out)
         clock_levels(first, nets, arguments.def_path, out)
