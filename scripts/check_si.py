@@ -746,7 +746,7 @@ def main():
         out.append("Clock arrival at the registers (late) and sink slew, func mode")
         for grade in arguments.grade:
             clock_figures(grade.split("=")[0], Path(grade.split("=")[1]), out)
-    except CheckError as error:
+    except (CheckError, si_windows.WindowError) as error:
         failures.append(str(error))
 
     # A listed row with nothing failing under it must go.

@@ -134,13 +134,14 @@ SI_PENDING    ?= signoff/pending
 # refinement of those nets can give; the check's bars stay as they are
 SI_KEEP       ?=
 
-# Passes of the faster neighbours' shifts, and two tests of the check that
-# si-judge alone can take: a net whose latest transition is cut in the
-# windows file (NET:PS), and a neighbour made faster than its victim
-# (VICTIM:NEIGHBOUR:PS)
-SI_PASSES     ?= 6
-SI_CUT_WINDOW ?=
-SI_FAST_PAIR  ?=
+# Passes of the faster neighbours' shifts, the modes whose windows are read,
+# and two tests of the check that si-judge alone can take: a net whose
+# latest transition is cut in the windows file (NET:PS), and a neighbour
+# made faster than its victim (VICTIM:NEIGHBOUR:PS)
+SI_PASSES       ?= 6
+SI_WINDOW_MODES ?= func
+SI_CUT_WINDOW   ?=
+SI_FAST_PAIR    ?=
 
 si_part     = $(word $(1),$(subst /, ,$(2)))
 si_period   = $(lastword $(subst :, ,$(filter $(1):%,$(SI_GRADES))))
@@ -175,7 +176,7 @@ $(SI_DIR)/%/shifts_rf.tsv: $(SI_DIR)/coupled.spef $(SI_DIR)/coupled_late.spef sc
 	DEF=$(SI_DEF) SPEF=$(SI_DIR)/coupled.spef SPEF_LATE=$(SI_DIR)/coupled_late.spef \
 	  CORNER=$(subst _refine,,$(call si_part,2,$*)) CORE_PERIOD_PS=$(call si_period,$(call si_part,1,$*)) \
 	  GRADE=$(call si_part,1,$*) MODE=$(call si_part,3,$*) SIGNOFF_DIR=$(SI_SIGNOFF)/$(call si_part,1,$*) OUT=$(@D) \
-	  SI_EARLY=$(SI_READ_EARLY) SI_PASSES=$(SI_PASSES) \
+	  SI_EARLY=$(SI_READ_EARLY) SI_PASSES=$(SI_PASSES) SI_WINDOW_MODES="$(SI_WINDOW_MODES)" \
 	  openroad -no_splash -threads 1 -exit scripts/si_refine.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
 
 si-refine: $(SI_REFINES)

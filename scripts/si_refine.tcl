@@ -4,7 +4,8 @@
 # Arguments by environment: DEF, SPEF (every coupling capacitor kept),
 # SPEF_LATE (each coupling capacitor doubled), CORNER, CORE_PERIOD_PS,
 # GRADE, MODE, SIGNOFF_DIR (sign-off's run of the grade, for its reference
-# registers), OUT (folder), and optionally SI_EARLY (0) and SI_PASSES (6).
+# registers), OUT (folder), and optionally SI_EARLY (0), SI_PASSES (6) and
+# SI_WINDOW_MODES (the modes whose windows are read, func).
 # Writes the shifts of the bound and of the refined bound, the refined
 # copies of the extraction and the mode's windows, which si_timing.tcl
 # reads. The session holds the bound's scene alone, because the timer reads
@@ -23,6 +24,12 @@ set mode   $::env(MODE)
 set out    $::env(OUT)
 set early  [expr {[info exists ::env(SI_EARLY)] ? $::env(SI_EARLY) : 0.0}]
 set passes [expr {[info exists ::env(SI_PASSES)] ? $::env(SI_PASSES) : 6}]
+
+# The shift mode's exceptions from every register made the first table
+# about fifty times slower there than in the func mode, so its windows are
+# not read by default and every pair of its nets counts as overlapping.
+set window_modes [expr {[info exists ::env(SI_WINDOW_MODES)] ? $::env(SI_WINDOW_MODES) : {func}}]
+set with_windows [expr {$mode in $window_modes}]
 file mkdir $out
 
 # ----------------------------------------------------------------------------
@@ -67,7 +74,7 @@ set settled 0
 set arcs 0
 file delete -force $shifts
 for {set pass 1} {$pass <= $passes && !$settled} {incr pass} {
-  net_table ${mode}_xt $table
+  net_table ${mode}_xt $table $with_windows
   set previous [expr {[file exists $shifts] ? [list --previous $shifts] : {}}]
   set status [catch {exec python3 scripts/si_windows.py shifts --spef $::env(SPEF) --cache $out/pairs.pickle \
                        --nets $table {*}$periods --out $shifts.next {*}$previous} message options]
@@ -81,7 +88,7 @@ for {set pass 1} {$pass <= $passes && !$settled} {incr pass} {
   incr arcs [annotate_shifts ${mode}_xt $shifts]
 }
 if {!$settled} {
-  net_table ${mode}_xt $table
+  net_table ${mode}_xt $table $with_windows
 }
 set file [open $out/passes.tsv w]
 puts $file "mode\tpasses\tsettled\tarcs"

@@ -73,6 +73,7 @@ proc collect_nets {} {
 # that any load arrives after the driver, plus the slew. Paths are read at
 # the driver alone, which keeps the table to a minute. The mode's case
 # analysis decides which nets are constant. The session holds one scene.
+# Without windows, every net is written as one whose window was not read.
 proc worst_arrival {pin delay} {
   set worst ""
   foreach vertex [$pin vertices] {
@@ -90,7 +91,7 @@ proc worst_arrival {pin delay} {
   return $worst
 }
 
-proc net_table {scene_name file_name} {
+proc net_table {scene_name file_name {with_windows 1}} {
   global net_pins
   set scenes [sta::find_scenes_matching $scene_name]
 
@@ -129,7 +130,13 @@ proc net_table {scene_name file_name} {
     }
     set driver_late -1e9
     set early 1e9
-    foreach pin $drivers {
+    if {!$with_windows} {
+      set drivers_read {}
+      set read 0
+    } else {
+      set drivers_read $drivers
+    }
+    foreach pin $drivers_read {
       foreach vertex [$pin vertices] {
         if {$vertex eq "NULL"} continue
         foreach edge {rise fall} {
@@ -163,7 +170,7 @@ proc net_table {scene_name file_name} {
     # Latest arrival at a load past the driver's
     set spread 0.0
     set late $driver_late
-    foreach pin $loads {
+    foreach pin [expr {$with_windows ? $loads : {}}] {
       set arrival [worst_arrival $pin max]
       if {$arrival ne "" && $driver_late > -1e9} {
         set spread [expr {max($spread, $arrival - $driver_late)}]
