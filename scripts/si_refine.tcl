@@ -66,7 +66,8 @@ close $file
 # overlap, and the shifts go onto the victims' arcs. A victim that its
 # neighbours can hold past its own edge takes a shift from their windows,
 # which the shifts themselves move, so the passes repeat until no shift
-# grows. A bound that has not settled after the last pass fails the check.
+# grows. A victim that still grows on the last pass takes one period of its
+# clock, as one without a bound does, so every path through it fails.
 collect_nets
 set table $out/nets_xt.tsv
 set shifts $out/shifts_xt.tsv
@@ -76,6 +77,9 @@ file delete -force $shifts
 for {set pass 1} {$pass <= $passes && !$settled} {incr pass} {
   net_table ${mode}_xt $table $with_windows
   set previous [expr {[file exists $shifts] ? [list --previous $shifts] : {}}]
+  if {$pass == $passes && [llength $previous]} {
+    lappend previous --last
+  }
   set status [catch {exec python3 scripts/si_windows.py shifts --spef $::env(SPEF) --cache $out/pairs.pickle \
                        --nets $table {*}$periods --out $shifts.next {*}$previous} message options]
   puts $message

@@ -492,6 +492,9 @@ def command_shifts(arguments):
         early = cap if row[1] is None else row[1]
         if before is None or late > before[0] + arguments.tolerance or early > before[1] + arguments.tolerance:
             grown += 1
+            if arguments.last:
+                rows[name] = (None, None) + row[2:3] + ("unsettled", "unsettled") + row[5:]
+                continue
         if before is not None:
             rows[name] = (max(late, before[0]), max(early, before[1])) + row[2:]
     write_shifts(arguments.out, rows, nets, periods)
@@ -500,6 +503,10 @@ def command_shifts(arguments):
         kinds[row[3]] += 1
     print(f"si_windows: {len(rows)} victims with a faster neighbour, late shift by {dict(kinds)}, "
           f"{grown} grown since the last pass")
+    # On the last pass a victim that still grows has no bound, and takes
+    # one period like the unbounded ones.
+    if arguments.last:
+        return 0
     return 0 if grown == 0 else 3
 
 
@@ -590,6 +597,7 @@ def main():
         if name == "shifts":
             command.add_argument("--previous", default="")
             command.add_argument("--tolerance", type=float, default=0.05)
+            command.add_argument("--last", action="store_true", help="victims still growing are unbounded")
         else:
             command.add_argument("--late", required=True)
             command.add_argument("--early", required=True)
