@@ -379,3 +379,81 @@ timed path. The setup credit also needs the paths behind an endpoint's worst
 one, since the worst path with the timer's credit is not always the worst
 after the credit is taken off, so each endpoint's other paths are searched
 while one of them could be worse.
+
+6 Review of the crosstalk plan of release 1.6
+=============================================
+
+The plan to refine the crosstalk analysis was read against the timing tool's
+use of coupling, the windows' periods and modes, the noise check's bounds and
+the bars of release 1.5 before the work began. Its findings XT-1 to XT-5 are
+given in the following table, each with the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 38 32 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - XT-1
+     - high
+     - Windows read from the timing at factors 2 and 0 are no bound where a
+       neighbour's edge is faster than its victim's. A slowed stage of 166 to
+       233 ps can end well past that window (about 190 ps for net2218's at a
+       factor of 3.9), so a neighbour freed on it may still switch with it.
+     - The first pass reads the windows from the bound with the faster
+       neighbours' shifts on the victims' arcs and every window overlapping,
+       repeated until no shift grows. A victim that still grows on the last
+       pass takes one period of its clock.
+     - ``make check-si``, which fails on a window file with one net's latest
+       transition cut below the timer's (``SI_CUT_WINDOW``)
+   * - XT-2
+     - high
+     - Windows that are not folded into the period miss overlaps across the
+       clock edge. At 625 ps the worst path's last stages switch until about
+       1,100 ps, while a register output launched by the next edge switches
+       at about 973 ps and its window, read as 300 to 450 ps, never meets
+       theirs.
+     - Each window is folded into its clock's period at each grade and mode,
+       a window of a period or more overlaps every window, a net of another
+       clock or without a window overlaps every window, and hold is timed at
+       both grades.
+     - ``make check-si``, its windows file and the check of each net's
+       filed window against the timer's
+   * - XT-3
+     - high
+     - Nets that pass the lumped screen on charge sharing alone would never
+       be simulated, though charge sharing is no bound behind wire
+       resistance. In run 35, 1,363 nets passed on it alone, among them the
+       reset branch net7884 (1.69 kohm of wire, 11.0 fF), whose wire time
+       constant of about 19 ps is as long as its neighbours' edges.
+     - A net passes unsimulated only on the holding-drain bound. Every other
+       net is simulated on its extracted RC network at SS and FF.
+     - ``make check-glitch``, which fails on one net's coupling scaled by 3
+       (``SI_GLITCH_SCALE``) and on a simulation that does not converge
+       (``SI_GLITCH_STALL``)
+   * - XT-4
+     - medium
+     - An early factor of -1.9 as scaled capacitance makes a net's load
+       negative wherever its coupling ratio is above 0.345, which covers
+       every slowed net of run 35 and clock nets up to 0.83, so hold at FF
+       would rest on extrapolated tables.
+     - Capacitance is scaled only within factors 0 to 2, and a faster pair's
+       further shift goes onto the victim's wire arcs as a delay, checked
+       against circuit simulation of a kit driver, wire and neighbour at SS
+       and FF (``make si-pair-sim``).
+     - the capacitance read-back of ``make check-si``, and ``make
+       si-pair-sim``, which fails with the model's ramp taken out
+       (``SI_PAIR_TEST=1``)
+   * - XT-5
+     - medium
+     - The 18 SRAM clock pins have no transistor view and so no noise
+       immunity table. A check that fails on a receiver without one would
+       fail on every run, while a borrowed standard-cell curve would give the
+       macro an unsupported width credit.
+     - The SRAM clock pins are judged against the DC limit with no width
+       credit, and their figures are marked as estimates.
+     - ``make check-glitch``, which fails on a standard-cell receiver without
+       an immunity table (``SI_GLITCH_DROP_IMMUNITY``)

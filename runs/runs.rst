@@ -53,6 +53,15 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 38     9580ca1     5      crosstalk  +8.5      0         +5.7 ps   0          0      11,883      crosstalk.rst
 39     b83179f     5      sign-off   +8.5      0         +5.7 ps   0          0      11,883      release_1_5.rst
 40     ad382b8     5      sign-off   +8.5      0         +5.7 ps   0          0      11,883      release_1_5.rst
+41     see record  5      final      +7.0      0         +7.2 ps   not kept   0      not kept    crosstalk_layout.rst
+42     see record  5      final      +9.7      0         +6.4 ps   10         0      not kept    crosstalk_layout.rst
+43     see record  5      final      +9.5      0         +6.4 ps   11         0      not kept    crosstalk_layout.rst
+44     dcd0833     5      final      +3.3      0         +6.8 ps   12         0      not kept    crosstalk_layout.rst
+45     7f641e1     5      final      +5.9      0         +6.9 ps   18         0      not kept    crosstalk_layout.rst
+46     3d2de3d     5      final      +5.1      0         +6.9 ps   5          0      not kept    crosstalk_layout.rst
+47     44d3d8f     5      final      +8.4      0         +7.7 ps   13         0      not kept    crosstalk_layout.rst
+48     9e1b8e6     5      final      +9.7      0         +7.3 ps   9          0      not kept    crosstalk_layout.rst
+49     47e07af     5      final      +1.5      0         +7.9 ps   10         0      see 50      crosstalk_layout.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -156,3 +165,11 @@ again on run 40's build. Commit 5500ac1 is release 1.5.
 Run 30's global route leaves 27 overflowed gcell edges after repair, 21 of
 them one to three tracks over the capacity that the report gives and 6 with
 tracks free, and detailed routing ends with no violation.
+Runs 41 to 49 rebuild the layout from synthesis with the flow changes of
+release 1.6 (record "Runs 41 to 49: a layout built for crosstalk"). Their
+WNS and hold columns are the flow's final report on sign-off's extraction at
+625 ps, and the overflow column counts the overflowed gcell edges after
+repair on global routes. Run 41 (100 ps data slew) and runs 42 and 43 (200
+ps, with and without a spacing rule on the clock nets) ran on copies of the
+checkout with those values. Runs 41, 42, 43, 45, 47 and 48 filled more of the L
+than the floorplan check allows. Run 49 is the layout of release 1.6.
