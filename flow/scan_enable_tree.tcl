@@ -4,8 +4,9 @@
 # Sourced by place.tcl after global placement, with the port buffers and the
 # spares in place. The tree is built here so that its drivers and branch
 # lengths are chosen for noise, which the electrical repair does not weigh.
-# Its cells and nets are kept from repair, which sized the drivers down to
-# the smallest that met the slew limit.
+# The levels above the leaves are kept from repair, which sized their
+# drivers down to the smallest that met the slew limit. The leaves stay with
+# repair, which mends a long leaf's slew at the SE pins.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -129,7 +130,9 @@ while {1} {
     set y [expr {round([tcl::mathop::+ {*}[lmap point $cluster {lindex $point 1}]] / double([llength $cluster]))}]
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    lappend tree $buffer $net
+    if {$level > 0} {
+      lappend tree $buffer $net
+    }
     [$buffer findITerm Y] connect $net
     foreach point $cluster {
       set iterm [lindex $point 2]
