@@ -24,9 +24,10 @@ set_max_transition -clock_path 60 [all_clocks]
 # ----------------------------------------------------------------------------
 # Data slew
 # ----------------------------------------------------------------------------
-# Every other pin is held to 250 ps at every corner. A tighter limit cost
-# more cells than the floorplan leaves (200 ps took the L to 66.4%).
-set_max_transition 250 [current_design]
+# Every other pin is held to 300 ps at every corner, inside the 320 ps of
+# the kit's tables. A tighter limit cost more cells than the floorplan
+# leaves (200 ps took the L to 66.4%, 250 ps to 66.04%).
+set_max_transition 300 [current_design]
 
 # ----------------------------------------------------------------------------
 # Ports by interface
