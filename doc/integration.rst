@@ -685,31 +685,38 @@ specification, section Crossing bound).
 
 Sign-off times every coupling capacitor as if its neighbour were quiet. The
 block's own analysis (``make check-si``) bounds the coupling inside the
-block: it extracts the block's layout with every coupling capacitor kept and
-times both modes at SS and FF at both grades with each coupling capacitor
-counted twice on the late side and not at all on the early side. At that
-bound the block misses setup and hold (section 8), and the misses are listed
-in ``signoff/pending``.
+block. It extracts the block's layout with every coupling capacitor kept and
+times both modes at SS and FF at both grades, with each coupling capacitor
+counted twice on the late side and not at all on the early side, a further
+shift on the wire arcs of every victim whose neighbour's edge is faster than
+its own, and coupling capacitors held at factor 1 where the two nets'
+switching windows cannot meet (design plan, section 10.4). On release 1.6's
+layout the faster neighbours leave thousands of victims without a finite
+shift, so the refined analysis gives no finite bound, and its misses are
+listed in ``signoff/pending`` (section 8).
 
-The parent constraints carry what the bound takes from each port's slack.
-For each grade, mode and corner the analysis writes the change of every
-port's worst setup and hold slack from factor 1 to the bound, and each parent
-file tightens the port's budget by it: an input's ``-max`` delay grows by
-the setup shift and its ``-min`` delay shrinks by the hold shift, an output's
+The parent constraints carry what the refined analysis takes from each
+port's slack. For each grade, mode and corner the analysis writes the change
+of every port's worst setup and hold slack from factor 1 to the refined
+bound, and each parent file tightens the port's budget by it: an input's
 ``-max`` delay grows by the setup shift and its ``-min`` delay shrinks by the
-hold shift, and a reset bound is cut by the setup shift. Each such port has
-its own lines under a comment that gives both shifts. The models stay at
+hold shift, an output's ``-max`` delay grows by the setup shift and its
+``-min`` delay shrinks by the hold shift, and a reset bound is cut by the
+setup shift. Each such port has its own lines under a comment that gives
+both shifts. A port that an unbounded victim reaches takes a shift of the
+order of a clock period or more (``scan_en`` in the shift mode, for one),
+which says that the block gives no crosstalk bound there. The models stay at
 factor 1, because a model keeps one clock-to-output delay per corner and
-cannot hold both sides. The largest shifts are 151 ps setup and 127 ps hold
-at the request inputs in the func mode at SS, and 341 ps setup at
-``scan_en`` in the shift mode.
+cannot hold both sides.
 
 The block's analysis sees only the block's own wires and their neighbours
 inside the block. The parent must cover the coupling of its own wires beside
 the block's pins and in the notch, where its buffers sit beside the block's
 edge, the nets of those notch buffers, and any parent routing over the block
 on M8 and above, which couples to the block's M7 wires and supply straps and
-is not in the block's extraction.
+is not in the block's extraction. The glitch check (``make check-glitch``)
+covers the block's clock, reset and scan-enable nets against the block's own
+neighbours only.
 
 7 Test
 ======

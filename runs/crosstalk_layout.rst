@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =============================================
-Runs 41 to 49: a layout built for crosstalk
+Runs 41 to 51: a layout built for crosstalk
 =============================================
 
 1 Causes and fixes
@@ -22,7 +22,7 @@ addresses.
 ==========================================  ====================================================
 Change                                      Cause
 ==========================================  ====================================================
-data slew limit of 250 ps, repair wire      weak drivers on long, coupled wires
+data slew limit of 300 ps, repair wire      weak drivers on long, coupled wires
 length of 80 um at every stage
 trunk rule at double spacing, drawn         coupling on the shared clock path
 scan_en buffer tree by sink clusters        long scan-enable branches behind weak repair cells
@@ -61,9 +61,10 @@ and utilization of the L. Release 1.5 placed 66,675 cells at 64.35%.
 The whole flow adds about 1% of the L after placement (hold buffers, tree
 and ECO). Run 41 (100 ps, 20% margins, 80 um) ended at 95,537 cells and
 69.98%, and run 42 (200 ps, 80 um) at 74,035 cells and 66.37%, both over
-the 66% of the floorplan check. 250 ps and 80 um were kept. On release 1.5's
-final layout 9 pins exceeded 250 ps at SS, 82 exceeded 200 ps and 46,331
-exceeded 100 ps.
+the 66% of the floorplan check. Run 50 (250 ps, 80 um) ended at 66.04%, so
+the limit was raised to 300 ps, just inside the kit's tables, with the wire
+length of 80 um kept. On release 1.5's final layout no pin exceeded 300 ps
+at SS, 9 exceeded 250 ps, 82 exceeded 200 ps and 46,331 exceeded 100 ps.
 
 3 Trunk rule
 ============
@@ -93,7 +94,12 @@ placement stage now takes those buffers out (1,013 to 1,189 in runs 42 to
 46) and builds a tree by sink clusters (plan, section 6.3). Left to repair,
 the tree's drivers were sized down to the smallest that met the slew limit
 (run 46: the 169 BUFx8 of level 1 became BUFx2, and 18 slew buffers were
-added on leaf nets), so from run 47 its cells and nets are kept from repair.
+added on leaf nets), so from run 47 its cells and nets were kept from
+repair. Kept leaves of up to 32 sinks over 30 um behind a BUFx3 then left 230
+SE pins over the data slew limit in sign-off's electrical check (run 49), so
+from run 50 only the levels above the leaves are kept. On the delivered
+layout (run 51) the tree has 7 levels over 16,003 sinks: 550 leaves, which
+repair sized to BUFx2, then 103 BUFx4 and 27 BUFx8 above them.
 
 5 Hold margins by group
 =======================

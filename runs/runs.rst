@@ -61,7 +61,8 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 46     3d2de3d     5      final      +5.1      0         +6.9 ps   5          0      not kept    crosstalk_layout.rst
 47     44d3d8f     5      final      +8.4      0         +7.7 ps   13         0      not kept    crosstalk_layout.rst
 48     9e1b8e6     5      final      +9.7      0         +7.3 ps   9          0      not kept    crosstalk_layout.rst
-49     47e07af     5      final      +1.5      0         +7.9 ps   10         0      see 50      crosstalk_layout.rst
+49     47e07af     5      final      +1.5      0         +7.9 ps   10         0      not kept    crosstalk_layout.rst
+50     388268f     5      final      +0.3      0         +7.4 ps   14         0      not kept    crosstalk_layout.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -165,11 +166,12 @@ again on run 40's build. Commit 5500ac1 is release 1.5.
 Run 30's global route leaves 27 overflowed gcell edges after repair, 21 of
 them one to three tracks over the capacity that the report gives and 6 with
 tracks free, and detailed routing ends with no violation.
-Runs 41 to 49 rebuild the layout from synthesis with the flow changes of
-release 1.6 (record "Runs 41 to 49: a layout built for crosstalk"). Their
+Runs 41 to 51 rebuild the layout from synthesis with the flow changes of
+release 1.6 (record "Runs 41 to 51: a layout built for crosstalk"). Their
 WNS and hold columns are the flow's final report on sign-off's extraction at
 625 ps, and the overflow column counts the overflowed gcell edges after
 repair on global routes. Run 41 (100 ps data slew) and runs 42 and 43 (200
 ps, with and without a spacing rule on the clock nets) ran on copies of the
-checkout with those values. Runs 41, 42, 43, 45, 47 and 48 filled more of the L
-than the floorplan check allows. Run 49 is the layout of release 1.6.
+checkout with those values. Runs 41, 42, 43, 45, 47, 48 and 50 filled more of the L
+than the floorplan check allows, and run 49 left 230 SE pins over the data
+slew limit in sign-off. Run 51 is the layout of release 1.6.

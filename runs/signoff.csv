@@ -1,29 +1,29 @@
 name,figure,value
 ntd,bench_lane_cycles_per_texel,20
-ntd,cell_area_um2,11882.7
+ntd,cell_area_um2,12066.5
 ntd,core_area_um2,41493.5
 ntd,die_area_um2,42939.8
 ntd,excepted_endpoints,17147
 ntd,exceptions,19
-ntd,hold_slack_ns,0.005679
+ntd,hold_slack_ns,0.007704
 ntd,max_delays_ns,0.68
 ntd,period_ns,0.68
-ntd,power_mw,79.0086
-ntd,setup_slack_ns,0.063486
-ntd,synth_cells,62526
+ntd,power_mw,79.3547
+ntd,setup_slack_ns,0.064573
+ntd,synth_cells,62266
 ntd,timed_endpoints,81461
-ntd,wire_length_um,538933
+ntd,wire_length_um,536416
 ntd_1g6,bench_lane_cycles_per_texel,20
-ntd_1g6,cell_area_um2,11882.7
+ntd_1g6,cell_area_um2,12066.5
 ntd_1g6,core_area_um2,41493.5
 ntd_1g6,die_area_um2,42939.8
 ntd_1g6,excepted_endpoints,17147
 ntd_1g6,exceptions,19
-ntd_1g6,hold_slack_ns,0.005679
+ntd_1g6,hold_slack_ns,0.007704
 ntd_1g6,max_delays_ns,0.625
 ntd_1g6,period_ns,0.625
-ntd_1g6,power_mw,85.7157
-ntd_1g6,setup_slack_ns,0.008486
-ntd_1g6,synth_cells,62526
+ntd_1g6,power_mw,86.0924
+ntd_1g6,setup_slack_ns,0.009573
+ntd_1g6,synth_cells,62266
 ntd_1g6,timed_endpoints,81461
-ntd_1g6,wire_length_um,538933
+ntd_1g6,wire_length_um,536416
