@@ -819,14 +819,12 @@ which ``scan_in`` has its hold arc against its chain's clock (section 6.2).
 8 Checks, estimates and open items
 ==================================
 
-The sign-off of run 30 checked the final layout and its GDS at both grades
-(placement, routing, the power grid, DRC, and LVS labels on all 294 ports,
-among others) and gave SIGNOFF PASS at each. Release 1.4 keeps that layout.
-Its release run (run 34, commit 5ce5028) rebuilt it byte for byte from a
-clean checkout and gave SIGNOFF PASS with the release bars at both grades, as
-did release 1.5's (run 40, commit ad382b8, with the crosstalk check of
-commit 5500ac1), which also ran the crosstalk analysis and the glitch screen
-(section 6.5).
+Release 1.6 rebuilt the layout from synthesis. Its release run (run 52,
+commit e5d13fc) built it from a clean checkout and checked the final layout
+and its GDS at both grades (placement, routing, the power grid, DRC, and LVS
+labels on all 294 ports, among others), with SIGNOFF PASS and the release
+bars at each, and ran the crosstalk analysis and the glitch check (section
+6.5).
 ``make handoff`` ran on that build, and all four of its checks passed, with
 the following results.
 
@@ -857,13 +855,17 @@ orientation (section 2.3).
 
 The following are estimates, or were not checked, or stay open:
 
-- At the crosstalk bound of ``make check-si`` (section 6.5) the block misses
-  setup at SS by 209.8 ps at 680 ps and 264.8 ps at 625 ps, and hold by
-  39.5 ps at SS and 27.9 ps at FF, and ``signoff/pending`` lists the misses.
-  The bound counts every coupling capacitor twice on the late side at once
-  and takes no setup credit for coupling on the shared clock path, so it is
-  far from a typical case, but no switching windows were used to narrow it.
-  A neighbour faster than its victim is not covered.
+- The refined crosstalk analysis of ``make check-si`` (section 6.5) finds no
+  finite bound, because in every scene some 5,300 to 6,000 victims have
+  faster neighbours whose noise share reaches half the supply, and
+  ``signoff/pending`` lists the misses. With factors 2 and 0 alone, as in
+  release 1.5, the block misses setup at SS and hold at FF (record "Run 52:
+  sign-off and hand-off of release 1.6", section 4). No windows are read in
+  the shift mode.
+- The glitch check finds 12 clock, 6 gated and 49 scan-enable nets over the
+  receivers' noise immunity, and ``signoff/pending`` lists them by class. The
+  SRAM clock pins are judged against the DC limit with no width credit, as
+  estimates.
 
 - Two mutants of the sign-off draw survive at each grade (28 of 30 caught).
   The ReLU select of lane 4's activation (``rtl/ntd_activate.sv`` line 26) was

@@ -80,6 +80,7 @@ rule. The following table gives it.
    layout                       trunk nets  on M5 and M7   under the rule   verdict
    release 1.5 (double width)   391         5,532.4 um     0.0 um (0%)      FAIL, 222 nets under 90%
    run 41 (double spacing)      426         6,445.4 um     6,444.7 um       PASS
+   run 51 (delivered)           399         5,576.8 um     5,575.9 um       PASS
 
 The rule is drawn at double spacing and the default width. Run 41 and every
 later layout carry it on all but the stubs at the clock pins.
@@ -196,3 +197,29 @@ their own.
   over with no pending row). The first three re-ran only the timing sessions
   and the judgement at 680 ps on the refined check's per-mode outputs, not a
   whole ``make check-si``.
+
+9 The delivered layout
+======================
+
+Run 51 (commit c08436b) is the layout of release 1.6. The following table
+gives each run's final figures from the flow's reports and the floorplan
+check, with the crosstalk bound at factors 2 and 0 alone at 625 ps where it
+was timed (``make si-timing`` with release 1.5's sign-off folders for the
+reference registers, before the refined check existed, raw timer slack).
+
+.. code-block:: text
+
+   run  data slew  tree      hold margins        cells    L util   setup SS  hold FF  bound setup SS  bound hold SS  bound hold FF
+   35   none       repair    none                69,065   65.35%   +8.5      +5.7     -220.4          -39.5          -27.9
+   42   200 ps     clusters  none                74,035   66.37%   +9.7      +6.4     -185.3          -50.5          -33.2
+   43   200 ps     clusters  none, NDR on clock  74,071   66.39%   +9.5      +6.4     -189.5          -50.4          -33.7
+   44   250 ps     clusters  request, SRAMs      71,335   65.88%   +3.3      +6.8     -189.0          +4.2           -19.0
+   46   250 ps     clusters  request, scan, WS   71,209   65.90%   +5.1      +6.9     -176.2          +5.9           -10.5
+   51   300 ps     clusters  request, scan, WS   71,360   65.89%   +9.6      +6.0     see record "Run 52"
+
+WS stands for the weight SRAM. The hold margins took the request inputs'
+hold at the bound from -50.5 to +5.9 ps at SS, and the bound's hold at FF
+from -33.2 to -10.5 ps. Setup at the bound changed little with the flow's
+changes, since most of it is the clock's (record "Causes of the crosstalk
+bound misses and data limits"). The sign-off and the refined analysis of
+run 51 are in record "Run 52: sign-off and hand-off of release 1.6".
