@@ -830,7 +830,7 @@ the following results.
 
 - The abstract read back against the final DEF with all 294 pins equal, the
   notch free on all 30 layers, and no real shape in an open part of the L
-  among 1,449,626 wire and via shapes.
+  among 1,469,633 wire and via shapes.
 - The view check found an arc or check at 261 ports in all four models (the
   31 unread request bits have none), the same 481 timing groups in each, each
   grade's two block SDC files in plain numbers with its own core period and
@@ -856,7 +856,7 @@ orientation (section 2.3).
 The following are estimates, or were not checked, or stay open:
 
 - The refined crosstalk analysis of ``make check-si`` (section 6.5) finds no
-  finite bound, because in every scene some 5,300 to 6,000 victims have
+  finite bound, because in every scene some 4,900 to 5,600 victims have
   faster neighbours whose noise share reaches half the supply, and
   ``signoff/pending`` lists the misses. With factors 2 and 0 alone, as in
   release 1.5, the block misses setup at SS and hold at FF (record "Run 52:

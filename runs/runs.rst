@@ -63,6 +63,8 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 48     9e1b8e6     5      final      +9.7      0         +7.3 ps   9          0      not kept    crosstalk_layout.rst
 49     47e07af     5      final      +1.5      0         +7.9 ps   10         0      not kept    crosstalk_layout.rst
 50     388268f     5      final      +0.3      0         +7.4 ps   14         0      not kept    crosstalk_layout.rst
+51     c08436b     5      sign-off   +9.6      0         +7.7 ps   4          0      12,067      crosstalk_layout.rst
+52     e5d13fc     5      sign-off   +9.6      0         +7.7 ps   4          0      12,067      release_1_6.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -174,4 +176,7 @@ repair on global routes. Run 41 (100 ps data slew) and runs 42 and 43 (200
 ps, with and without a spacing rule on the clock nets) ran on copies of the
 checkout with those values. Runs 41, 42, 43, 45, 47, 48 and 50 filled more of the L
 than the floorplan check allows, and run 49 left 230 SE pins over the data
-slew limit in sign-off. Run 51 is the layout of release 1.6.
+slew limit in sign-off. Run 51 is the layout of release 1.6, and run 52 is
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
+e5d13fc, which rebuilt it exactly. Rows 51 and 52 give sign-off's slack at
+625 ps and its cell area.
