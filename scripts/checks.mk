@@ -4,7 +4,7 @@
 .PHONY: checks check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim \
         xcheck check-grade worst-paths failing-endpoints clock-paths gate-lead vt-by-kind mutant-proof unit-map \
         report-scan-enable power-window check-window power-whole-run bank-reset-case check-si si-refine si-timing si-judge si-pair-sim \
-        check-glitch si-causes check-trunk-rule
+        check-glitch si-causes check-trunk-rule check-noise-data check-held noise-holding
 
 # ----------------------------------------------------------------------------
 # Layout under check and kit views
@@ -53,7 +53,7 @@ BROADCAST_REGISTERS = u_weight_seq.g_arm*
 # Targets
 # ----------------------------------------------------------------------------
 checks: check-flow check-floorplan check-vt check-repair check-clock-slew check-spares scan-sim xcheck \
-        check-grade check-window check-si check-glitch check-trunk-rule
+        check-grade check-window check-si check-glitch check-noise-data check-held check-trunk-rule
 
 # Router violations, slack at both corners and connectivity of the routed
 # layout, as the flow's own reports give them, against signoff/pending
@@ -179,13 +179,13 @@ $(SI_DIR)/signoff_rc.spef: $(SI_DEF) scripts/extract_spef.tcl
 	  { tail -5 $(SI_DIR)/extract_signoff_rc.log; exit 1; }
 
 # Faster neighbours and windows, one session a grade, corner and mode
-$(SI_DIR)/%/shifts_rf.tsv: $(SI_DIR)/coupled.spef $(SI_DIR)/coupled_late.spef scripts/si_refine.tcl \
+$(SI_DIR)/%/shifts_rf.tsv: $(SI_DIR)/coupled.spef $(SI_DIR)/coupled_late.spef $(SI_DIR)/held.tsv scripts/si_refine.tcl \
                            scripts/si_windows.tcl scripts/si_windows.py scripts/reference_pins.tcl $(CONSTRAINTS) FORCE
 	@rm -rf $(@D) && mkdir -p $(@D)
 	DEF=$(SI_DEF) SPEF=$(SI_DIR)/coupled.spef SPEF_LATE=$(SI_DIR)/coupled_late.spef \
 	  CORNER=$(subst _refine,,$(call si_part,2,$*)) CORE_PERIOD_PS=$(call si_period,$(call si_part,1,$*)) \
 	  GRADE=$(call si_part,1,$*) MODE=$(call si_part,3,$*) SIGNOFF_DIR=$(SI_SIGNOFF)/$(call si_part,1,$*) OUT=$(@D) \
-	  SI_EARLY=$(SI_READ_EARLY) SI_PASSES=$(SI_PASSES) SI_WINDOW_MODES="$(SI_WINDOW_MODES)" \
+	  SI_EARLY=$(SI_READ_EARLY) SI_PASSES=$(SI_PASSES) SI_WINDOW_MODES="$(SI_WINDOW_MODES)" SI_HELD=$(SI_DIR)/held.tsv \
 	  openroad -no_splash -threads 1 -exit scripts/si_refine.tcl > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
 
 si-refine: $(SI_REFINES)
@@ -301,6 +301,42 @@ check-glitch: $(GLITCH_DIR)/nets.tsv $(GLITCH_DIR)/limits.tsv $(GLITCH_SIMULATIO
 	  --liberty-other $(call glitch_libs,FF) $(call glitch_libs,TT) --pending $(SI_PENDING) \
 	  --no-view $(foreach macro,$(KIT_MACROS),$(macro)/clk) \
 	  --report $(GLITCH_DIR)/glitch.rpt --summary $(GLITCH_DIR)/glitch.tsv
+
+# ----------------------------------------------------------------------------
+# Held noise of every net
+# ----------------------------------------------------------------------------
+# Every net's extracted network with its driver's holding chord, every
+# neighbour that switches in either mode a ramp of its fastest edge at each
+# coupling capacitor, solved exactly (plan, section 10.5.6). The crosstalk
+# shifts read it (section 10.4.2), and the noise check judges the data nets
+# on it. Chords come from a table generated from the kit, committed with its
+# key; drivers that it lacks are held by their Liberty estimates.
+HOLDING_TABLE ?= characterization/holding_chords.tsv
+HELD_JOBS     ?= $(GLITCH_JOBS)
+HELD_SCALE    ?= 1
+
+$(SI_DIR)/held.tsv: $(SI_DIR)/coupled.spef $(GLITCH_DIR)/nets.tsv $(HOLDING_TABLE) scripts/rc_noise.py scripts/noise_limit.py
+	python3 scripts/rc_noise.py held --spef $(SI_DIR)/coupled.spef --nets $(GLITCH_DIR)/nets.tsv --holding $(HOLDING_TABLE) \
+	  --liberty-slow $(call glitch_libs,SS) $(glitch_macro_libs) --estimate-prefix '' --out $@ --jobs $(HELD_JOBS) \
+	  > $(SI_DIR)/held.log 2>&1 || { tail -5 $(SI_DIR)/held.log; exit 1; }
+	tail -1 $(SI_DIR)/held.log
+
+# The data nets of the noise check
+check-noise-data: $(SI_DIR)/held.tsv $(GLITCH_DIR)/nets.tsv $(GLITCH_DIR)/limits.tsv
+	python3 scripts/rc_noise.py judge --held $< --nets $(GLITCH_DIR)/nets.tsv --limits $(GLITCH_DIR)/limits.tsv \
+	  --pending $(SI_PENDING) --report $(GLITCH_DIR)/data.rpt
+
+# The exact solution against the simulator on the same networks;
+# HELD_SCALE scales the solved peaks to see the check fail
+check-held:
+	@mkdir -p $(SI_DIR)/held_check
+	python3 scripts/rc_noise.py check --spef $(SI_DIR)/coupled.spef --nets $(GLITCH_DIR)/nets.tsv --held $(SI_DIR)/held.tsv \
+	  --work $(SI_DIR)/held_check --scale $(HELD_SCALE)
+
+# The chord table from the kit, by hand, to be committed
+noise-holding: $(SI_DIR)/coupled.spef
+	python3 scripts/rc_noise.py holding --spef $< --work $(SI_DIR)/holding --cache $(GLITCH_KIT) \
+	  --estimate-prefix fakeram --out $(HOLDING_TABLE) --jobs $(GLITCH_JOBS)
 
 # ----------------------------------------------------------------------------
 # Records
