@@ -20,6 +20,10 @@ RAMP = LN9 / 0.8
 # Later cycles of an aggressor that a held victim may still meet
 CYCLES = 3
 
+# Held noise, as a share of the supply, at and above which the neighbours
+# can carry a settled victim back across its midpoint: a noise failure
+HELD_LIMIT = 0.5
+
 
 class WindowError(Exception):
     pass
@@ -230,15 +234,19 @@ def noise_share(victim_slew, pairs, total):
     return share
 
 
-def late_shift(tau, share, victim, aggressors, periods):
+def late_shift(tau, share, victim, aggressors, periods, held=None):
     """Largest delay of the victim's last 50% crossing over factor 1, and
-    whether it rests on the neighbours' windows or is unbounded"""
+    whether it rests on its own edge, the neighbours' windows or its held
+    noise, or is unbounded. Once the victim is further from its midpoint
+    than the held noise peak, no neighbour can carry it back across."""
     bounds = []
     if share < SMALL_LATE:
         bounds.append((tau * max(RAMP * share, -math.log(1.0 - 2.0 * share)), "edge"))
+    if held is not None and held < HELD_LIMIT:
+        bounds.append((tau * max(RAMP * held, -math.log(1.0 - 2.0 * held)), "noise"))
     recovery = tau * math.log(1.0 + 2.0 * share)
     victim_clocks = unfolded(victim)
-    held = None
+    holding = None
     if len(victim_clocks) == 1 and all(not aggressor["constant"] for aggressor in aggressors):
         clock = next(iter(victim_clocks))
         arrival = victim["late"]
@@ -259,19 +267,21 @@ def late_shift(tau, share, victim, aggressors, periods):
                 if later:
                     crossing = max(crossing, max(later) + recovery)
             if all(start + (CYCLES + 1) * periods[clock] > crossing for start, _ in ends):
-                held = crossing - arrival
-    if held is not None:
-        bounds.append((held, "held"))
+                holding = crossing - arrival
+    if holding is not None:
+        bounds.append((holding, "held"))
     if not bounds:
-        return None, "unbounded"
+        return None, "noise_failure" if held is not None else "unbounded"
     return min(bounds)
 
 
-def early_shift(tau, share, victim, aggressors, periods):
+def early_shift(tau, share, victim, aggressors, periods, held=None):
     """Largest advance of the victim's first 50% crossing over factor 1"""
     bounds = []
     if share < SMALL_EARLY:
         bounds.append((tau * max(RAMP * share, math.log(1.0 + 2.0 * share)), "edge"))
+    if held is not None and held < HELD_LIMIT:
+        bounds.append((tau * max(RAMP * held, math.log(1.0 + 2.0 * held)), "noise"))
     victim_clocks = unfolded(victim)
     if len(victim_clocks) == 1:
         clock = next(iter(victim_clocks))
@@ -286,11 +296,11 @@ def early_shift(tau, share, victim, aggressors, periods):
         if starts is not None:
             bounds.append((max(0.0, victim["early"] - min(starts)), "held"))
     if not bounds:
-        return None, "unbounded"
+        return None, "noise_failure" if held is not None else "unbounded"
     return min(bounds)
 
 
-def shifts(nets, total, pairs, periods, windows, fast_override=None):
+def shifts(nets, total, pairs, periods, windows, fast_override=None, held=None):
     """Further shift of every victim with a faster neighbour that can switch
     with it. Returns rows of net, late and early shift, share, kinds and the
     count of faster neighbours."""
@@ -321,10 +331,31 @@ def shifts(nets, total, pairs, periods, windows, fast_override=None):
             continue
         tau = slew / LN9
         share = noise_share(slew, faster, total[name])
-        late, late_kind = late_shift(tau, share, victim, aggressors, periods)
-        early, early_kind = early_shift(tau, share, victim, aggressors, periods)
+        noise = None if held is None else held.get(name)
+        late, late_kind = late_shift(tau, share, victim, aggressors, periods, noise)
+        early, early_kind = early_shift(tau, share, victim, aggressors, periods, noise)
         rows[name] = (late, early, share, late_kind, early_kind, len(faster))
     return rows
+
+
+def read_held(path):
+    """Held noise share of every net, over all its receivers, as
+    rc_noise.py writes it"""
+    if not path:
+        return None
+    if not Path(path).exists():
+        raise WindowError(f"{path} is missing")
+    lines = Path(path).read_text().splitlines()
+    header = lines[0].split("\t") if lines else []
+    if "net" not in header or "share" not in header:
+        raise WindowError(f"{path} has no net and share columns")
+    held = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise WindowError(f"{path}: unread line: {line}")
+        held[fields[header.index("net")]] = float(fields[header.index("share")])
+    return held
 
 
 def period_of(net, periods):
@@ -479,7 +510,7 @@ def command_shifts(arguments):
     total, pairs = load_pairs(arguments.spef, arguments.cache)
     nets = read_nets(arguments.nets)
     periods = read_periods(arguments.period)
-    rows = shifts(nets, total, pairs, periods, None)
+    rows = shifts(nets, total, pairs, periods, None, held=read_held(arguments.held))
     previous = read_shifts(arguments.previous) if arguments.previous else {}
 
     # The shifts rest on windows read before they were applied, so they stand
@@ -517,7 +548,7 @@ def command_refine(arguments):
     nets = read_nets(arguments.nets)
     periods = read_periods(arguments.period)
     windows = {name: windows_of(net, periods) for name, net in nets.items()}
-    rows = shifts(nets, total, pairs, periods, windows)
+    rows = shifts(nets, total, pairs, periods, windows, held=read_held(arguments.held))
     write_shifts(arguments.out, rows, nets, periods)
 
     # Pairs that keep the bound's factors
@@ -594,6 +625,7 @@ def main():
         command.add_argument("--nets", required=True, help="the timer's table of the scene")
         command.add_argument("--period", action="append", required=True, help="CLOCK=PS")
         command.add_argument("--out", required=True, help="shifts written")
+        command.add_argument("--held", default="", help="held noise of every net (rc_noise.py)")
         if name == "shifts":
             command.add_argument("--previous", default="")
             command.add_argument("--tolerance", type=float, default=0.05)
