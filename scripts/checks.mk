@@ -143,12 +143,13 @@ SI_PENDING    ?= signoff/pending
 # refinement of those nets can give; the check's bars stay as they are
 SI_KEEP       ?=
 
-# Passes of the faster neighbours' shifts, the modes whose windows are read,
-# and two tests of the check that si-judge alone can take: a net whose
-# latest transition is cut in the windows file (NET:PS), and a neighbour
-# made faster than its victim (VICTIM:NEIGHBOUR:PS)
+# Passes of the faster neighbours' shifts, the modes whose windows are read
+# (MODE:wide for one wide window a net from the worst arrivals), and two
+# tests of the check that si-judge alone can take: a net whose latest
+# transition is cut in the windows file (NET:PS), and a neighbour made
+# faster than its victim (VICTIM:NEIGHBOUR:PS)
 SI_PASSES       ?= 6
-SI_WINDOW_MODES ?= func
+SI_WINDOW_MODES ?= func shift:wide
 SI_CUT_WINDOW   ?=
 SI_FAST_PAIR    ?=
 

@@ -4,8 +4,9 @@
 # Arguments by environment: DEF, SPEF (every coupling capacitor kept),
 # SPEF_LATE (each coupling capacitor doubled), CORNER, CORE_PERIOD_PS,
 # GRADE, MODE, SIGNOFF_DIR (sign-off's run of the grade, for its reference
-# registers), OUT (folder), and optionally SI_EARLY (0), SI_PASSES (6) and
-# SI_WINDOW_MODES (the modes whose windows are read, func).
+# registers), OUT (folder), and optionally SI_EARLY (0), SI_PASSES (6),
+# SI_WINDOW_MODES (the modes whose windows are read, func shift:wide) and
+# SI_WIDE_CUT (NET:PS, a test that cuts one net's wide window).
 # Writes the shifts of the bound and of the refined bound, the refined
 # copies of the extraction and the mode's windows, which si_timing.tcl
 # reads. The session holds the bound's scene alone, because the timer reads
@@ -25,11 +26,17 @@ set out    $::env(OUT)
 set early  [expr {[info exists ::env(SI_EARLY)] ? $::env(SI_EARLY) : 0.0}]
 set passes [expr {[info exists ::env(SI_PASSES)] ? $::env(SI_PASSES) : 6}]
 
-# The shift mode's exceptions from every register made the first table
-# about fifty times slower there than in the func mode, so its windows are
-# not read by default and every pair of its nets counts as overlapping.
-set window_modes [expr {[info exists ::env(SI_WINDOW_MODES)] ? $::env(SI_WINDOW_MODES) : {func}}]
-set with_windows [expr {$mode in $window_modes}]
+# The shift mode's exceptions from every register make the path search
+# there about fifty times slower than in the func mode, so a mode given
+# as MODE:wide takes one wide window a net from the worst arrivals instead.
+# A mode not listed reads no windows.
+set window_modes [expr {[info exists ::env(SI_WINDOW_MODES)] ? $::env(SI_WINDOW_MODES) : {func shift:wide}}]
+set method none
+if {$mode in $window_modes} {
+  set method paths
+} elseif {"$mode:wide" in $window_modes} {
+  set method wide
+}
 file mkdir $out
 
 # ----------------------------------------------------------------------------
@@ -75,7 +82,7 @@ set settled 0
 set arcs 0
 file delete -force $shifts
 for {set pass 1} {$pass <= $passes && !$settled} {incr pass} {
-  net_table ${mode}_xt $table $with_windows
+  net_table ${mode}_xt $table $method
   set previous [expr {[file exists $shifts] ? [list --previous $shifts] : {}}]
   if {$pass == $passes && [llength $previous]} {
     lappend previous --last
@@ -92,12 +99,47 @@ for {set pass 1} {$pass <= $passes && !$settled} {incr pass} {
   incr arcs [annotate_shifts ${mode}_xt $shifts]
 }
 if {!$settled} {
-  net_table ${mode}_xt $table $with_windows
+  net_table ${mode}_xt $table $method
 }
 set file [open $out/passes.tsv w]
 puts $file "mode\tpasses\tsettled\tarcs"
 puts $file [format "%s\t%d\t%d\t%d" $mode [expr {$pass - 1}] $settled $arcs]
 close $file
+
+# Wide windows against the path search
+if {$method eq "wide"} {
+  if {[info exists ::env(SI_WIDE_CUT)] && $::env(SI_WIDE_CUT) ne ""} {
+    lassign [split $::env(SI_WIDE_CUT) :] cut_net cut_ps
+    set cut_file [open $table]
+    set cut_rows [split [string trimright [read $cut_file] \n] \n]
+    close $cut_file
+    set cut_found 0
+    set cut_file [open $table w]
+    foreach cut_row $cut_rows {
+      set fields [split $cut_row \t]
+      if {[lindex $fields 0] eq $cut_net && [llength [lindex $fields 7]] == 3} {
+        lassign [lindex $fields 7] clock start end
+        lset fields 7 [list $clock $start [format %.3f [expr {$end - $cut_ps}]]]
+        set cut_found 1
+      }
+      puts $cut_file [join $fields \t]
+    }
+    close $cut_file
+    if {!$cut_found} {
+      error "si_refine: SI_WIDE_CUT names $cut_net, which has no single wide window"
+    }
+    puts "si_refine: wide window of $cut_net cut by $cut_ps ps"
+  }
+  set also [expr {[info exists cut_net] ? [list $cut_net] : {}}]
+  set index 0
+  foreach name [dict keys $single_event] {
+    if {[incr index] % 10 == 1} {
+      lappend also $name
+    }
+  }
+  lassign [check_wide_windows ${mode}_xt $table 200 $also] nets paths
+  puts "si_refine: wide windows of $nets nets hold their $paths paths"
+}
 
 # ----------------------------------------------------------------------------
 # Switching windows

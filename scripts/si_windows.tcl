@@ -74,6 +74,7 @@ proc collect_nets {} {
 # the driver alone, which keeps the table to a minute. The mode's case
 # analysis decides which nets are constant. The session holds one scene.
 # Without windows, every net is written as one whose window was not read.
+# Wide windows take the worst arrivals alone (see wide_window below).
 proc worst_arrival {pin delay} {
   set worst ""
   foreach vertex [$pin vertices] {
@@ -91,9 +92,92 @@ proc worst_arrival {pin delay} {
   return $worst
 }
 
-proc net_table {scene_name file_name {with_windows 1}} {
+# Nets that an unclocked arrival reaches, by name. Its sources are the
+# drivers with an arrival but no clock (in the shift mode the request,
+# fill and reset ports, which carry no input delay there), and the cone
+# is traced through every arc, disabled and constant ones included.
+proc unclocked_nets {} {
   global net_pins
+  set sources {}
+  set found {}
+  dict for {name ends} $net_pins {
+    foreach pin [lindex $ends 0] {
+      if {[worst_arrival $pin max] eq "" && [worst_arrival $pin min] eq ""} continue
+      if {[llength [get_property $pin clock_domains]]} continue
+      lappend sources $pin
+      dict set found $name 1
+    }
+  }
+  if {[llength $sources]} {
+    foreach pin [get_fanout -from $sources -flat -trace_arcs all] {
+      set net [$pin net]
+      if {$net ne "NULL" && $net ne ""} {
+        dict set found [get_full_name $net] 1
+      }
+    }
+  }
+  return $found
+}
+
+# Nets of more than one clock whose every path starts at one input port,
+# by name. Such a port (scan_en in the shift mode) is given an input delay
+# against each clock, and each delay bounds the same transition in that
+# clock's own time, so the worst arrivals over all its clocks bound it in
+# the time of any one of them. Ties and constants are traced as well.
+proc single_event_nets {} {
+  global net_pins
+  set found {}
+  dict for {name ends} $net_pins {
+    foreach port [lindex $ends 0] {
+      if {![$port is_top_level_port] || [llength [get_property $port clock_domains]] < 2} continue
+      dict set found $name 1
+      foreach pin [get_fanout -from $port -flat -trace_arcs all] {
+        if {$pin eq $port || ![$pin is_driver] || [llength [get_property $pin clock_domains]] < 2} continue
+        set starts [get_fanin -to $pin -flat -startpoints_only -trace_arcs all]
+        if {[llength $starts] == 1 && [lindex $starts 0] eq $port} {
+          dict set found [get_full_name [$pin net]] 1
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# One wide window of a net without the path search: the worst late and
+# early arrival over every tag at its drivers, as clocks, edges and
+# exception states merge them, and the clocks of all its paths. The
+# arrival of every path lies between the two, so the window holds each
+# one that the path search gives. Returns the clocks, the latest and the
+# earliest arrival, or nothing where the net has no arrival.
+proc wide_window {drivers} {
+  set clocks {}
+  set late ""
+  set early ""
+  foreach pin $drivers {
+    foreach clock [get_property $pin clock_domains] {
+      lappend clocks [get_name $clock]
+    }
+    set arrival [worst_arrival $pin max]
+    if {$arrival ne "" && ($late eq "" || $arrival > $late)} {
+      set late $arrival
+    }
+    set arrival [worst_arrival $pin min]
+    if {$arrival ne "" && ($early eq "" || $arrival < $early)} {
+      set early $arrival
+    }
+  }
+  if {$late eq "" || $early eq ""} {
+    return {}
+  }
+  return [list [lsort -unique $clocks] $late $early]
+}
+
+# Method: paths (every path of each driver), wide (wide_window) or none
+proc net_table {scene_name file_name {method paths}} {
+  global net_pins single_event
   set scenes [sta::find_scenes_matching $scene_name]
+  set unclocked [expr {$method eq "wide" ? [unclocked_nets] : {}}]
+  set single_event [expr {$method eq "wide" ? [single_event_nets] : {}}]
 
   # Arrivals are searched on demand only.
   sta::worst_slack -max -scene $scene_name
@@ -130,9 +214,9 @@ proc net_table {scene_name file_name {with_windows 1}} {
     }
     set driver_late -1e9
     set early 1e9
-    if {!$with_windows} {
+    if {$method ne "paths"} {
       set drivers_read {}
-      set read 0
+      set read [expr {$method eq "wide"}]
     } else {
       set drivers_read $drivers
     }
@@ -167,10 +251,35 @@ proc net_table {scene_name file_name {with_windows 1}} {
       }
     }
 
+    # Worst arrivals alone, one span a clock
+    if {$method eq "wide"} {
+      set found [wide_window $drivers]
+      if {[llength $found]} {
+        lassign $found domains driver_late early
+        if {![llength $domains] || [dict exists $unclocked $name]} {
+          set domains {}
+          set read 0
+        }
+
+        # One transition in every clock's time, kept on the mode's first
+        if {[llength $domains] > 1 && [dict exists $single_event $name]} {
+          foreach clock $clocks {
+            if {$clock in $domains} {
+              set domains [list $clock]
+              break
+            }
+          }
+        }
+        foreach clock $domains {
+          dict set spans "$clock all" [dict create max $driver_late min $early]
+        }
+      }
+    }
+
     # Latest arrival at a load past the driver's
     set spread 0.0
     set late $driver_late
-    foreach pin [expr {$with_windows ? $loads : {}}] {
+    foreach pin [expr {$method ne "none" ? $loads : {}}] {
       set arrival [worst_arrival $pin max]
       if {$arrival ne "" && $driver_late > -1e9} {
         set spread [expr {max($spread, $arrival - $driver_late)}]
@@ -198,6 +307,77 @@ proc net_table {scene_name file_name {with_windows 1}} {
                  $late_slew $fast_slew $late $early $windows $read]
   }
   close $out
+}
+
+# Wide windows against the path search on a sample of about count nets,
+# and on the nets named in also. A net of one transition in every clock's
+# time (single_event_nets) holds the paths of all its clocks in its one
+# window.
+# Each path's transition at a driver, its arrival less and plus the net's
+# largest slew, must lie inside the net's window of the path's clock, and
+# at a load it must end inside it. A net whose window was not read holds
+# any path. Returns the nets and paths compared, or fails.
+proc check_wide_windows {scene_name file_name count {also {}}} {
+  global net_pins single_event
+  set handle [open $file_name]
+  gets $handle
+  set rows {}
+  while {[gets $handle line] >= 0} {
+    lappend rows [split $line \t]
+  }
+  close $handle
+  set step [expr {max(1, [llength $rows] / $count)}]
+  set nets 0
+  set paths 0
+  set outside {}
+  for {set index 0} {$index < [llength $rows]} {incr index} {
+    lassign [lindex $rows $index] name drivers constant late_slew fast_slew late early windows read
+    if {$index % $step && $name ni $also} continue
+    if {$constant || !$read} continue
+    incr nets
+    set spans {}
+    foreach {clock start end} $windows {
+      dict set spans $clock [list $start $end]
+    }
+    lassign [dict get $net_pins $name] driver_pins load_pins
+    foreach pin [concat $driver_pins $load_pins] {
+      set at_driver [expr {$pin in $driver_pins}]
+      foreach vertex [$pin vertices] {
+        if {$vertex eq "NULL"} continue
+        foreach edge {rise fall} {
+          foreach delay {max min} {
+            set iterator [$vertex path_iterator $edge $delay]
+            while {[$iterator has_next]} {
+              set path [$iterator next]
+              set tag [$path tag]
+              if {[lindex $tag 1] ne $scene_name} continue
+              set arrival [expr {[$path arrival] * 1e12}]
+              if {abs($arrival) > 1e9} continue
+              incr paths
+              set clock [lindex $tag 3]
+              if {[dict exists $single_event $name] && [dict size $spans] == 1} {
+                set clock [lindex [dict keys $spans] 0]
+              }
+              if {![dict exists $spans $clock]} {
+                lappend outside "$name has a path of $clock and windows of [dict keys $spans]"
+                continue
+              }
+              lassign [dict get $spans $clock] start end
+              if {$arrival + $late_slew > $end + 0.002 || ($at_driver && $arrival - $late_slew < $start - 0.002)} {
+                lappend outside [format "%s switches at %.3f ps of %s, window %.3f to %.3f ps" \
+                                   $name $arrival $clock $start $end]
+              }
+            }
+            $iterator finish
+          }
+        }
+      }
+    }
+  }
+  if {[llength $outside]} {
+    error "si_windows: [llength $outside] paths outside their wide window in $file_name, first [lindex $outside 0]"
+  }
+  return [list $nets $paths]
 }
 
 # Clock periods of the present mode, as CLOCK=PS arguments
