@@ -176,12 +176,13 @@ proc wide_window {drivers} {
 proc net_table {scene_name file_name {method paths}} {
   global net_pins single_event
   set scenes [sta::find_scenes_matching $scene_name]
-  set unclocked [expr {$method eq "wide" ? [unclocked_nets] : {}}]
-  set single_event [expr {$method eq "wide" ? [single_event_nets] : {}}]
 
-  # Arrivals are searched on demand only.
+  # Arrivals are searched on demand only. The clocks of a pin's paths are
+  # read as they stand, so the search comes first.
   sta::worst_slack -max -scene $scene_name
   sta::worst_slack -min -scene $scene_name
+  set unclocked [expr {$method eq "wide" ? [unclocked_nets] : {}}]
+  set single_event [expr {$method eq "wide" ? [single_event_nets] : {}}]
   set clocks {}
   foreach clock [all_clocks] {
     lappend clocks [get_name $clock]
