@@ -29,39 +29,47 @@ first pass at SS and left the refined counts at SS unchanged (6,340 and
 2 Results
 =========
 
-The victims without a bound are counted in the refined shifts of each
-session, as the following table gives them. Before the change the counts
-equal run 52's.
+The refined shifts of each session are counted in the following table. A
+finite shift of a period or more is no better than none, so it is counted
+with the unbounded ones. Before the change the counts equal run 52's.
 
-=======  ==============  ==========  ==========  ==========  ==========  ==============
-Corner   Session         Late        Early       Passes      Arcs        Time
-                         unbounded   unbounded               annotated
-=======  ==============  ==========  ==========  ==========  ==========  ==============
-SS       before          6,396       14,333      2           432,244     2 min 28 s
-SS       after           6,340       2,015       6           731,994     5 min 16 s
-FF       run 52          5,539       12,692      2           428,692     not timed
-FF       after           5,483       1,861       6           695,252     5 min 26 s
-=======  ==============  ==========  ==========  ==========  ==========  ==============
+=======  =======  ===================  ===================  ======  ========  ==========
+Corner   Session  Late, none or one    Early, none or one   Passes  Arcs      Time
+                  period or more       period or more
+=======  =======  ===================  ===================  ======  ========  ==========
+SS       before   6,396                14,333               2       432,244   2 min 28 s
+SS       after    6,340                2,015 + 4,475        6       731,994   5 min 16 s
+FF       run 52   5,539                12,692               2       428,692   not timed
+FF       after    5,483                1,861 + 4,051        6       695,252   5 min 26 s
+=======  =======  ===================  ===================  ======  ========  ==========
 
-The early side gains most, since a neighbour's window start bounds the
-advance at any share. The late side gains little, for the following reason.
-On the first pass, with windows from the bound without shifts, 5,361 of the
-6,396 victims that reach a share of 0.5 take a held bound, and 1,035 have
-none. Of these, 899 have a neighbour behind the request, fill or reset
-ports, which carry no input delay in the shift mode, 77 a neighbour of the
-other clock and 59 no clock of their own. Each of the 1,035 is timed one
-period (5,000 ps) late, which moves the windows of every net behind it by a
-period, and those nets' neighbours then lose their held bound in turn. The
-median window grows from 307 ps on the first pass to 10,414 ps on the last,
-and 4,389 victims still grow on the sixth pass, so they take one period as
-well.
+At SS, 7,843 victims gain a finite early shift under one period (median
+0 ps, since no faster neighbour starts before them, 90th percentile
+3,086 ps), because a neighbour's window start bounds the advance at any
+share. Only 56 gain a late one (median 34 ps, largest 309 ps), for the
+following reason. On the first pass, with windows from the bound without
+shifts, 5,361 of the 6,396 victims that reach a share of 0.5 take a held
+bound, and 1,035 have none. Of these, 899 have a neighbour behind the
+request, fill or reset ports, which carry no input delay in the shift mode,
+77 a neighbour of the other clock and 59 no clock of their own. Each of the
+1,035 is timed one period (5,000 ps) late, which moves the windows
+of every net behind it by a period, and those nets' neighbours then lose
+their held bound in turn. The median window grows from 307 ps on the first
+pass to 10,414 ps on the last, and 4,389 victims still grow on the sixth
+pass, so they take one period as well. The early shifts of a period or more
+come from the same cause, as windows moved back by whole periods.
 
-The passes take longer, because each wide table reads every net's worst
-arrivals, its clocks and the cone of the unclocked ports (about 35 s), the
-held shifts grow until the sixth pass, and the check below takes about 35 s.
-The path search that the func mode uses took 246.7 s for 3,891 nets of the
-shift mode in a trial without parasitics, that is about 82 min for a table
-of all 77,684 nets, against 0.3 s for the worst arrivals of the same nets.
+The refined shifts are read from the table at the start of the sixth pass.
+Of the victims that still grew on it, 15 take a late and 419 an early held
+shift under one period there, which rests on windows that had not settled.
+
+The session takes longer mainly because the held shifts grow until the
+sixth pass, so it runs six passes instead of two. In a trial without
+parasitics a wide table took 8.8 s against 4.0 s for one without windows,
+and the check below takes about 35 s. The path search that the func mode
+uses took 246.7 s for 3,891 nets of the shift mode in the same trial, that
+is about 82 min for a table of all 77,684 nets, against 0.3 s for the worst
+arrivals of the same nets.
 
 3 Checks
 ========
