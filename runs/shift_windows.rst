@@ -53,11 +53,21 @@ bound, and 1,035 have none. Of these, 899 have a neighbour behind the
 request, fill or reset ports, which carry no input delay in the shift mode,
 77 a neighbour of the other clock and 59 no clock of their own. Each of the
 1,035 is timed one period (5,000 ps) late, which moves the windows
-of every net behind it by a period, and those nets' neighbours then lose
-their held bound in turn. The median window grows from 307 ps on the first
+of every net behind it by a period. The median window grows from 307 ps on the first
 pass to 10,414 ps on the last, and 4,389 victims still grow on the sixth
 pass, so they take one period as well. The early shifts of a period or more
-come from the same cause, as windows moved back by whole periods.
+come from windows moved back by whole periods in the same way.
+
+The roots are not the main cause. In a trial whose shift constraints gave
+the request and fill ports the scan ports' budget and held both resets
+inactive (not kept), the first pass left 93 victims without a late bound,
+yet the second pass left 5,535 and the refined shifts 6,260. The held shifts
+feed each other instead. A victim's held shift moves the end of its own
+window, which holds its faster neighbours longer, and so on. Of the 4,389
+victims that still grow on the sixth pass, 4,160 have a neighbour that
+still grows as well, each of the two being a faster neighbour of the
+other. The window end takes the net's own shift, at its loads, as if its
+held tail were a fast edge.
 
 The refined shifts are read from the table at the start of the sixth pass.
 Of the victims that still grew on it, 15 take a late and 419 an early held
