@@ -314,6 +314,13 @@ def judge_grade(grade, folder, report, nets, coupling, arguments, out, pending):
                 refined, refined_endpoints = figures_by_kind["rf"]
                 out.append(f"{mode:6} {corner:6} {side:6} {theirs:9.2f} {ours:9.2f} {zero:9.2f} {plain:9.2f} "
                            f"{bound:9.2f} {refined:9.2f}")
+                # Refined against the bound, on the adjusted figure and the timer's own
+                bound_timed = number(slack[f"{mode}_xt"][side], f"{base} {mode}_xt {side}")
+                refined_timed = number(slack[f"{mode}_rf"][side], f"{base} {mode}_rf {side}")
+                for label, first, second in (("adjusted", bound, refined), ("timed", bound_timed, refined_timed)):
+                    if second < first - arguments.order_ps:
+                        failures.append(f"{grade} {mode} {corner} {side}: refined worse than the bound, {label} "
+                                        f"{second:.2f} ps against {first:.2f} ps")
                 if abs(ours - theirs) > arguments.match_ps:
                     failures.append(f"{grade} {mode} {corner} {side}: factor 1 on sign-off's extraction gives "
                                     f"{ours:.2f} ps against sign-off's {theirs:.2f} ps, over {arguments.match_ps} ps apart")
@@ -364,6 +371,13 @@ def judge_grade(grade, folder, report, nets, coupling, arguments, out, pending):
                 for group in sorted(names):
                     values = " ".join(f"{found.get(group, float('nan')):9.2f}" for found in groups)
                     out.append(f"    {mode:6} {corner:3} {group:40} {values}")
+                    group_bound = groups[1].get(group)
+                    group_refined = groups[2].get(group)
+                    if group_bound is None or group_refined is None:
+                        continue
+                    if group_refined < group_bound - arguments.order_ps:
+                        failures.append(f"{grade} {mode} {corner} {group}: refined worse than the bound, "
+                                        f"{group_refined:.2f} ps against {group_bound:.2f} ps")
     out.append("")
 
     # Worst endpoints, and what each step gave them
@@ -687,6 +701,8 @@ def main():
     parser.add_argument("--late", type=float, default=2.0)
     parser.add_argument("--early", type=float, default=0.0)
     parser.add_argument("--match-ps", type=float, default=0.5)
+    parser.add_argument("--order-ps", type=float, default=0.01,
+                        help="rounding allowed between the refined and the bound's worst slack")
     parser.add_argument("--report", required=True)
     parser.add_argument("--shifts", required=True, help="table of each port's shift at the bound, written")
     parser.add_argument("--windows", required=True, help="switching windows of every grade, mode and corner")
