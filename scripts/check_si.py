@@ -355,6 +355,16 @@ def judge_grade(grade, folder, report, nets, coupling, arguments, out, pending):
                     elif mode == "func":
                         out.append(f"    capacitance {corner} {kind} {side}: {shift:+.1f} fF over factor 1, "
                                    f"due {due:+.1f} fF")
+
+            # Refined factors within the bound's
+            late_bound = number(capacitance[f"{mode}_xt"]["late_ff"], base)
+            early_bound = number(capacitance[f"{mode}_xt"]["early_ff"], base)
+            late_refined = number(capacitance[f"{mode}_rf"]["late_ff"], base)
+            early_refined = number(capacitance[f"{mode}_rf"]["early_ff"], base)
+            if late_refined > late_bound + 1e-3 or early_refined < early_bound - 1e-3:
+                failures.append(f"{grade} {mode} {corner}: refined scene holds {late_refined:.1f} fF late and "
+                                f"{early_refined:.1f} fF early, outside the bound's {late_bound:.1f} and "
+                                f"{early_bound:.1f} fF")
     out.append("")
 
     # Path groups
@@ -663,11 +673,20 @@ def check_windows(grade, folder, windows, pairs, fast_override, out):
             # Shifts of the faster neighbours
             override = {pair: slew for pair, slew in fast_override.items()}
             required = si_windows.shifts(nets, total, neighbours, periods, filed_windows, override)
+            bound = si_windows.read_shifts(base / "shifts_xt.tsv")
             short = []
             for name, row in required.items():
                 cap = si_windows.period_of(nets[name], periods)
                 late_needed = cap if row[0] is None else row[0]
                 early_needed = cap if row[1] is None else row[1]
+
+                # Where the bound has no figure, the refined pass writes the
+                # period as the bound does: always if the victim was still
+                # growing, since its figure reads the same unsettled windows.
+                limit = bound.get(name)
+                if limit is not None:
+                    late_needed = {"unsettled": cap, "unbounded": min(late_needed, cap)}.get(limit[3], late_needed)
+                    early_needed = {"unsettled": cap, "unbounded": min(early_needed, cap)}.get(limit[4], early_needed)
                 late_given, early_given = applied.get(name, (0.0, 0.0))[:2]
                 if late_needed > late_given + 0.01 or early_needed > early_given + 0.01:
                     short.append(f"victim {name} with {row[5]} faster neighbours needs {late_needed:.2f} ps late and "
@@ -677,6 +696,21 @@ def check_windows(grade, folder, windows, pairs, fast_override, out):
                 failures.append(f"{grade} {mode} {corner}: {item}")
             if len(short) > 5:
                 failures.append(f"{grade} {mode} {corner}: {len(short) - 5} more victims short of their shift")
+
+            # Refined shifts within the bound's
+            over = []
+            for name, row in applied.items():
+                limit = bound.get(name)
+                if limit is None:
+                    over.append(f"victim {name} has a refined shift and none at the bound")
+                elif row[0] > limit[0] + 0.01 or row[1] > limit[1] + 0.01:
+                    over.append(f"victim {name} carries {row[0]:.2f} ps late and {row[1]:.2f} ps early refined "
+                                f"({row[3]}, {row[4]}), over the bound's {limit[0]:.2f} and {limit[1]:.2f} ps "
+                                f"({limit[3]}, {limit[4]})")
+            for item in over[:5]:
+                failures.append(f"{grade} {mode} {corner}: {item}")
+            if len(over) > 5:
+                failures.append(f"{grade} {mode} {corner}: {len(over) - 5} more victims over the bound's shift")
             if mode == "func":
                 kinds = defaultdict(int)
                 for row in applied.values():
