@@ -17,6 +17,9 @@ MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
 KINDS = ("so", "f1", "xt", "f0", "rf", "r0")
 
+# Kinds of shift that are a figure, not the period written for none
+FIGURE_KINDS = ("edge", "held", "noise")
+
 
 class CheckError(Exception):
     pass
@@ -685,8 +688,14 @@ def check_windows(grade, folder, windows, pairs, fast_override, out):
                 # growing, since its figure reads the same unsettled windows.
                 limit = bound.get(name)
                 if limit is not None:
-                    late_needed = {"unsettled": cap, "unbounded": min(late_needed, cap)}.get(limit[3], late_needed)
-                    early_needed = {"unsettled": cap, "unbounded": min(early_needed, cap)}.get(limit[4], early_needed)
+                    if limit[3] == "unsettled":
+                        late_needed = cap
+                    elif limit[3] not in FIGURE_KINDS:
+                        late_needed = min(late_needed, cap)
+                    if limit[4] == "unsettled":
+                        early_needed = cap
+                    elif limit[4] not in FIGURE_KINDS:
+                        early_needed = min(early_needed, cap)
                 late_given, early_given = applied.get(name, (0.0, 0.0))[:2]
                 if late_needed > late_given + 0.01 or early_needed > early_given + 0.01:
                     short.append(f"victim {name} with {row[5]} faster neighbours needs {late_needed:.2f} ps late and "
