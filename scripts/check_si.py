@@ -17,6 +17,9 @@ MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
 KINDS = ("so", "f1", "xt", "f0", "rf", "r0")
 
+# Kinds of shift that are a figure, not the period written for none
+FIGURE_KINDS = ("edge", "held", "noise")
+
 
 class CheckError(Exception):
     pass
@@ -314,6 +317,13 @@ def judge_grade(grade, folder, report, nets, coupling, arguments, out, pending):
                 refined, refined_endpoints = figures_by_kind["rf"]
                 out.append(f"{mode:6} {corner:6} {side:6} {theirs:9.2f} {ours:9.2f} {zero:9.2f} {plain:9.2f} "
                            f"{bound:9.2f} {refined:9.2f}")
+                # Refined against the bound, on the adjusted figure and the timer's own
+                bound_timed = number(slack[f"{mode}_xt"][side], f"{base} {mode}_xt {side}")
+                refined_timed = number(slack[f"{mode}_rf"][side], f"{base} {mode}_rf {side}")
+                for label, first, second in (("adjusted", bound, refined), ("timed", bound_timed, refined_timed)):
+                    if second < first - arguments.order_ps:
+                        failures.append(f"{grade} {mode} {corner} {side}: refined worse than the bound, {label} "
+                                        f"{second:.2f} ps against {first:.2f} ps")
                 if abs(ours - theirs) > arguments.match_ps:
                     failures.append(f"{grade} {mode} {corner} {side}: factor 1 on sign-off's extraction gives "
                                     f"{ours:.2f} ps against sign-off's {theirs:.2f} ps, over {arguments.match_ps} ps apart")
@@ -348,6 +358,16 @@ def judge_grade(grade, folder, report, nets, coupling, arguments, out, pending):
                     elif mode == "func":
                         out.append(f"    capacitance {corner} {kind} {side}: {shift:+.1f} fF over factor 1, "
                                    f"due {due:+.1f} fF")
+
+            # Refined factors within the bound's
+            late_bound = number(capacitance[f"{mode}_xt"]["late_ff"], base)
+            early_bound = number(capacitance[f"{mode}_xt"]["early_ff"], base)
+            late_refined = number(capacitance[f"{mode}_rf"]["late_ff"], base)
+            early_refined = number(capacitance[f"{mode}_rf"]["early_ff"], base)
+            if late_refined > late_bound + 1e-3 or early_refined < early_bound - 1e-3:
+                failures.append(f"{grade} {mode} {corner}: refined scene holds {late_refined:.1f} fF late and "
+                                f"{early_refined:.1f} fF early, outside the bound's {late_bound:.1f} and "
+                                f"{early_bound:.1f} fF")
     out.append("")
 
     # Path groups
@@ -364,6 +384,13 @@ def judge_grade(grade, folder, report, nets, coupling, arguments, out, pending):
                 for group in sorted(names):
                     values = " ".join(f"{found.get(group, float('nan')):9.2f}" for found in groups)
                     out.append(f"    {mode:6} {corner:3} {group:40} {values}")
+                    group_bound = groups[1].get(group)
+                    group_refined = groups[2].get(group)
+                    if group_bound is None or group_refined is None:
+                        continue
+                    if group_refined < group_bound - arguments.order_ps:
+                        failures.append(f"{grade} {mode} {corner} {group}: refined worse than the bound, "
+                                        f"{group_refined:.2f} ps against {group_bound:.2f} ps")
     out.append("")
 
     # Worst endpoints, and what each step gave them
@@ -649,11 +676,26 @@ def check_windows(grade, folder, windows, pairs, fast_override, out):
             # Shifts of the faster neighbours
             override = {pair: slew for pair, slew in fast_override.items()}
             required = si_windows.shifts(nets, total, neighbours, periods, filed_windows, override)
+            bound = si_windows.read_shifts(base / "shifts_xt.tsv")
             short = []
             for name, row in required.items():
                 cap = si_windows.period_of(nets[name], periods)
                 late_needed = cap if row[0] is None else row[0]
                 early_needed = cap if row[1] is None else row[1]
+
+                # Where the bound has no figure, the refined pass writes the
+                # period as the bound does: always if the victim was still
+                # growing, since its figure reads the same unsettled windows.
+                limit = bound.get(name)
+                if limit is not None:
+                    if limit[3] == "unsettled":
+                        late_needed = cap
+                    elif limit[3] not in FIGURE_KINDS:
+                        late_needed = min(late_needed, cap)
+                    if limit[4] == "unsettled":
+                        early_needed = cap
+                    elif limit[4] not in FIGURE_KINDS:
+                        early_needed = min(early_needed, cap)
                 late_given, early_given = applied.get(name, (0.0, 0.0))[:2]
                 if late_needed > late_given + 0.01 or early_needed > early_given + 0.01:
                     short.append(f"victim {name} with {row[5]} faster neighbours needs {late_needed:.2f} ps late and "
@@ -663,6 +705,21 @@ def check_windows(grade, folder, windows, pairs, fast_override, out):
                 failures.append(f"{grade} {mode} {corner}: {item}")
             if len(short) > 5:
                 failures.append(f"{grade} {mode} {corner}: {len(short) - 5} more victims short of their shift")
+
+            # Refined shifts within the bound's
+            over = []
+            for name, row in applied.items():
+                limit = bound.get(name)
+                if limit is None:
+                    over.append(f"victim {name} has a refined shift and none at the bound")
+                elif row[0] > limit[0] + 0.01 or row[1] > limit[1] + 0.01:
+                    over.append(f"victim {name} carries {row[0]:.2f} ps late and {row[1]:.2f} ps early refined "
+                                f"({row[3]}, {row[4]}), over the bound's {limit[0]:.2f} and {limit[1]:.2f} ps "
+                                f"({limit[3]}, {limit[4]})")
+            for item in over[:5]:
+                failures.append(f"{grade} {mode} {corner}: {item}")
+            if len(over) > 5:
+                failures.append(f"{grade} {mode} {corner}: {len(over) - 5} more victims over the bound's shift")
             if mode == "func":
                 kinds = defaultdict(int)
                 for row in applied.values():
@@ -687,6 +744,8 @@ def main():
     parser.add_argument("--late", type=float, default=2.0)
     parser.add_argument("--early", type=float, default=0.0)
     parser.add_argument("--match-ps", type=float, default=0.5)
+    parser.add_argument("--order-ps", type=float, default=0.01,
+                        help="rounding allowed between the refined and the bound's worst slack")
     parser.add_argument("--report", required=True)
     parser.add_argument("--shifts", required=True, help="table of each port's shift at the bound, written")
     parser.add_argument("--windows", required=True, help="switching windows of every grade, mode and corner")
