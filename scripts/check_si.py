@@ -19,6 +19,7 @@ KINDS = ("so", "f1", "xt", "f0", "rf", "r0")
 
 # Kinds of shift that are a figure, not the period written for none
 FIGURE_KINDS = ("edge", "held", "noise")
+NO_BOUND_KINDS = ("unbounded", "unsettled")
 
 
 class CheckError(Exception):
@@ -610,7 +611,7 @@ def inside(interval, intervals):
     return any(start - 1e-3 <= low and high <= end + 1e-3 for start, end in intervals)
 
 
-def check_windows(grade, folder, windows, pairs, fast_override, out):
+def check_windows(grade, folder, windows, pairs, fast_override, out, held=None, finite=None):
     """Every net's window in the file must contain the timer's at the bound,
     the refined copies must hold exactly the coupling that the file leaves
     switching, and every victim must carry the shift of each faster
@@ -675,7 +676,7 @@ def check_windows(grade, folder, windows, pairs, fast_override, out):
 
             # Shifts of the faster neighbours
             override = {pair: slew for pair, slew in fast_override.items()}
-            required = si_windows.shifts(nets, total, neighbours, periods, filed_windows, override)
+            required = si_windows.shifts(nets, total, neighbours, periods, filed_windows, override, held=held)
             bound = si_windows.read_shifts(base / "shifts_xt.tsv")
             short = []
             for name, row in required.items():
@@ -720,14 +721,23 @@ def check_windows(grade, folder, windows, pairs, fast_override, out):
                 failures.append(f"{grade} {mode} {corner}: {item}")
             if len(over) > 5:
                 failures.append(f"{grade} {mode} {corner}: {len(over) - 5} more victims over the bound's shift")
-            if mode == "func":
-                kinds = defaultdict(int)
-                for row in applied.values():
-                    kinds[row[3]] += 1
-                largest = max(applied.items(), key=lambda item: item[1][0], default=None)
-                out.append(f"    {grade} {corner} {mode}: {len(nets)} nets, {len(applied)} victims with a faster "
-                           f"neighbour that can switch with them, late shift by kind {dict(sorted(kinds.items()))}, "
-                           f"largest {largest[1][0]:.1f} ps on {largest[0]}" if largest else "")
+            kinds = defaultdict(int)
+            early_kinds = defaultdict(int)
+            for row in applied.values():
+                kinds[row[3]] += 1
+                early_kinds[row[4]] += 1
+            largest = max(applied.items(), key=lambda item: item[1][0], default=None)
+            out.append(f"    {grade} {corner} {mode}: {len(nets)} nets, {len(applied)} victims with a faster "
+                       f"neighbour that can switch with them, late shift by kind {dict(sorted(kinds.items()))}, "
+                       f"early by kind {dict(sorted(early_kinds.items()))}, "
+                       f"largest {largest[1][0]:.1f} ps on {largest[0]}" if largest else "")
+
+            # A finite bound: every victim a finite shift, or a noise failure
+            if finite is not None:
+                finite[(grade, mode, corner)] = sum(
+                    1 for row in applied.values() if row[3] in NO_BOUND_KINDS or row[4] in NO_BOUND_KINDS)
+                finite[(grade, mode, corner, "noise")] = sum(
+                    1 for row in applied.values() if "noise_failure" in (row[3], row[4]))
     return failures
 
 
@@ -749,6 +759,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--shifts", required=True, help="table of each port's shift at the bound, written")
     parser.add_argument("--windows", required=True, help="switching windows of every grade, mode and corner")
+    parser.add_argument("--held", required=True, help="held noise of every net (rc_noise.py)")
     parser.add_argument("--fast-pair", action="append", default=[],
                         help="VICTIM:NEIGHBOUR:PS, a neighbour's fastest edge taken as given, for a test")
     arguments = parser.parse_args()
@@ -786,10 +797,28 @@ def main():
         for victim, neighbour in fast_override:
             if neighbour not in pairs[1].get(victim, {}):
                 raise CheckError(f"--fast-pair: {neighbour} is no neighbour of {victim}")
-        out.append("Faster neighbours, func mode")
+        out.append("Faster neighbours")
+        held = si_windows.read_held(arguments.held)
+        finite = {}
         for grade in arguments.grade:
             name, folder = grade.split("=")[:2]
-            failures += check_windows(name, Path(folder), windows, pairs, fast_override, out)
+            failures += check_windows(name, Path(folder), windows, pairs, fast_override, out, held, finite)
+        out.append("")
+        out.append("Finite bound: victims without a finite shift that is no noise failure, and noise failures")
+        for key in sorted(item for item in finite if len(item) == 3):
+            grade_name, mode, corner = key
+            count = finite[key]
+            line = (f"    {grade_name} {mode} {corner}: {count} without a finite shift, "
+                    f"{finite[key + ('noise',)]} noise failures")
+            pending_key = f"crosstalk-finite-{grade_name}-{mode}-{corner}"
+            if count and pending_key in pending:
+                listed.append(f"{pending_key}: {count} victims without a finite shift")
+                line += f" (listed as {pending_key})"
+            elif count:
+                failures.append(f"{grade_name} {mode} {corner}: {count} victims without a finite shift")
+            elif pending_key in pending:
+                failures.append(f"{pending_key} is listed, but every victim of the scene has a finite shift")
+            out.append(line)
         out.append("")
 
         first = Path(arguments.grade[0].split("=")[1])

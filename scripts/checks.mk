@@ -222,7 +222,7 @@ si-judge:
 	$(if $(SI_CUT_WINDOW),python3 scripts/si_windows.py cut $(SI_DIR)/windows.tsv $(SI_CUT_WINDOW))
 	python3 scripts/check_si.py --spef $(SI_DIR)/coupled.spef --def $(SI_DEF) --pending $(SI_PENDING) \
 	  --late $(SI_LATE) --early $(SI_EARLY) --report $(SI_DIR)/check_si.rpt --shifts $(SI_DIR)/port_shifts.tsv \
-	  --windows $(SI_DIR)/windows.tsv $(if $(SI_FAST_PAIR),--fast-pair $(SI_FAST_PAIR)) \
+	  --windows $(SI_DIR)/windows.tsv --held $(SI_DIR)/held.tsv $(if $(SI_FAST_PAIR),--fast-pair $(SI_FAST_PAIR)) \
 	  $(foreach grade,$(SI_GRADES),--grade $(firstword $(subst :, ,$(grade)))=$(SI_DIR)/$(firstword $(subst :, ,$(grade)))=$(SI_SIGNOFF)/$(firstword $(subst :, ,$(grade)))/report.json)
 
 # The faster-neighbour shift model against simulation of a kit driver, a

@@ -26,6 +26,10 @@ set out    $::env(OUT)
 set early  [expr {[info exists ::env(SI_EARLY)] ? $::env(SI_EARLY) : 0.0}]
 set passes [expr {[info exists ::env(SI_PASSES)] ? $::env(SI_PASSES) : 6}]
 
+# Held noise of every net, which ends a victim's shift once its edge has
+# crossed it (plan, section 10.4.2)
+set held [expr {[info exists ::env(SI_HELD)] && $::env(SI_HELD) ne "" ? [list --held $::env(SI_HELD)] : {}}]
+
 # The shift mode's exceptions from every register make the path search
 # there about fifty times slower than in the func mode, so a mode given
 # as MODE:wide takes one wide window a net from the worst arrivals instead.
@@ -87,7 +91,7 @@ for {set pass 1} {$pass <= $passes && !$settled} {incr pass} {
   if {$pass == $passes && [llength $previous]} {
     lappend previous --last
   }
-  set status [catch {exec python3 scripts/si_windows.py shifts --spef $::env(SPEF) --cache $out/pairs.pickle \
+  set status [catch {exec python3 scripts/si_windows.py shifts --spef $::env(SPEF) --cache $out/pairs.pickle {*}$held \
                        --nets $table {*}$periods --out $shifts.next {*}$previous} message options]
   puts $message
   if {$status == 0} {
@@ -148,8 +152,8 @@ if {$method eq "wide"} {
 # two nets cannot switch together in the mode goes back to factor 1 on both
 # sides, in copies of the extraction, and the faster neighbours that can
 # still switch with their victims give the refined shifts.
-set status [catch {exec python3 scripts/si_windows.py refine --spef $::env(SPEF) --cache $out/pairs.pickle \
-                     --nets $table {*}$periods --out $out/shifts_rf.tsv \
+set status [catch {exec python3 scripts/si_windows.py refine --spef $::env(SPEF) --cache $out/pairs.pickle {*}$held \
+                     --nets $table {*}$periods --out $out/shifts_rf.tsv --bound $shifts \
                      --late $out/refined_late.spef --early $out/refined_early.spef \
                      --windows $out/windows.tsv --summary $out/refined.tsv \
                      --label "$::env(GRADE)\t$mode\t$corner"} message]

@@ -300,6 +300,23 @@ def early_shift(tau, share, victim, aggressors, periods, held=None):
     return min(bounds)
 
 
+def window_free(victim, share, held):
+    """The late and early rows of the victim's own edge and its held noise,
+    which need no window: (shift, kind) a side, or (None, 'unsettled')"""
+    tau = victim["late_slew"] / LN9
+    late = []
+    early = []
+    if share < SMALL_LATE:
+        late.append((tau * max(RAMP * share, -math.log(1.0 - 2.0 * share)), "edge"))
+    if share < SMALL_EARLY:
+        early.append((tau * max(RAMP * share, math.log(1.0 + 2.0 * share)), "edge"))
+    if held is not None and held < HELD_LIMIT:
+        late.append((tau * max(RAMP * held, -math.log(1.0 - 2.0 * held)), "noise"))
+        early.append((tau * max(RAMP * held, math.log(1.0 + 2.0 * held)), "noise"))
+    none = (None, "noise_failure" if held is not None and held >= HELD_LIMIT else "unsettled")
+    return (min(late) if late else none), (min(early) if early else none)
+
+
 def shifts(nets, total, pairs, periods, windows, fast_override=None, held=None):
     """Further shift of every victim with a faster neighbour that can switch
     with it. Returns rows of net, late and early shift, share, kinds and the
@@ -510,7 +527,8 @@ def command_shifts(arguments):
     total, pairs = load_pairs(arguments.spef, arguments.cache)
     nets = read_nets(arguments.nets)
     periods = read_periods(arguments.period)
-    rows = shifts(nets, total, pairs, periods, None, held=read_held(arguments.held))
+    held = read_held(arguments.held)
+    rows = shifts(nets, total, pairs, periods, None, held=held)
     previous = read_shifts(arguments.previous) if arguments.previous else {}
 
     # The shifts rest on windows read before they were applied, so they stand
@@ -524,7 +542,10 @@ def command_shifts(arguments):
         if before is None or late > before[0] + arguments.tolerance or early > before[1] + arguments.tolerance:
             grown += 1
             if arguments.last:
-                rows[name] = (None, None) + row[2:3] + ("unsettled", "unsettled") + row[5:]
+                # The rows that no window moves still bound a victim whose
+                # windows have not settled.
+                late_free, early_free = window_free(nets[name], row[2], held.get(name) if held else None)
+                rows[name] = (late_free[0], early_free[0], row[2], late_free[1], early_free[1]) + row[5:]
                 continue
         if before is not None:
             rows[name] = (max(late, before[0]), max(early, before[1])) + row[2:]
@@ -541,6 +562,36 @@ def command_shifts(arguments):
     return 0 if grown == 0 else 3
 
 
+def within_bound(rows, bound, nets, periods):
+    """Refined shifts held to the bound's of the same pass, side by side.
+    The refined neighbours are a subset of the bound's on the same table,
+    so where the bound has a figure the refined one is no larger and the
+    cap only makes that hold by construction. Where the bound has none, the
+    period that it writes is no bound. A victim still growing on the last
+    pass keeps none in the refined pass either, because its figure reads
+    the same windows that had not settled. A refined figure of a period or
+    more is written as none, as the bound's is."""
+    held = {}
+    for name, row in rows.items():
+        limit = bound.get(name)
+        if limit is None:
+            raise WindowError(f"victim {name} of the refined pass has no row in the bound")
+        period = period_of(nets[name], periods)
+        sides = []
+        for value, kind, limit_value, limit_kind in ((row[0], row[3], limit[0], limit[3]),
+                                                     (row[1], row[4], limit[1], limit[4])):
+            if limit_kind in ("edge", "held", "noise"):
+                if value is None or value > limit_value:
+                    value, kind = limit_value, limit_kind
+            elif limit_kind == "unsettled":
+                value, kind = None, limit_kind
+            elif value is not None and value >= period:
+                value, kind = None, limit_kind
+            sides.append((value, kind))
+        held[name] = (sides[0][0], sides[1][0], row[2], sides[0][1], sides[1][1], row[5])
+    return held
+
+
 def command_refine(arguments):
     """Windows, refined copies and the shifts of the faster neighbours that
     can still switch with their victims"""
@@ -549,6 +600,7 @@ def command_refine(arguments):
     periods = read_periods(arguments.period)
     windows = {name: windows_of(net, periods) for name, net in nets.items()}
     rows = shifts(nets, total, pairs, periods, windows, held=read_held(arguments.held))
+    rows = within_bound(rows, read_shifts(arguments.bound), nets, periods)
     write_shifts(arguments.out, rows, nets, periods)
 
     # Pairs that keep the bound's factors
@@ -631,6 +683,7 @@ def main():
             command.add_argument("--tolerance", type=float, default=0.05)
             command.add_argument("--last", action="store_true", help="victims still growing are unbounded")
         else:
+            command.add_argument("--bound", required=True, help="the bound's shifts of the same pass")
             command.add_argument("--late", required=True)
             command.add_argument("--early", required=True)
             command.add_argument("--windows", required=True)
