@@ -243,7 +243,9 @@ si-pair-sim:
 # GLITCH_JOBS sets the parallel simulator runs. Tests of the check:
 # SI_GLITCH_SCALE=NET=FACTOR scales one net's coupling, SI_GLITCH_STALL=NET
 # makes one net's simulation fail to converge, SI_GLITCH_DROP_IMMUNITY=CELL/PIN
-# takes one receiver's immunity table away.
+# takes one receiver's immunity table away, and SI_GLITCH_FAST_EDGE=NET
+# drives one net's aggressors at their capacitors twice as fast as at their
+# drivers.
 GLITCH_DIR  = $(SI_DIR)/glitch
 GLITCH_KIT  = $(SI_DIR)/noise_kit
 GLITCH_JOBS ?= 8
@@ -260,6 +262,7 @@ glitch_macro_libs = $(foreach macro,$(KIT_MACROS),$(KIT_LIB)/$(macro).lib)
 SI_GLITCH_SCALE         ?=
 SI_GLITCH_STALL         ?=
 SI_GLITCH_DROP_IMMUNITY ?=
+SI_GLITCH_FAST_EDGE     ?=
 
 $(GLITCH_DIR)/nets.tsv: $(SI_DIR)/coupled.spef scripts/si_nets.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
@@ -272,11 +275,12 @@ $(GLITCH_DIR)/limits.tsv: $(GLITCH_DIR)/nets.tsv scripts/noise_limit.py
 
 # A test of the check simulates the net that it names into a file of its
 # own, with the layout's simulation for every other net, which stands.
-glitch_test       = $(strip $(SI_GLITCH_SCALE)$(SI_GLITCH_STALL))
+glitch_test       = $(strip $(SI_GLITCH_SCALE)$(SI_GLITCH_STALL)$(SI_GLITCH_FAST_EDGE))
 GLITCH_SIMULATION = $(GLITCH_DIR)/simulation$(if $(glitch_test),_test).tsv
 
 # $(call glitch_simulate,test) for a test of the check, empty for the layout
-glitch_simulate = $(if $(1),SI_GLITCH_SCALE='$(SI_GLITCH_SCALE)' SI_GLITCH_STALL='$(SI_GLITCH_STALL)') \
+glitch_simulate = $(if $(1),SI_GLITCH_SCALE='$(SI_GLITCH_SCALE)' SI_GLITCH_STALL='$(SI_GLITCH_STALL)' \
+	  SI_GLITCH_FAST_EDGE='$(SI_GLITCH_FAST_EDGE)') \
 	  python3 scripts/glitch_sim.py --nets $(GLITCH_DIR)/nets.tsv --spef $(SI_DIR)/coupled.spef \
 	  --limits $(GLITCH_DIR)/limits.tsv --liberty $(call glitch_libs,SS) $(call glitch_libs,FF) $(glitch_macro_libs) \
 	  --work $(GLITCH_DIR)/sim$(if $(1),_test) --out $@.part --jobs $(GLITCH_JOBS) \

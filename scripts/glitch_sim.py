@@ -9,6 +9,7 @@ import os
 import re
 import subprocess
 import sys
+import time
 import zlib
 
 import numpy
@@ -35,6 +36,12 @@ SETTLE_TAUS = 12.0
 # most 0.16% between caps of 0.5 and 20 ps, and are raised by TOLERANCE.
 STEP_MAX_PS = 5.0
 TOLERANCE = 0.005
+
+# An aggressor node may be steeper than its driver's ramp by the
+# simulator's error only. With steps of about 1 ps across a 3.6 ps ramp,
+# a node of 0.1 ps time constant rose 3.6% faster than the ramp over one
+# step and 1.3% over a quarter of the ramp, where the slope is taken.
+EDGE_TOLERANCE = 0.03
 
 # The driver is a resistor at its chord to half the supply while the
 # driver pin's worst peak stays below that, and at its chord to the far
@@ -106,7 +113,7 @@ def read_networks(path, victim_names):
                 record = None
                 if current in victim_names:
                     record = {'resistors': [], 'ground': {}, 'coupled': [], 'driver': None,
-                              'receivers': {}, 'index': words[1]}
+                              'receivers': {}, 'cells': {}, 'index': words[1]}
                     nets[current] = record
                 continue
             if keyword in ('*CONN', '*CAP', '*RES'):
@@ -135,6 +142,8 @@ def read_networks(path, victim_names):
                     elif keyword == '*I' and direction == 'I':
                         instance, pin = words[1].rsplit(':', 1)
                         record['receivers'][unescape(names.get(instance, instance)) + '/' + pin] = words[1]
+                    if '*D' in words[3:-1]:
+                        record['cells'][words[1]] = words[words.index('*D', 3) + 1]
                 continue
             if section == 'conn' and keyword == '*D' and len(words) == 2:
                 continue
@@ -165,31 +174,68 @@ def read_networks(path, victim_names):
 
     for name, record in nets.items():
         if record['driver'] is None:
-            raise Failure(f'{path}: victim {name} has no driver pin')
+            raise Failure(f'{path}: net {name} has no driver pin')
         own = []
         other = []
+        far = []
         for first, second, value in record['coupled']:
             owners = (net_of(first), net_of(second))
             if owners == (name, name):
                 own.append((first, second, value))
             elif owners[0] == name:
                 other.append((first, owners[1], value))
+                far.append((first, owners[1], second, value))
             elif owners[1] == name:
                 other.append((second, owners[0], value))
+                far.append((second, owners[0], first, value))
             else:
                 raise Failure(f'{path}: net {name} lists a capacitor between {first} and {second}')
         record['own'] = own
         record['coupled'] = other
+        record['couplings'] = far
     return nets
+
+
+def aggressor_network(record, pin_capacitance):
+    """An aggressor's own network for the victim's deck: its resistors,
+    ground capacitors with its receivers' smallest pin capacitance, and
+    capacitors between its own nodes. Its coupling to third nets is left
+    out, which can only steepen its edge."""
+    ground = dict(record['ground'])
+    for pin_node in record['receivers'].values():
+        cell = record['cells'].get(pin_node)
+        if cell is None:
+            raise Failure(f'receiver {pin_node} has no cell in the SPEF')
+        pin = pin_node.rsplit(':', 1)[1]
+        ground[pin_node] = ground.get(pin_node, 0.0) + pin_capacitance(cell, pin)
+    reached = {record['driver']}
+    links = {}
+    for first, second, _ in record['resistors']:
+        links.setdefault(first, []).append(second)
+        links.setdefault(second, []).append(first)
+    queue = [record['driver']]
+    while queue:
+        for following in links.get(queue.pop(), []):
+            if following not in reached:
+                reached.add(following)
+                queue.append(following)
+    capacitance = sum(ground.values()) + sum(value for _, _, value in record['own'])
+    wire = sum(ohm for _, _, ohm in record['resistors'])
+    return {'driver': record['driver'], 'resistors': record['resistors'], 'ground': ground,
+            'own': record['own'], 'reached': reached, 'tau_ps': wire * capacitance * 1e-3}
 
 
 # ----------------------------------------------------------------------------
 # One net
 # ----------------------------------------------------------------------------
-def build_deck(net, record, copies, sources, pin_caps, stop_ps, step_ps, stall):
+def build_deck(net, record, copies, sources, pin_caps, stop_ps, step_ps, stall, networks=None):
     """A deck with one copy of the net's RC network per corner, level and
-    aggressor. In each copy one aggressor ramps and every other coupling
-    capacitor goes to ground, as to a quiet neighbour."""
+    aggressor. In each copy one aggressor switches and every other coupling
+    capacitor goes to ground, as to a quiet neighbour. An aggressor with a
+    network in networks is its own extracted network driven at its driver
+    pin by the ramp, and otherwise the ramp itself at every capacitor.
+    Returns the deck, the victim's nodes and, per copy, the aggressor nodes
+    that its coupling capacitors reach."""
     nodes = {}
 
     def node(name):
@@ -208,15 +254,29 @@ def build_deck(net, record, copies, sources, pin_caps, stop_ps, step_ps, stall):
     for label, (slope_ps, voltage) in sources.items():
         lines.append(f'V{label} {label} 0 PWL(0 0 {START_PS:g}p 0 {START_PS + slope_ps:g}p {voltage:g})')
     saved = []
+    edges = []
     for copy, (aggressor, source, resistance_kohm) in enumerate(copies):
         suffix = f'_{copy}'
         ground = dict(record['ground'])
         for pin_node, value in pin_caps.items():
             ground[pin_node] = ground.get(pin_node, 0.0) + value
+        network = (networks or {}).get(aggressor)
+        far_nodes = {}
+
+        def far(name):
+            if network is None or name == network['driver']:
+                return source
+            if name not in far_nodes:
+                far_nodes[name] = f'g{len(far_nodes)}{suffix}'
+            return far_nodes[name]
+
         driven = {}
-        for victim_node, other, value in record['coupled']:
+        for victim_node, other, far_node, value in record['couplings']:
             if other == aggressor:
-                driven[victim_node] = driven.get(victim_node, 0.0) + value
+                if network is not None and far_node not in network['reached']:
+                    raise Failure(f'{net}: node {far_node} of aggressor {aggressor} is not on its wire')
+                pair = (victim_node, far(far_node))
+                driven[pair] = driven.get(pair, 0.0) + value
             else:
                 ground[victim_node] = ground.get(victim_node, 0.0) + value
         for index, (first, second, ohm) in enumerate(record['resistors']):
@@ -224,21 +284,33 @@ def build_deck(net, record, copies, sources, pin_caps, stop_ps, step_ps, stall):
         lines.append(f'RH{suffix} n{node(record["driver"])}{suffix} 0 {resistance_kohm * 1000:g}')
         for index, (name, value) in enumerate(ground.items()):
             lines.append(f'CG{index}{suffix} n{node(name)}{suffix} 0 {value:g}f')
-        for index, (name, value) in enumerate(driven.items()):
-            lines.append(f'CA{index}{suffix} n{node(name)}{suffix} {source} {value:g}f')
+        for index, ((name, other_node), value) in enumerate(driven.items()):
+            lines.append(f'CA{index}{suffix} n{node(name)}{suffix} {other_node} {value:g}f')
         for index, (first, second, value) in enumerate(record['own']):
             lines.append(f'CS{index}{suffix} n{node(first)}{suffix} n{node(second)}{suffix} {value:g}f')
+
+        # Aggressor network
+        if network is not None:
+            for index, (first, second, ohm) in enumerate(network['resistors']):
+                lines.append(f'RA{index}{suffix} {far(first)} {far(second)} {max(ohm, 1e-3):g}')
+            for index, (name, value) in enumerate(network['ground'].items()):
+                lines.append(f'CAG{index}{suffix} {far(name)} 0 {value:g}f')
+            for index, (first, second, value) in enumerate(network['own']):
+                lines.append(f'CAS{index}{suffix} {far(first)} {far(second)} {value:g}f')
+        coupled = sorted({other_node for _, other_node in driven})
+        edges.append([f'v({other_node})' for other_node in coupled])
         saved.append(f'v(n{node(record["driver"])}{suffix})')
         saved.extend(f'v(n{node(pin_node)}{suffix})' for pin_node in record['receivers'].values())
+        saved.extend(edges[-1])
     if stall:
         # A test of the check: a current that reverses at 10 mV, which no
         # step can follow
         driver = f'n{node(record["driver"])}_0'
         lines.append(f'BSTALL {driver} 0 I = (V({driver}) > 0.01) ? 1e6 : -1e6')
-    lines.append('.save ' + ' '.join(saved))
+    lines.append('.save ' + ' '.join(sorted(set(saved), key=saved.index)))
     lines.append(f'.tran {step_ps / 10:g}p {stop_ps:g}p 0 {step_ps:g}p')
     lines.append('.end')
-    return lines, nodes
+    return lines, nodes, edges
 
 
 def run_ngspice(work, label, lines):
@@ -266,25 +338,34 @@ def simulate_net(task):
     """Peak and area of each aggressor's noise at the driver pin and every
     receiver, per corner and level for the exact aggressors, and at 1 V on
     the shared copy for the others."""
-    net, record, aggressors, levels, holding, supplies, pin_caps, work, stall, swing = task
+    net, record, aggressors, levels, holding, supplies, pin_caps, work, stall, swing = task[:10]
+    networks, fast = task[10:] if len(task) > 10 else (None, False)
     resistance = {key: holding[key][swing[key]] for key in swing}
     weakest = max(resistance.values())
     sources = {}
     copies = []
     keys = []
+    limits = []
     for number, (aggressor, slope_ps) in enumerate(aggressors):
+        # A test of the check drives the coupling capacitors themselves with
+        # an edge twice as fast as the driver's, which the guard must catch.
+        edge_ps = slope_ps / 2 if fast else slope_ps
         if number < EXACT_COUNT:
             for corner in CORNERS:
                 label = f'a{number}_{corner.lower()}'
-                sources[label] = (slope_ps, supplies[corner])
+                sources[label] = (edge_ps, supplies[corner])
                 for level in levels:
                     copies.append((aggressor, label, resistance[(corner, level)]))
                     keys.append((corner, level, aggressor))
+                    limits.append(supplies[corner] / slope_ps)
         else:
             label = f'a{number}_unit'
-            sources[label] = (slope_ps, 1.0)
+            sources[label] = (edge_ps, 1.0)
             copies.append((aggressor, label, weakest))
             keys.append(('unit', '', aggressor))
+            limits.append(1.0 / slope_ps)
+    if fast:
+        networks = None
 
     # Longest time constant that the net can have: every resistor in series
     # with the weakest holding, into every capacitor
@@ -294,16 +375,36 @@ def simulate_net(task):
     tau_ps = (weakest * 1000 + wire) * capacitance * 1e-3
     slowest = max(slope for _, slope in aggressors)
     fastest = min(slope for _, slope in aggressors)
-    stop_ps = START_PS + slowest + SETTLE_TAUS * tau_ps
+    delayed = max((networks[other]['tau_ps'] for other, _ in aggressors if other in (networks or {})),
+                  default=0.0)
+    stop_ps = START_PS + slowest + SETTLE_TAUS * (tau_ps + delayed)
     step_ps = min(STEP_MAX_PS, max(fastest / 4, tau_ps / 4))
     label = re.sub(r'[^A-Za-z0-9_]', '_', net)[:80] + f'_{zlib.crc32(net.encode()) % 100000}'
     if any(value == 'full' for value in swing.values()):
         label += '_full'
-    lines, nodes = build_deck(net, record, copies, sources, pin_caps, stop_ps, step_ps, stall)
+    lines, nodes, edges = build_deck(net, record, copies, sources, pin_caps, stop_ps, step_ps, stall, networks)
     waves = run_ngspice(work, label, lines)
     time_ps = numpy.array(waves['time']) * 1e12
     if time_ps[-1] < 0.99 * stop_ps:
         raise Failure(f'{net}: the run ended at {time_ps[-1]:.1f} ps of {stop_ps:.1f} ps')
+
+    # Aggressor edge guard: no aggressor node that a coupling capacitor
+    # reaches may be steeper than the ramp at its driver.
+    steepest_ratio = 0.0
+    ramps = dict(aggressors)
+    for copy, vectors in enumerate(edges):
+        window_ps = ramps[copies[copy][0]] / 4
+        grid = numpy.arange(time_ps[0], time_ps[-1], window_ps / 4)
+        for vector in vectors:
+            if vector not in waves:
+                raise Failure(f'{net}: {vector} is missing from the results')
+            wave = numpy.interp(grid, time_ps, numpy.array(waves[vector]))
+            slope = float(((wave[4:] - wave[:-4]) / window_ps).max())
+            ratio = slope / limits[copy]
+            steepest_ratio = max(steepest_ratio, ratio)
+            if ratio > 1.0 + EDGE_TOLERANCE:
+                raise Failure(f'{net}: aggressor {copies[copy][0]} rises {ratio:.3f} times as steeply at '
+                              f'{vector} as its driver edge allows')
 
     pins = [('driver', record['driver'])] + list(record['receivers'].items())
     results = {}
@@ -319,7 +420,7 @@ def simulate_net(task):
             # longest time constant.
             area = float(numpy.trapezoid(wave, time_ps)) + float(wave[-1]) * tau_ps
             results[key + (pin_name,)] = (peak, area)
-    return net, results, tau_ps, stop_ps
+    return net, results, tau_ps, stop_ps, steepest_ratio
 
 
 # ----------------------------------------------------------------------------
@@ -370,6 +471,14 @@ def simulate_all(arguments):
             raise Failure(f'SI_GLITCH_SCALE names {scaled_net}, which is not a victim')
         record = networks[scaled_net]
         record['coupled'] = [(node, other, value * float(factor)) for node, other, value in record['coupled']]
+        record['couplings'] = [(node, other, far, value * float(factor))
+                               for node, other, far, value in record['couplings']]
+
+    # A named victim's aggressors are driven faster at the capacitors than
+    # at their drivers to show that the edge guard fails.
+    fast_net = os.environ.get('SI_GLITCH_FAST_EDGE') or None
+    if fast_net is not None and fast_net not in networks:
+        raise Failure(f'SI_GLITCH_FAST_EDGE names {fast_net}, which is not a victim')
 
     # Screens of each net by mode and level, one driver a net
     by_net = {}
@@ -377,7 +486,7 @@ def simulate_all(arguments):
         victims = [victim for victim in victims if re.search(arguments.only, victim['net'])]
     reused = []
     if arguments.reuse:
-        tested = {stall_net, scaled_net} - {None}
+        tested = {stall_net, scaled_net, fast_net} - {None}
         if not tested:
             raise Failure('--reuse is for a test of the check, which names no net')
         if not os.path.exists(arguments.reuse):
@@ -456,12 +565,27 @@ def simulate_all(arguments):
                       'pin_caps': pin_caps}
         if simulated:
             swing = {key: 'half' for key in resistance}
-            tasks.append((net, record, simulated, levels, resistance, supplies, pin_caps, work,
-                          net == stall_net, swing))
+            tasks.append([net, record, simulated, levels, resistance, supplies, pin_caps, work,
+                          net == stall_net, swing, None, net == fast_net])
+
+    # Each aggressor's own network, read once for every victim that it meets
+    aggressor_names = {other for task in tasks for other, _ in task[2]}
+    aggressor_records = read_networks(arguments.spef, aggressor_names)
+    missing = aggressor_names - set(aggressor_records)
+    if missing:
+        raise Failure(f'aggressors {sorted(missing)[:3]} have no SPEF net')
+    aggressor_networks = {name: aggressor_network(record, pin_capacitance)
+                          for name, record in aggressor_records.items()}
+    del aggressor_records
+    for task in tasks:
+        task[10] = {other: aggressor_networks[other] for other, _ in task[2]}
+    tasks = [tuple(task) for task in tasks]
+    started = time.monotonic()
 
     # Nets whose driver pin can rise past half the supply are run again with
     # the chord to the far rail.
     results = {}
+    edge_ratios = {}
     failures = []
     rounds = 0
     tasks.sort(key=lambda task: not task[8])
@@ -473,7 +597,7 @@ def simulate_all(arguments):
             for future in concurrent.futures.as_completed(futures):
                 task = futures[future]
                 try:
-                    net, peaks, tau_ps, stop_ps = future.result()
+                    net, peaks, tau_ps, stop_ps, steepest = future.result()
                 except Failure as error:
                     # One failure fails the check, so the rest is not waited for.
                     failures.append(str(error))
@@ -489,9 +613,10 @@ def simulate_all(arguments):
                         swing[(corner, level)] = 'full'
                         rerun = True
                 if rerun and rounds == 1:
-                    again.append(task[:9] + (swing,))
+                    again.append(task[:9] + (swing,) + task[10:])
                     continue
                 results[net] = (peaks, swing, tau_ps, stop_ps)
+                edge_ratios[net] = steepest
         tasks = again
     for failure in sorted(failures):
         print(f'FAIL glitch_sim: {failure}')
@@ -526,6 +651,9 @@ def simulate_all(arguments):
     print(f'glitch_sim: {len(results)} nets simulated at {", ".join(CORNERS)}, '
           f'{sum(1 for _, swing, _, _ in results.values() if "full" in swing.values())} with the far-rail chord, '
           f'{len(plans) - len(results)} without a switching neighbour, {count} receiver rows in {arguments.out}')
+    if edge_ratios:
+        print(f'glitch_sim: {len(aggressor_networks)} aggressor networks, steepest aggressor node '
+              f'{max(edge_ratios.values()):.4f} of its driver ramp, simulation {time.monotonic() - started:.0f} s')
     return 0
 
 

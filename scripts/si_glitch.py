@@ -172,6 +172,11 @@ class Liberty:
         groups = []
         for library, group in self.cell_groups(cell, slow_only):
             pins = [entry for entry in group.find('pin') if entry.args and entry.args[0] == pin]
+
+            # A bit of a macro's bus takes the bus's own attributes.
+            bit = re.fullmatch(r'(.+)\[\d+\]', pin)
+            if not pins and bit:
+                pins = [entry for entry in group.find('bus') if entry.args and entry.args[0] == bit.group(1)]
             if not pins:
                 raise Failure(f'{library.path}: cell {cell} has no pin {pin}')
             groups.append((library, group, pins[0]))
