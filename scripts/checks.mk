@@ -243,9 +243,10 @@ si-pair-sim:
 # GLITCH_JOBS sets the parallel simulator runs. Tests of the check:
 # SI_GLITCH_SCALE=NET=FACTOR scales one net's coupling, SI_GLITCH_STALL=NET
 # makes one net's simulation fail to converge, SI_GLITCH_DROP_IMMUNITY=CELL/PIN
-# takes one receiver's immunity table away, and SI_GLITCH_FAST_EDGE=NET
-# drives one net's aggressors at their capacitors twice as fast as at their
-# drivers.
+# takes one receiver's immunity table away, SI_GLITCH_FAST_EDGE=NET drives
+# one net's aggressors at their capacitors twice as fast as at their
+# drivers, and SI_GLITCH_DROP_TRANSFER=CELL/PIN takes the noise that one
+# receiver passes on away.
 GLITCH_DIR  = $(SI_DIR)/glitch
 GLITCH_KIT  = $(SI_DIR)/noise_kit
 GLITCH_JOBS ?= 8
@@ -263,6 +264,7 @@ SI_GLITCH_SCALE         ?=
 SI_GLITCH_STALL         ?=
 SI_GLITCH_DROP_IMMUNITY ?=
 SI_GLITCH_FAST_EDGE     ?=
+SI_GLITCH_DROP_TRANSFER ?=
 
 $(GLITCH_DIR)/nets.tsv: $(SI_DIR)/coupled.spef scripts/si_nets.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
@@ -271,7 +273,8 @@ $(GLITCH_DIR)/nets.tsv: $(SI_DIR)/coupled.spef scripts/si_nets.tcl $(CONSTRAINTS
 
 $(GLITCH_DIR)/limits.tsv: $(GLITCH_DIR)/nets.tsv scripts/noise_limit.py
 	python3 scripts/noise_limit.py --nets $< --work $(GLITCH_DIR)/spice --cache $(GLITCH_KIT) --out $@ \
-	  --jobs $(GLITCH_JOBS) > $(GLITCH_DIR)/limits.log 2>&1 || { tail -8 $(GLITCH_DIR)/limits.log; exit 1; }
+	  --transfer $(GLITCH_DIR)/transfer.tsv --jobs $(GLITCH_JOBS) > $(GLITCH_DIR)/limits.log 2>&1 || \
+	  { tail -8 $(GLITCH_DIR)/limits.log; exit 1; }
 
 # A test of the check simulates the net that it names into a file of its
 # own, with the layout's simulation for every other net, which stands.
@@ -299,8 +302,9 @@ $(GLITCH_DIR)/simulation_test.tsv: $(GLITCH_DIR)/simulation.tsv FORCE
 
 check-glitch: $(GLITCH_DIR)/nets.tsv $(GLITCH_DIR)/limits.tsv $(GLITCH_SIMULATION) scripts/si_glitch.py
 	SI_GLITCH_SCALE='$(SI_GLITCH_SCALE)' SI_GLITCH_DROP_IMMUNITY='$(SI_GLITCH_DROP_IMMUNITY)' \
+	  SI_GLITCH_DROP_TRANSFER='$(SI_GLITCH_DROP_TRANSFER)' \
 	  python3 scripts/si_glitch.py --nets $(GLITCH_DIR)/nets.tsv --spef $(SI_DIR)/coupled.spef \
-	  --limits $(GLITCH_DIR)/limits.tsv --simulation $(GLITCH_SIMULATION) \
+	  --limits $(GLITCH_DIR)/limits.tsv --transfer $(GLITCH_DIR)/transfer.tsv --simulation $(GLITCH_SIMULATION) \
 	  --liberty-slow $(call glitch_libs,SS) $(glitch_macro_libs) \
 	  --liberty-other $(call glitch_libs,FF) $(call glitch_libs,TT) --pending $(SI_PENDING) \
 	  --no-view $(foreach macro,$(KIT_MACROS),$(macro)/clk) \

@@ -16,7 +16,7 @@ import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from noise_limit import read_raw  # noqa: E402
-from si_glitch import Failure, Liberty, read_nets, unescape, SLOPE_TIME, UNITS  # noqa: E402
+from si_glitch import Failure, Liberty, read_nets, reset_trees, scene_slew, unescape, SLOPE_TIME, UNITS  # noqa: E402
 
 CORNERS = ('FF', 'SS')
 
@@ -479,6 +479,7 @@ def simulate_all(arguments):
     fast_net = os.environ.get('SI_GLITCH_FAST_EDGE') or None
     if fast_net is not None and fast_net not in networks:
         raise Failure(f'SI_GLITCH_FAST_EDGE names {fast_net}, which is not a victim')
+    trees = reset_trees(victims)
 
     # Screens of each net by mode and level, one driver a net
     by_net = {}
@@ -537,7 +538,7 @@ def simulate_all(arguments):
             if other not in slews:
                 raise Failure(f'{net}: aggressor {other} has no slew line')
             for mode in sorted(modes):
-                slew = slews[other].get(mode)
+                slew = scene_slew(slews, other, mode, net, trees)
                 if slew is None or slew == 'none':
                     raise Failure(f'{net}: aggressor {other} has no driver')
                 if slew == 'constant':

@@ -588,6 +588,60 @@ def immunity_peak(cell, pin, level, corner, voltage, temperature, pdk, work, cas
 
 
 # ----------------------------------------------------------------------------
+# Noise passed on
+# ----------------------------------------------------------------------------
+# A receiver that drives a held net of the screen passes part of a glitch
+# on. Each output's largest move towards the other rail and the area of
+# that move are taken for glitches of the immunity's widths and shape, at
+# peaks in TRANSFER_STEPS steps up to the supply, in the pin's state of
+# smallest DC margin, with the output unloaded.
+TRANSFER_STEPS = 16
+
+
+def transfer_curve(cell, pin, level, corner, voltage, temperature, pdk, work, case, width_ps):
+    peaks = [voltage * (index + 1) / TRANSFER_STEPS for index in range(TRANSFER_STEPS)]
+    name = f'transfer_{cell.name}_{pin}_{level}_{corner}_{width_ps:g}'
+    lines, vectors, start = immunity_deck(cell, pin, level, corner, voltage, temperature, pdk, case,
+                                          width_ps, peaks)
+    waves = simulate(work, name, lines)
+    time = waves['time']
+    before = max(index for index, value in enumerate(time) if value <= start * 1e-9)
+    points = []
+    for peak, group in zip(peaks, vectors):
+        outputs = {}
+        for port, vector in zip(cell.outputs, group):
+            if vector not in waves:
+                raise Failure(f'{name}: {vector} is missing from the results')
+            wave = waves[vector][before:]
+            rising = wave[0] < voltage / 2
+            moves = [max(value - wave[0] if rising else wave[0] - value, 0.0) for value in wave]
+            area = sum((moves[index] + moves[index + 1]) / 2 * (time[before + index + 1] - time[before + index])
+                       for index in range(len(moves) - 1))
+            outputs[port] = {'level': 'low' if rising else 'high', 'peak_v': max(moves),
+                             'area_vps': area * 1e12, 'returned': moves[-1] < voltage / 100}
+        points.append({'peak_v': peak, 'outputs': outputs})
+    return points
+
+
+def chain_receivers(path):
+    """Receiver pins, with their held levels, whose cells drive a net of
+    the screen."""
+    drivers = set()
+    loads = set()
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip('\n').split('\t')
+            if fields[0] != 'victim':
+                continue
+            drivers.add(fields[5])
+            for receiver in fields[8].split(','):
+                pin_path, cell = receiver.rsplit('=', 1)
+                instance, pin = pin_path.rsplit('/', 1)
+                loads.add((instance, cell, pin, fields[4]))
+    return sorted({(cell, pin, level) for instance, cell, pin, level in loads if instance in drivers})
+
+
+# ----------------------------------------------------------------------------
 # Work list
 # ----------------------------------------------------------------------------
 def screen_needs(path):
@@ -662,6 +716,9 @@ HOLDING_SOURCE = source_digest(*COMMON_SOURCE, input_settings, holding_resistanc
 IMMUNITY_SOURCE = source_digest(*COMMON_SOURCE, margin_cases, immunity_deck, excursions, glitch_trials,
                                 first_failure, immunity_peak, WIDTHS_PS, EDGE_PS, PEAKS, AFTER_NS,
                                 EDGE, FIRST_SETTING, FIRST_CHANGE, CHANGE_STEP, SETTLE)
+TRANSFER_SOURCE = source_digest(*COMMON_SOURCE, margin_cases, immunity_deck, transfer_curve, TRANSFER_STEPS,
+                                WIDTHS_PS, EDGE_PS, AFTER_NS, EDGE, FIRST_SETTING, FIRST_CHANGE, CHANGE_STEP,
+                                SETTLE)
 
 
 def main():
@@ -670,6 +727,7 @@ def main():
     parser.add_argument('--work', required=True, help='folder for the decks and results')
     parser.add_argument('--cache', help='folder of results kept across runs')
     parser.add_argument('--out', required=True, help='TSV written')
+    parser.add_argument('--transfer', help='TSV of the noise that receivers pass on, written')
     parser.add_argument('--jobs', type=int, default=4)
     arguments = parser.parse_args()
     try:
@@ -793,6 +851,34 @@ def characterize(arguments):
     curves, immunity_failures = run_pool(immunity_tasks, immunity_worker, arguments.jobs)
     failures += immunity_failures
 
+    # Transfer of receivers that drive a net of the screen
+    transfers = {}
+    if arguments.transfer:
+        chained = set(chain_receivers(arguments.nets))
+        transfer_tasks = [key + (width,) for key in margins if key[:3] in chained for width in WIDTHS_PS]
+
+        def transfer_worker(task):
+            cell, pin, level, corner, width = task
+            voltage, temperature = supplies[corner]
+            margin = margins[(cell, pin, level, corner)]
+            _, cases = margin_cases(cells[cell], cells[cell].pin(pin))
+            return cached(['transfer', TRANSFER_SOURCE, task, margin], lambda: transfer_curve(
+                cells[cell], cells[cell].pin(pin), level, corner, voltage, temperature, pdk, arguments.work,
+                cases[margin['case']], width))
+
+        transfers, transfer_failures = run_pool(transfer_tasks, transfer_worker, arguments.jobs)
+        failures += transfer_failures
+        with open(arguments.transfer, 'w') as handle:
+            handle.write('cell\tpin\tlevel\tcorner\tvdd_v\twidth_ps\tinput_mv\toutput\toutput_level\t'
+                         'output_mv\tarea_mv_ps\treturned\n')
+            for (cell, pin, level, corner, width), points in sorted(transfers.items()):
+                for point in points:
+                    for port, result in sorted(point['outputs'].items()):
+                        handle.write(f'{cell}\t{pin}\t{level}\t{corner}\t{supplies[corner][0]:g}\t{width}\t'
+                                     f'{1000 * point["peak_v"]:.1f}\t{port}\t{result["level"]}\t'
+                                     f'{1000 * result["peak_v"]:.2f}\t{1000 * result["area_vps"]:.2f}\t'
+                                     f'{"yes" if result["returned"] else "no"}\n')
+
     with open(arguments.out, 'w') as handle:
         handle.write('record\tcell\tpin\tlevel\tcorner\tvdd_v\twidth_ps\tvalue\tdetail\n')
         for (cell, pin, level, corner), result in sorted(margins.items()):
@@ -815,8 +901,8 @@ def characterize(arguments):
     for failure in sorted(failures):
         print(f'FAIL noise_limit: {failure}')
     print(f'noise_limit: {len(margins)} margins, {len(curves)} immunity points, {len(holdings)} holding '
-          f'results, {len(failures)} failures, {len(skipped)} receivers without a transistor view, '
-          f'written to {arguments.out}')
+          f'results, {len(transfers)} transfer curves, {len(failures)} failures, {len(skipped)} receivers '
+          f'without a transistor view, written to {arguments.out}')
     return 1 if failures else 0
 
 

@@ -10,6 +10,14 @@ import re
 import sys
 
 CLASSES = ('clock', 'gated', 'reset', 'scan_en')
+
+# A net with noise passed on but almost none of its own is judged at the
+# width that its area gives over this peak.
+MINIMUM_PEAK_MV = 1.0
+
+# The scene of the change between shift and capture, in which the scan_en
+# tree and the resets switch with the clocks held
+MODE_CHANGE = 'mode_change'
 WORST_COUNT = 20
 
 # Full-swing time of the aggressor's steepest part, from its 10-90% slew.
@@ -301,6 +309,41 @@ def read_nets(path):
     return victims, slews
 
 
+def reset_trees(victims):
+    """The reset nets of each reset victim's own tree, keyed by net. They
+    switch together at the mode change, so none of them holds the others."""
+    resets = {victim['net']: victim for victim in victims if victim['class'] == 'reset'}
+    net_of_driver = {unescape(victim['driver']): net for net, victim in resets.items()}
+    parent = {}
+    for net, victim in resets.items():
+        for pin_path, _, _ in victim['receivers']:
+            instance = unescape(pin_path).rsplit('/', 1)[0]
+            if instance in net_of_driver:
+                parent[net_of_driver[instance]] = net
+    trees = {}
+    roots = {}
+    for net in resets:
+        root = net
+        seen = {net}
+        while root in parent:
+            root = parent[root]
+            if root in seen:
+                raise Failure(f'reset net {net} lies on a loop')
+            seen.add(root)
+        roots[net] = root
+        trees.setdefault(root, set()).add(net)
+    return {net: trees[root] for net, root in roots.items()}
+
+
+def scene_slew(slews, other, mode, net, trees):
+    """The aggressor's slew in a scene as the screen input gives it, with a
+    reset net of the victim's own tree quiet at the mode change."""
+    slew = slews[other].get(mode)
+    if mode == MODE_CHANGE and other in trees.get(net, ()) and slew not in (None, 'none'):
+        return 'constant'
+    return slew
+
+
 def read_limits(path):
     """DC margins by corner, immunity curves by corner and width, holding
     chords, and receivers without a transistor view."""
@@ -348,6 +391,152 @@ def read_simulation(path):
             fields = dict(zip(header, values))
             rows.setdefault((fields['net'], fields['mode'], fields['level']), []).append(fields)
     return rows
+
+
+def read_transfer(path):
+    """Output peak and area against input peak by receiver pin, held level,
+    corner and width, from noise_limit.py."""
+    table = {}
+    supplies = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip('\n').split('\t')
+        if header[:4] != ['cell', 'pin', 'level', 'corner'] or 'output_mv' not in header:
+            raise Failure(f'{path}: not a transfer table')
+        for number, line in enumerate(handle, 2):
+            values = line.rstrip('\n').split('\t')
+            if len(values) != len(header):
+                raise Failure(f'{path}:{number}: cannot read the line')
+            fields = dict(zip(header, values))
+            key = (fields['cell'], fields['pin'], fields['level'], fields['corner'])
+            supplies[fields['corner']] = 1000 * float(fields['vdd_v'])
+            table.setdefault(key, {}).setdefault(float(fields['width_ps']), []).append(
+                (float(fields['input_mv']), float(fields['output_mv']), float(fields['area_mv_ps']),
+                 fields['output_level'], fields['returned'] == 'yes'))
+    return table, supplies
+
+
+def passed_on(curve, supply, dc_limit, peak, width):
+    """Peak and area that a receiver passes on for a glitch of the given
+    peak and width, and the output's held level. Inside the table it is the
+    largest over every point at or below the next grid peak and width.
+    Wider than the table, a glitch below the DC limit passes on no more
+    than itself, because the gain stays below 1 there, and any other
+    glitch passes the full supply."""
+    widths = sorted(curve)
+    level = curve[widths[0]][0][3]
+    if width > widths[-1]:
+        if peak < dc_limit:
+            return peak, peak * width, level
+        return supply, supply * width, level
+    above = min(point for point in widths if point >= width)
+    grid = sorted({point[0] for point in curve[widths[0]]})
+    if peak > grid[-1]:
+        return supply, supply * max(width, above), level
+    top = min(point for point in grid if point >= peak)
+    worst_peak = worst_area = 0.0
+    for point in widths:
+        if point > above:
+            continue
+        for input_mv, output_mv, area, _, returned in curve[point]:
+            if input_mv > top:
+                continue
+            if not returned:
+                return supply, supply * above, level
+            worst_peak = max(worst_peak, output_mv)
+            worst_area = max(worst_area, area)
+    return worst_peak, worst_area, level
+
+
+def propagate(victims, simulated, transfer, supplies, dc_limit, immunity):
+    """Noise that receivers pass on along chains of held nets. Each net
+    driven by a receiver of a held net in the same scene takes the
+    receiver's output as a source at its driver, which raises its figure at
+    every receiver by at most that peak, because the network cannot amplify
+    a source at its driver. Nets are taken in topological order. A glitch at
+    or over the receiver's immunity fails the net that carries it, and the
+    net behind that receiver is then judged on the rest of its noise and
+    noted as behind a net over the limit. Returns the added peak and area by
+    (net, mode, level, corner), the count of transfers into a level that
+    the next net is not screened at, and the nets behind a net over the
+    limit by (net, mode)."""
+    driven = {}
+    screened = set()
+    for victim in victims:
+        if not victim['driver'].startswith('port:'):
+            driven.setdefault(unescape(victim['driver']), set()).add(victim['net'])
+        screened.add((victim['net'], victim['mode'], victim['level']))
+    # A net of two classes has a victim line for each, but one set of stages.
+    stages = {}
+    for victim in victims:
+        for pin_path, cell, pin in victim['receivers']:
+            instance = unescape(pin_path).rsplit('/', 1)[0]
+            for following in driven.get(instance, ()):
+                stages.setdefault((victim['net'], victim['mode'], victim['level']), set()).add(
+                    (unescape(pin_path), cell, pin, following))
+
+    # Topological order over nets, by scene
+    predecessors = {}
+    for (net, mode, _), entries in stages.items():
+        for _, _, _, following in entries:
+            predecessors.setdefault((following, mode), set()).add((net, mode))
+    keys = {(net, mode) for net, mode, _ in screened}
+    order = []
+    remaining = {key: len(predecessors.get(key, ())) for key in keys}
+    ready = sorted(key for key, count in remaining.items() if count == 0)
+    successors = {}
+    for key, before in predecessors.items():
+        for item in before:
+            successors.setdefault(item, set()).add(key)
+    while ready:
+        key = ready.pop()
+        order.append(key)
+        for following in sorted(successors.get(key, ())):
+            remaining[following] -= 1
+            if remaining[following] == 0:
+                ready.append(following)
+    if len(order) != len(keys):
+        raise Failure(f'{len(keys) - len(order)} held nets lie on a loop of receivers')
+
+    added = {}
+    unscreened = 0
+    behind = set()
+    levels = {}
+    for net, mode, level in screened:
+        levels.setdefault((net, mode), []).append(level)
+    for net, mode in order:
+        for level in sorted(levels[(net, mode)]):
+            entries = stages.get((net, mode, level))
+            if not entries:
+                continue
+            rows = {(row['receiver'], row['corner']): row for row in simulated.get((net, mode, level), [])}
+            for corner in sorted(supplies):
+                extra_peak, extra_area = added.get((net, mode, level, corner), (0.0, 0.0))
+                for receiver, cell, pin, following in sorted(entries):
+                    row = rows.get((receiver, corner))
+                    if row is None:
+                        raise Failure(f'{net} ({mode}, {level}): no simulated noise at {receiver} at {corner}')
+                    own = float(row['peak_mv'])
+                    area = own * float(row['width_ps']) + extra_area
+                    peak = own + extra_peak
+                    if peak <= 0.0:
+                        continue
+                    width = area / max(own, MINIMUM_PEAK_MV)
+                    if peak >= immunity(cell, pin, level, corner, width):
+                        behind.add((following, mode))
+                        continue
+                    curve = transfer.get((cell, pin, level, corner))
+                    if curve is None:
+                        raise Failure(f'{receiver} ({cell}/{pin} held {level} at {corner}) drives {following}, '
+                                      'but has no transfer table')
+                    out_peak, out_area, out_level = passed_on(curve, supplies[corner],
+                                                              dc_limit(cell, pin, level, corner), peak, width)
+                    if (following, mode, out_level) not in screened:
+                        unscreened += 1
+                        continue
+                    key = (following, mode, out_level, corner)
+                    before_peak, before_area = added.get(key, (0.0, 0.0))
+                    added[key] = (before_peak + out_peak, before_area + out_area)
+    return added, unscreened, behind
 
 
 # ----------------------------------------------------------------------------
@@ -481,6 +670,7 @@ def main():
     parser.add_argument('--report', required=True)
     parser.add_argument('--summary', required=True)
     parser.add_argument('--pending', help='pending list whose crosstalk-glitch-CLASS rows list a class that misses')
+    parser.add_argument('--transfer', help='noise that receivers pass on, written by noise_limit.py')
     arguments = parser.parse_args()
 
     try:
@@ -506,6 +696,22 @@ def screen(arguments):
     victims, slews = read_nets(arguments.nets)
     margins, curves, holding, no_view = read_limits(arguments.limits)
     simulated = read_simulation(arguments.simulation)
+    trees = reset_trees(victims)
+    transfer = supplies = None
+    if arguments.transfer:
+        if not os.path.exists(arguments.transfer):
+            raise Failure(f'{arguments.transfer} is missing')
+        transfer, supplies = read_transfer(arguments.transfer)
+
+        # A test of the check takes one receiver's transfer table away.
+        dropped = os.environ.get('SI_GLITCH_DROP_TRANSFER')
+        if dropped:
+            cell, pin = dropped.split('/')
+            removed = [key for key in transfer if key[:2] == (cell, pin)]
+            if not removed:
+                raise Failure(f'SI_GLITCH_DROP_TRANSFER names {dropped}, which has no transfer table')
+            for key in removed:
+                del transfer[key]
 
     # A test of the check takes one receiver's immunity table away.
     dropped = os.environ.get('SI_GLITCH_DROP_IMMUNITY')
@@ -614,6 +820,16 @@ def screen(arguments):
                 if victim['level'] != expected:
                     raise Failure(f'{victim["net"]}: SE screened {victim["level"]} in {victim["mode"]}')
 
+    # Noise passed on along chains
+    added = {}
+    unscreened = 0
+    behind = set()
+    if transfer is not None:
+        added, unscreened, behind = propagate(
+            victims, simulated, transfer, supplies,
+            lambda cell, pin, level, corner: receiver_limit(cell, pin, level, corner),
+            lambda cell, pin, level, corner, width: immunity_limit(cell, pin, level, corner, width)[0])
+
     # ------------------------------------------------------------------------
     # Bound and limit of every net, mode and level
     # ------------------------------------------------------------------------
@@ -632,7 +848,7 @@ def screen(arguments):
         for other, value in record['coupled'].items():
             if other not in slews:
                 raise Failure(f'{net}: aggressor {other} has no slew line')
-            slew = slews[other].get(mode)
+            slew = scene_slew(slews, other, mode, net, trees)
             if slew is None or slew == 'none':
                 raise Failure(f'{net}: aggressor {other} has no driver')
             if slew == 'constant':
@@ -671,28 +887,40 @@ def screen(arguments):
         receivers = {pin_path: (cell, pin) for pin_path, cell, pin in victim['receivers']}
         seen = set()
         worst = None
+        margin_alone = math.inf
         for result in results:
             if result['receiver'] not in receivers:
                 raise Failure(f'{net}: simulated receiver {result["receiver"]} is not in the screen input')
             seen.add(result['receiver'])
             cell, pin = receivers[result['receiver']]
-            peak = float(result['peak_mv'])
-            width = float(result['width_ps'])
+            alone = float(result['peak_mv'])
+            width_alone = float(result['width_ps'])
+            extra_peak, extra_area = added.get((net, mode, victim['level'], result['corner']), (0.0, 0.0))
+            peak = alone + extra_peak
+            width = width_alone
+            if extra_peak > 0.0:
+                width = (alone * width_alone + extra_area) / max(alone, MINIMUM_PEAK_MV)
             allowed, basis = immunity_limit(cell, pin, victim['level'], result['corner'], width)
             dc_limit = receiver_limit(cell, pin, victim['level'], result['corner'])
+            allowed_alone, _ = immunity_limit(cell, pin, victim['level'], result['corner'], width_alone)
+            margin_alone = min(margin_alone, allowed_alone - alone)
             if worst is None or allowed - peak < worst['refined_margin']:
                 worst = {'corner': result['corner'], 'receiver': result['receiver'], 'receiver_cell': cell,
                          'peak': peak, 'width': width, 'immunity': allowed, 'basis': basis,
                          'dc_at_receiver': dc_limit, 'refined_margin': allowed - peak,
-                         'chord': result['holding_chord'],
+                         'chord': result['holding_chord'], 'passed_on': extra_peak,
                          'estimate': 'estimate' if basis.endswith('estimate') else ''}
         if seen != set(receivers):
             raise Failure(f'{net}: {len(set(receivers) - seen)} receivers were not simulated')
         row.update(worst)
-        drained = 1000 * draining < limit
+        row['margin_alone'] = margin_alone
+        passed = max((added.get((net, mode, victim['level'], corner), (0.0, 0.0))[0]
+                      for corner in ('FF', 'SS')), default=0.0)
+        drained = 1000 * draining < limit and not passed
         if drained:
             row['freed'] = 'holding drain'
             row['margin'] = limit - 1000 * draining
+            row['margin_alone'] = row['margin']
         else:
             row['margin'] = row['refined_margin']
             if row['margin'] < 0:
@@ -717,19 +945,42 @@ def screen(arguments):
         print(f'si_glitch: {scaled_net} coupling scaled by {scale:g}, refined {worst["peak"]:.1f} mV '
               f'against {worst["immunity"]:.1f} mV, margin {worst["margin"]:.1f} mV, '
               f'lumped {worst["bound"]:.1f} mV')
-    for name in CLASSES:
-        lumped = {row['net'] for row in rows if row['class'] == name and row['dc_margin'] < 0}
-        refined = {row['net'] for row in over if row['class'] == name}
-        total = {row['net'] for row in rows if row['class'] == name}
-        print(f'si_glitch: {name}: {len(total)} nets, over the limit {len(lumped)} lumped, '
-              f'{len(refined)} refined')
+
+    # Counts by class in the two modes, and of the mode-change scene
+    for label, selected in (('', [row for row in rows if row['mode'] != MODE_CHANGE]),
+                            (f'{MODE_CHANGE} ', [row for row in rows if row['mode'] == MODE_CHANGE])):
+        for name in CLASSES:
+            total = {row['net'] for row in selected if row['class'] == name}
+            if not total:
+                continue
+            lumped = {row['net'] for row in selected if row['class'] == name and row['dc_margin'] < 0}
+            refined = {row['net'] for row in selected if row['class'] == name and row['margin'] < 0}
+            alone = {row['net'] for row in selected if row['class'] == name and row['margin_alone'] < 0}
+            print(f'si_glitch: {label}{name}: {len(total)} nets, over the limit {len(lumped)} lumped, '
+                  f'{len(refined)} refined, {len(alone)} refined without noise passed on')
+
+    # Noise passed on
+    if transfer is not None:
+        raised = [row for row in rows if row['passed_on'] > 0]
+        moved = {row['net'] for row in rows if row['margin_alone'] >= 0 > row['margin']}
+        largest = max(raised, key=lambda row: row['passed_on'], default=None)
+        print(f'si_glitch: noise passed on raises {len({row["net"] for row in raised})} nets '
+              f'({len(raised)} screens), by at most '
+              f'{largest["passed_on"] if largest else 0.0:.1f} mV'
+              f'{" on " + largest["net"] if largest else ""}, and takes {len(moved)} nets over the limit '
+              f'in a screen that they pass alone; {unscreened} transfers reach a level that the next net is '
+              'not screened at')
+        shown = sorted({net for net, _ in behind})
+        print(f'si_glitch: {len(shown)} nets lie behind a receiver whose input is over its immunity'
+              f'{" (" + ", ".join(shown[:5]) + ("" if len(shown) <= 5 else ", ...") + ")" if shown else ""}')
     print(f'si_glitch: {len({row["net"] for row in rows})} nets, {len(rows)} screens, '
           f'{len({row["net"] for row in over})} nets and {len(over)} screens over the limit, '
           f'report {arguments.report}')
 
-    # A class over the limit passes only where the pending list names it,
-    # and a listed class with no net over the limit fails.
-    # Each row gives the count of nets that it lists first, as 'N nets'.
+    # A class over the limit in the two modes, and any net over it at the
+    # mode change, pass only where the pending list names them, and a
+    # listed key with no net over the limit fails. Each row gives the count
+    # of nets that it lists first, as 'N nets'.
     listed = {}
     if arguments.pending:
         with open(arguments.pending) as handle:
@@ -741,16 +992,20 @@ def screen(arguments):
                 if not match:
                     raise Failure(f'{arguments.pending}: {fields[0]} does not begin with its count of nets')
                 listed[fields[0]] = int(match.group(1))
-    failed = 0
+    counts = {}
     for name in CLASSES:
+        counts[name] = len({row['net'] for row in over if row['class'] == name and row['mode'] != MODE_CHANGE})
+    counts[MODE_CHANGE] = len({row['net'] for row in over if row['mode'] == MODE_CHANGE})
+    failed = 0
+    for name, count in counts.items():
         key = f'crosstalk-glitch-{name}'
-        count = len({row['net'] for row in over if row['class'] == name})
         if count and key in listed and count <= listed[key]:
             print(f'OPEN si_glitch: {count} {name} nets over the limit, listed as {key}')
         elif count and key in listed:
             print(f'FAIL si_glitch: {count} {name} nets over the limit, {listed[key]} listed as {key}')
             failed += 1
         elif count:
+            print(f'FAIL si_glitch: {count} {name} nets over the limit, not listed as {key}')
             failed += 1
         elif key in listed:
             print(f'FAIL si_glitch: {key} is listed, but no {name} net is over the limit')
@@ -770,12 +1025,14 @@ COLUMNS = [
     ('corner', 'corner', '{}'), ('receiver', 'receiver', '{}'), ('receiver_cell', 'receiver_cell', '{}'),
     ('peak_mv', 'peak', '{:.1f}'), ('width_ps', 'width', '{:.1f}'), ('immunity_mv', 'immunity', '{:.1f}'),
     ('immunity_at', 'basis', '{}'), ('refined_margin_mv', 'refined_margin', '{:.1f}'),
-    ('holding_chord', 'chord', '{}'), ('freed_by', 'freed', '{}'), ('margin_mv', 'margin', '{:.1f}'),
+    ('holding_chord', 'chord', '{}'), ('passed_on_mv', 'passed_on', '{:.1f}'),
+    ('alone_margin_mv', 'margin_alone', '{:.1f}'), ('freed_by', 'freed', '{}'), ('margin_mv', 'margin', '{:.1f}'),
 ]
 
 # Columns of the report's tables
 SHOWN = ['net', 'mode', 'level', 'holding_cell', 'wire_kohm', 'lumped_mv', 'dc_limit_mv', 'dc_margin_mv',
-         'corner', 'receiver_cell', 'peak_mv', 'width_ps', 'immunity_mv', 'refined_margin_mv', 'freed_by']
+         'corner', 'receiver_cell', 'peak_mv', 'width_ps', 'immunity_mv', 'passed_on_mv', 'refined_margin_mv',
+         'freed_by']
 
 
 def row_values(row):
@@ -814,9 +1071,16 @@ def write_outputs(arguments, rows, vdd, scaled_net, scale):
              'estimates against the DC limit with no width credit.']
     if scaled_net is not None:
         lines.append(f'Coupling of {scaled_net} scaled by {scale:g}.')
+    lines.append('Noise that a receiver passes on is added at the next net of a chain (passed_on), and')
+    lines.append(f'the {MODE_CHANGE} scene switches the scan_en tree and the resets with the clocks held.')
     lines.append('')
-    for name in CLASSES:
-        selected = [row for row in rows if row['class'] == name]
+    sections = [(name, [row for row in rows if row['class'] == name and row['mode'] != MODE_CHANGE])
+                for name in CLASSES]
+    sections += [(f'{MODE_CHANGE} {name}', [row for row in rows if row['class'] == name and row['mode'] == MODE_CHANGE])
+                 for name in CLASSES]
+    for name, selected in sections:
+        if not selected and name.startswith(MODE_CHANGE):
+            continue
         worst_by_net = {}
         for row in selected:
             if row['net'] not in worst_by_net or row['margin'] < worst_by_net[row['net']]['margin']:

@@ -292,12 +292,13 @@ while {[llength $queue] > 0} {
   if {[dict exists $seen $net]} continue
   dict set seen $net 1
   incr clock_nets
-  foreach mode $modes {
+  foreach mode [concat $modes mode_change] {
     add_victim $net clock $mode high
     add_victim $net clock $mode low
   }
   if {$gate_level ne ""} {
     add_victim $net gated func $gate_level
+    add_victim $net gated mode_change $gate_level
   }
   foreach load [net_loads $net] {
     set name [get_full_name $load]
@@ -335,7 +336,7 @@ foreach pin [all_registers -async_pins] {
   set level [expr {[string match -nocase *N [get_property $pin lib_pin_name]] ? "high" : "low"}]
   set net [net_name $pin]
   while {$net ne ""} {
-    foreach mode $modes {
+    foreach mode [concat $modes mode_change] {
       add_victim $net reset $mode $level
     }
     set driver [net_driver $net]
@@ -474,14 +475,37 @@ dict for {key pairs} $victims {
   }
 }
 
-puts $out [join [concat {record net driver_cell} [lmap mode $modes {string cat ${mode}_slew_ps}]] "\t"]
+# The mode change switches the scan_en tree and the reset nets alone, with
+# the clocks held, each at the fastest edge of either mode. A tied reset
+# stays constant.
+set switching [dict create]
+dict for {key pairs} $victims {
+  lassign $key net class
+  if {$class in {scan_en reset}} {
+    dict set switching $net 1
+  }
+}
+
+puts $out [join [concat {record net driver_cell} [lmap mode [concat $modes mode_change] {string cat ${mode}_slew_ps}]] "\t"]
 dict for {net entry} $slews {
   set values {}
+  set fastest constant
   foreach mode $modes {
     if {![dict exists $entry $mode]} {
       fail "net $net has no slew in the $mode session"
     }
-    lappend values [dict get $entry $mode]
+    set value [dict get $entry $mode]
+    lappend values $value
+    if {[string is double -strict $value] && ($fastest eq "constant" || $value < $fastest)} {
+      set fastest $value
+    }
+  }
+  if {[dict exists $switching $net]} {
+    lappend values $fastest
+  } elseif {[lindex $values 0] eq "none"} {
+    lappend values none
+  } else {
+    lappend values constant
   }
   puts $out [join [concat [list slew $net [dict get $entry driver]] $values] "\t"]
 }
