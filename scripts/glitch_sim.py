@@ -40,7 +40,8 @@ TOLERANCE = 0.005
 # An aggressor node may be steeper than its driver's ramp by the
 # simulator's error only. With steps of about 1 ps across a 3.6 ps ramp,
 # a node of 0.1 ps time constant rose 3.6% faster than the ramp over one
-# step and 1.3% over a quarter of the ramp, where the slope is taken.
+# step and 1.3% over a quarter of the ramp, where the slope is taken. The
+# largest over release 1.6's layout was 2.6%.
 EDGE_TOLERANCE = 0.03
 
 # The driver is a resistor at its chord to half the supply while the
