@@ -69,6 +69,6 @@ the neighbours' edges. No switching window frees a noise failure, since a
 data net is held for most of its period.
 
 The analysis therefore takes the held noise (plan, sections 10.4.2 and
-10.5.6) and keeps the neighbours' edges at their drivers, which is the
+10.5.7) and keeps the neighbours' edges at their drivers, which is the
 steeper and so the bounding figure. ``scripts/rc_noise.py`` keeps the
 function that computes an edge at each node of a net for later use.

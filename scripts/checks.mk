@@ -316,7 +316,7 @@ check-glitch: $(GLITCH_DIR)/nets.tsv $(GLITCH_DIR)/limits.tsv $(GLITCH_SIMULATIO
 # ----------------------------------------------------------------------------
 # Every net's extracted network with its driver's holding chord, every
 # neighbour that switches in either mode a ramp of its fastest edge at each
-# coupling capacitor, solved exactly (plan, section 10.5.6). The crosstalk
+# coupling capacitor, solved exactly (plan, section 10.5.7). The crosstalk
 # shifts read it (section 10.4.2), and the noise check judges the data nets
 # on it. Chords come from a table generated from the kit, committed with its
 # key; drivers that it lacks are held by their Liberty estimates.
