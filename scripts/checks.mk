@@ -224,16 +224,30 @@ si-judge:
 	  --windows $(SI_DIR)/windows.tsv $(if $(SI_FAST_PAIR),--fast-pair $(SI_FAST_PAIR)) \
 	  $(foreach grade,$(SI_GRADES),--grade $(firstword $(subst :, ,$(grade)))=$(SI_DIR)/$(firstword $(subst :, ,$(grade)))=$(SI_SIGNOFF)/$(firstword $(subst :, ,$(grade)))/report.json)
 
-# The faster-neighbour shift model against simulation of a kit driver, a
-# wire and a neighbour at SS and FF (plan, section 10.4). SI_PAIR_TEST=1
-# takes the ramp out of the model to see the check fail.
-SI_PAIR_TEST ?=
-SI_PAIR_JOBS ?= 2
+# The faster-neighbour shift model against simulation (plan, section
+# 10.4.2): a kit driver, a wire and a neighbour at SS and FF, with shares of
+# 0.1 to 0.4 and, swept over the victim's tail, 0.4 to 0.7, then the
+# SI_PAIR_COUNT victims with the largest late shifts of a layout's crosstalk
+# check, each as extracted. SI_PAIR_LAYOUT holds that check's outputs and
+# SI_PAIR_DEF the layout. Tests of the check: SI_PAIR_TEST=1 takes the ramp
+# out of the model, and SI_PAIR_CUT=NET=PS lowers one victim's late figure.
+SI_PAIR_TEST   ?=
+SI_PAIR_CUT    ?=
+SI_PAIR_JOBS   ?= 3
+SI_PAIR_COUNT  ?= 20
+SI_PAIR_LAYOUT ?= $(SI_DIR)
+SI_PAIR_DEF    ?= $(SI_DEF)
+SI_PAIR_GRADE  ?= ntd
 
 si-pair-sim:
-	@mkdir -p $(SI_DIR)/pair_sim
-	python3 scripts/si_pair_sim.py --work $(SI_DIR)/pair_sim --out $(SI_DIR)/pair_sim.tsv --jobs $(SI_PAIR_JOBS) \
-	  $(if $(SI_PAIR_TEST),--tail-only)
+	@mkdir -p $(SI_DIR)/pair_sim $(SI_DIR)/victim_sim
+	@status=0; \
+	python3 scripts/si_pair_sim.py --work $(SI_DIR)/pair_sim --out $(SI_DIR)/pair_sim.tsv \
+	  --tail-out $(SI_DIR)/pair_tail.tsv --jobs $(SI_PAIR_JOBS) $(if $(SI_PAIR_TEST),--tail-only) || status=1; \
+	python3 scripts/si_victim_sim.py --si $(SI_PAIR_LAYOUT) --layout $(SI_PAIR_DEF) --grade $(SI_PAIR_GRADE) \
+	  --count $(SI_PAIR_COUNT) --work $(SI_DIR)/victim_sim --out $(SI_DIR)/victim_sim.tsv --jobs $(SI_PAIR_JOBS) \
+	  $(if $(SI_PAIR_CUT),--cut $(SI_PAIR_CUT)) || status=1; \
+	exit $$status
 
 # Coupled-noise check of the clock, reset and scan-enable nets on the same
 # extraction: victims and aggressor slews at FF, receiver margins, immunity

@@ -203,14 +203,14 @@ def case(arguments):
 # ----------------------------------------------------------------------------
 # The receiver drives a further INVx1, and the neighbour's edge is swept
 # from before the victim's transition to TAIL_TAUS time constants past its
-# crossing, in COARSE_PS steps and then FINE_PS steps around the largest
-# shift. The held run puts the ramp HELD_AT_PS after the start, once the
+# crossing (one for the early side), in COARSE_PS steps and then FINE_PS
+# steps around the largest shift. The held run puts the ramp HELD_AT_PS after the start, once the
 # victim sits at its rail through the chord.
 TAIL_SHARES = (0.4, 0.5, 0.6, 0.7)
 TAIL_VICTIM_AT = 800.0
 TAIL_TAUS = 5.0
 LEAD_PS = 150.0
-COARSE_PS = 10.0
+COARSE_PS = 15.0
 FINE_PS = 1.0
 FINE_SPAN_PS = 10.0
 HELD_AT_PS = 3000.0
@@ -218,7 +218,9 @@ HELD_STOP_PS = 6000.0
 SETTLE_SHARE = 0.1
 
 # The sweeps run at three times the default relative tolerance with the
-# step capped at 5 ps, which moved crossings by less than 0.2 ps.
+# step capped at 5 ps, three times as fast. At SS, share 0.5, the largest
+# shift moved by 0.3 ps at the output and 4 ps at the input, where the last
+# crossing jumps with the neighbour's time.
 LOOSE_RELTOL = 0.003
 LOOSE_STEP_PS = 5.0
 
@@ -326,8 +328,11 @@ def tail_case(arguments):
             else:
                 runs[at] = (quiet - far_x[0], quiet_out - out_x[0], noise, neighbour)
 
+        # A neighbour that switches with the victim's edge after its crossing
+        # cannot make that crossing earlier.
         first = near - LEAD_PS
-        coarse = [first + COARSE_PS * step for step in range(int((quiet + TAIL_TAUS * tau - first) / COARSE_PS) + 1)]
+        last = quiet + (TAIL_TAUS if side == "late" else 1.0) * tau
+        coarse = [first + COARSE_PS * step for step in range(int((last - first) / COARSE_PS) + 1)]
         for at in coarse:
             trial(round(at, 1))
         delays = {at: value for at, value in runs.items() if not value[2]}
