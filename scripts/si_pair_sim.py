@@ -259,8 +259,22 @@ def sweep_run(work, name, cells, corner, voltage, temperature, pdk, share, victi
     return far, out, neighbour[-1]
 
 
+def chords(work, pdk, platform):
+    """The victim driver's largest chord up to half the supply, by corner
+    and held level"""
+    netlists = noise_limit.Netlists(pdk)
+    cell = netlists.cell(VICTIM_DRIVER)
+    found = {}
+    for corner in ("SS", "FF"):
+        voltage, temperature = noise_limit.corner_supply(platform, corner)
+        for level in ("low", "high"):
+            found[(corner, level)] = noise_limit.holding_resistance(cell, cell.pin("Y"), level, corner, voltage,
+                                                                    temperature, pdk, work)["half_kohm"]
+    return found
+
+
 def tail_case(arguments):
-    work, pdk, platform, corner, share, victim_edge, tail_only = arguments
+    work, pdk, platform, corner, share, victim_edge, tail_only, chord_kohm = arguments
     voltage, temperature = noise_limit.corner_supply(platform, corner)
     netlists = noise_limit.Netlists(pdk)
     cells = [netlists.cell(name) for name in (VICTIM_DRIVER, AGGRESSOR_DRIVER)]
@@ -300,11 +314,9 @@ def tail_case(arguments):
     chord = {}
     held = {}
     for side, level, edge in (("late", final_level, late_edge), ("early", first_level, victim_edge)):
-        holding = noise_limit.holding_resistance(cells[0], cells[0].pin("Y"), level, corner, voltage, temperature,
-                                                 pdk, work)
-        chord[side] = holding["half_kohm"]
+        chord[side] = chord_kohm[(corner, level)]
         held[side] = held_peak(work, f"{name}_held_{side}", cells, corner, voltage, temperature, pdk, share, level,
-                               edge, 1000.0 * holding["half_kohm"], aggressor_slew / LN9)
+                               edge, 1000.0 * chord[side], aggressor_slew / LN9)
 
     # The neighbour's input edge swept from before the victim's transition
     # to past its tail, then finely around the largest shift
@@ -403,7 +415,12 @@ def main():
         handle.write("set num_threads=1\n")
     cases = [(arguments.work, pdk, platform, corner, share, edge, TAIL_ONLY)
              for corner in ("SS", "FF") for share in SHARES for edge in ("fall", "rise")]
-    tail_cases = [(arguments.work, pdk, platform, corner, share, edge, TAIL_ONLY)
+    try:
+        chord_kohm = chords(arguments.work, pdk, platform)
+    except noise_limit.Failure as error:
+        print(f"FAIL si_pair_sim: {error}")
+        return 1
+    tail_cases = [(arguments.work, pdk, platform, corner, share, edge, TAIL_ONLY, chord_kohm)
                   for corner in ("SS", "FF") for share in TAIL_SHARES for edge in ("fall", "rise")]
     rows = []
     tail_rows = []

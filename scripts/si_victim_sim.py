@@ -508,6 +508,7 @@ def simulate_victim(task):
                 "model": late_model if side == "late" else early_model,
                 "kind": plan["late_kind"] if side == "late" else plan["early_kind"],
                 "runs": len(runs), "noise": len(noisy), "slew_sim": slew, "quiet_ps": latest - EDGE_PS,
+                "noise_shift": max([runs[middle][0] for middle in noisy] or [math.nan]),
             })
     return rows
 
@@ -771,7 +772,8 @@ def main():
     order = {(plan["net"], corner): index for index, (plan, corner) in enumerate(plans)}
     rows.sort(key=lambda row: (order[(row["net"], row["corner"])], row["side"] != "late", row["edge"]))
     columns = ("corner", "net", "victim_edge", "side", "kind", "slew_timer_ps", "slew_sim_ps", "simulated_ps",
-               "input_ps", "output_ps", "at_ps", "model_ps", "margin_ps", "runs", "noise_runs", "verdict")
+               "input_ps", "output_ps", "at_ps", "model_ps", "margin_ps", "runs", "noise_runs", "noise_shift_ps",
+               "verdict")
     slews = {(plan["net"], corner): plan["slew"] for plan, corner in plans}
     with open(arguments.out, "w") as handle:
         handle.write("\t".join(columns) + "\n")
@@ -786,7 +788,7 @@ def main():
             values = (row["corner"], row["net"], row["edge"], row["side"], row["kind"],
                       slews[(row["net"], row["corner"])], row["slew_sim"], row["simulated"], row["input"],
                       row["output"], row["at"], row["model"], row["model"] - row["simulated"], row["runs"],
-                      row["noise"], verdict)
+                      row["noise"], row["noise_shift"], verdict)
             handle.write("\t".join(f"{value:.3f}" if isinstance(value, float) else str(value)
                                    for value in values) + "\n")
     for row in rows:
