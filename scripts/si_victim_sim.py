@@ -18,6 +18,7 @@ from si_glitch import Failure as ScreenFailure, Liberty, unescape  # noqa: E402
 
 Failure = noise_limit.Failure
 LN9 = math.log(9.0)
+RAMP = LN9 / 0.8
 CORNERS = ("SS", "FF")
 LOAD = "INVx1_ASAP7_75t_R"
 
@@ -45,6 +46,13 @@ TAIL_TAUS = 4.0
 COARSE_STEPS = 2
 FINE_STEPS = 2
 SETTLE_SHARE = 0.1
+
+# Later cycles of a neighbour that a held victim may still meet, as the
+# model takes them
+CYCLES = 3
+
+# The held noise runs start their ramps here
+HELD_START_PS = 5.0
 
 # Receivers get their transistor view up to RECEIVER_VIEWS a victim, the
 # farthest from the driver by wire resistance first. The others load the net
@@ -414,8 +422,70 @@ def measure(plan, corner, victim_edge, neighbour_edge, middle, stop, label):
     return found, times, waves
 
 
+def held_noise(plan, corner, level):
+    """Peak noise over the supply at the receivers with the driver as its
+    chord to the held rail, each faster neighbour a ramp of its fastest
+    edge on a copy of the network of its own, and the peaks summed, which
+    no alignment of the neighbours exceeds (section 10.5.3)"""
+    voltage = plan["supply"][0]
+    record = plan["record"]
+    nodes = plan["nodes"]
+    chord = plan["chord"][level] * 1000.0
+    neighbours = sorted(plan["faster"])
+    lines = [f"* held noise of {plan['net']} at {corner}, {level}"]
+    saved = []
+    for copy, other in enumerate(neighbours):
+        ramp = plan["faster"][other] / LN9
+        lines.append(f"VG{copy} g{copy} 0 PWL(0 0 {HELD_START_PS:g}p 0 {HELD_START_PS + ramp:g}p {voltage:g})")
+        suffix = f"_{copy}"
+        for index, (first, second, ohm) in enumerate(record["resistors"]):
+            lines.append(f"R{index}{suffix} {nodes[first]}{suffix} {nodes[second]}{suffix} {max(ohm, 1e-3):g}")
+        lines.append(f"RH{suffix} {nodes[record['driver']]}{suffix} 0 {chord:g}")
+        ground = dict(record["ground"])
+        for pin_node, value in plan["held_caps"].items():
+            ground[pin_node] = ground.get(pin_node, 0.0) + value
+        for index, (name, value) in enumerate(ground.items()):
+            lines.append(f"CG{index}{suffix} {nodes[name]}{suffix} 0 {value:g}f")
+        for index, (first, second, value) in enumerate(record["own"]):
+            lines.append(f"CS{index}{suffix} {nodes[first]}{suffix} {nodes[second]}{suffix} {value:g}f")
+        for index, (victim_node, owner, value) in enumerate(record["coupled"]):
+            target = f"g{copy}" if owner == other else "0"
+            lines.append(f"CC{index}{suffix} {nodes[victim_node]}{suffix} {target} {value:g}f")
+        saved += [f"v({nodes[pin_node]}{suffix})" for pin_node in plan["held_caps"]]
+    capacitance = sum(record["ground"].values()) + sum(plan["held_caps"].values()) + \
+        sum(value for _, _, value in record["coupled"]) + sum(value for _, _, value in record["own"])
+    wire = sum(ohm for _, _, ohm in record["resistors"])
+    tau_ps = (chord + wire) * capacitance * 1e-3
+    slowest = max(plan["faster"].values()) / LN9
+    stop = HELD_START_PS + slowest + 12.0 * tau_ps
+    step = min(5.0, max(min(plan["faster"].values()) / LN9 / 4, tau_ps / 4))
+    lines.append(".save " + " ".join(saved))
+    lines.append(f".tran {step / 10:g}p {stop:g}p 0 {step:g}p")
+    label = f"{plan['label']}_{corner}_held_{level}"
+    waves = noise_limit.simulate(plan["work"], label, lines)
+    peaks = {}
+    for copy in range(len(neighbours)):
+        for pin_node in plan["held_caps"]:
+            vector = f"v({nodes[pin_node]}_{copy})"
+            if vector not in waves:
+                raise Failure(f"{label}: {vector} is missing from the results")
+            peaks[pin_node] = peaks.get(pin_node, 0.0) + max(max(waves[vector]), 0.0)
+    return max(peaks.values()) / voltage
+
+
+def held_rows(tau, share):
+    """The rows of the held noise p: late and early shift, none from half
+    the supply on"""
+    if share >= 0.5:
+        return math.inf, math.inf
+    return (tau * max(RAMP * share, -math.log(1.0 - 2.0 * share)),
+            tau * max(RAMP * share, math.log(1.0 + 2.0 * share)))
+
+
 def simulate_victim(task):
     plan, corner = task
+    held = max(held_noise(plan, corner, level) for level in ("low", "high"))
+    held_late, held_early = held_rows(plan["slew"] / LN9, held)
     voltage = plan["supply"][0]
     tau = plan["slew"] / LN9
     rows = []
@@ -452,11 +522,10 @@ def simulate_victim(task):
         late_model, early_model = plan["late_model"], plan["early_model"]
         late_end = latest + TAIL_TAUS * tau
         if plan["late_kind"] == "held":
-            late_end = min(late_end, latest + late_model - tau * math.log(1.0 + 2.0 * plan["share"]) -
-                           plan["ramp"] / 2)
+            late_end = min(late_end, latest + plan["window_late"] - plan["ramp"] / 2)
         early_start = near - LEAD_TAUS * tau
         if plan["early_kind"] == "held":
-            early_start = max(early_start, earliest - early_model + plan["ramp"] / 2)
+            early_start = max(early_start, earliest - plan["window_early"] + plan["ramp"] / 2)
 
         # A neighbour that switches with the victim's edge after its crossing
         # cannot make that crossing earlier.
@@ -509,6 +578,7 @@ def simulate_victim(task):
                 "kind": plan["late_kind"] if side == "late" else plan["early_kind"],
                 "runs": len(runs), "noise": len(noisy), "slew_sim": slew, "quiet_ps": latest - EDGE_PS,
                 "noise_shift": max([runs[middle][0] for middle in noisy] or [math.nan]),
+                "held": held, "held_model": held_late if side == "late" else held_early,
             })
     return rows
 
@@ -516,6 +586,59 @@ def simulate_victim(task):
 # ----------------------------------------------------------------------------
 # Plans
 # ----------------------------------------------------------------------------
+def read_periods(path):
+    periods = {}
+    with open(path) as handle:
+        handle.readline()
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                raise Failure(f"{path}: cannot read the line {line.strip()!r}")
+            periods[fields[1]] = float(fields[2])
+    return periods
+
+
+def spans(net):
+    """Earliest start and latest end of a net's transitions by clock, from
+    the timer's windows"""
+    words = net["windows"].split()
+    if len(words) % 3:
+        raise Failure(f"cannot read the windows {net['windows']!r}")
+    found = {}
+    for index in range(0, len(words), 3):
+        clock, start, end = words[index], float(words[index + 1]), float(words[index + 2])
+        low, high = found.get(clock, (start, end))
+        found[clock] = (min(low, start), max(high, end))
+    return found
+
+
+def window_reach(victim, aggressors, periods, recovery):
+    """How far past the victim's latest arrival the faster neighbours can
+    still switch, and how far before its earliest one they can start, as
+    the held rows of the model take the windows (plan, sections 10.4.2 and
+    10.4.3), or None where the windows bound neither"""
+    victim_clocks = spans(victim)
+    if len(victim_clocks) != 1 or any(net["read"] != "1" for net in aggressors):
+        return None, None
+    clock = next(iter(victim_clocks))
+    ends = []
+    starts = []
+    for aggressor in aggressors:
+        found = spans(aggressor)
+        if set(found) != {clock}:
+            return None, None
+        start, end = found[clock]
+        ends.append((start, end))
+        starts.append(0.0 if end - periods[clock] >= 0.0 else start)
+    arrival = float(victim["late_ps"])
+    crossing = max([arrival] + [end for _, end in ends]) + recovery
+    for cycle in range(1, CYCLES + 1):
+        later = [end + cycle * periods[clock] for start, end in ends if start + cycle * periods[clock] <= crossing]
+        if later:
+            crossing = max(crossing, max(later) + recovery)
+    return crossing - recovery - arrival, float(victim["early_ps"]) - min(starts)
+
+
 def wire_distance(record):
     """Least wire resistance from the driver to every node"""
     links = {}
@@ -543,7 +666,7 @@ def plan_victims(arguments, pdk, platform):
         folder = os.path.join(si, arguments.grade, f"{corner}_refine", arguments.mode)
         shifts = read_table(os.path.join(folder, "shifts_xt.tsv"), 7)
         nets = read_table(os.path.join(folder, "nets_xt.tsv"), 9)
-        tables[corner] = (shifts, nets)
+        tables[corner] = (shifts, nets, read_periods(os.path.join(folder, "clocks.tsv")))
         chosen[corner] = largest_shifts(shifts, arguments.count)
     cuts = {}
     for item in arguments.cut or []:
@@ -584,7 +707,7 @@ def plan_victims(arguments, pdk, platform):
 
     plans = []
     for corner in CORNERS:
-        shifts, nets = tables[corner]
+        shifts, nets, periods = tables[corner]
         supply = noise_limit.corner_supply(platform, corner)
         for row in chosen[corner]:
             net = row["net"]
@@ -608,6 +731,14 @@ def plan_victims(arguments, pdk, platform):
             if int(row["faster"]) != len(faster):
                 raise Failure(f"{net} at {corner}: {len(faster)} faster neighbours against the model's "
                               f"{row['faster']}")
+
+            # Held rows: how far the neighbours' windows reach, from the
+            # windows and not from the figure under test
+            window_late, window_early = window_reach(victim, [nets[other] for other in faster], periods,
+                                                     slew / LN9 * math.log(1.0 + 2.0 * float(row["share"])))
+            for kind, reach in ((row["late_kind"], window_late), (row["early_kind"], window_early)):
+                if kind == "held" and reach is None:
+                    raise Failure(f"{net} at {corner}: a held row whose windows bound nothing")
 
             # Driver: a register from its clock, a gate from its input with the
             # slowest edge
@@ -654,6 +785,11 @@ def plan_victims(arguments, pdk, platform):
             for pin_path, pin_node in record["receivers"].items():
                 instance_name, pin = pin_path.rsplit("/", 1)
                 by_instance.setdefault(instance_name, {})[pin] = pin_node
+            held_caps = {}
+            for pin_path, pin_node in record["receivers"].items():
+                instance_name, pin = pin_path.rsplit("/", 1)
+                held_caps[pin_node] = held_caps.get(pin_node, 0.0) + liberty.pin_capacitance(cells[instance_name],
+                                                                                             pin)
             distance = wire_distance(record)
             ranked = sorted(by_instance, key=lambda name: -max(distance.get(node_name, 0.0)
                                                                 for node_name in by_instance[name].values()))
@@ -719,7 +855,8 @@ def plan_victims(arguments, pdk, platform):
                 "early_model": float(row["early_ps"]), "late_kind": row["late_kind"],
                 "early_kind": row["early_kind"], "ramp": max(faster.values()) / LN9 if faster else 0.0,
                 "delay_guess": 2.0 * slew, "driver_cell": cells[instance_of(record["driver"])[0]],
-                "cut": net in cuts}, corner))
+                "cut": net in cuts, "held_caps": held_caps, "driver_port": port,
+                "window_late": window_late, "window_early": window_early}, corner))
     return plans
 
 
@@ -758,6 +895,29 @@ def main():
     if arguments.only:
         plans = [task for task in plans if re.search(arguments.only, f"{task[1]}:{task[0]['net']}")]
 
+    # Each driver's largest chord up to half the supply, by corner and level
+    needs = {}
+    for plan, corner in plans:
+        for level in ("low", "high"):
+            needs[(plan["driver"]["cell"].name, plan["driver_port"], level, corner)] = plan["driver"]["cell"]
+
+    def chord(key):
+        cell_name, port, level, corner = key
+        voltage, temperature = noise_limit.corner_supply(platform, corner)
+        cell = needs[key]
+        return noise_limit.holding_resistance(cell, cell.pin(port), level, corner, voltage, temperature, pdk,
+                                              arguments.work)["half_kohm"]
+
+    chords, failures = noise_limit.run_pool(list(needs), chord, arguments.jobs)
+    if failures or len(chords) != len(needs):
+        for failure in failures:
+            print(f"FAIL si_victim_sim: {failure}")
+        print(f"FAIL si_victim_sim: {len(chords)} of {len(needs)} holding chords")
+        return 1
+    for plan, corner in plans:
+        plan["chord"] = {level: chords[(plan["driver"]["cell"].name, plan["driver_port"], level, corner)]
+                         for level in ("low", "high")}
+
     rows = []
     failures = []
     with concurrent.futures.ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
@@ -773,7 +933,7 @@ def main():
     rows.sort(key=lambda row: (order[(row["net"], row["corner"])], row["side"] != "late", row["edge"]))
     columns = ("corner", "net", "victim_edge", "side", "kind", "slew_timer_ps", "slew_sim_ps", "simulated_ps",
                "input_ps", "output_ps", "at_ps", "model_ps", "margin_ps", "runs", "noise_runs", "noise_shift_ps",
-               "verdict")
+               "verdict", "held_p", "held_model_ps", "held_verdict")
     slews = {(plan["net"], corner): plan["slew"] for plan, corner in plans}
     with open(arguments.out, "w") as handle:
         handle.write("\t".join(columns) + "\n")
@@ -785,17 +945,23 @@ def main():
             else:
                 verdict = "noise" if row["noise"] else "ok"
             row["verdict"] = verdict
+            if math.isinf(row["held_model"]):
+                row["held_verdict"] = "none"
+            elif row["simulated"] > row["held_model"]:
+                row["held_verdict"] = "below"
+            else:
+                row["held_verdict"] = "above"
             values = (row["corner"], row["net"], row["edge"], row["side"], row["kind"],
                       slews[(row["net"], row["corner"])], row["slew_sim"], row["simulated"], row["input"],
                       row["output"], row["at"], row["model"], row["model"] - row["simulated"], row["runs"],
-                      row["noise"], row["noise_shift"], verdict)
+                      row["noise"], row["noise_shift"], verdict, row["held"], row["held_model"], row["held_verdict"])
             handle.write("\t".join(f"{value:.3f}" if isinstance(value, float) else str(value)
                                    for value in values) + "\n")
     for row in rows:
         print(f"{row['corner']} {row['net']:10} {row['edge']:4} {row['side']:5} {row['kind']:6}: simulated "
               f"{row['simulated']:7.1f} ps (input {row['input']:7.1f}, output {row['output']:7.1f}, at "
               f"{row['at']:+7.1f}), model {row['model']:7.1f} ps, {row['runs']} runs, {row['noise']} noise  "
-              f"{row['verdict']}")
+              f"{row['verdict']}, held p {row['held']:.3f}, its row {row['held_model']:.1f} ps")
         if row["verdict"] == "below":
             failures.append(f"{row['corner']} {row['net']} {row['edge']} {row['side']}: simulated "
                             f"{row['simulated']:.1f} ps above the model's {row['model']:.1f} ps")
