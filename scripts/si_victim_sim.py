@@ -422,17 +422,18 @@ def measure(plan, corner, victim_edge, neighbour_edge, middle, stop, label):
     return found, times, waves
 
 
-def held_noise(plan, corner, level):
-    """Peak noise over the supply at the receivers with the driver as its
-    chord to the held rail, each faster neighbour a ramp of its fastest
+def held_noise(plan, corner):
+    """Peak noise over the supply at the receivers with the driver as the
+    larger of its two chords, each faster neighbour a ramp of its fastest
     edge on a copy of the network of its own, and the peaks summed, which
-    no alignment of the neighbours exceeds (section 10.5.3)"""
+    no alignment of the neighbours exceeds (section 10.5.3). A weaker
+    holding raises every node, so one run covers both held levels."""
     voltage = plan["supply"][0]
     record = plan["record"]
     nodes = plan["nodes"]
-    chord = plan["chord"][level] * 1000.0
+    chord = max(plan["chord"].values()) * 1000.0
     neighbours = sorted(plan["faster"])
-    lines = [f"* held noise of {plan['net']} at {corner}, {level}"]
+    lines = [f"* held noise of {plan['net']} at {corner}"]
     saved = []
     for copy, other in enumerate(neighbours):
         ramp = plan["faster"][other] / LN9
@@ -461,7 +462,7 @@ def held_noise(plan, corner, level):
     step = min(5.0, max(min(plan["faster"].values()) / LN9 / 4, tau_ps / 4))
     lines.append(".save " + " ".join(saved))
     lines.append(f".tran {step / 10:g}p {stop:g}p 0 {step:g}p")
-    label = f"{plan['label']}_{corner}_held_{level}"
+    label = f"{plan['label']}_{corner}_held"
     waves = noise_limit.simulate(plan["work"], label, lines)
     peaks = {}
     for copy in range(len(neighbours)):
@@ -484,7 +485,7 @@ def held_rows(tau, share):
 
 def simulate_victim(task):
     plan, corner = task
-    held = max(held_noise(plan, corner, level) for level in ("low", "high"))
+    held = held_noise(plan, corner)
     held_late, held_early = held_rows(plan["slew"] / LN9, held)
     voltage = plan["supply"][0]
     tau = plan["slew"] / LN9
@@ -535,8 +536,10 @@ def simulate_victim(task):
             end = max(begin, end)
 
             def trial(middle):
+                if middle < begin - 1e-6 or middle > end + 1e-6:
+                    return
                 middle = round(middle, 1)
-                if middle in runs or middle < begin - 1e-6 or middle > end + 1e-6:
+                if middle in runs:
                     return
                 found, _, _ = measure(plan, corner, victim_edge, edge, middle, stop, f"{name}_{side}_{middle:g}")
                 shift = {}
@@ -565,6 +568,8 @@ def simulate_victim(task):
                 best = max(delays, key=lambda middle: delays[middle][0])
                 for index in range(-FINE_STEPS, FINE_STEPS + 1):
                     trial(best + index * step / (FINE_STEPS + 1))
+            if not runs:
+                raise Failure(f"{name}: no {side} run between {begin:.1f} and {end:.1f} ps")
             delays = {middle: value for middle, value in runs.items() if not value[3]}
             noisy = sorted(middle for middle, value in runs.items() if value[3])
             worst = max(delays, key=lambda middle: delays[middle][0]) if delays else None
