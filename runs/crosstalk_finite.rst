@@ -2,9 +2,9 @@
 .. crosstalk_finite.rst : unbounded crosstalk victims and held noise
 .. ============================================================================
 
-=========================================
+==========================================
 Unbounded crosstalk victims and held noise
-=========================================
+==========================================
 
 1 Victims without a bound
 =========================
@@ -72,3 +72,107 @@ The analysis therefore takes the held noise (plan, sections 10.4.2 and
 10.5.7) and keeps the neighbours' edges at their drivers, which is the
 steeper and so the bounding figure. ``scripts/rc_noise.py`` keeps the
 function that computes an edge at each node of a net for later use.
+
+3 Extracted victims against the model
+=====================================
+
+The shift model was checked against circuit simulation with ``make
+si-pair-sim`` on release 1.6's layout (run 52's extraction and tables, 3
+jobs, 12 min 6 s). The 20 victims with the largest late shifts of release 1.6's layout at SS and
+at FF were simulated as extracted. Victims written as one period (5,566
+unbounded and 222 unsettled at SS, 3,039 and 4,798 at FF) have no figure to
+check and were left out. Each victim keeps its RC network from the extraction
+with every coupling capacitor, its driver's kit netlist driven at its input
+with the largest late slew (a register from its clock, after a first clock
+edge), and its receivers' kit netlists with each output loaded by an INVx1.
+The three receivers farthest from the driver by wire resistance are simulated
+as transistors and the others load the net with their smallest Liberty
+capacitance. Each faster neighbour of the model is an ideal ramp of its
+fastest edge at its coupling capacitors, and all ramps share one midpoint.
+That midpoint was swept in steps of half a time constant from one time
+constant before the victim starts to four after its last crossing (one for
+the early side), then in steps of a sixth around the largest shift. For a
+held row the sweep stays inside the neighbours' windows as the model reads
+them from the timing, later cycles included, so that it does not rest on the
+figure under test. The held noise *p* of each victim was simulated as in
+section 10.5.3 with the larger of its driver's two chords, its receivers as
+their smallest Liberty capacitance and the faster neighbours' peaks summed at
+each receiver. The following table gives the largest shift in ps over the
+neighbours held, over both victim edges and every receiver's input and
+output, beside the model's figure in the analysis, and the late and early
+figures of the row of *p*.
+
+======  ==========  =====  ========  =====================  ========  ==========  =========  ==============  =====  =============  ==========
+Corner  Victim      *n*    Late row  Slew timer / sim (ps)  Late sim  Late model  Early sim  Early model     *p*    Row of *p*     Noise runs
+======  ==========  =====  ========  =====================  ========  ==========  =========  ==============  =====  =============  ==========
+SS      \_014583\_  0.530  held      59.2 / 29.4            10.5      975.3       11.5       326.2           0.254  19.2 / 18.8    0
+SS      \_020469\_  0.499  edge      229.3 / 146.8          93.4      688.0       0.0        433.8           0.459  260.1 / 131.4  0
+SS      \_014722\_  0.595  held      46.8 / 21.8            4.7       664.2       7.6        81.0            0.198  11.6 / 11.6    0
+SS      \_014653\_  0.532  held      48.0 / 22.8            4.9       663.8       7.5        80.7            0.190  11.4 / 11.4    0
+SS      \_014706\_  0.523  held      57.4 / 28.1            5.3       663.4       6.6        86.3            0.162  11.6 / 11.6    0
+SS      \_014670\_  0.538  held      46.9 / 22.1            4.5       661.4       6.9        115.5           0.184  10.8 / 10.8    0
+SS      \_014668\_  0.625  held      48.1 / 22.3            5.0       661.2       8.4        138.2           0.216  13.0 / 13.0    0
+SS      \_014644\_  0.530  held      38.7 / 16.8            1.5       661.0       2.1        76.5            0.064  3.1 / 3.1      0
+SS      net3834     0.499  edge      207.4 / 126.9          105.6     647.4       0.1        413.5           0.477  292.1 / 123.8  0
+SS      net6937     0.500  edge      157.3 / 104.7          49.2      634.3       0.1        362.5           0.359  90.6 / 70.6    0
+SS      \_032376\_  0.516  held      30.1 / 18.2            0.5       632.4       0.4        64.5            0.011  0.4 / 0.4      0
+SS      \_054512\_  0.499  edge      221.1 / 139.8          115.7     614.4       64.1       680.0 (period)  0.486  359.3 / 134.3  0
+SS      \_062546\_  0.539  held      70.0 / 46.3            5.3       595.9       0.0        161.8           0.117  10.2 / 10.2    0
+SS      \_047921\_  0.530  held      63.8 / 39.4            2.6       582.6       0.0        201.2           0.041  3.3 / 3.3      0
+SS      \_042495\_  0.500  edge      138.5 / 87.2           59.4      573.0       45.3       348.6           0.442  135.4 / 76.5   0
+SS      \_019963\_  0.551  held      84.9 / 51.1            0.9       567.1       1.2        359.6           0.015  1.6 / 1.6      0
+SS      \_042687\_  0.500  edge      143.6 / 91.9           66.5      551.5       46.4       360.7           0.475  195.9 / 85.3   1
+SS      \_005191\_  0.498  edge      216.0 / 127.1          67.2      548.0       49.2       356.3           0.359  124.4 / 96.9   0
+SS      \_065263\_  0.582  held      63.2 / 40.3            2.3       544.1       0.0        432.8           0.070  5.5 / 5.5      0
+SS      net4606     0.499  edge      172.9 / 118.5          30.5      542.6       25.4       447.0           0.252  55.2 / 54.5    0
+FF      \_014653\_  0.527  held      22.5 / 11.2            2.2       644.2       3.1        41.0            0.181  5.1 / 5.1      0
+FF      \_014722\_  0.587  held      22.0 / 10.8            2.1       644.0       3.2        41.1            0.187  5.1 / 5.1      0
+FF      \_014670\_  0.531  held      22.0 / 10.9            2.0       643.0       2.8        62.7            0.174  4.8 / 4.8      0
+FF      \_014668\_  0.590  held      22.6 / 11.0            2.2       642.5       3.4        59.9            0.198  5.6 / 5.6      0
+FF      \_014644\_  0.524  held      18.1 / 8.5             0.7       642.3       0.8        39.0            0.060  1.4 / 1.4      0
+FF      \_019293\_  0.530  held      41.7 / 28.5            0.8       460.3       0.0        67.3            0.028  1.4 / 1.4      0
+FF      \_043751\_  0.507  held      20.4 / 12.7            0.5       455.3       0.5        123.0           0.037  0.9 / 0.9      0
+FF      \_057738\_  0.569  held      36.7 / 23.6            1.2       362.4       0.0        106.5           0.048  2.2 / 2.2      0
+FF      \_021649\_  0.597  held      46.8 / 34.8            0.7       338.1       0.0        95.5            0.013  0.8 / 0.8      0
+FF      \_014583\_  0.517  held      27.4 / 14.1            3.5       321.6       4.9        173.5           0.238  8.1 / 8.1      0
+FF      \_014836\_  0.504  held      31.5 / 16.7            2.3       321.1       2.4        75.7            0.100  3.9 / 3.9      0
+FF      \_014817\_  0.527  held      33.1 / 16.7            4.7       298.2       5.1        73.9            0.192  8.0 / 8.0      0
+FF      net4887     0.555  held      17.7 / 14.7            1.3       288.9       1.4        95.5            0.056  1.2 / 1.2      0
+FF      net8168     0.500  edge      68.0 / 43.2            32.9      271.1       0.0        259.1           0.496  149.6 / 42.2   0
+FF      \_037156\_  0.593  held      41.3 / 28.0            0.3       263.1       0.0        54.3            0.012  0.6 / 0.6      0
+FF      net8134     0.499  edge      81.4 / 50.1            44.5      252.4       19.2       645.9           0.486  132.2 / 49.4   0
+FF      \_058086\_  0.517  held      42.1 / 31.4            0.6       251.4       0.0        63.4            0.017  0.9 / 0.9      0
+FF      net3379     0.497  edge      110.4 / 61.6           17.8      250.1       12.0       680.0 (period)  0.296  45.0 / 40.8    0
+FF      net8279     0.497  edge      104.3 / 65.6           42.0      245.3       21.8       680.0 (period)  0.431  94.2 / 56.2    0
+FF      \_051987\_  0.539  held      42.1 / 27.9            0.9       226.9       0.0        94.2            0.037  2.0 / 2.0      0
+======  ==========  =====  ========  =====================  ========  ==========  =========  ==============  =====  =============  ==========
+
+The model stays above every simulated shift, by at least 203.3 ps late and
+37.9 ps early. The largest simulated fraction of the model's figure is 0.19
+late (``_054512_`` at SS, 115.7 against 614.4 ps) and 0.14 early
+(``_005191_`` at SS, 49.3 against 356.3 ps). The 28 victims on a held late
+row simulate to no more than 11.5 ps against figures of 226.9 to 975.3 ps.
+For 13 victims the windows let no faster neighbour start before the victim's
+earliest arrival, so their early sweep has one run, and its shift is within
+0.12 ps of zero. The simulated victims switch at 0.42 to 0.83 of the timer's
+slew, which is taken at the bound. In one run of ``_042687_`` at SS a
+neighbour that switched after the victim had settled carried a register's D
+input across half the supply, and that run's shift of 74.6 ps also lies
+below the model's 551.5 ps.
+
+The held noise *p* of these victims is 0.011 to 0.496, below 0.5 for all 40,
+and the late figure of its row is 1.7 to 1,470 times smaller than the
+model's. The row stays above the simulation except on ``net4887`` at FF and
+``_032376_`` at SS, whose shifts are about 1 ps, where it falls short by
+0.12 ps at most. The looser tolerance of these runs moved one victim's
+crossings by as much.
+
+``make si-pair-sim`` runs both checks and the stage of shares 0.1 to 0.4 in
+12.1 minutes at 3 parallel simulator runs on release 1.6's layout. It fails
+where a simulated shift is above the model, where a sweep runs nothing or a
+run does not converge at the default tolerance, and where a victim's faster
+neighbours differ from the model's count. With ``SI_PAIR_TEST=1`` the model
+without its ramp term falls below the simulation in all 16 cases of shares
+0.1 to 0.4 and on the early side of every share of 0.4 and 0.5, and with
+``SI_PAIR_CUT=_014583_=5`` that victim's late figure falls below its
+simulated 9.2 and 10.5 ps.
