@@ -351,7 +351,7 @@ check-noise-data: $(SI_DIR)/held.tsv $(GLITCH_DIR)/nets.tsv $(GLITCH_DIR)/limits
 
 # The exact solution against the simulator on the same networks;
 # HELD_SCALE scales the solved peaks to see the check fail
-check-held:
+check-held: $(SI_DIR)/held.tsv $(GLITCH_DIR)/nets.tsv
 	@mkdir -p $(SI_DIR)/held_check
 	python3 scripts/rc_noise.py check --spef $(SI_DIR)/coupled.spef --nets $(GLITCH_DIR)/nets.tsv --held $(SI_DIR)/held.tsv \
 	  --work $(SI_DIR)/held_check --scale $(HELD_SCALE)

@@ -716,8 +716,10 @@ def command_check(arguments):
             held[row['net']] = row
     ranked = sorted(held, key=lambda name: -float(held[name]['share']))
     chosen = ranked[:arguments.count] + ranked[arguments.count::max(1, len(ranked) // arguments.count)][:arguments.count]
+    arguments.work = os.path.abspath(arguments.work)
     os.makedirs(arguments.work, exist_ok=True)
     worst = 0.0
+    worst_case = ''
     failed = 0
     checked = 0
     for name in chosen:
@@ -747,13 +749,15 @@ def command_check(arguments):
                 simulated = float(numpy.max(waves[vector]))
                 solved = float(peaks[row, copy])
                 error = (solved - simulated) / max(simulated, 1e-6)
+                if abs(error) > worst:
+                    worst_case = f'{name} source {copy} at {target}: solved {solved:.5f}, simulated {simulated:.5f}'
                 worst = max(worst, abs(error))
                 if abs(error) > CHECK_LIMIT and abs(solved - simulated) > 1e-4:
                     failed += 1
                     print(f'rc_noise: {name} source {copy} at {target}: solved {solved:.5f}, simulated {simulated:.5f}')
         checked += 1
     print(f'rc_noise: {checked} nets checked against the simulator, largest difference {worst * 100:.2f}%, '
-          f'{failed} over {CHECK_LIMIT * 100:.0f}%')
+          f'{failed} over {CHECK_LIMIT * 100:.0f}%; largest at {worst_case}')
     if checked == 0:
         raise NoiseError('no net was checked')
     return 1 if failed else 0
