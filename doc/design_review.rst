@@ -457,3 +457,77 @@ given in the following table, each with the check that covers it.
        credit, and their figures are marked as estimates.
      - ``make check-glitch``, which fails on a standard-cell receiver without
        an immunity table (``SI_GLITCH_DROP_IMMUNITY``)
+
+7 Review of the signal-integrity plan of release 1.7
+====================================================
+
+The plan for a finite crosstalk bound and a noise check of every net was read
+against the physics of coupled noise and delay, the modes, corners and grades,
+and the budgets of utilization, power and runtime before the work began. Its
+findings SN-1 to SN-5 are given in the following table, each with the check
+that covers it and its state on the delivered layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 34 32 19
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SN-1
+     - high
+     - Noise below a receiver's immunity does not end a victim's shift. At
+       SS the midpoint is 315 mV and an RVT inverter passes 282 mV, so a
+       victim with a time constant of 70 to 100 ps stays within reach of its
+       midpoint for about 2.3 time constants after its own crossing.
+     - The shift ends where the victim's edge has carried it further from
+       its midpoint than its held noise, solved on its network with every
+       neighbour switching (plan, section 10.4.2). A held share of half the
+       supply or more is a noise failure.
+     - ``make si-pair-sim``: the swept stage for shares 0.4 to 0.7 and 40
+       extracted victims, model above every simulation; it fails with the
+       ramp taken out (``SI_PAIR_TEST=1``) or a figure cut
+       (``SI_PAIR_CUT``)
+   * - SN-2
+     - high
+     - A figure taken net by net is no bound along a chain, and windows read
+       from a pass that credits the shifts under test justify themselves.
+     - Noise that a receiver passes on is a source on the next net for the
+       clock, gated, reset and scan-enable chains (plan, section 10.5.5).
+       The noise check takes every neighbour as switching. The refined pass
+       is held to the bound's shifts of the same pass.
+     - ``make check-glitch``, which fails on a receiver without its transfer
+       table (``SI_GLITCH_DROP_TRANSFER``); ``make check-si``, which fails
+       where a refined figure or shift is worse than the bound's. Noise
+       passed on into data nets is not covered (listed).
+   * - SN-3
+     - high
+     - Timing at the refined bound at 625 ps conflicts with the utilization
+       ceiling and the power cap.
+     - The table of the unbounded victims and one flow trial at a data slew
+       limit of 150 ps and a wire length of 50 um set the figure (record
+       "Unbounded crosstalk victims and held noise"). The trial filled
+       67.40% of the L and gave more noise failures, so the layout of
+       release 1.6 stays.
+     - ``make check-si`` and ``make check-noise-data`` on the trial's layout
+       and on the delivered one (the timing targets stay listed)
+   * - SN-4
+     - high
+     - The runtime cannot hold if every coupled data net is simulated with
+       the circuit simulator (21 minutes for 2,473 nets in run 52).
+     - Every net is solved exactly on its linear network from its modes (4
+       minutes for 77,153 nets at 6 processes), checked against ngspice on
+       20 nets a run.
+     - ``make check-held``, which fails with the solved peaks scaled by 0.97
+       (``HELD_SCALE``)
+   * - SN-5
+     - medium
+     - ``scan_en`` switching between modes is in neither check, while its
+       leaves reach the same flip-flops as the clock leaves.
+     - A mode-change scene with ``scan_en`` and the resets switching and the
+       clocks held judges the clock, gated and reset nets (plan, section
+       10.5.1).
+     - ``make check-glitch``: no net over its immunity in that scene on the
+       delivered layout

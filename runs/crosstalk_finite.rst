@@ -51,12 +51,12 @@ edges where they couple where it is below 0.5 with those alone.
 ===============  =========  ===========  =================  ==============
 Scene            Unbounded  Held noise   Node edges only    Noise failures
 ===============  =========  ===========  =================  ==============
-ntd SS func      6,062      1,459        17                 4,586
-ntd SS shift     14,333     7,806        47                 6,480
-ntd FF func      5,291      1,058        13                 4,220
-ntd FF shift     12,692     6,278        45                 6,369
-ntd_1g6 SS func  6,066      1,462        17                 4,587
-ntd_1g6 FF func  5,292      1,059        13                 4,220
+ntd SS func       6,062      1,459        17                 4,586
+ntd SS shift      14,333     7,806        47                 6,480
+ntd FF func       5,291      1,058        13                 4,220
+ntd FF shift      12,692     6,278        45                 6,369
+ntd_1g6 SS func   6,066      1,462        17                 4,587
+ntd_1g6 FF func   5,292      1,059        13                 4,220
 ===============  =========  ===========  =================  ==============
 
 The neighbours' edges where they couple free almost nothing: a neighbour's
@@ -72,6 +72,54 @@ The analysis therefore takes the held noise (plan, sections 10.4.2 and
 10.5.7) and keeps the neighbours' edges at their drivers, which is the
 steeper and so the bounding figure. ``scripts/rc_noise.py`` keeps the
 function that computes an edge at each node of a net for later use.
+
+2 The analysis on release 1.6's layout
+======================================
+
+Run 55 ran ``make si-refine``, ``make si-timing`` and ``make si-judge`` with
+this release's scripts on the build of run 51, whose layout is release 1.6's
+(run 52 rebuilt it exactly), beside other work. The held noise table was made
+with the chords of 220 of the 222 driving pins. In every scene every victim
+takes a finite shift or is a noise failure, as the following table gives (late
+and early sides, counts of victims with a faster neighbour that can switch with
+them).
+
+===============  ==========  ==========  =========  ==============  =================
+Scene            Edge rows   Held rows   Held       Noise failures  Without a figure
+                 late        late        noise      late / early    (release 1.6)
+                                         late
+===============  ==========  ==========  =========  ==============  =================
+ntd SS func      14,617      867         51,607     3,725 / 433     0 (5,607 / 841)
+ntd SS shift     12,927      979         53,569     4,123 / 1,162   0 (6,396 / 14,333)
+ntd FF func      17,900      1,280       46,389     3,570 / 1,265   0 (4,884 / 761)
+ntd FF shift     16,613      1,260       48,087     3,960 / 1,212   0 (5,539 / 12,692)
+ntd_1g6 SS func  14,671      783         51,640     3,726 / 433     0 (5,611 / 841)
+ntd_1g6 FF func  17,906      1,274       46,392     3,570 / 873     0 (4,885 / 761)
+===============  ==========  ==========  =========  ==============  =================
+
+The held-noise row gives the smaller shift for about two thirds of the
+victims. The noise failures still take one period, so the timing figures
+stay far below zero, as the following table gives in ps. Refined is no worse
+than the bound in any scene, which release 1.6 broke at FF hold.
+
+=========  =====  ======  =========  ============  ==========  ==========
+Grade      Mode   Corner  Factor 1   Factors 2, 0  Bound       Refined
+=========  =====  ======  =========  ============  ==========  ==========
+ntd        func   SS      +64.57     -109.44       -4,686.26   -3,620.71
+ntd        func   SS, h   +23.06     -3.81         -2,241.56   -1,751.43
+ntd        func   FF, h   +7.70      -12.13        -2,706.86   -2,331.68
+ntd        shift  SS      +159.89    +54.92        -22,092.37  -21,988.69
+ntd_1g6    func   SS      +9.57      -164.44       -4,114.43   -3,390.07
+ntd_1g6    func   FF, h   +7.70      -12.13        -2,169.79   -1,749.80
+=========  =====  ======  =========  ============  ==========  ==========
+
+Rows marked h are hold, the others setup. The data nets of the noise check
+on the same held table are 74,686, of which 4,876 reach half the supply or
+more and 9,809 lie between the lowest immunity of a characterized receiver
+(0.282 of the supply) and half. The port shifts for the parent constraints
+stay finite only where no noise failure lies on a port's paths: 443 rows
+exceed one core period, the largest 21,357 ps at ``scan_en`` in the shift
+mode.
 
 3 Extracted victims against the model
 =====================================
@@ -176,3 +224,34 @@ without its ramp term falls below the simulation in all 16 cases of shares
 0.1 to 0.4 and on the early side of every share of 0.4 and 0.5, and with
 ``SI_PAIR_CUT=_014583_=5`` that victim's late figure falls below its
 simulated 9.2 and 10.5 ps.
+
+4 Layout trials
+===============
+
+Two layouts were built at the causes and judged before any was delivered.
+
+Run 53 rebuilt the layout from synthesis with a data slew limit of 150 ps
+and a repair wire length of 50 um, the two values changed in a copy of the
+checkout (``constraints/ntd_common.tcl`` and ``flow/settings.tcl``), the flow
+at 4 threads. Placement held 74,538 cells in 65.78% of the L (release 1.6:
+67,412 and 64.46%), and the final layout filled 67.40% of it by the
+floorplan check, over its 66%, with 14 overflowed gcell edges after repair
+against 4 and +2.0 ps of setup at SS in the flow's final report. Its held
+noise (same chord table) puts 5,966 data nets at half the supply or more and
+12,102 between 0.282 and half, against 4,876 and 9,809 on release 1.6's
+layout. A tighter slew limit adds repeaters but leaves the long coupled wires
+behind weak drivers, and the denser layout couples more, so it does not
+address the noise failures. It was not delivered.
+
+Run 54 added a noise stage between route and ECO on a working copy of the
+flow, by query on release 1.6's routed database: every ``scan_en`` driver
+below x4 raised to BUFx4 and kept from repair, double spacing on M4 to M7
+for clock and gated nets at a coupling share of 0.33 and ``scan_en`` nets at
+0.40 (547 nets), and the layout routed again. Incremental routing of the
+chosen nets did not converge (37,268 violations after three rounds), so the
+stage routed every signal net again. The noise check on its result gave 1
+clock, 1 gated, 21 scan-enable and 2 reset nets over their immunity (the
+reset nets were not over before, and were outside the query), at 65.90% of
+the L, setup +64.5 ps at SS, hold +6.6 ps at FF, 38.598 mW and clock slew
+50.7 ps. Since the reset class failed, the layout was not delivered and the
+stage is not part of this release's flow.
