@@ -690,10 +690,14 @@ times both modes at SS and FF at both grades, with each coupling capacitor
 counted twice on the late side and not at all on the early side, a further
 shift on the wire arcs of every victim whose neighbour's edge is faster than
 its own, and coupling capacitors held at factor 1 where the two nets'
-switching windows cannot meet (design plan, section 10.4). On release 1.6's
-layout the faster neighbours leave thousands of victims without a finite
-shift, so the refined analysis gives no finite bound, and its misses are
-listed in ``signoff/pending`` (section 8).
+switching windows cannot meet (design plan, section 10.4). A victim's shift
+ends where its own edge has carried it further from its midpoint than its
+held noise, the peak that all its neighbours can put on it while its driver
+holds it (section 10.5.7). On the delivered layout every victim has a finite
+shift or is a noise failure, whose held noise reaches half the supply: 3,825
+to 4,319 victims a scene. A noise failure keeps a shift of one period of its
+clock, so the refined analysis misses by thousands of picoseconds, and its
+misses are listed in ``signoff/pending`` (section 8).
 
 The parent constraints carry what the refined analysis takes from each
 port's slack. For each grade, mode and corner the analysis writes the change
@@ -703,9 +707,11 @@ bound, and each parent file tightens the port's budget by it: an input's
 hold shift, an output's ``-max`` delay grows by the setup shift and its
 ``-min`` delay shrinks by the hold shift, and a reset bound is cut by the
 setup shift. Each such port has its own lines under a comment that gives
-both shifts. A port that an unbounded victim reaches takes a shift of the
-order of a clock period or more (``scan_en`` in the shift mode, for one),
-which says that the block gives no crosstalk bound there. The models stay at
+both shifts. A port whose paths meet a noise failure takes a shift of the
+order of a clock period or more (443 rows of the delivered files, the
+largest 21,357 ps at ``scan_en`` in the shift mode), which says that the
+block gives no crosstalk bound there until the noise failures are fixed in
+the layout. The models stay at
 factor 1, because a model keeps one clock-to-output delay per corner and
 cannot hold both sides.
 
@@ -716,7 +722,11 @@ edge, the nets of those notch buffers, and any parent routing over the block
 on M8 and above, which couples to the block's M7 wires and supply straps and
 is not in the block's extraction. The glitch check (``make check-glitch``)
 covers the block's clock, reset and scan-enable nets against the block's own
-neighbours only.
+neighbours only, in the func and shift modes and in the change between them
+with ``scan_en`` and the resets switching and the clocks held. The data
+nets' held noise (``make check-noise-data``) is judged only against half the
+supply, since their receivers have no immunity curve. A parent that switches
+``scan_en`` or a reset while the clocks run is outside the mode-change scene.
 
 7 Test
 ======
