@@ -65,6 +65,9 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 50     388268f     5      final      +0.3      0         +7.4 ps   14         0      not kept    crosstalk_layout.rst
 51     c08436b     5      sign-off   +9.6      0         +7.7 ps   4          0      12,067      crosstalk_layout.rst
 52     e5d13fc     5      sign-off   +9.6      0         +7.7 ps   4          0      12,067      release_1_6.rst
+53     see record  5      final      +2.0      0         +7.1 ps   14         0      not kept    crosstalk_finite.rst
+54     see record  5      sign-off   +64.5     0         +6.6 ps   15         0      not kept    crosstalk_finite.rst
+56     f6f9f55     5      sign-off   +9.6      0         +7.7 ps   4          0      12,067      release_1_7.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -180,3 +183,11 @@ slew limit in sign-off. Run 51 is the layout of release 1.6, and run 52 is
 ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
 e5d13fc, which rebuilt it exactly. Rows 51 and 52 give sign-off's slack at
 625 ps and its cell area.
+Run 53 rebuilt the layout from synthesis at a data slew limit of 150 ps and a
+repair wire length of 50 um, on a copy of the checkout with those two
+values, and run 54 added a noise stage between route and ECO on a working
+copy of the flow, whose WNS and hold columns are sign-off's at 680 ps
+(record "Unbounded crosstalk victims and held noise", section 4). Neither
+layout was delivered. Run 55 timed release 1.6's layout with release 1.7's
+crosstalk analysis and is no layout run. Run 56 is ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of commit f6f9f55.
