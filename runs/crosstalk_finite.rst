@@ -255,3 +255,45 @@ reset nets were not over before, and were outside the query), at 65.90% of
 the L, setup +64.5 ps at SS, hold +6.6 ps at FF, 38.598 mW and clock slew
 50.7 ps. Since the reset class failed, the layout was not delivered and the
 stage is not part of this release's flow.
+
+5 Bad inputs
+============
+
+Each new check was seen to fail once on a bad input, as the following list
+gives, on release 1.6's layout.
+
+- A data net over its limit with no pending row: ``make check-noise-data``
+  with ``signoff/pending`` as it was before this release failed with "FAIL
+  rc_noise: 6582 data nets, 0 listed as crosstalk-glitch-data" (first chord
+  table).
+- A neighbour's edge at a coupling node faster than at its driver:
+  ``make check-glitch SI_GLITCH_FAST_EDGE=net11617`` failed with "aggressor
+  net8094 rises 2.000 times as steeply at v(a0_ff) as its driver edge
+  allows".
+- A victim given a finite shift whose held noise was not solved:
+  ``scripts/check_si.py`` on run 55's tables with the row of ``_000004_``
+  taken out of the held table (a victim at *n* = 0.549 with the held-noise
+  row) failed in all eight scenes, for example "ntd func SS: victim
+  _000004_ with 17 faster neighbours needs 680.00 ps late and 301.10 ps
+  early past factor 1, and carries 61.83 and 31.46 ps".
+- A chain judged without the noise that its first receiver passes on:
+  ``make check-glitch SI_GLITCH_DROP_TRANSFER=BUFx2_ASAP7_75t_R/A`` failed
+  with "max_length7867/A ... drives net7859, but has no transfer table".
+- A refined figure worse than the bound: ``make si-judge`` on run 52's
+  tables failed with "ntd func FF hold: refined worse than the bound,
+  adjusted -7528.93 ps against -6133.32 ps" and 41 more lines.
+- A window file from a pass that credits its own shifts: the noise check
+  reads no windows (every neighbour switches), and the refined crosstalk
+  pass is held to the bound's shifts of the same pass. A shift-mode window
+  cut below its paths (``SI_WIDE_CUT=_000067_:100``) failed the session
+  with 6 paths outside their window.
+- The held noise's solution against ngspice: ``make check-held
+  HELD_SCALE=0.97`` failed with 233 peaks over 1%.
+- The shift model: ``make si-pair-sim SI_PAIR_TEST=1`` (no ramp term) and
+  ``SI_PAIR_CUT=_014583_=5`` both failed.
+
+Of release 1.6's bad inputs, ``SI_GLITCH_SCALE``, ``SI_GLITCH_STALL``,
+``SI_GLITCH_DROP_IMMUNITY``, ``SI_CUT_WINDOW`` and ``SI_PAIR_TEST`` were run
+again and failed. The trunk rule on release 1.5's layout, the old Liberty
+reader and a scene without endpoints were not run again, since their checks
+did not change.
