@@ -62,8 +62,14 @@ module ntd_fill_cdc
   logic                  in_last_q;
   logic [FILL_BITS-1:0]  in_data_q;
 
-  // The reset terms pull tready low as soon as either reset is asserted
-  assign fill_tready = tready_q & fill_rst_n & core_reset_fill_n;
+  // A core reset alone reaches the port only through tready_q, so tready
+  // falls just after a fill edge and the fabric's view of each transfer
+  // agrees with the input stage's. tready_q samples the core reset's
+  // asynchronous assertion directly, so the port is low from the first fill
+  // edge after it. A metastable tready_q has the rest of that fill cycle,
+  // less the port budget, to settle. The fill reset is shared with the
+  // fabric, so it still pulls tready low at once.
+  assign fill_tready = tready_q & fill_rst_n;
   assign accept      = fill_tvalid & fill_tready;
   assign capture_en  = accept;
 
@@ -80,8 +86,11 @@ module ntd_fill_cdc
     in_last_q <= fill_tlast;
   end
 
+  // Every beat that transfers at the port enters the input stage, also
+  // during a core reset, so the packet tracking below counts it. The write
+  // pointer is held in reset then, so no such beat reaches the FIFO.
   always_ff @(posedge clk_fill) begin
-    if (!write_side_rst_n)
+    if (!fill_rst_n)
       in_valid_q <= 1'b0;
     else
       in_valid_q <= accept;
