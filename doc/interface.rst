@@ -142,9 +142,13 @@ is therefore never presented twice, and each tag returns once.
 A fill beat transfers at a rising edge of ``clk_fill`` at which ``fill_tvalid``
 and ``fill_tready`` are both high. ``fill_tready`` falls when the crossing into
 the core domain is full, which happens while a drain packet waits for the block
-to drain. ``fill_tready`` is low while either side of the crossing is in reset.
-The AXI4-Stream rules apply to the fabric: once ``fill_tvalid`` is high it stays
-high, with ``fill_tdata`` and ``fill_tlast`` stable, until the beat transfers.
+to drain. ``fill_tready`` is driven from a register and changes only just after
+a rising edge of ``clk_fill``, except that it falls at once when ``rst_fill_n``
+is asserted. It is low while either side of the crossing is in reset, as
+section 11.2 gives. The AXI4-Stream rules apply to the fabric: once
+``fill_tvalid`` is high it stays high, with ``fill_tdata`` and ``fill_tlast``
+stable, until the beat transfers. ``rst_fill_n`` is the interface's reset and
+resets the fabric too.
 
 5 Addressing
 ============
@@ -602,8 +606,10 @@ The effect of each reset is given in the following table.
 =======================  ==============================  ==============================  ==============================
 Item                     ``rst_core_n`` alone            ``rst_fill_n`` alone            both together
 =======================  ==============================  ==============================  ==============================
-ports held low           ``req_ready``, ``ret_valid``,   ``fill_tready``                 ``req_ready``, ``ret_valid``,
-                         ``fill_tready``                                                 ``fill_tready``
+ports held low           ``req_ready``, ``ret_valid``    ``fill_tready`` at once         ``req_ready``, ``ret_valid``,
+                         at once, ``fill_tready``                                        ``fill_tready`` at once
+                         after the next ``clk_fill``
+                         edge
 requests in flight       dropped, never returned         unaffected                      dropped, never returned
 result beats waiting     dropped                         unaffected                      dropped
 beats in the crossing    dropped                         dropped                         dropped
@@ -619,10 +625,20 @@ SRAM contents            kept                            kept                   
 A packet is in progress from the transfer of its header at the fill port to the
 transfer of its beat with ``fill_tlast``. The fill side keeps this state through
 a core reset alone, because the fabric is not reset and goes on with the same
-packet. After the core reset, the fill port accepts the rest of that packet with
+packet. The fill side enters the core reset at the first rising edge of
+``clk_fill`` that samples ``rst_core_n`` low, and ``fill_tready`` is low after
+that edge. Until then ``fill_tready`` keeps its level, so the fabric and the
+block agree on every transfer. A beat that transfers at that edge, and every
+beat still in the crossing, is dropped, and a packet that is then still in
+progress is discarded up to and including its beat with ``fill_tlast``. After
+the core reset, the fill port accepts the rest of that packet with
 ``fill_tready`` high and discards it, so a payload beat is never taken as a
 header. A fill reset clears the state, because the fabric then starts again
 with a header.
+
+In silicon, where ``rst_core_n`` falls within the setup time of a ``clk_fill``
+edge, the fill side may enter the core reset one edge later. A beat that
+transfers at either edge is dropped by the same rule.
 
 Note that a reset during a packet leaves each word that the packet targets
 holding either its old or its new value, since the ports do not show which
@@ -669,9 +685,14 @@ interrupted a packet. Both resets may be asserted and released in any order. A
 reset that starts while the other is still held adds its own effects, and the
 block is fully reset once both have been low together for the minimum length.
 
-A reset asserted during a cycle in which ``ret_valid`` is high removes that
-beat, since ``ret_valid`` falls at once. The same holds for a request or a fill
-beat in that cycle.
+``req_ready`` and ``ret_valid`` fall as soon as ``rst_core_n`` is asserted, at
+any time in the cycle. The texture unit samples them up to 270 ps before its
+edge, so in the cycle in which ``rst_core_n`` falls it may still count a request
+as sent or take a result beat. Such a request is dropped with the other
+requests in flight and never returns. Such a beat carries a complete result and
+its tag, because ``ret_data`` changes only at a ``clk_core`` edge, and the block
+holds it as not sent. A fill beat in the cycle in which ``rst_fill_n`` falls is
+not taken, and the fabric is reset with it.
 
 12 Scan
 =======
