@@ -23,7 +23,11 @@ disagreement is a fault to be corrected in one of them.
 The block has four interfaces: the request port, the return port, the fill port,
 and the clock, reset and scan pins. The request and return ports run on
 ``clk_core`` (1.47 GHz, 680 ps). The fill port runs on ``clk_fill`` (800 MHz,
-1,250 ps), which is asynchronous to ``clk_core``.
+1,250 ps), which is asynchronous to ``clk_core``. ``clk_fill`` may run slower
+than 800 MHz or stop at either level, with any phase to ``clk_core``, once one
+edge has followed each beat's transfer. A slower ``clk_fill`` lengthens the
+bound of section 9.3 by its extra period, and each reset still needs four of
+its cycles.
 
 2 Ports
 =======
@@ -35,7 +39,7 @@ block. The side is that of the outline in the plan.
 Port                 Dir    Width  Clock     Side            Description
 ===================  =====  =====  ========  ==============  =======================================
 ``clk_core``         in     1                south           core clock, 680 ps
-``clk_fill``         in     1                south           fill clock, 1,250 ps
+``clk_fill``         in     1                south           fill clock, 1,250 ps or slower
 ``rst_core_n``       in     1      async     south           core reset, active low
 ``rst_fill_n``       in     1      async     south           fill reset, active low
 ``scan_en``          in     1                south           scan shift enable, 0 in functional use
@@ -105,7 +109,8 @@ a request that has not transferred may be changed or withdrawn.
 ``req_ready`` is driven from a register, with no path from ``req_valid``,
 ``req_data`` or ``ret_ready`` in the same cycle. It is high only when a request
 of any network can be placed, so the network of the waiting request never
-matters. ``req_ready`` is low in the following cycles:
+matters. ``req_ready`` is low in the following cycles, and high in every other
+cycle:
 
 - a cycle in which the block's stall register is set, which follows each cycle
   with ``ret_ready`` low and each extra codebook round (section 9.1),
@@ -141,8 +146,9 @@ is therefore never presented twice, and each tag returns once.
 
 A fill beat transfers at a rising edge of ``clk_fill`` at which ``fill_tvalid``
 and ``fill_tready`` are both high. ``fill_tready`` falls when the crossing into
-the core domain is full, which happens while a drain packet waits for the block
-to drain. ``fill_tready`` is driven from a register and changes only just after
+the core domain is full: while a drain packet waits for the block to drain, and
+during an index packet, whose beats are applied at most one in every three core
+cycles. ``fill_tready`` is driven from a register and changes only just after
 a rising edge of ``clk_fill``, except that it falls at once when ``rst_fill_n``
 is asserted. It is low while either side of the crossing is in reset, as
 section 11.2 gives. The AXI4-Stream rules apply to the fabric: once
@@ -416,7 +422,10 @@ Codebook, weight, bias and shift packets (types 2 to 5) change state that
 requests in flight read. Their header stops acceptance, and ``req_ready`` falls.
 The block then waits until every accepted request has returned, meaning that its
 result beat has transferred. It then applies the payload beats, at most one in
-each core cycle, and releases the stop after the beat with ``fill_tlast``. A
+each core cycle, and releases the stop after the beat with ``fill_tlast``.
+``req_ready`` rises within 32 clk_core cycles of the later of the transfer of
+the last result beat and the transfer of the beat with ``fill_tlast``, one cycle
+later for each stall cycle. A
 drain packet whose header carries ``fill_tlast`` has no payload, so it neither
 stops acceptance nor drains. A drain packet that never sends ``fill_tlast`` keeps acceptance stopped
 until it does or until a reset.
@@ -509,9 +518,8 @@ two packets                                     applied in stream order, each on
                                                 the next header is decoded
 ==============================================  ==================================================
 
-The texture unit refills only index tiles that no request in flight uses. Where
-it does not, each corner index of such a request is either the old or the new
-value, and the result is that of the model for that mix.
+A request that meets a refill of its tile reads each index word old or new by
+the order of section 7.5.
 
 9.3 Crossing bound
 ------------------
@@ -519,9 +527,11 @@ value, and the result is that of the model for that mix.
 A fill beat reaches the core domain through an asynchronous FIFO. With the
 decoder idle, no stall and no drain packet ahead, the block acts on a beat
 within 32 clk_core cycles of its transfer at the fill port. This covers a drain
-header's stop and an index beat's write slot. The testbench may therefore take a
-request accepted more than 32 clk_core cycles after an index beat transferred
-as reading the new word, and a request accepted before the beat transferred as
+header's stop and an index beat's write slot. Each stall cycle adds one cycle to
+the bound, each beat queued ahead of the beat adds up to three, and behind a
+drain packet the count starts at its release. The testbench may therefore take a
+request accepted later than this bound after an index beat transferred as
+reading the new word, and a request accepted before the beat transferred as
 reading the old word. The bound is to be confirmed by the ``config`` and
 ``index_writes`` runs.
 
@@ -561,10 +571,11 @@ group's slot. With *k* groups ahead the latency is therefore at most 5 + 20 +
 network only the group of the lane's pending features can be ahead, so *k* is
 at most 1 and the latency at most 96 cycles. With mixed networks at most 2 *
 ``LANES`` - 1 groups can wait ahead, so the latency stays within 40 * ``LANES``
-+ 56 cycles (216 for four lanes). These bounds assume that each group is ready
-when the slot before it ends. A request that joins the group at the head of the
-queue shortly before its start holds that start until its own features are
-ready, which takes up to 16 cycles after its acceptance.
++ 56 cycles (216 for four lanes). A request that joins the group at the head of
+the queue before its start holds that start until its own features are ready,
+16 cycles after its acceptance, and up to ``LANES`` - 1 requests can join in
+turn. These figures therefore bound the latency only where no request joins a
+group late, and latency is not bounded by them when requests join late.
 
 The testbench measures the latency of every request in its ``workload`` and
 ``mixed`` runs and checks it against these bounds. The results with four lanes
