@@ -663,7 +663,9 @@ for at least 8 ``clk_core`` cycles and 4 ``clk_fill`` cycles (5.44 ns at
 section Resets). The constraints bound each reset pin to the synchronizers'
 asynchronous pins by one core period (680 ps at 1.47 GHz, 625 ps at 1.6 GHz)
 and give it no hold check. The models carry a recovery-type setup arc against
-both clocks for each reset pin.
+both clocks for each reset pin. A core reset alone lowers ``req_ready`` and
+``ret_valid`` at once and ``fill_tready`` just after the next ``clk_fill``
+edge (interface specification, sections 11.2 and 11.3).
 
 6.4 Fill crossing
 -----------------
