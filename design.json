@@ -77,7 +77,8 @@
       "+test=fill_errors",
       "+test=reset_core",
       "+test=reset_fill",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=reset_window"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2,6 +2,7 @@
 # ============================================================================
 # gen_cases.py : testbench cases from the reference model
 # ============================================================================
+import copy
 import pathlib
 import random
 import sys
@@ -34,6 +35,8 @@ OP_GAP         = 13
 OP_WATCHDOG    = 14
 OP_NOTE        = 15
 OP_LATENCY     = 16
+OP_FABRIC      = 17
+OP_RESET_LATE  = 18
 
 FILL_GAPS      = 1
 FILL_STOP      = 2
@@ -1281,8 +1284,150 @@ def reset_both():
     case.write()
 
 
+# ----------------------------------------------------------------------------
+# Core reset inside the fabric's sample window
+# ----------------------------------------------------------------------------
+# The fabric samples fill_tready at the fill port's output delay before its
+# edge. Payload word 0 of each packet also reads as a bias header.
+FABRIC_LEAD_PS = 625
+WINDOW_NET     = 1
+FIRST_PACKET   = (0, 0x10, 3)
+SECOND_PACKET  = (1, 0x30, 2)
+FIRST_MISREAD  = 0x20
+SECOND_MISREAD = 0x24
+WINDOW_READS   = 2
+
+
+def header_like_word(case, bank, address, start, lengths):
+    """An index word that reads as a bias header, with both indices new and in filled codebook rows."""
+    old = case.words[bank][address]
+    while True:
+        word = header(TYPE_BIAS, case.rng.randrange(4), start, case.rng.choice(lengths)) | (case.noise(6) << 26)
+        if (word & 1023) != (old & 1023) and ((word >> 16) & 1023) != ((old >> 16) & 1023):
+            return word
+
+
+def window_packet(case, bank, start, words):
+    beats = [(header(TYPE_INDEX, case.target(bank), start, len(words), case.noise(103)), False)]
+    beats += [((case.noise(96) << 32) | w, i == len(words) - 1) for i, w in enumerate(words)]
+    return beats
+
+
+def queue_beats(case, beats, note):
+    first = len(case.beats)
+    case.beats.extend(beats)
+    case.op(OP_FILL, first, len(beats), note=note)
+    return first
+
+
+def window_row(case, word, expected, other, either=False, group=0):
+    """A row that reads the state expected, kept only where the state other gives another result."""
+    word = (word & ~(255 << 64)) | (case.tag << 64)
+    old = model.texel(expected, word)
+    new = model.texel(other, word)
+    if old == new:
+        return False
+    case.tag = (case.tag + 1) & 255
+    case.rows.append({
+        "request": word,
+        "old":     old,
+        "new":     new if either else old,
+        "mode":    MODE_EITHER if either else MODE_EXACT,
+        "group":   group if either else 0,
+        "rounds":  model.codebook_rounds(expected, word),
+    })
+    return True
+
+
+def window_reads(case, make, expected, other, either=False, group=0):
+    reads = 0
+    for _ in range(1000):
+        if reads == WINDOW_READS:
+            return
+        word = make()
+        if word is not None and window_row(case, word, expected, other, either, group):
+            reads += 1
+    raise AssertionError(f"{case.name}: only {reads} read-back rows found")
+
+
+def window_cut(case, at_last, lead_ps, core_min):
+    """Two index packets, the first cut by a core reset in the window before its header or last beat."""
+    bank1, start1, count1 = FIRST_PACKET
+    bank2, start2, count2 = SECOND_PACKET
+    first_words = [header_like_word(case, bank1, start1, FIRST_MISREAD, [2, 3, 4])]
+    first_words += [fresh_indices(case, bank1, start1 + i) for i in range(1, count1)]
+    second_words = [header_like_word(case, bank2, start2, SECOND_MISREAD, [1, 2, 3]),
+                    fresh_indices(case, bank2, start2 + 1)]
+    first = window_packet(case, bank1, start1, first_words)
+    second = window_packet(case, bank2, start2, second_words)
+    old = copy.deepcopy(case.mem)
+
+    begin = queue_beats(case, first, f"index bank {bank1} at {start1}, to be cut")
+    queue_beats(case, second, f"index bank {bank2} at {start2}")
+    cut = begin + (count1 if at_last else 0)
+    case.op(OP_RESET_LATE, cut, lead_ps, (core_min[0] << 16) | core_min[1],
+            note=f"rst_core_n {lead_ps} ps before the edge of fill beat {cut}")
+    model.core_reset(case.mem)
+    model.apply_packet(case.mem, second)
+    for i, w in enumerate(second_words):
+        case.words[bank2][start2 + i] = w
+    case.send_shifts(HIDDEN, OUTPUT)
+    case.settle()
+
+    # The cut beat and every later beat of the first packet are dropped.
+    # Beats before a cut last beat may have been applied.
+    targets = [(bank1, start1 + i) for i in range(count1)] + [(bank2, start2 + i) for i in range(count2)]
+    first_group = case.group_ids(len(targets))
+    first_row = len(case.rows)
+    for position, (bank, address) in enumerate(targets):
+        other = copy.deepcopy(case.mem)
+        if position < count1:
+            other.index[bank][address] = first_words[position]
+        else:
+            other.index[bank][address] = old.index[bank][address]
+
+        def through(position=position, bank=bank, address=address):
+            word = request_through(case, WINDOW_NET, bank, address)
+            return word if hits(word, targets) == [position] else None
+        window_reads(case, through, case.mem, other, at_last and position < count1 - 1, first_group + position)
+
+    # Bias words that a payload word taken as a header would write
+    def avoiding():
+        word = case.clean_request(WINDOW_NET)
+        return None if hits(word, targets) else word
+    for packet in (first, second):
+        misread = copy.deepcopy(case.mem)
+        model.apply_packet(misread, packet[1:])
+        window_reads(case, avoiding, case.mem, misread)
+    case.issue((first_row, len(case.rows) - first_row), note="read-back")
+    case.drain()
+
+    # The first packet again, so that every word is new, and the bias words
+    # rewritten, so that a misread header does not carry into the next cut
+    queue_beats(case, first, f"index bank {bank1} at {start1} again")
+    model.apply_packet(case.mem, first)
+    for i, w in enumerate(first_words):
+        case.words[bank1][start1 + i] = w
+    case.send_biases(FIRST_MISREAD, case.mem.bias[FIRST_MISREAD:SECOND_MISREAD + 1])
+    case.settle()
+
+
+def reset_window():
+    case = Case("reset_window", 21)
+    case.op(OP_FABRIC, FABRIC_LEAD_PS, note=f"fabric samples fill_tready {FABRIC_LEAD_PS} ps before the edge")
+    case.reset(RESET_CORE | RESET_FILL)
+    case.configure([WINDOW_NET], HIDDEN, OUTPUT)
+    cuts = [(False, 100, CORE_RESET_MIN), (True, 100, CORE_RESET_MIN),
+            (False, 550, (18, 4)), (True, 550, CORE_RESET_MIN)]
+    for step, (at_last, lead_ps, core_min) in enumerate(cuts):
+        case.note(step + 1)
+        window_cut(case, at_last, lead_ps, core_min)
+    case.check(WINDOW_NET, 6)
+    case.write()
+
+
 RUNS = [workload, conflicts, mixed, backpressure, config, index_writes,
-        fill_errors, reset_core, reset_fill, reset_both]
+        fill_errors, reset_core, reset_fill, reset_both, reset_window]
 
 
 def main():
