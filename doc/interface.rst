@@ -648,8 +648,8 @@ header. A fill reset clears the state, because the fabric then starts again
 with a header.
 
 In silicon, where ``rst_core_n`` falls within the setup time of a ``clk_fill``
-edge, the fill side may enter the core reset one edge later. A beat that
-transfers at either edge is dropped by the same rule.
+edge, the fill side may enter the core reset one edge later, and the rule
+above then applies at that edge.
 
 Note that a reset during a packet leaves each word that the packet targets
 holding either its old or its new value, since the ports do not show which
