@@ -68,6 +68,9 @@ Run    Commit      LANES  Stage      WNS (ps)  TNS (ps)  Hold      Overflow   DR
 53     see record  5      final      +2.0      0         +7.1 ps   14         0      not kept    crosstalk_finite.rst
 54     see record  5      sign-off   +64.5     0         +6.6 ps   15         0      not kept    crosstalk_finite.rst
 56     f6f9f55     5      sign-off   +9.6      0         +7.7 ps   4          0      12,067      release_1_7.rst
+57     see record  5      sign-off   +6.3      0         +7.9 ps   11         0      11,962      release_1_8.rst
+58     894a762     5      sign-off   +6.3      0         +7.9 ps   11         0      11,962      release_1_8.rst
+59     40ce3ea     5      sign-off   +6.3      0         +7.9 ps   11         0      11,962      release_1_8.rst
 =====  ==========  =====  =========  ========  ========  ========  =========  =====  ==========  ==================
 
 Runs 3 to 7 give the sign-off command's figures: setup at SS and hold at FF on
@@ -191,3 +194,11 @@ copy of the flow, whose WNS and hold columns are sign-off's at 680 ps
 layout was delivered. Run 55 timed release 1.6's layout with release 1.7's
 crosstalk analysis and is no layout run. Run 56 is ``make signoff
 SIGNOFF_ARGS=--release`` from a clean checkout of commit f6f9f55.
+Run 57 rebuilt the layout from synthesis with the mended fill crossing
+(commit 720d4a1) in the working checkout, and run 58 was ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of commit 894a762, stopped
+after its flow and the 680 ps grade's sign-off, when run 57's glitch check
+had failed on stale pending rows. Run 59 is ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of commit 40ce3ea. All three
+built the same layout byte for byte, and rows 57 to 59 give sign-off's slack
+at 625 ps and its cell area.
