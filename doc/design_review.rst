@@ -142,8 +142,11 @@ The findings are given in the following table.
        payload beat is decoded as a header and can write arbitrary state.
      - The fill side keeps a packet-in-progress flag that a core reset does
        not clear, and discards the rest of the packet up to its
-       ``fill_tlast``.
-     - ``reset_core``
+       ``fill_tlast``. ``fill_tready`` falls only just after the
+       ``clk_fill`` edge that enters the core reset, and the input stage
+       counts every beat that transfers, so the flag follows the fabric's
+       own count of transfers.
+     - ``reset_core``, ``reset_window``
 
 2 Review of the 1.6 GHz grade
 =============================

@@ -696,8 +696,8 @@ switching windows cannot meet (design plan, section 10.4). A victim's shift
 ends where its own edge has carried it further from its midpoint than its
 held noise, the peak that all its neighbours can put on it while its driver
 holds it (section 10.5.7). On the delivered layout every victim has a finite
-shift or is a noise failure, whose held noise reaches half the supply: 3,825
-to 4,319 victims a scene. A noise failure keeps a shift of one period of its
+shift or is a noise failure, whose held noise reaches half the supply: 3,419
+to 4,117 victims a scene. A noise failure keeps a shift of one period of its
 clock, so the refined analysis misses by thousands of picoseconds, and its
 misses are listed in ``signoff/pending`` (section 8).
 
@@ -710,8 +710,9 @@ hold shift, an output's ``-max`` delay grows by the setup shift and its
 ``-min`` delay shrinks by the hold shift, and a reset bound is cut by the
 setup shift. Each such port has its own lines under a comment that gives
 both shifts. A port whose paths meet a noise failure takes a shift of the
-order of a clock period or more (443 rows of the delivered files, the
-largest 21,357 ps at ``scan_en`` in the shift mode), which says that the
+order of a clock period or more (314 of the 2,320 rows of the delivered
+files exceed their grade's core period, the largest 28,428 ps at ``scan_en``
+in the shift mode), which says that the
 block gives no crosstalk bound there until the noise failures are fixed in
 the layout. The models stay at
 factor 1, because a model keeps one clock-to-output delay per corner and
@@ -867,17 +868,18 @@ orientation (section 2.3).
 
 The following are estimates, or were not checked, or stay open:
 
-- The refined crosstalk analysis of ``make check-si`` (section 6.5) finds no
-  finite bound, because in every scene some 4,900 to 5,600 victims have
-  faster neighbours whose noise share reaches half the supply, and
-  ``signoff/pending`` lists the misses. With factors 2 and 0 alone, as in
-  release 1.5, the block misses setup at SS and hold at FF (record "Run 52:
-  sign-off and hand-off of release 1.6", section 4). No windows are read in
-  the shift mode.
-- The glitch check finds 12 clock, 6 gated and 49 scan-enable nets over the
-  receivers' noise immunity, and ``signoff/pending`` lists them by class. The
-  SRAM clock pins are judged against the DC limit with no width credit, as
-  estimates.
+- The refined crosstalk analysis of ``make check-si`` (section 6.5) has a
+  finite bound in every scene, but 3,419 to 4,117 victims a scene are noise
+  failures that keep one period of their clock, so the refined figures miss
+  by thousands of picoseconds, and ``signoff/pending`` lists the misses. With
+  factors 2 and 0 alone the block misses setup at SS (-108.8 ps at 680 ps)
+  and hold at FF (-15.3 ps).
+- The glitch check finds no clock, gated or reset net and 42 scan-enable nets
+  over the receivers' noise immunity, and ``signoff/pending`` lists the
+  scan-enable nets. The held noise of 4,702 data nets reaches half the
+  supply, and 9,686 more lie above the lowest characterized immunity and are
+  not judged, since their receivers have no immunity curve. The SRAM clock
+  pins are judged against the DC limit with no width credit, as estimates.
 
 - Two mutants of the sign-off draw survive at each grade (28 of 30 caught).
   The ReLU select of lane 4's activation (``rtl/ntd_activate.sv`` line 26) was
@@ -891,11 +893,12 @@ The following are estimates, or were not checked, or stay open:
 - SRAM timing, power and drop rest on typical-only views with a 10% derate and
   on the requirement's power figures, scaled by 680/625 at 1.6 GHz, so they
   are estimates.
-- The drop at 1.47 GHz is 0.993% on ``VDD`` and 1.065% on ``VSS`` at the
-  window's power (1.079% and 1.157% at 1.6 GHz) with ideal M9 straps. With
-  the parent's Pad straps fed every 100 um it is 1.74% (1.89% at 1.6 GHz) by
-  the project's own analysis, and fed only at their ends it exceeds 3%
-  (section 4.2). The Pad layer's resistance is not in the kit, and no
+- The drop at 1.47 GHz is 0.993% on ``VDD`` and 1.064% on ``VSS`` at the
+  window's power (1.078% and 1.156% at 1.6 GHz) with ideal M9 straps. With
+  the parent's Pad straps fed every 100 um it was 1.74% (1.89% at 1.6 GHz)
+  by the project's own analysis of release 1.3's layout (``make
+  parent-drop``, not run on this layout), and fed only at their ends it
+  exceeds 3% (section 4.2). The Pad layer's resistance is not in the kit, and no
   design-rule deck ran on the parent's grid shapes.
 - The model's setup check of ``ret_ready`` at SS is compared with the flat
   layout's timing by the project's own session, not with sign-off, which
@@ -904,10 +907,10 @@ The following are estimates, or were not checked, or stay open:
   corner, so each corner has a file of its own. The model check's parent has
   the block's pins as its ports, with the budgets' drivers and loads, and the
   parent check's notch buffers are driven from the block's own outputs.
-- Global routing of run 30 left 36 overflowed gcell edges, and 27 after the
-  route stage's repair, 21 of them one to three tracks over the capacity that
-  the congestion report gives (route stage's reports). Detailed routing ended
-  with no violation.
+- Global routing of release 1.8's layout left 15 overflowed gcell edges, and
+  11 after the route stage's repair, each one track over the capacity that
+  the router's layer adjustment leaves and none over the tracks that the
+  blockages leave. Detailed routing ended with no violation.
 - The sign-off DRC ran on 94 of the die's 468 windows. The kit has no LVS
   deck, so LVS traced the GDS's metal and vias to the cells' pins and
   extracted no device.
