@@ -832,18 +832,18 @@ which ``scan_in`` has its hold arc against its chain's clock (section 6.2).
 8 Checks, estimates and open items
 ==================================
 
-Release 1.6 rebuilt the layout from synthesis. Its release run (run 52,
-commit e5d13fc) built it from a clean checkout and checked the final layout
-and its GDS at both grades (placement, routing, the power grid, DRC, and LVS
-labels on all 294 ports, among others), with SIGNOFF PASS and the release
-bars at each, and ran the crosstalk analysis and the glitch check (section
-6.5).
+Release 1.8 rebuilt the layout from synthesis after the fill crossing's
+change. Its release run (run 59, commit 40ce3ea) built it from a clean
+checkout and checked the final layout and its GDS at both grades (placement,
+routing, the power grid, DRC, and LVS labels on all 294 ports, among others),
+with SIGNOFF PASS and the release bars at each, and ran the crosstalk
+analysis and the glitch check (section 6.5).
 ``make handoff`` ran on that build, and all four of its checks passed, with
 the following results.
 
 - The abstract read back against the final DEF with all 294 pins equal, the
   notch free on all 30 layers, and no real shape in an open part of the L
-  among 1,469,633 wire and via shapes.
+  among 1,442,057 wire and via shapes.
 - The view check found an arc or check at 261 ports in all four models (the
   31 unread request bits have none), the same 481 timing groups in each, each
   grade's two block SDC files in plain numbers with its own core period and
