@@ -123,7 +123,29 @@ removed the clock and gated rows, gave the scan-enable row its 42 nets and
 renewed the figures of the other crosstalk and noise rows. The glitch and
 data-noise judges then passed on run 57's results. Run 59 is ``make signoff
 SIGNOFF_ARGS=--release THREADS=8`` from a clean checkout of commit 40ce3ea
-with an empty build folder.
+with an empty build folder, started at 03:25. Its flow rebuilt run 57's
+layout byte for byte, both grades' sign-off passed with the release bars by
+04:33, and ``make checks`` followed. Every check up to the glitch check
+passed, ``make check-si`` among them at 05:30 with its report equal to run
+57's. ``make check-glitch`` was still simulating when this record was
+written at 06:15, with 4,524 of run 57's 4,996 simulation files written, so
+run 59's glitch, data-noise and held-noise checks and the end of the target
+are not recorded here. On run 57's results of the same layout, the glitch
+and data-noise judges passed with the pending list of commit 40ce3ea, and
+the held-noise check passed within 0.54%. ``make -j2 handoff`` and ``make
+check-parent`` ran on run 59's build beside the glitch check, from 05:31 to
+05:42 and to 05:47, and both passed. Run 59 gave the following lines.
+
+.. code-block:: text
+
+   SIGNOFF PASS ntd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ntd_1g6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  utilization            65.59 % of the L (cells, taps and macros, fillers left out), 0.35 % of it spare cells
+   PASS vt/slvt: 9.94% SLVT (6953 cells), 11.42% LVT, 78.64% RVT, limit 32%
+   PASS repair/area: 1177 repair buffers of 127.3 um2, 1.07% of 11843.4 um2 standard cell area, limit 5%
+   PASS clock_slew/func/slow/clk_core: limit 60 ps, 17829 clock-tree pins, worst 50.6 ps
+   PASS power window: every configuration holds the run's sustained window
+   check-si: PASS with listed items
 
 4 Crosstalk
 ===========
