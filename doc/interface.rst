@@ -26,8 +26,8 @@ and the clock, reset and scan pins. The request and return ports run on
 1,250 ps), which is asynchronous to ``clk_core``. ``clk_fill`` may run slower
 than 800 MHz or stop at either level, with any phase to ``clk_core``, once one
 edge has followed each beat's transfer. A slower ``clk_fill`` lengthens the
-bound of section 9.3 by its extra period, and each reset still needs four of
-its cycles.
+bounds of sections 7.4 and 9.3 by its extra period, and each reset still needs
+four of its cycles.
 
 2 Ports
 =======
@@ -425,10 +425,10 @@ result beat has transferred. It then applies the payload beats, at most one in
 each core cycle, and releases the stop after the beat with ``fill_tlast``.
 ``req_ready`` rises within 32 clk_core cycles of the later of the transfer of
 the last result beat and the transfer of the beat with ``fill_tlast``, one cycle
-later for each stall cycle. A
-drain packet whose header carries ``fill_tlast`` has no payload, so it neither
-stops acceptance nor drains. A drain packet that never sends ``fill_tlast`` keeps acceptance stopped
-until it does or until a reset.
+later for each stall cycle, unless the header of another drain packet has
+transferred by then. A drain packet whose header carries ``fill_tlast`` has no
+payload, so it neither stops acceptance nor drains. A drain packet that never
+sends ``fill_tlast`` keeps acceptance stopped until it does or until a reset.
 
 Requests accepted before the stop takes effect read the old contents, and
 requests accepted after its release read the new contents. The stop takes
