@@ -673,14 +673,13 @@ edge (interface specification, sections 11.2 and 11.3).
 The fill port runs on ``clk_fill`` and reaches the core through an asynchronous
 FIFO. The only paths between the clocks are the FIFO's Gray pointers, its data
 words read after the pointer has crossed, and the reset synchronizers. Each is
-bounded to one core period (680 ps at 1.47 GHz, 625 ps at 1.6 GHz) with
-clock latency ignored, and hold between the clocks is not checked. In the
-shift mode the bounds start at the registers of each domain rather than at the
-clocks, so that ``scan_en`` keeps its setup check at the other domain's
-registers. The parent must treat the two
-clocks as asynchronous at the block's pins. A fill beat is acted on within 32
-``clk_core`` cycles of its transfer with the decoder idle (interface
-specification, section Crossing bound).
+bounded to one core period (680 ps at 1.47 GHz, 625 ps at 1.6 GHz) with clock
+latency ignored, and hold between the clocks is not checked. In the shift mode
+the bounds start at the registers of each domain rather than at the clocks, so
+that ``scan_en`` keeps its setup check at the other domain's registers. The
+parent must treat the two clocks as asynchronous at the block's pins. A fill
+beat is acted on within the bound of the interface specification, section
+Crossing bound.
 
 6.5 Crosstalk
 -------------
